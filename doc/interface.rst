@@ -1,0 +1,266 @@
+IQPC slice interface
+====================
+
+The slice has five functional interfaces and a test interface. Each functional interface belongs to
+one clock, and every port is sampled or launched by that clock's rising edge. Complex values are
+packed with the in-phase part in the low half and the quadrature part in the high half, in two's
+complement. Of two samples in one beat, sample 0 is the earlier one.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 10 58
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``dsp_clk``
+     - in
+     - 1
+     -
+     - Data path clock, 1.0 GHz, from the chip PLL. West edge.
+   * - ``dsp_rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the dsp_clk domain, active low. West edge.
+   * - ``samp_valid``
+     - in
+     - 1
+     - dsp_clk
+     - A sample beat is offered.
+   * - ``samp_data``
+     - in
+     - 40
+     - dsp_clk
+     - Two 10-bit complex samples: [9:0] sample 0 I, [19:10] sample 0 Q, [29:20] sample 1 I,
+       [39:30] sample 1 Q.
+   * - ``samp_ready``
+     - out
+     - 1
+     - dsp_clk
+     - The slice accepts a beat. Driven from a flop.
+   * - ``dac_valid``
+     - out
+     - 1
+     - dsp_clk
+     - A DAC beat is presented. East edge.
+   * - ``dac_data``
+     - out
+     - 32
+     - dsp_clk
+     - Two 8-bit complex samples: [7:0] sample 0 I, [15:8] sample 0 Q, [23:16] sample 1 I,
+       [31:24] sample 1 Q.
+   * - ``mon_clk``
+     - in
+     - 1
+     -
+     - Monitor ADC clock, 800 MHz, asynchronous to dsp_clk. North edge.
+   * - ``mon_rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the mon_clk domain, active low.
+   * - ``cap_valid``
+     - in
+     - 1
+     - mon_clk
+     - A monitor beat is presented.
+   * - ``cap_data``
+     - in
+     - 64
+     - mon_clk
+     - Two 16-bit complex monitor samples: [15:0] sample 0 I, [31:16] sample 0 Q, [47:32] sample 1 I,
+       [63:48] sample 1 Q.
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Register ring clock, 100 MHz, asynchronous. North edge.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Reset of the ring_clk domain, active low.
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - ring_clk
+     - Ring word from the previous node.
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - ring_clk
+     - Ring word to the next node, exactly 16 ring_clk cycles after it entered.
+   * - ``slice_id``
+     - in
+     - 6
+     - static
+     - Strap compared with the slice field of ring requests.
+   * - ``rx_in``
+     - in
+     - 256
+     - dsp_clk
+     - Equalized-symbol bus of the receive path, north edge.
+   * - ``rx_out``
+     - out
+     - 256
+     - dsp_clk
+     - ``rx_in`` delayed by exactly two dsp_clk cycles, south edge.
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - Test clock, 100 MHz. South edge.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 0 in functional mode, 1 in both test modes.
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - 1 in scan shift, 0 in capture.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 11, 11
+     - scan_clk
+     - Chains 0 to 7 on dsp_clk, 8 on mon_clk, 9 on ring_clk, 10 the clock controller program.
+
+Sample input
+------------
+
+A beat is transferred on a dsp_clk edge at which ``samp_valid`` and ``samp_ready`` are both high.
+``samp_valid`` may rise or fall in any cycle, and ``samp_data`` is only read when a beat is
+transferred. ``samp_ready`` comes from a flop and does not depend on ``samp_valid`` in the same cycle.
+It is low while the dsp_clk domain is in reset and during the identity fill of the coefficients that
+follows every dsp_clk reset. At sustained input the slice takes 48 beats in every 64 cycles, which is
+1.5 samples per cycle. ``samp_ready`` falls when the overlap buffer has no free word. A source that
+offers beats faster than this sees ``samp_ready`` low for the difference.
+
+The input stream is cut into blocks of 128 samples that overlap by 32. Block n holds input samples
+96n - 32 to 96n + 95, where samples before the first sample after reset are zero. A block is
+launched once its 96 new samples are in, so the last 96 samples of the stream are held until more
+input completes the block.
+
+DAC output
+----------
+
+``dac_valid`` marks a beat on ``dac_data``. The DAC side has no ready and never stalls the slice. Each
+block gives 48 beats, one per cycle for 48 consecutive cycles, so at sustained input the output
+matches the input rate. The output stream is the input stream filtered by the correction, sample for
+sample, with no gaps and no repeats between blocks. With the reset coefficients the output is the
+input delayed by 16 samples and divided by four with rounding (10-bit input to 8-bit output).
+
+The latency from a sample's input beat to the output beat that carries it is at most 420 dsp_clk
+cycles at sustained input. The latency table in the specification (section Latency) books each stage.
+
+Monitor capture
+---------------
+
+The monitor receiver presents beats on ``cap_data`` with ``cap_valid`` at up to one beat per mon_clk
+cycle. Beats are stored only during a capture that the update engine has requested. A capture starts
+at the first block-start marker after the request when ``CAPTURE_MODE.WAIT_MARKER`` is set, or at
+once when it is clear, waits ``CAPTURE_DELAY`` mon_clk cycles, and then stores the next 64 beats with
+``cap_valid`` high. Beats outside a capture are ignored. While the mon_clk domain is in reset no beat
+is stored.
+
+Register ring
+-------------
+
+The ring word, the opcodes, the error codes and the register map are given in the ring map below. A
+ring word entering at ``ring_in`` always leaves at ``ring_out`` 16 ring_clk cycles later, whether or
+not this slice executes it.
+
+.. include:: ring_map.rst
+   :start-line: 2
+
+Receive pass-through
+--------------------
+
+``rx_out`` equals ``rx_in`` of two dsp_clk cycles earlier in every state of the slice, including
+while the dsp_clk domain is in reset, because the two register stages have no reset. The slice owns
+both stages and adds no logic between them.
+
+Test ports
+----------
+
+``test_mode`` selects the test clocking and is held static in each mode. In shift mode
+(``test_mode`` = 1, ``scan_en`` = 1) every domain is clocked by ``scan_clk`` and the eleven chains
+shift from ``scan_in`` to ``scan_out``. In capture mode (``test_mode`` = 1, ``scan_en`` = 0) the
+clock controllers on dsp_clk and mon_clk give their programmed number of functional clock pulses,
+and the ring domain takes ``scan_clk``. The controller programming note gives the chain order, the
+program bits and the tester sequence.
+
+Resets
+------
+
+Each clock domain has its own reset pin. The pin is asynchronous and is synchronized in its own
+domain, and all logic behind it uses synchronous reset, so a reset acts on the clock edges of its
+domain and must be held for at least three cycles of that clock. No port accepts a transfer while
+the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``dsp_rst_n``
+     - The data path, the update engine and the dsp side of the ring bridge return to their reset
+       state. Blocks in flight are discarded and the DAC output stops. ``samp_ready`` is low from reset
+       entry until the identity fill has written every coefficient word (64 cycles after release).
+       The first block after reset uses zeros for its overlap. The pass-through is not affected. Ring
+       requests that overlap the reset or the fill complete with ``RESPONSE_ERROR`` ``NOT_READY``.
+       A running update ends without writing further coefficient words.
+   * - ``mon_rst_n``
+     - Capture control and the mon_clk side of the capture crossing return to idle. A running update
+       is aborted to idle and ``STATUS.CAPTURE_ABORTED`` is set. The data path, the coefficients and
+       the ring are not affected.
+   * - ``ring_rst_n``
+     - The ring node forwards every word unchanged and executes nothing while in reset. An access in
+       flight is abandoned in the ring domain. The dsp_clk domain completes or drops it without side
+       effects beyond that access, and a ring reset alone never creates a request in the dsp_clk
+       domain. Registers in the dsp_clk domain keep their values.
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Ring coefficient read while blocks flow
+     - The read takes the value that the correction reads for its own use from the same word, within
+       one block (64 cycles). With no block in flight the read is direct.
+   * - Ring coefficient write while blocks flow
+     - The word is written in a cycle in which the correction does not read it. A block in flight
+       sees either the old or the new 16-bit field, never a mixture within the field.
+   * - Ring coefficient or reference write while the engine is busy
+     - Refused with ``RESPONSE_ERROR`` ``REFUSED``, and ``STATUS.WRITE_REFUSED`` is set. Nothing is
+       written.
+   * - Ring reference read while the engine uses the scratch memory
+     - The ring is served first, within four cycles. The engine waits.
+   * - Ring coefficient access during an apply sweep
+     - Reads are served first. The ring access and the sweep's read-modify-write of a word never
+       interleave, so the ring read returns the word before or after that word's update.
+   * - Freeze during an apply sweep
+     - The sweep completes, then the engine stops and shows ``FROZEN``. Freeze between sweeps abandons
+       the update without writing coefficients.
+   * - Start while busy or frozen
+     - Ignored.
+   * - Two ring requests to the slice, the second before the first has left
+     - The second leaves as ``RESPONSE_ERROR`` ``BUSY``. The first completes normally.
+   * - Ring request while the dsp_clk domain is in reset or in the identity fill
+     - ``RESPONSE_ERROR`` ``NOT_READY``. Nothing is executed.
+   * - Capture request during a mon_clk reset
+     - The engine aborts to idle with ``STATUS.CAPTURE_ABORTED``.
+   * - No capture within 65,536 dsp_clk cycles of the request
+     - The engine aborts to idle with ``STATUS.CAPTURE_TIMEOUT``.
