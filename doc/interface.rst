@@ -43,7 +43,7 @@ Ports
      - out
      - 1
      - dsp_clk
-     - The slice accepts a beat. Driven from a flop.
+     - The slice accepts a beat. Driven from two flops, with no path from ``samp_valid``.
    * - ``dac_valid``
      - out
      - 1
@@ -137,7 +137,7 @@ Sample input
 
 A beat is transferred on a dsp_clk edge at which ``samp_valid`` and ``samp_ready`` are both high.
 ``samp_valid`` may rise or fall in any cycle, and ``samp_data`` is only read when a beat is
-transferred. ``samp_ready`` comes from a flop and does not depend on ``samp_valid`` in the same cycle.
+transferred. ``samp_ready`` comes from flops and does not depend on ``samp_valid`` in the same cycle.
 It is low while the dsp_clk domain is in reset and during the identity fill of the coefficients that
 follows every dsp_clk reset. At sustained input the slice takes 48 beats in every 64 cycles, which is
 1.5 samples per cycle. ``samp_ready`` falls when the overlap buffer has no free word. A source that
