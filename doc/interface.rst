@@ -246,11 +246,15 @@ Requests that meet on one resource
    * - Ring coefficient or reference write while the engine is busy
      - Refused with ``RESPONSE_ERROR`` ``REFUSED``, and ``STATUS.WRITE_REFUSED`` is set. Nothing is
        written.
+   * - Ring coefficient read while the engine is busy
+     - Refused with ``RESPONSE_ERROR`` ``REFUSED``, because a read queued behind the engine's own
+       coefficient access could not finish within the node's fixed latency.
+       ``STATUS.WRITE_REFUSED`` is not set.
    * - Ring reference read while the engine uses the scratch memory
      - The ring is served first, within four cycles. The engine waits.
-   * - Ring coefficient access during an apply sweep
-     - Reads are served first. The ring access and the sweep's read-modify-write of a word never
-       interleave, so the ring read returns the word before or after that word's update.
+   * - Ring write completed just before a dsp_clk reset
+     - Acknowledged with ``RESPONSE_OK``, then returned to its reset value by the identity fill like
+       every coefficient. A write is never executed during the fill.
    * - Freeze during an apply sweep
      - The sweep completes, then the engine stops and shows ``FROZEN``. Freeze between sweeps abandons
        the update without writing coefficients.

@@ -1,0 +1,167 @@
+Ring map
+========
+
+Firmware reaches every slice over one register ring. Each slice has a node on the ring that passes
+every word on to the next node exactly 16 ring_clk cycles after it entered, whether the word is
+valid or not. A word is executed only if it is valid, its opcode is ``READ`` or ``WRITE`` and its
+slice field equals the ``slice_id`` strap. The node then replaces it by a response with the same
+slice and address, in the same ring cycle in which the request would have left. All other words
+pass unchanged, so a request for another slice and any response travel on untouched.
+
+Ring word
+~~~~~~~~~
+
+=======  =======  ====================================================================
+Bits     Field    Meaning
+=======  =======  ====================================================================
+31:30    opcode   see below
+29:24    slice    compared with ``slice_id``
+23:16    address  register address
+15:0     data     write value, read value, or error code
+=======  =======  ====================================================================
+
+======  ==================  ==============================================================
+Code    Opcode              Data
+======  ==================  ==============================================================
+2'b00   ``READ``            ignored in the request
+2'b01   ``WRITE``           value to write
+2'b10   ``RESPONSE_OK``     value read, or for a write the value that the request carried
+2'b11   ``RESPONSE_ERROR``  error code
+======  ==================  ==============================================================
+
+======  ===============  =====================================================================
+Code    Error            Cause
+======  ===============  =====================================================================
+1       ``NOT_READY``    The dsp_clk domain was in reset or in the identity fill at some time
+                         between the request's arrival and its response.
+2       ``REFUSED``      Coefficient field access, or reference field write, while
+                         ``STATUS.BUSY`` is 1.
+3       ``BUSY``         Another access to this slice was outstanding.
+4       ``BAD_ADDRESS``  Address 0x0F or above.
+5       ``TIMEOUT``      No response from the dsp_clk domain within the node latency. The
+                         latency covers the slowest access, so this code is never expected.
+======  ===============  =====================================================================
+
+Registers
+~~~~~~~~~
+
+Registers are 16 bits wide. Unused bits read 0 and ignore writes. A write to a read-only register
+changes nothing and is answered ``RESPONSE_OK``. Reset values apply after a dsp_clk reset, and a
+ring reset changes no register.
+
+=======  ==================  ======  ========  ====================================================
+Address  Name                Access  Reset     Fields
+=======  ==================  ======  ========  ====================================================
+0x00     ``ID``              RO      0x1C01    slice identifier
+0x01     ``CONTROL``         RW      0x0000    bit 0 ``START`` (write 1 to start an update, reads 0),
+                                               bit 1 ``FREEZE``, bit 2 ``CLEAR_ERRORS`` (write 1 to
+                                               clear ``STATUS`` bits 6:4, reads 0)
+0x02     ``STATUS``          RO      0x0001    bit 0 ``READY``, bit 1 ``BUSY``, bit 2 ``FROZEN``,
+                                               bit 3 ``PASS_B``, bit 4 ``CAPTURE_ABORTED``, bit 5
+                                               ``CAPTURE_TIMEOUT``, bit 6 ``WRITE_REFUSED``, bits
+                                               15:8 ``UPDATE_COUNT``
+0x03     ``CAPTURE_DELAY``   RW      0x0000    bits 9:0, mon_clk cycles from the block-start marker
+                                               to the first stored beat
+0x04     ``CAPTURE_MODE``    RW      0x0001    bit 0 ``WAIT_MARKER`` (1 waits for the marker)
+0x05     ``STEP``            RW      0x0004    bits 3:0, step size mu = 2^-STEP
+0x06     ``COEF_INDEX``      RW      0x0000    bits 6:0, bin of the coefficient fields
+0x07     ``COEF_A_I``        RW      identity  A in-phase part of bin ``COEF_INDEX``
+0x08     ``COEF_A_Q``        RW      identity  A quadrature part of bin ``COEF_INDEX``
+0x09     ``COEF_B_I``        RW      0x0000    B in-phase part of bin ``COEF_INDEX``
+0x0A     ``COEF_B_Q``        RW      0x0000    B quadrature part of bin ``COEF_INDEX``
+0x0B     ``REF_INDEX``       RW      0x0000    bits 6:0, bin of the reference fields
+0x0C     ``REF_I``           RW      none      in-phase part of reference bin ``REF_INDEX``
+0x0D     ``REF_Q``           RW      none      quadrature part of reference bin ``REF_INDEX``
+0x0E     ``DELAY_ESTIMATE``  RO      0x0000    last capture delay estimate, signed, engine units
+=======  ==================  ======  ========  ====================================================
+
+``STATUS`` bits 3:0 show the engine and the coefficient store as they are. Bits 6:4 are sticky and
+are cleared only by ``CLEAR_ERRORS`` or a dsp_clk reset. An event that sets one of them in the same
+cycle as a clear leaves it set. ``UPDATE_COUNT`` counts completed updates modulo 256 and is cleared
+only by a dsp_clk reset. ``READY`` always reads 1 over the ring, because a request that reaches the
+registers before the identity fill has finished is answered ``NOT_READY``.
+
+The coefficient fields address bin ``COEF_INDEX`` in the coefficient store. Bins 0 to 63 are word k
+of C-low, bin 64 is word 0 of C-high and bin 128 - k is word k of C-high. A field write is a masked
+write of 16 bits, so the other three fields of the word are untouched. After a dsp_clk reset,
+``COEF_A_I`` and ``COEF_A_Q`` read the 16-sample delay that the identity fill writes, and the B
+fields read 0.
+
+The reference fields address bin ``REF_INDEX`` in the reference memory, which holds two bins per
+64-bit word. A field write reads the word, replaces 16 bits and writes the word back. The reference
+memory has no reset, so firmware must write every reference bin before the first update.
+
+``CAPTURE_DELAY``, ``CAPTURE_MODE`` and ``STEP`` read back what was written at once. The engine sees
+a new value only while ``STATUS.BUSY`` is 0, so an update always runs with the values that were in
+place when it started.
+
+Access rules
+~~~~~~~~~~~~
+
+One access per slice can be outstanding. It is outstanding from the cycle in which its request
+enters the node until its response leaves, 16 ring_clk cycles later. A request to the same slice
+that enters in any of the 15 cycles after it leaves as ``RESPONSE_ERROR`` ``BUSY`` and changes
+nothing. The first access completes undisturbed.
+
+The coefficient fields are open to the ring only while ``STATUS.BUSY`` is 0, that is while the
+engine is idle or frozen. Reads and writes are both refused otherwise, because an apply sweep can
+hold the coefficient store for up to 80 dsp_clk cycles per access, and a ring access queued behind
+it would not finish within the node latency. The reference fields can be read at any time. A
+reference write is refused while ``STATUS.BUSY`` is 1. Every refused write sets
+``STATUS.WRITE_REFUSED``.
+
+A request is answered ``NOT_READY`` when the node sees the dsp_clk domain not ready at its arrival
+or at any time before its response leaves. The dsp_clk domain is not ready from reset entry to the
+end of the identity fill, at least 65 dsp_clk cycles, so the node always sees it. A request that
+reaches the dsp_clk domain in that time is not executed. A request that enters in the first ring
+cycle in which the node sees the domain ready again is executed normally.
+
+After ``ring_rst_n`` the node stays in reset for 15 ring_clk cycles after its synchronized reset
+falls. Words that enter while the node is in reset pass unchanged and are not executed.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - Two requests to this slice, the second within 15 cycles of the first
+     - The second leaves as ``RESPONSE_ERROR`` ``BUSY``. The first completes normally.
+   * - Coefficient field read or write while ``STATUS.BUSY`` is 1
+     - ``RESPONSE_ERROR`` ``REFUSED``. A refused write sets ``STATUS.WRITE_REFUSED``. Nothing is
+       written.
+   * - Coefficient field access while the engine is idle or frozen
+     - The store serves it within 80 dsp_clk cycles, whether blocks flow or not. A read returns the
+       word that the correction reads in that cycle, or a direct read of it. A write never lands in
+       the cycle in which the correction reads the same word, so a block sees either the old or the
+       new field.
+   * - Ring and engine request the coefficient port in the same cycle
+     - The ring goes first. The engine waits for the ring's access to finish.
+   * - Reference field read while the engine uses the scratch memory
+     - The ring is served first, within four cycles.
+   * - Reference field write while ``STATUS.BUSY`` is 1
+     - ``RESPONSE_ERROR`` ``REFUSED`` and ``STATUS.WRITE_REFUSED``. Nothing is written.
+   * - ``FREEZE`` written during an apply sweep
+     - Answered at once. The sweep completes and ``STATUS`` then shows ``FROZEN`` = 1 and ``BUSY`` =
+       0, after which coefficient and reference writes are accepted. Until then they are refused.
+   * - ``START`` while ``BUSY`` or ``FROZEN``
+     - Answered ``RESPONSE_OK``. The engine ignores it.
+   * - ``CLEAR_ERRORS`` in the cycle of a new error
+     - The new error stays set.
+   * - Request while the dsp_clk domain is in reset or in the identity fill
+     - ``RESPONSE_ERROR`` ``NOT_READY``. Nothing is executed.
+   * - dsp_clk reset while a request is being served
+     - ``RESPONSE_ERROR`` ``NOT_READY``. The access may or may not have taken effect before the
+       reset, and the reset restores every register and coefficient anyway. A reset that enters
+       less than three ring_clk cycles before the response leaves is not yet seen by the node, and
+       a write that completed before it is answered ``RESPONSE_OK``. No write is executed during
+       the identity fill.
+   * - ring_clk reset while a request is being served
+     - The request word leaves unchanged if it is still in the node. The dsp_clk side completes
+       the access, and its response is dropped. A request sent after the reset that reaches the
+       dsp_clk side before that access has finished is answered ``BUSY``.
+   * - ring_clk reset alone, after any number of requests
+     - No request reaches the registers.
