@@ -1,0 +1,25 @@
+set constraint_directory [file dirname [info script]]
+
+source $constraint_directory/clocks.sdc
+
+# MODE
+# Functional mode, so each OCC passes its fast clock and the ring multiplexer passes ring_clk.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en stays low in functional mode, so the OCC program chain holds.
+set_case_analysis 0 [get_ports scan_en]
+
+# The timer's clock network ignores case analysis, so each multiplexer's unused clock arc is
+# also disabled. Here scan_clk is unused at all three multiplexers.
+set_disable_timing -from B1 -to Y [get_cells {u_occ_dsp.u_clock_mux.u_mux u_occ_mon.u_clock_mux.u_mux u_ring_clock_mux.u_mux}]
+
+source $constraint_directory/environment.sdc
+
+# PORTS
+source /opt/signoff/sdc.tcl
+set dsp_port_clock dsp_clk
+set mon_port_clock mon_clk
+set ring_port_clock ring_clk
+source $constraint_directory/ports.sdc
+
+# CROSSINGS
+source $constraint_directory/crossings.sdc

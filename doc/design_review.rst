@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed twice by reviewers who had only the requirements and the plan, and who
+worked concrete cases through it. The first round looked at ordinary operation (O), limits, errors
+and mode changes (L) and budgets (B). The second round (S) worked five further cases through the
+update engine, the ring and the bin buffer. Every case below held for the plan as written. The
+table gives the fix and the test or run that covers it now. Bench runs are named by their plusargs
+in ``design.json`` and are described in *Verification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 32 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Scratch holds one 128-bin vector, but dA and dB together need twice that, E must outlive
+       dA, and the apply needs 128 bits a cycle from a 64-bit single-port memory.
+     - serious
+     - Two passes per update, A then B, each from a fresh transform of the capture. Gradients are
+       stored as mirror pairs and each pass writes its half of the coefficient word by mask.
+       Blocks between the sweeps run new A with old B.
+     - Bench run ``test=update``: coefficients after each pass bit-exact against the engine model.
+   * - O2
+     - Identity at tap 0 with a window of taps 0 to 31 drops the negative-lag half of an I/Q
+       skew's image response.
+     - serious
+     - A resets to a 16-sample delay, A[k] = W128^(16k), B = 0, so the window is centred on the
+       main tap. Latency grows by 8 cycles.
+     - ``model/closed_loop.py``: image rejection of at least 30 dB from update 12 on, with gain
+       error and skew. Bench run ``test=workload`` checks the reset coefficients end to end.
+   * - O3
+     - The block-start marker crosses asynchronously, so the capture slides by 0 to 2 samples and
+       the error swamps the skew term.
+     - serious
+     - The engine estimates the common delay from the phase slope of M[k] conj(R[k]) and derotates
+       M[k] before forming the error.
+     - ``model/closed_loop.py`` with offsets of 0, 1, 2 and 1.37 samples. Bench run
+       ``test=update`` on the offset-0, offset-2 and fractional engine vectors.
+   * - O4, L1
+     - With no input no correction sweep runs, so a snooped coefficient read, the apply sweep and
+       freeze wait for ever and the fixed-latency ring node misses its slot.
+     - serious
+     - With no block in flight the coefficient port serves the ring and the sweep directly. The
+       node latency (16 ring_clk cycles) covers the worst service time.
+     - Bench runs ``test=ring`` (input idle and at full rate) and ``test=update``.
+   * - O5, B5
+     - A whole-block start was said to overrun the two-block banks. It does not, but costs about
+       80 cycles of latency.
+     - minor
+     - Occupancy rule restated. The order tables are kept for latency.
+     - ``model/bin_schedule.py --check`` and the occupancy assertion in ``bin_buffer`` during every
+       traffic run. Latency measured in ``test=workload``.
+   * - L2
+     - A ring write accepted during the identity fill after a dsp_clk reset is acknowledged and
+       then overwritten.
+     - serious
+     - The fill counts as busy. The dsp side shows not-ready from reset entry to the end of the
+       fill, and overlapping requests complete with ``NOT_READY``.
+     - Bench run ``test=resets``.
+   * - L3
+     - A mon_clk reset alone resets a toggle synchronizer, which then shows a false marker.
+     - serious
+     - Reset-safe event synchronizers. Capture is a request and acknowledge pair with a sequence
+       bit. A mon_clk reset or a time-out aborts the engine with an error status.
+     - Bench run ``test=resets`` (each reset alone in mid-update).
+   * - L4
+     - A dsp_clk reset held the pass-through registers and lost receive-path words.
+     - serious
+     - The two pass-through stages have no reset.
+     - Bench run ``test=resets``: ``rx_out`` checked through a dsp_clk reset.
+   * - L5
+     - Replacing every flop put the OCC's scan_en synchronizer and pulse counter into a chain.
+     - serious
+     - The OCC's own control flops are never scanned, and its counter is held clear while the
+       synchronized scan_en is 1.
+     - Open: the netlist OCC simulation and the scan shift simulation come with scan stitching.
+   * - B1
+     - Port registers must arrive within 50 ps of the mean clock arrival, and edge registers are the
+       far leaves of a mid-west tree.
+     - serious
+     - The tree balances the edge registers to the mean. Output launch flops use LVT.
+     - Open: ``signoff`` port skew and the project's skew script come with the clock tree.
+   * - B2
+     - One macro column gives about 265 free tracks for the 256-bit pass-through.
+     - serious
+     - The corridor spans the whole centre region, M7 straps are sparse over it and the clock
+       crosses it on M6.
+     - Open: global route congestion map at the first routed run.
+   * - B3
+     - Fifteen complex multipliers at the widest word lengths give 63,000 to 79,000 instances.
+     - serious
+     - Word lengths no wider than SQNR needs. The first synthesis is counted and the outline
+       follows from it.
+     - The first synthesis record in ``runs/``.
+   * - S1
+     - The LMS gradient is centred on tap 0 while the filter's main tap is tap 16, so a gain error
+       grows a pre-echo at tap 0.
+     - serious
+     - Both gradients are multiplied by W128^(16k) (a 16-tap shift in the tap window) before the
+       tap constraint.
+     - ``model/closed_loop.py`` gain-only case: tap 16 moves, tap 0 stays at or below 0.002.
+       Bench run ``test=update`` checks the RTL against the model.
+   * - S2
+     - A ring_clk reset alone returns the request toggle to 0 and can send a false request into the
+       running dsp_clk domain after an odd number of requests.
+     - serious
+     - The event synchronizer carries the source's reset status to the destination, which
+       discards events and reloads its previous-value flop until the toggle has settled.
+     - Bench run ``test=resets`` after odd and even request counts.
+   * - S3
+     - Back-to-back ring requests to one slice have no defined outcome.
+     - serious
+     - One access outstanding per slice. A second request leaves as ``BUSY`` and the first is
+       undisturbed.
+     - Bench run ``test=ring``: requests in consecutive ring_clk cycles.
+   * - S4
+     - Both bin-buffer start lags are one cycle short, so a word is read while it is written.
+     - serious
+     - Lags recomputed with write latency and word packing: 17 cycles for the correction and 32 for
+       the inverse, which reads in bit-reversed order.
+     - ``model/bin_schedule.py --check`` and the same-address assertion in every 1R1W wrapper
+       during every traffic run.
+   * - S5
+     - Firmware coefficient writes can hit the word that the correction reads in that cycle.
+     - serious
+     - The coefficient store never writes a word in the cycle in which the correction reads it.
+     - Bench run ``test=ring`` with input at full rate, with the wrapper assertion on.

@@ -1,0 +1,43 @@
+// 32-word by 46-bit register file with one write and one read port.
+module sram_1r1w_32x46 #(
+  parameter bit SAME_CLOCK = 1'b1
+) (
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [4:0]  write_address,
+  input  logic [45:0] write_data,
+  input  logic [45:0] write_mask,
+  input  logic        read_clk,
+  input  logic        read_enable,
+  input  logic [4:0]  read_address,
+  output logic [45:0] read_data
+);
+
+  // MACRO
+  fakeregfile_32x46 u_macro (
+    .wclk(write_clk),
+    .wen_in(write_enable),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in(write_mask),
+    .rclk(read_clk),
+    .ren_in(read_enable),
+    .raddr_in(read_address),
+    .rdata_out(read_data)
+  );
+
+  // COLLISION CHECK
+  // The macro gives no defined result for a read of the word being written. The check is
+  // meaningful only when both ports share one clock net.
+  generate
+    if (SAME_CLOCK) begin : g_collision_check
+      always_ff @(posedge read_clk) begin
+        if (write_enable && read_enable) begin
+          assert (write_address != read_address)
+          else $error("%m: read and write of word %0d in one cycle", read_address);
+        end
+      end
+    end
+  endgenerate
+
+endmodule
