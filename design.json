@@ -91,7 +91,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=stalls +seed=7",
+      "+test=loaded",
+      "+test=ring",
+      "+test=update",
+      "+test=capture",
+      "+test=freeze",
+      "+test=resets",
+      "+test=passthrough",
+      "+test=occ"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,323 @@
+Verification
+============
+
+The slice is verified by one self-checking testbench, ``iqpc_slice_tb`` in ``tb/iqpc_slice_tb.sv``.
+It was written from the port and register behaviour in *IQPC slice interface* and its *Ring map*,
+from the update engine's sequence in the specification (section Update engine) and from the design
+review findings. It drives and observes the slice only at its ports, so the same runs apply to the
+RTL and to every netlist. The expected data path output and the expected coefficients after an
+update come from the bit-exact reference model through the vectors in ``tests/cases``.
+
+Each run is selected by ``+test=NAME``. It prints ``BENCH PASS`` or ``BENCH FAIL`` as its last
+line, and a watchdog ends a run that hangs with ``BENCH FAIL``. The bench writes no file and uses no
+DPI.
+
+Bench
+-----
+
+The clocks run at their functional periods (dsp_clk 1.0 ns, mon_clk 1.25 ns, ring_clk 10 ns,
+scan_clk 10 ns), scaled together by ``+period_ns``. Their first edges are offset so that no edge of
+one domain meets an edge of another. Every input is driven at the falling edge of its own clock and
+every output is sampled there. All bench variables are set at time zero, because netlist runs start
+them at random values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Function
+   * - Input player
+     - Plays a stream of beats on ``samp_valid`` and ``samp_data`` at full rate (valid in every
+       cycle) or in random bursts and gaps. A stream is a vector file, blocks of zeros, or a vector
+       file repeated with two zero blocks between copies.
+   * - DAC checker
+     - Compares every ``dac_valid`` beat with the expected beat of the same block. Each block must
+       come out as 48 consecutive beats. With the reset coefficients it measures the latency from
+       each input beat to the output beat eight beats later, which carries its samples.
+   * - Ring driver
+     - Sends one word in every ring cycle. Tasks queue the requests for this slice. The other slots
+       carry random words that must leave unchanged, among them invalid words, requests for slices
+       one bit away from ``slice_id`` and responses of any slice. Every word is checked 16 cycles
+       after it entered, and a request for this slice must come back as its response. The ring run
+       straps ``slice_id`` to 26 and the others to 37, so every strap bit is seen at 0 and at 1.
+   * - Capture driver
+     - Sends random monitor beats with ``cap_valid`` high in three cycles of four when no capture is
+       wanted, and the 64 beats of an engine case when one is.
+   * - Pass-through
+     - Drives a new random ``rx_in`` in every dsp_clk cycle and checks that ``rx_out`` equals the
+       value of two cycles earlier, in every cycle of every run, resets included.
+   * - Reset checks
+     - While ``dsp_rst_n`` is low (from the fourth cycle) ``samp_ready`` and ``dac_valid`` must be
+       low, and ``samp_ready`` must stay low for 64 cycles after release.
+
+The engine reads its coefficient slope before it asks for the capture (885 cycles with the input
+idle), so the bench sends the beats of a capture 3 us after START. An update takes about 156,000
+dsp_clk cycles, and the bench polls ``STATUS`` every 18 ring cycles until ``BUSY`` falls.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - workload
+     - ``workload_input.hex`` at full rate, random ring words for other slices, random monitor
+       beats
+     - Every DAC beat against ``workload_output.hex``. ``FIGURE samples_per_cycle`` over blocks 4 to
+       47 (must be at least 1.5), ``FIGURE latency_cycles`` (worst, must be at most 420),
+       ``FIGURE steady_start_ns`` and ``FIGURE steady_end_ns`` bound the power window.
+     - Throughput, latency, O5, activity for power
+   * - stalls
+     - The same input in random bursts of up to 120 beats and gaps of up to 90 cycles, and one
+       pause of 700 cycles, with a valid beat held until it is taken
+     - The same output values in order, each block in 48 consecutive DAC cycles, nothing extra
+     - Valid/ready, framing
+   * - loaded
+     - All 512 coefficient fields of ``loaded_coefficients.hex`` written while zero blocks flow at
+       full rate, then ``loaded_input.hex`` repeated while every field is read back
+     - Zero output during the load, every beat against ``loaded_output.hex``, every field
+     - Coefficient writes and reads while blocks flow
+   * - ring
+     - Every register read and written with the input at full rate, then again with it idle, then
+       an update that waits for its capture until FREEZE abandons it
+     - Response words, reset values, unused bits, read-only registers, coefficient and reference
+       field isolation (bins 5 and 123 share a word pair, bins 0 and 1 a reference word),
+       ``BAD_ADDRESS``, ``BUSY`` for a request in the next cycle and 15 cycles later but not 16,
+       ``REFUSED`` for coefficient reads and writes and reference writes while busy,
+       ``WRITE_REFUSED`` for writes only, reference reads while busy, START ignored while busy or
+       frozen, ``CLEAR_ERRORS``, field writes accepted while frozen, and every DAC beat during the
+       first part
+     - O4, L1, back-to-back requests
+   * - update
+     - Engine case ``offset0``: reference, STEP 3, ``WAIT_MARKER`` 0, ``CAPTURE_DELAY`` 1023 with
+       monitor beats for 1,780 ns after the response to START, the capture with gaps, then zero blocks
+     - ``STATUS``, ``DELAY_ESTIMATE`` and every coefficient bit-exact after both passes, reference
+       bins unchanged, zero DAC output while both sweeps follow the correction
+     - O1, gradient centred on tap 16
+   * - capture
+     - Engine case ``fraction`` (capture late by 1.37 samples, coefficients from two earlier
+       updates): ``WAIT_MARKER`` 1 and ``CAPTURE_DELAY`` 700, monitor beats while no block flows
+       and for 725 ns after the first block
+     - As update
+     - O3, marker and delay
+   * - freeze
+     - Engine case ``offset0`` with the input idle. FREEZE after ``PASS_B`` is seen, inside the
+       pass A sweep, and during pass A before its sweep
+     - Coefficients after pass A bit-exact (every seventh bin in the first case, the A half of
+       every bin in the second) and unchanged in the third, ``STATUS`` in each
+     - Freeze rules, O1 after each pass
+   * - resets
+     - The workload stream repeated at full rate with each reset alone in mid-traffic, and the
+       cases below
+     - See the reset table
+     - L2, L3, requirement on resets
+   * - passthrough
+     - dsp_clk resets of 3.3 ns and 57 ns in mid-traffic
+     - ``rx_out`` in every cycle, DAC beats after each restart
+     - L4
+   * - occ
+     - ``test_mode`` 1: program chain 10, five captures with dsp_clk counts 1, 3, 2, 0 and 1, a
+       long capture with the ring domain on scan_clk, then functional mode again
+     - Unloaded counts, dsp_clk pulses per capture, no dsp_clk edge in shift without a scan_clk
+       edge, ring words pass on scan_clk, workload output after the return
+     - L5 (dsp_clk controller and program chain)
+   * - stalls, seed 7
+     - As stalls with another random pattern
+     - As stalls
+     - Valid/ready
+
+The pass-through, the ring words of other slices and the reset checks run in every run.
+
+Resets
+------
+
+Each reset is applied alone while the other domains keep working. The first access after each
+reset is made in the first cycle in which the port can take it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Check
+   * - ``dsp_rst_n`` for 25 ns with the input at full rate and a ring read during it
+     - ``samp_ready`` and ``dac_valid`` low, read answered ``NOT_READY``, the stream restarts at
+       its first beat in the first cycle ``samp_ready`` is high and matches the vectors from there
+   * - 3.4 ns ``dsp_rst_n`` pulses 0, 7 and 16 ns after a write to ``CAPTURE_DELAY`` enters, and
+       2, 6 and 9 ns before, so that the write reaches the dsp_clk side during the fill
+     - Answered ``NOT_READY``, register back at its reset value, so no request was replayed
+   * - Coefficient write 0 to 140 ns after ``dsp_rst_n`` rises (15 resets)
+     - ``NOT_READY`` and the identity value read back, or ``RESPONSE_OK`` and the written value,
+       never acknowledged and then overwritten by the fill
+   * - ``mon_rst_n`` in mid-traffic, a monitor beat in the first cycle after it
+     - Data path and ring undisturbed, ``STATUS`` idle
+   * - ``mon_rst_n`` while an update waits for its capture
+     - ``BUSY`` falls with ``CAPTURE_ABORTED``, coefficients unchanged, ``CLEAR_ERRORS`` clears it,
+       a later update takes its capture and reaches pass B
+   * - No monitor beat after START
+     - ``BUSY`` at 60 us, ``CAPTURE_TIMEOUT`` and idle at 70 us
+   * - ``ring_rst_n`` pulses of 3 and 12 cycles, and a request of this slice held in reset
+     - Every word leaves unchanged 16 cycles after it entered, the held request included
+   * - ``ring_rst_n`` two cycles after a write enters
+     - The write leaves unchanged and the dsp_clk side completes it
+   * - Read of ID entering 14 to 17 cycles after ``ring_rst_n`` rises
+     - Unchanged up to 15, executed from 17 (the node holds its reset 15 cycles after the
+       synchronized reset falls)
+   * - ``ring_rst_n`` after one, two and three requests, with a ``dsp_rst_n`` before it to clear
+       the last written register
+     - The register keeps its reset value, so no false request reached it
+
+Review findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Finding
+     - Covered by
+   * - O1
+     - update, capture (after both passes) and freeze (after pass A), every coefficient bit-exact
+   * - O2
+     - The reset coefficients give a delay of exactly 16 samples in every traffic run. Convergence
+       on a skewed DAC over repeated updates is not run by the bench.
+   * - O3
+     - capture, a capture late by 1.37 samples with ``DELAY_ESTIMATE`` and all coefficients exact
+   * - O4, L1
+     - ring (every register with the input idle and at full rate), update (slope read and capture
+       with the input idle, sweeps with blocks flowing), freeze (whole updates with the input idle)
+   * - O5
+     - Back-to-back blocks in workload, loaded, ring and resets exercise the bin buffer assertions,
+       and workload measures the latency
+   * - L2
+     - resets, writes during the fill and short resets during a request
+   * - L3
+     - resets, each reset alone in mid-traffic and in an update, first access after each
+   * - L4
+     - ``rx_out`` checked in every cycle of every run, through dsp_clk resets of 3.3 to 57 ns
+   * - L5
+     - occ for the dsp_clk controller and the program chain, the netlist scan and OCC scripts for
+       the rest
+   * - B1 to B3
+     - Not a bench matter
+
+Results
+-------
+
+Measured with Verilator 5.046, one thread, on the RTL of this revision with the multiplier's
+carry-save rows split for simulation as described below. The compile takes about two minutes
+and is not counted. All runs pass and take 14.8 seconds together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Run
+     - dsp_clk cycles
+     - Seconds
+     - Result
+   * - workload
+     - 3,777
+     - 0.06
+     - pass, 1.5000 samples per cycle, worst latency 333 cycles
+   * - stalls
+     - 5,389
+     - 0.05
+     - pass
+   * - stalls, seed 7
+     - 7,131
+     - 0.10
+     - pass
+   * - loaded
+     - 230,967
+     - 2.26
+     - pass
+   * - ring
+     - 95,528
+     - 0.69
+     - pass
+   * - update
+     - 353,002
+     - 2.89
+     - pass
+   * - capture
+     - 464,358
+     - 4.13
+     - pass
+   * - freeze
+     - 375,398
+     - 3.15
+     - pass
+   * - resets
+     - 182,138
+     - 1.39
+     - pass
+   * - passthrough
+     - 5,142
+     - 0.05
+     - pass
+   * - occ
+     - 5,573
+     - 0.05
+     - pass
+
+Verilator finds a combinational loop through the carry-save row array of ``complex_multiplier``
+(UNOPTFLAT on ``tree_row``), because one array holds every level of the tree. The loop is false,
+but it makes the simulation about 40 times slower. On the unchanged RTL all runs also pass, and
+they take 628 seconds together.
+Marking the array ``split_var`` and writing its two registered reads as generate loops removes
+the warning and restores the speed above.
+
+Checks seen to fail
+-------------------
+
+Each check was run once against a bad input, either a changed vector file or a fault put into a
+scratch copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad input
+     - Failing run and first message
+   * - One bit of one beat of ``workload_output.hex``
+     - workload, stalls, ring: DAC beat 1000 differs
+   * - A_I of bin 77 in ``loaded_coefficients.hex``
+     - loaded: DAC beats of the loaded blocks differ
+   * - One bit of ``engine_offset0_after_a.hex``
+     - freeze: bin 40 differs after both freezes
+   * - ``rx_out`` after one stage
+     - every run: ``rx_out`` differs from ``rx_in`` two cycles earlier
+   * - One extra dsp_clk pulse per capture
+     - occ: pulse count differs for every count
+   * - Ring node hold-off two cycles short
+     - resets: read of ID 15 cycles after a ring reset executed
+   * - Invalid ring words cleared in the node
+     - every run: ring word left changed
+   * - A false request event after a ring reset
+     - resets: ``CAPTURE_DELAY`` and ``STEP`` read the replayed values
+   * - No access ever outstanding
+     - ring: responses ``TIMEOUT``
+   * - ``samp_ready`` not held low during the fill
+     - resets: ``samp_ready`` high 49 cycles after release
+   * - ``CAPTURE_DELAY`` ignored
+     - update and capture: ``DELAY_ESTIMATE`` and coefficients differ
+   * - ID 0x1C03
+     - ring, resets: ID reads 1c03
+   * - Latency bound lowered to 330 in a scratch bench
+     - workload: input beat 88 reached the DAC after 333 cycles
+   * - Input offered in two cycles of three in a scratch bench
+     - workload: 1.3333 samples per cycle is below 1.5
+
+Not covered
+-----------
+
+The mon_clk controller's pulses cannot be seen at the ports in capture mode, so the bench does not
+count them. The engine case ``offset2`` and a freeze inside the pass B sweep are not run, to keep
+all runs within 40 seconds. Convergence over repeated updates on a skewed DAC is not run.
