@@ -346,13 +346,16 @@ module ring_target (
   logic        ref_access_write;
   logic [1:0]  ref_field;
   logic [15:0] ref_access_data;
+  logic [63:0] ref_field_mask;
+  logic [63:0] ref_field_data;
   logic [63:0] ref_merged;
   logic [15:0] ref_read_field;
 
-  always_comb begin
-    ref_merged = ref_read_data;
-    ref_merged[{ref_field, 4'd0} +: 16] = ref_access_data;
-  end
+  // The merge is a mask and a left shift. An indexed part-select on the left becomes a shift by a
+  // negative amount in Yosys, which Verilator evaluates wrongly in the flattened netlist.
+  assign ref_field_mask = 64'hFFFF << {ref_field, 4'd0};
+  assign ref_field_data = 64'(ref_access_data) << {ref_field, 4'd0};
+  assign ref_merged = (ref_read_data & ~ref_field_mask) | ref_field_data;
 
   assign ref_read_field = ref_read_data[{ref_field, 4'd0} +: 16];
 
