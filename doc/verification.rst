@@ -267,12 +267,34 @@ and is not counted. All runs pass and take 14.8 seconds together.
      - 0.05
      - pass
 
-Verilator finds a combinational loop through the carry-save row array of ``complex_multiplier``
-(UNOPTFLAT on ``tree_row``), because one array holds every level of the tree. The loop is false,
-but it makes the simulation about 40 times slower. On the unchanged RTL all runs also pass, and
-they take 628 seconds together.
-Marking the array ``split_var`` and writing its two registered reads as generate loops removes
-the warning and restores the speed above.
+The run times above were measured on the RTL in which each level of the multiplier's carry-save
+tree has its own rows. An earlier form held every level in one array, which Verilator took for a
+combinational loop, and all runs then took 628 seconds together.
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/iqpc_slice.toml --only coverage,mutants`` gave 99.6% of lines and 97.9% of
+branches over all runs, and caught 28 of 30 mutants over all modules (93.3%) and 19 of 20 in control
+logic (95.0%), with 3 others proved equivalent. Three survivors remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Survivor
+     - Why no run catches it
+   * - ``update_engine``: bit 3 of the capture time-out counter inverted
+     - The time-out fires about eight cycles off, within the 160 ns that a ring poll of ``STATUS``
+       takes, and no run waits the 65,536 cycles of a time-out.
+   * - ``synchronizer``: first stage of the ring node's response synchronizer inverted
+     - The toggle still changes once per response, so every event is still seen. Only the first
+       comparison after a ring reset differs, and the node's hold-off covers it.
+   * - ``event_synchronizer``: ``source_reset_pending`` of the capture done crossing stuck at 0
+     - It matters only when a mon_clk reset meets a done event in flight. The engine also aborts
+       on the separately synchronized mon_clk reset level, which the resets run checks.
+
+Each survivor is listed for a better test. The first needs a run that lets a capture time out.
 
 Checks seen to fail
 -------------------

@@ -1,0 +1,89 @@
+# DATABASE
+set platform_dir $::env(PLATFORM_DIR)
+set out $::env(OUT)
+
+source $platform_dir/liberty_suppressions.tcl
+read_db $out/scan.odb
+source flow/libraries.tcl
+
+# CONSTRAINTS
+# A constraint that matches nothing stops the flow.
+utl::teeStringBegin
+read_sdc $::env(SDC)
+set sdc_messages [utl::teeStringEnd]
+if {[regexp {not found|no valid objects} $sdc_messages]} {
+  error "the constraints name objects that the design lacks"
+}
+
+# WIRE MODEL
+# Layer values are the kit's. Signal wires are estimated as M3, clock wires as M5, where the
+# tree will run.
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layer M3
+set_wire_rc -clock -layer M5
+
+# FLOP SIZES
+# Each flop stays the SDFHx1 that scan replacement made. Before the tree a clock net holds up to
+# 15,000 pins, and every flop resize re-times that whole net, which stalled repair for hours.
+set_dont_use {SDFHx2_* SDFHx3_* SDFHx4_* SDFHx1_ASAP7_75t_R DFFHQNx2_* DFFHQNx3_* DFFHQNx1_ASAP7_75t_R}
+
+# ROUTING LAYERS
+# Signals use M2 to M7. The clock tree runs on M5 to M7.
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# GLOBAL PLACEMENT
+# The placement starts from the one that ordered the scan chains.
+global_placement -timing_driven -skip_initial_place -density 0.62
+
+# REPAIR
+set tie_separation 5
+repair_tie_fanout -separation $tie_separation TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation $tie_separation TIEHIx1_ASAP7_75t_L/H
+
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+set report $out/place_timing.rpt
+set channel [open $report w]
+foreach clock {dsp_clk mon_clk ring_clk scan_clk} {
+  set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    puts $channel "worst_setup_slack $clock none"
+  } else {
+    puts $channel [format "worst_setup_slack %s %.1f ps" $clock [get_property [lindex $paths 0] slack]]
+  }
+}
+puts $channel [format "tns %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $channel [format "wns %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+close $channel
+
+sta::redirect_file_append_begin $report
+report_design_area
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -path_group dsp_clk -group_path_count 100 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
+sta::redirect_file_begin $out/place_check_setup.rpt
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+sta::redirect_file_end
+
+set channel [open $out/place_check_setup.rpt r]
+set findings [string trim [read $channel]]
+close $channel
+if {$findings != ""} {
+  puts $findings
+  error "check_setup is not clean, see $out/place_check_setup.rpt"
+}
+
+write_db $out/place.odb
+write_def $out/place.def

@@ -1,0 +1,103 @@
+# SETTINGS
+set design $::env(DESIGN)
+set out $::env(OUT)
+set library_dir $::env(LIBRARY_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set hierarchical [expr {[info exists ::env(SYNTH_HIERARCHICAL)] && $::env(SYNTH_HIERARCHICAL) == 1}]
+
+# Flops are LVT, logic maps to LVT and RVT at the slow corner. SLVT stays out of synthesis so
+# that its 25% share is left whole for timing repair after the tree.
+set flop_liberty $library_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set logic_liberties {}
+foreach vt {LVT RVT} {
+  lappend logic_liberties $library_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib
+  lappend logic_liberties $library_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib
+  lappend logic_liberties $library_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib
+  lappend logic_liberties $library_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib
+}
+set macro_liberties [list \
+  $platform_dir/lib/NLDM/fakeregfile_64x64.lib \
+  $platform_dir/lib/NLDM/fakeregfile_32x46.lib \
+  $platform_dir/lib/NLDM/fakeram7_128x64.lib]
+
+# LIBRARIES
+# Kit cells that the RTL instantiates and the macros are black boxes.
+foreach liberty [concat $logic_liberties [list $flop_liberty $library_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib] $macro_liberties] {
+  yosys read_liberty -lib -overwrite $liberty
+}
+
+# READ
+# The reader elaborates flat unless asked to keep the hierarchy.
+set sources [lsort [glob rtl/*.sv]]
+set read_arguments [list --threads $::env(THREADS) --top $design]
+if {$hierarchical} {
+  lappend read_arguments --keep-hierarchy
+}
+yosys read_slang {*}$read_arguments {*}$sources
+yosys hierarchy -check -top $design
+
+# COARSE
+if {$hierarchical} {
+  yosys synth -top $design -noabc -run :fine
+} else {
+  yosys synth -top $design -flatten -noabc -run :fine
+}
+
+# Immediate assertions in the memory wrappers leave check cells behind.
+yosys chformal -remove
+yosys opt_clean
+
+# FINE
+# Adders take a Kogge-Stone carry network. The default ripple carry put 12 to 20 majority gates
+# in a row on the inverse transform's 23-bit butterflies, which missed the cycle after placement.
+yosys synth -top $design -noabc -extra-map +/choices/kogge-stone.v -run fine:check
+
+# REGISTER NAMES
+# Each flop takes the name of the register bit it drives, so equivalence and constraints can
+# match them after mapping.
+yosys splitnets
+yosys rename -wire t:\$_*DFF*
+yosys opt_clean
+
+# FLOPS
+# DFFHQx4 has no scan twin and the low-enable flops have none with QN, so only the DFFHQN family
+# is allowed.
+yosys dfflibmap -liberty $flop_liberty -dont_use DFFHQx4* -dont_use DFFL* -dont_use DFFASR* -dont_use SDF* -dont_use ICG* -dont_use DHL* -dont_use DLL*
+yosys opt
+
+# LOGIC
+set constraint_file $out/abc.constr
+set channel [open $constraint_file w]
+puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $channel "set_load 3.898"
+close $channel
+
+set abc_arguments [list -D $::env(ABC_DELAY) -constr $constraint_file]
+foreach liberty $logic_liberties {
+  lappend abc_arguments -liberty $liberty
+}
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*} {
+  lappend abc_arguments -dont_use $pattern
+}
+yosys abc {*}$abc_arguments
+yosys opt_clean
+
+# NETLIST CLEANUP
+yosys setundef -zero
+yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+yosys splitnets -ports
+yosys insbuf -buf BUFx2_ASAP7_75t_L A Y
+yosys opt_clean -purge
+yosys check -assert
+
+# REPORTS
+set stat_arguments {}
+foreach liberty [concat $logic_liberties [list $flop_liberty $library_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib] $macro_liberties] {
+  lappend stat_arguments -liberty $liberty
+}
+if {$hierarchical} {
+  yosys tee -q -o $out/synth_modules.rpt stat -top $design {*}$stat_arguments
+} else {
+  yosys tee -q -o $out/synth_stat.rpt stat -top $design {*}$stat_arguments
+  yosys write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
+}

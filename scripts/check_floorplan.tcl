@@ -1,0 +1,338 @@
+# SETTINGS
+set database $::env(CHECK_ODB)
+set utilization_low 50.0
+set utilization_high 60.0
+set halo 2.0
+set chain_spread_limit 0.05
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "PASS $message"
+}
+
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# UTILIZATION
+# Cells, taps and macros over the core, as the sign-off placement figure counts them.
+set occupied 0.0
+foreach instance [$block getInsts] {
+  set master [$instance getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+    continue
+  }
+  set occupied [expr {$occupied + double([$master getWidth]) * [$master getHeight]}]
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {100.0 * $occupied / $core_area}]
+if {$utilization < $utilization_low || $utilization > $utilization_high} {
+  fail [format "utilization %.1f%% outside %.0f to %.0f%%" $utilization $utilization_low $utilization_high]
+} else {
+  pass [format "utilization %.1f%%" $utilization]
+}
+
+# MACROS
+# Orientation follows the data flow: pins face the logic that each macro serves.
+set expected_orientation [dict create \
+  u_overlap_buffer.u_ram.u_macro MY \
+  u_fft_forward.u_lane0_delay.u_macro MY \
+  u_fft_forward.u_lane1_delay.u_macro MY \
+  u_bin_buffer.u_x_low.u_macro MY \
+  u_bin_buffer.u_x_high.u_macro MY \
+  u_coefficient_store.u_c_low.u_macro MY \
+  u_bin_buffer.u_y_low.u_macro R0 \
+  u_bin_buffer.u_y_high.u_macro R0 \
+  u_coefficient_store.u_c_high.u_macro R0 \
+  u_fft_inverse.u_lane0_delay.u_macro R0 \
+  u_fft_inverse.u_lane1_delay.u_macro R0 \
+  u_capture_memory.u_macro MY \
+  u_update_engine.u_scratch.u_macro R0]
+
+set macros {}
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] isBlock]} {
+    lappend macros $instance
+  }
+}
+if {[llength $macros] != [dict size $expected_orientation]} {
+  fail "[llength $macros] macros, expected [dict size $expected_orientation]"
+}
+
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach macro $macros {
+  set name [$macro getName]
+  set box [$macro getBBox]
+  if {![dict exists $expected_orientation $name]} {
+    fail "macro $name is not in the floorplan"
+    continue
+  }
+  if {[$macro getOrient] != [dict get $expected_orientation $name]} {
+    fail "macro $name is [$macro getOrient], expected [dict get $expected_orientation $name]"
+  }
+  if {[$macro getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is not fixed ([$macro getPlacementStatus])"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name lies outside the core"
+  }
+  foreach other $macros {
+    if {$other == $macro} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] + $halo_dbu && [$other_box xMin] < [$box xMax] + $halo_dbu &&
+        [$box yMin] < [$other_box yMax] + $halo_dbu && [$other_box yMin] < [$box yMax] + $halo_dbu} {
+      fail "macro $name is within the halo of [$other getName]"
+    }
+  }
+}
+
+# Keep-outs: no standard cell inside a macro's halo
+set intruders 0
+foreach instance [$block getInsts] {
+  set master [$instance getMaster]
+  if {[$master isBlock] || ![$instance isPlaced]} {
+    continue
+  }
+  set box [$instance getBBox]
+  foreach macro $macros {
+    set macro_box [$macro getBBox]
+    if {[$box xMin] < [$macro_box xMax] + $halo_dbu && [$macro_box xMin] - $halo_dbu < [$box xMax] &&
+        [$box yMin] < [$macro_box yMax] + $halo_dbu && [$macro_box yMin] - $halo_dbu < [$box yMax]} {
+      incr intruders
+      if {$intruders <= 5} {
+        fail "cell [$instance getName] inside the halo of [$macro getName]"
+      }
+    }
+  }
+}
+if {$intruders == 0} {
+  pass "[llength $macros] macros placed, oriented and clear of cells within $halo um"
+}
+
+# PINS
+# Side of every port, by name
+proc expected_side {name} {
+  foreach {pattern side} {
+    samp_* west dsp_clk west dsp_rst_n west
+    dac_* east
+    cap_* north mon_clk north mon_rst_n north ring_* north slice_id* north rx_in* north
+    rx_out* south scan_* south test_mode south
+  } {
+    if {[string match $pattern $name]} {
+      return $side
+    }
+  }
+  return unknown
+}
+
+set pin_failures 0
+set rx_positions [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    fail "port $name has no pin"
+    incr pin_failures
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set side unknown
+  if {[$box xMin] == [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] == [$die xMax]} {
+    set side east
+  } elseif {[$box yMax] == [$die yMax]} {
+    set side north
+  } elseif {[$box yMin] == [$die yMin]} {
+    set side south
+  }
+  set expected [expected_side $name]
+  if {$side != $expected} {
+    fail "port $name on the $side side, expected $expected"
+    incr pin_failures
+  }
+  if {$layer ni {M2 M3 M4 M5 M6 M7}} {
+    fail "port $name on $layer"
+    incr pin_failures
+  }
+  if {[regexp {^rx_(in|out)\\?\[([0-9]+)\\?\]$} $name -> direction bit]} {
+    dict set rx_positions $direction $bit [list [$box xMin] $layer]
+  }
+}
+
+# Pass-through bits run straight: each rx_out bit directly below its rx_in bit
+for {set bit 0} {$bit < 256} {incr bit} {
+  if {![dict exists $rx_positions in $bit] || ![dict exists $rx_positions out $bit]} {
+    fail "pass-through bit $bit lacks a pin"
+    incr pin_failures
+  } elseif {[dict get $rx_positions in $bit] != [dict get $rx_positions out $bit]} {
+    fail "pass-through bit $bit is not straight: in [dict get $rx_positions in $bit], out [dict get $rx_positions out $bit]"
+    incr pin_failures
+  }
+}
+if {$pin_failures == 0} {
+  pass "[llength [$block getBTerms]] ports on their sides, pass-through pins aligned"
+}
+
+# SUPPLIES
+set unconnected 0
+foreach instance [$block getInsts] {
+  foreach iterm [$instance getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] == "NULL"} {
+      incr unconnected
+      if {$unconnected <= 5} {
+        fail "supply pin [$instance getName]/[[$iterm getMTerm] getName] unconnected"
+      }
+    }
+  }
+}
+if {$unconnected == 0} {
+  pass "every supply pin connected"
+}
+
+# SCAN
+# Only the OCC control flops and the OCC program chain may stay plain flops.
+set plain 0
+set scan_flops {}
+foreach instance [$block getInsts] {
+  set master [[$instance getMaster] getName]
+  if {[string match "DFF*" $master]} {
+    if {![regexp {^u_occ_(dsp|mon|program)\.} [$instance getName]]} {
+      incr plain
+      if {$plain <= 5} {
+        fail "flop [$instance getName] ($master) has no scan twin"
+      }
+    }
+  } elseif {[string match "SDF*" $master]} {
+    lappend scan_flops $instance
+  }
+}
+if {$plain == 0} {
+  pass "[llength $scan_flops] scan flops, no plain flop outside the OCCs"
+}
+
+# Chains are traced from each scan_in pin through SI and QN
+proc port_bterm {name} {
+  set block [ord::get_db_block]
+  return [$block findBTerm [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+}
+
+# Nets reached from a net through buffers, since repair buffers long scan wires too
+proc buffered_nets {net} {
+  set reached [list $net]
+  for {set index 0} {$index < [llength $reached] && $index < 64} {incr index} {
+    foreach iterm [[lindex $reached $index] getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[string match "BUF*" [$master getName]] && [[$iterm getMTerm] getName] == "A"} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output != "NULL"} {
+          lappend reached $output
+        }
+      }
+    }
+  }
+  return $reached
+}
+
+proc next_scan_flop {net} {
+  foreach reached [buffered_nets $net] {
+    foreach iterm [$reached getITerms] {
+      if {[[$iterm getMTerm] getName] == "SI"} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  return "NULL"
+}
+
+set stitched 0
+foreach flop $scan_flops {
+  set net [[$flop findITerm SI] getNet]
+  if {$net != "NULL" && [$net getName] != "scan_tie_low"} {
+    incr stitched
+  }
+}
+
+if {$stitched == 0} {
+  puts "NOTE scan chains not stitched yet"
+} else {
+  set on_chain [dict create]
+  set dsp_lengths {}
+  for {set chain 0} {$chain < 10} {incr chain} {
+    set net [[port_bterm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set last "NULL"
+    while {$net != "NULL"} {
+      set next [next_scan_flop $net]
+      if {$next == "NULL"} {
+        break
+      }
+      if {[dict exists $on_chain [$next getName]]} {
+        fail "flop [$next getName] on two chains"
+        break
+      }
+      dict set on_chain [$next getName] $chain
+      set last $next
+      incr length
+      set net [[$next findITerm QN] getNet]
+    }
+    if {$length == 0} {
+      fail "chain $chain is empty"
+      continue
+    }
+    if {[regexp {first_stage|\.stage\\?\[0\\?\]} [$last getName]]} {
+      fail "chain $chain ends on a synchronizer first stage [$last getName]"
+    }
+    set out_net [[port_bterm "scan_out\[$chain\]"] getNet]
+    set reaches [expr {[lsearch -exact [buffered_nets [[$last findITerm QN] getNet]] $out_net] >= 0}]
+    if {!$reaches} {
+      fail "chain $chain does not reach scan_out\[$chain\]"
+    }
+    if {$chain < 8} {
+      lappend dsp_lengths $length
+    }
+    puts "chain $chain: $length flops"
+  }
+  if {[dict size $on_chain] != [llength $scan_flops]} {
+    fail "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flops on no chain"
+  }
+  if {[llength $dsp_lengths] == 8} {
+    set longest [tcl::mathfunc::max {*}$dsp_lengths]
+    set shortest [tcl::mathfunc::min {*}$dsp_lengths]
+    if {double($longest - $shortest) / $longest > $chain_spread_limit} {
+      fail "dsp_clk chains from $shortest to $longest flops, more than 5% apart"
+    } else {
+      pass "eight dsp_clk chains of $shortest to $longest flops"
+    }
+  }
+}
+
+# FLOW SETTINGS
+# Signal routing is held to M2..M7 by the flow scripts.
+set settings [open flow/place.tcl r]
+set text [read $settings]
+close $settings
+if {![regexp {set_routing_layers -signal (M[0-9])-(M[0-9])} $text -> bottom top] || $bottom != "M2" || $top != "M7"} {
+  fail "flow/place.tcl does not hold signal routing to M2-M7"
+} else {
+  pass "signal routing layers M2-M7"
+}
+
+# VERDICT
+if {$failures > 0} {
+  puts "check_floorplan: $failures failures"
+  exit 1
+}
+puts "check_floorplan: passed"
