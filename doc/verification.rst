@@ -158,10 +158,11 @@ reset is made in the first cycle in which the port can take it.
    * - ``mon_rst_n`` in mid-traffic, a monitor beat in the first cycle after it
      - Data path and ring undisturbed, ``STATUS`` idle
    * - ``mon_rst_n`` while an update waits for its capture
-     - ``BUSY`` falls with ``CAPTURE_ABORTED``, coefficients unchanged, ``CLEAR_ERRORS`` clears it,
-       a later update takes its capture and reaches pass B
-   * - No monitor beat after START
-     - ``BUSY`` at 60 us, ``CAPTURE_TIMEOUT`` and idle at 70 us
+     - ``BUSY`` falls with ``CAPTURE_ABORTED``, coefficients unchanged, ``CLEAR_ERRORS`` clears it
+   * - No monitor beat after START, with the input idle
+     - A ``STATUS`` read entering 6,654 ring cycles after START sees ``BUSY``, and one entering 16
+       cycles later sees ``CAPTURE_TIMEOUT`` with ``BUSY`` low. ``CLEAR_ERRORS`` clears it, the next
+       update takes its capture and reaches pass B, and FREEZE and its release leave it idle
    * - ``ring_rst_n`` pulses of 3 and 12 cycles, and a request of this slice held in reset
      - Every word leaves unchanged 16 cycles after it entered, the held request included
    * - ``ring_rst_n`` two cycles after a write enters
@@ -210,9 +211,10 @@ Review findings
 Results
 -------
 
-Measured with Verilator 5.046, one thread, on the RTL of this revision with the multiplier's
-carry-save rows split for simulation as described below. The compile takes about two minutes
-and is not counted. All runs pass and take 14.8 seconds together.
+Measured by ``signoff run signoff/iqpc_slice.toml --only lock,design,bench`` with Verilator 5.046,
+one thread per run. The compile takes about two minutes and is not counted. All runs pass and take
+14.2 seconds together (``rtl_simulation_s``). The figure depends on the load of the machine, and an
+earlier run of the same bench gave 19.7 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -227,44 +229,44 @@ and is not counted. All runs pass and take 14.8 seconds together.
      - 0.06
      - pass, 1.5000 samples per cycle, worst latency 333 cycles
    * - stalls
-     - 5,389
-     - 0.05
+     - 5,869
+     - 0.08
      - pass
    * - stalls, seed 7
      - 7,131
-     - 0.10
+     - 0.09
      - pass
    * - loaded
      - 230,967
-     - 2.26
+     - 1.98
      - pass
    * - ring
      - 95,528
-     - 0.69
+     - 0.75
      - pass
    * - update
-     - 353,002
-     - 2.89
+     - 353,006
+     - 2.78
      - pass
    * - capture
      - 464,358
-     - 4.13
+     - 3.72
      - pass
    * - freeze
      - 375,398
-     - 3.15
+     - 3.25
      - pass
    * - resets
-     - 182,138
-     - 1.39
+     - 179,018
+     - 1.41
      - pass
    * - passthrough
      - 5,142
-     - 0.05
+     - 0.04
      - pass
    * - occ
      - 5,573
-     - 0.05
+     - 0.07
      - pass
 
 The run times above were measured on the RTL in which each level of the multiplier's carry-save
@@ -274,27 +276,42 @@ combinational loop, and all runs then took 628 seconds together.
 Coverage and mutants
 --------------------
 
-``signoff run signoff/iqpc_slice.toml --only coverage,mutants`` gave 99.6% of lines and 97.9% of
-branches over all runs, and caught 28 of 30 mutants over all modules (93.3%) and 19 of 20 in control
-logic (95.0%), with 3 others proved equivalent. Three survivors remain.
+``signoff run signoff/iqpc_slice.toml --only coverage,mutants`` gave 99.6% of lines (1,752 of 1,759)
+and 97.9% of branches (878 of 897) over all runs. It caught 28 of 30 mutants over all modules
+(93.3%) and 19 of 20 in control logic (95.0%), with 3 others in control logic proved equivalent.
+Three survivors remain. We looked at each one in the RTL and in scratch runs, and none of them
+changes what a port shows after the resets of power-up.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 35 65
 
    * - Survivor
-     - Why no run catches it
-   * - ``update_engine``: bit 3 of the capture time-out counter inverted
-     - The time-out fires about eight cycles off, within the 160 ns that a ring poll of ``STATUS``
-       takes, and no run waits the 65,536 cycles of a time-out.
-   * - ``synchronizer``: first stage of the ring node's response synchronizer inverted
-     - The toggle still changes once per response, so every event is still seen. Only the first
-       comparison after a ring reset differs, and the node's hold-off covers it.
+     - Why no port-level test catches it
+   * - ``update_engine``: bit 3 of the capture time-out counter read inverted
+     - The counter is cleared at the capture request and compared with 0xFFFF, and nothing else
+       reads it. With bit 3 read inverted, each group of 16 counts visits the same 16 values in
+       another order and reaches the value 15 modulo 16 on the same count, so the compare still
+       matches after exactly 65,535 increments. The time-out comes in the same cycle. A scratch
+       run that delayed the ring clock in 1 ns steps around the time-out read the same ``STATUS``
+       at every step with and without the mutant. Proving this takes 65,536 steps, more than the
+       equivalence check tries.
+   * - ``synchronizer``: first stage of the toggle synchronizer in the ring node's response crossing
+       inverted
+     - The destination compares the synchronized toggle with its previous value, which it reloads
+       from the same output in every cycle, so an inverted level gives the same changes and the same
+       events. Only the first comparison after power-up, before the chain has been clocked through,
+       can differ. That happens while ``ring_rst_n`` is still low from power-up, and the node
+       executes nothing until 15 cycles after the reset ends. The resets run also covers a ring
+       reset after odd and even numbers of accesses and reads entering 14 to 17 cycles after it.
    * - ``event_synchronizer``: ``source_reset_pending`` of the capture done crossing stuck at 0
-     - It matters only when a mon_clk reset meets a done event in flight. The engine also aborts
-       on the separately synchronized mon_clk reset level, which the resets run checks.
-
-Each survivor is listed for a better test. The first needs a run that lets a capture time out.
+     - A mon_clk reset raises the source flag directly while it is asserted. The pending bit only
+       remembers a reset that starts and ends while the acknowledge of the previous handshake is
+       still high, about four mon_clk cycles after an earlier reset. The toggle is then already 0,
+       and ``capture_control`` has just been reset, so it cannot send a done event before a new
+       capture request and 64 beats, long after the skipped handshake would have ended. The engine
+       learns of that reset through its own synchronized copy. The destination therefore sees the
+       same events with and without the mutant.
 
 Checks seen to fail
 -------------------
@@ -336,10 +353,19 @@ scratch copy of the RTL.
      - workload: input beat 88 reached the DAC after 333 cycles
    * - Input offered in two cycles of three in a scratch bench
      - workload: 1.3333 samples per cycle is below 1.5
+   * - Time-out compare at 0xFFF7 in a scratch copy of ``update_engine``, eight cycles early
+     - resets: ``STATUS`` just before the capture time-out is a5020021
+   * - Both time-out polls 16 ring cycles earlier in a scratch bench, as for a time-out 160 cycles
+       late
+     - resets: ``STATUS`` just after the capture time-out is a5020003
 
 Not covered
 -----------
 
 The mon_clk controller's pulses cannot be seen at the ports in capture mode, so the bench does not
-count them. The engine case ``offset2`` and a freeze inside the pass B sweep are not run, to keep
-all runs within 40 seconds. Convergence over repeated updates on a skewed DAC is not run.
+count them. The bench does not check that ``BUSY`` and ``CAPTURE_TIMEOUT`` change in the same cycle.
+In a scratch run with the ring clock delayed by 7 ns we read ``STATUS`` as 0x0001 once, with
+``BUSY`` already low and ``CAPTURE_TIMEOUT`` not yet set. The engine case ``offset2`` and a freeze
+inside the pass B sweep are not run, to keep all runs within 40 seconds. Convergence over repeated
+updates on a skewed DAC is not run. No run meets a mon_clk reset with a capture done event in flight
+and then checks a further update bit-exact.

@@ -876,6 +876,11 @@ module iqpc_slice_tb;
   localparam int ENGINE_POLLS = 1200;
   real start_time;
 
+  // With the input idle a STATUS read entering 6,654 ring cycles after the START word still sees
+  // BUSY, and one entering a cycle later sees the time-out. This was measured, and it covers the
+  // 885-cycle coefficient slope, the crossings and the 65,536 cycles.
+  localparam int TIMEOUT_LAST_BUSY = 6654;
+
   task automatic engine_start();
     ring_write(REGISTER_CONTROL, CONTROL_START);
     start_time = $realtime;
@@ -1515,6 +1520,9 @@ module iqpc_slice_tb;
     logic [15:0] status;
     logic [32:0] seen;
     logic [32:0] word;
+    int start_entry;
+    int before_tag;
+    int after_tag;
 
     scan_clock_enable = 1'b1;
     ring_background = 1'b1;
@@ -1623,32 +1631,37 @@ module iqpc_slice_tb;
     ring_write(REGISTER_CONTROL, CONTROL_CLEAR_ERRORS);
     ring_read_expect(REGISTER_STATUS, STATUS_READY);
 
-    // CAPTURE TIME-OUT
-    // no monitor beat comes, so the engine gives up 65,536 cycles after its request
-    capture_garbage = 1'b0;
-    engine_start();
-    wait_after_start(60000.0);
-    ring_read_expect(REGISTER_STATUS, STATUS_READY | STATUS_BUSY);
-    wait_after_start(70000.0);
-    ring_read_expect(REGISTER_STATUS, STATUS_READY | STATUS_CAPTURE_TIMEOUT);
-    ring_write(REGISTER_CONTROL, CONTROL_CLEAR_ERRORS);
-    ring_read_expect(REGISTER_STATUS, STATUS_READY);
-    capture_garbage = 1'b1;
-
     // traffic stops before the coefficients change
     stream_refill = 1'b0;
     player_mode = PLAYER_OFF;
     wait_dsp(800);
 
-    // WRITES DURING THE IDENTITY FILL
-    phase("writes during the identity fill");
-    // the offsets cross the end of the fill as the ring node sees it
-    for (int offset = 0; offset <= 140; offset += 10) begin
-      write_during_fill(real'(offset));
-    end
-
-    // an update after the abort takes its capture and reaches pass B
+    // CAPTURE TIME-OUT
+    // No monitor beat comes, so the engine gives up 65,536 cycles after its request. With the
+    // input idle the request comes a fixed time after START, so one poll lands just before the
+    // time-out and the next one 16 ring cycles later.
+    phase("capture time-out");
     capture_garbage = 1'b0;
+    ring_transfer(ring_request_word(1'b1, REGISTER_CONTROL, CONTROL_START), RING_RESPONSE, seen);
+    start_entry = ring_entry_cycle[(ring_next_tag + 255) % 256];
+    check_equal("response to START", 64'(seen[31:0]),
+                64'({OPCODE_RESPONSE_OK, slice_id, REGISTER_CONTROL, CONTROL_START}));
+    ring_read_expect(REGISTER_STATUS, STATUS_READY | STATUS_BUSY);
+    ring_post_at(ring_request_word(1'b0, REGISTER_STATUS, 16'd0), RING_RESPONSE, start_entry + TIMEOUT_LAST_BUSY,
+                 before_tag);
+    ring_post_at(ring_request_word(1'b0, REGISTER_STATUS, 16'd0), RING_RESPONSE,
+                 start_entry + TIMEOUT_LAST_BUSY + RING_LATENCY, after_tag);
+    ring_wait_result(before_tag, seen);
+    check_equal("STATUS just before the capture time-out", 64'(seen[31:0]),
+                64'({OPCODE_RESPONSE_OK, slice_id, REGISTER_STATUS, STATUS_READY | STATUS_BUSY}));
+    ring_wait_result(after_tag, seen);
+    check_equal("STATUS just after the capture time-out", 64'(seen[31:0]),
+                64'({OPCODE_RESPONSE_OK, slice_id, REGISTER_STATUS, STATUS_READY | STATUS_CAPTURE_TIMEOUT}));
+    @(negedge ring_domain_clock);
+    ring_write(REGISTER_CONTROL, CONTROL_CLEAR_ERRORS);
+    ring_read_expect(REGISTER_STATUS, STATUS_READY);
+
+    // an update after the abort and the time-out takes its capture and reaches pass B
     ring_write(REGISTER_CAPTURE_MODE, 16'd0);
     engine_start();
     wait_after_start(CAPTURE_SETTLE_NS);
@@ -1657,10 +1670,20 @@ module iqpc_slice_tb;
     end
     capture_wait_sent();
     status_wait(STATUS_PASS_B, STATUS_PASS_B, ENGINE_POLLS, status);
-    check_equal("STATUS in pass B of an update that follows an abort", 64'(status),
+    check_equal("STATUS in pass B of an update that follows a time-out", 64'(status),
                 64'(STATUS_READY | STATUS_BUSY | STATUS_PASS_B));
     ring_write(REGISTER_CONTROL, CONTROL_FREEZE);
     ring_read_expect(REGISTER_STATUS, STATUS_READY | STATUS_FROZEN);
+    ring_write(REGISTER_CONTROL, 16'd0);
+    ring_read_expect(REGISTER_STATUS, STATUS_READY);
+    capture_garbage = 1'b1;
+
+    // WRITES DURING THE IDENTITY FILL
+    phase("writes during the identity fill");
+    // the offsets cross the end of the fill as the ring node sees it
+    for (int offset = 0; offset <= 140; offset += 10) begin
+      write_during_fill(real'(offset));
+    end
   endtask
 
   // TEST: PASSTHROUGH
