@@ -28,8 +28,9 @@ source $constraint_directory/ports.sdc
 
 # SCAN PORTS
 # The chains shift only in shift mode, where scan_in and scan_out are timed against scan_clk. In
-# this mode scan_en is 0, so no flop takes its scan input, and nothing outside samples scan_out.
-set_false_path -from [get_ports {scan_in*}]
+# this mode the test controller holds scan_in at 0 and scan_en is 0, so no flop takes its scan
+# input.
+set_case_analysis 0 [get_ports {scan_in*}]
 # chain ends, sampled only in shift mode
 set_false_path -to [get_ports {scan_out*}]
 

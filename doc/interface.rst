@@ -190,7 +190,8 @@ both stages and adds no logic between them.
 Test ports
 ----------
 
-``test_mode`` selects the test clocking and is held static in each mode. In shift mode
+``test_mode`` selects the test clocking and is held static in each mode. In functional mode
+``scan_en`` and every bit of ``scan_in`` must be held at 0, and ``scan_out`` carries no meaning. In shift mode
 (``test_mode`` = 1, ``scan_en`` = 1) every domain is clocked by ``scan_clk`` and the eleven chains
 shift from ``scan_in`` to ``scan_out``. In capture mode (``test_mode`` = 1, ``scan_en`` = 0) the
 clock controllers on dsp_clk and mon_clk give their programmed number of functional clock pulses,

@@ -13,29 +13,33 @@ Size
 The core is sized from the scan netlist, because replacing each DFFHQNx1 (0.29 um2) by an
 SDFHx1 (0.36 um2) adds about 9% to the cell area. The starting utilization is 52% of the core,
 counted as cells and macros over the core, and the core is 1.3 times as tall as it is wide.
-The die adds a margin of 2.16 um (eight rows) on each side for the pins.
+The die adds a margin of 2.16 um (eight rows) on each side for the pins. The figures below are
+those of run P4 in the placement record.
 
 =================================  ===============================
 Item                               Value
 =================================  ===============================
-Cells after synthesis              109,196 (13 of them macros)
-Flops                              17,129, of which 16 stay plain
-Vt mix after synthesis             88,127 RVT, 21,056 LVT, no SLVT
-Cell area after scan replacement   16,628 um2
+Cells after synthesis              112,080 (13 of them macros)
+Flops                              17,131, of which 16 stay plain
+Vt mix after synthesis             91,161 RVT, 20,906 LVT, no SLVT
+Cell area after scan replacement   16,879 um2
 Macro area                         2,642 um2
-Core                               168.858 x 219.240 um (37,020 um2)
-Die                                173.178 x 223.560 um
+Core                               169.938 x 220.860 um (37,533 um2)
+Die                                174.258 x 225.180 um
 Utilization at the floorplan       52.0%
 =================================  ===============================
 
 Synthesis maps the logic to LVT and RVT at the slow corner. ABC is given a delay target of
 750 ps, the 1000 ps period less about 250 ps for the wires, derates, uncertainty and setup time
 that it does not see. With a target of 1000 ps it left 23-bit ripple carries that missed by
-194 ps after placement; with 750 ps the worst miss fell to 76 ps at 0.5% less area. SLVT is kept
+194 ps after placement; with 750 ps the worst miss fell to 76 ps at 0.5% less area. Adders are
+mapped with the Kogge-Stone carry network of the Yosys library, because the default ripple carry
+left 20 majority gates in a row in the inverse transform's butterflies (run P3 of the placement
+record). That cost 2.6% more cells. SLVT is kept
 out of synthesis so that the 25% that the specification allows is left whole for timing repair
 after the clock tree.
 
-The cell count by unit comes from a second synthesis pass that keeps the hierarchy. It counts
+The cell count by unit comes from a second synthesis pass that keeps the hierarchy, here of run P3. It counts
 11% more cells than the flat netlist, because nothing is optimized across unit boundaries there.
 
 =====================  =======  ============

@@ -1,0 +1,74 @@
+Runs
+====
+
+One row per run that decided something. Timing is worst setup slack and total negative slack of
+dsp_clk at SS with 5% derates and ideal clocks, from the flow's own report. Hold, overflow and DRC
+are not measured before routing. Area is the placed design area of the flow's report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 12 12 10 10 10 12 10
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 21,400 (cells)
+     - synthesis_first
+   * - P1
+     - detailed placement
+     - -193.7
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 20,295
+     - placement_first
+   * - P2
+     - detailed placement
+     - -76
+     - not kept
+     - not run
+     - not run
+     - not run
+     - not kept
+     - placement_first
+   * - P3
+     - detailed placement
+     - -61.7
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 20,147
+     - placement_first
+   * - P4
+     - detailed placement
+     - -10.9
+     - not kept
+     - not run
+     - not run
+     - not run
+     - 20,350
+     - placement_first
+   * - P5
+     - detailed placement
+     - +5.3
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 20,349
+     - placement_first

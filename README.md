@@ -1,0 +1,83 @@
+# IQPC slice
+
+The IQPC slice is a frequency-domain transmit I/Q skew and imbalance precompensator for one of the
+48 transform slices of a 200G coherent DSP. It takes two 10-bit complex samples per beat, transforms
+overlapping 128-point blocks, corrects every bin together with the conjugate of its mirror bin
+(a widely linear 2x2 correction per bin), transforms back and sends two 8-bit complex samples per
+beat to the DAC interface at 1.5 samples per cycle. A slow update engine adapts the coefficients
+from a captured monitor-receiver block, and firmware reaches it over a register ring. The block is
+built flat as `iqpc_slice` on ASAP7 at 1.0 GHz with 13 SRAM macros.
+
+![Placed layout](runs/place.png)
+
+**Status: not signed off.** The design has been taken through placement only. Routing, GDS and the
+full sign-off run are open, and the cell count is about twice the planned 53,000.
+
+## Targets and results
+
+| Target | Requirement | Measured | Source |
+|---|---|---|---|
+| Throughput | at least 1.5 samples per cycle | 1.5 | bench run `test=workload`, `signoff --only bench` |
+| Latency, input beat to output beat | at most 420 dsp_clk cycles | 333 | bench run `test=workload` |
+| Setup at SS 0.63 V 100 C, 5% OCV, every mode | slack not negative | func after placement, ideal clocks: dsp_clk +5.3 ps, mon_clk +520 ps, ring_clk +5,173 ps; shift and capture not run | run P5, `runs/placement_first.rst` |
+| Hold at SS and FF | slack not negative | not run (no clock tree) | |
+| Uncertainty (30 ps dsp_clk, 35 ps mon_clk, 3% others, 10 ps hold) | as stated | set in `constraints/`; `signoff --early` sdc check passes | run P5 |
+| Skew and insertion per fast domain | at most 80 ps and 350 ps | not built (no clock tree) | |
+| SLVT share | at most 25% of cells | 0% | run P5 |
+| Static IR drop per rail | at most 3% | not run | |
+| dsp_clk scan chains | eight within 5% in length, one per other domain | eight of 2,040 flops; mon_clk 186, ring_clk 609, OCC program 4; scan shift simulation not run | run P5 |
+| OCC pulses in netlist simulation | exactly the programmed pulses, none in shift | RTL bench run `test=occ` passes; netlist simulation not run | |
+| Starting utilization and outline | 52%, about 1:1.3 | 52.0% at the floorplan, 54.2% placed; core 169.9 x 220.9 um | run P5 |
+| Size | about 53,000 placed instances | 112,080 cells after synthesis | run P4, `runs/synthesis_first.rst` |
+| Coverage | 90% of lines and branches | 99.6% and 97.9% | `signoff --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | `signoff --only mutants` |
+| Sign-off | SIGNOFF PASS | not run in full (no routed layout) | |
+
+## Open items
+
+- The layout has been taken through detailed placement only. Clock trees, routing, GDS, hold at
+  both corners, the shift and capture modes after placement, IR drop and the full `signoff` run
+  are still to come, with the scan shift simulation, the netlist simulation of the clock
+  controllers and the four-state reset simulation.
+- The synthesized netlist has 112,080 cells, about twice the planned 53,000. Fifteen complex
+  multipliers make up most of it (`runs/synthesis_first.rst`). POINTS = 1 would halve the
+  throughput below the required 1.5 samples per cycle, so it was not built.
+- Three mutants survive, each explained in `doc/verification.rst`.
+- The same-address assertion of a memory wrapper fires when a simulation starts with every flop
+  at 1, in the cycles before the reset synchronizer has asserted reset. The default start and the
+  netlists (which carry no assertions) are not affected.
+- STATUS can show BUSY low one ring read before CAPTURE_TIMEOUT is set.
+- RTL freeze is not declared.
+- `make ci` takes about 45 minutes on this machine, against an aim of 20, mostly in placement of
+  the full design.
+
+## Using the repository
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs `signoff run signoff/iqpc_slice.toml --only lock,design,bench,mutants`, the model checks,
+the flow from synthesis through placement with the floorplan check, and `signoff run --early` on the
+placed database.
+
+| Target | What it builds |
+|---|---|
+| `make synth` | Yosys netlist `build/iqpc_slice/synth.v` and the cell count by module |
+| `make floorplan`, `make pdn`, `make place` | OpenROAD databases, one per stage |
+| `make ci` | the checks above |
+
+Required tools: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
+Python 3 with NumPy, GNU make, the ASAP7 kit of OpenROAD-flow-scripts at `$FLOW_HOME`, and the
+`signoff` command, which is the project's sign-off. Only a `SIGNOFF PASS` of `signoff` counts as
+signed off.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the floorplan and clocking
+- `doc/interface.rst`: ports, protocols, resets and the register ring
+- `doc/ring_map.rst`: the ring map
+- `doc/occ_programming.rst`: the clock controller programming note
+- `doc/design_review.rst`: review findings and the test or run that covers each
+- `doc/verification.rst`: the bench and its runs
+- `runs/`: the run table and run records
