@@ -100,6 +100,15 @@ both against scan_clk. P5 is the same netlist placed with these constraints:
 Every clock meets setup after placement at SS in func mode. ``check_setup`` is clean, and the
 layout picture in ``runs/place.png`` is of P5.
 
+Floorplan check
+---------------
+
+``scripts/check_floorplan.tcl`` passed on P5 (utilization 54.2%, 13 macros placed and oriented,
+757 ports on their sides, every supply pin connected, 17,115 scan flops, eight dsp_clk chains of
+2,040 flops, signal layers M2 to M7). On a scratch copy with X-low turned to R0 and
+``samp_data[3]`` moved to the east edge it failed with exit status 1. ``signoff run --early`` on
+P5 passed lock, placement (taps), exceptions, constrained and sdc in all three modes.
+
 Not checked
 -----------
 
