@@ -48,8 +48,8 @@ full sign-off run are open, and the cell count is about twice the planned 53,000
   netlists (which carry no assertions) are not affected.
 - STATUS can show BUSY low one ring read before CAPTURE_TIMEOUT is set.
 - RTL freeze is not declared.
-- `make ci` takes about 45 minutes on this machine, against an aim of 20, mostly in placement of
-  the full design.
+- `make ci` took 1,427 s (24 minutes) in a clean clone on this machine, with other jobs running,
+  against an aim of 20 minutes. Most of it is synthesis and placement of the full design.
 
 ## Using the repository
 
