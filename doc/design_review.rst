@@ -39,8 +39,9 @@ in ``design.json`` and are described in *Verification*.
      - serious
      - The engine estimates the common delay from the phase slope of M[k] conj(R[k]) and derotates
        M[k] before forming the error.
-     - ``model/closed_loop.py`` with offsets of 0, 1, 2 and 1.37 samples. Bench run
-       ``test=update`` on the offset-0, offset-2 and fractional engine vectors.
+     - ``model/closed_loop.py`` with offsets of 0, 1, 2 and 1.37 samples. Bench runs
+       ``test=update`` (offset 0) and ``test=capture`` (a capture late by 1.37 samples), bit-exact
+       against the engine model. The offset-2 vectors are generated but not run.
    * - O4, L1
      - With no input no correction sweep runs, so a snooped coefficient read, the apply sweep and
        freeze wait for ever and the fixed-latency ring node misses its slot.

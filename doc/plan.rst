@@ -150,7 +150,10 @@ is booked here.
      - 319
      - limit 420
 
-The bench measures the latency of every sample in its workload run and checks it against 420.
+The bench measures the latency of every sample in its workload run and checks it against 420. The
+run measured 333 cycles for the worst sample. The table's first entry assumes that the 48 new beats
+arrive evenly spread, and the 14 cycles between the table and the measurement have not been broken
+down further.
 
 .. include:: plan/numbers.rst
 
