@@ -52,27 +52,54 @@ scan: $(OUT)/scan.odb
 
 place: $(OUT)/place.odb
 
-$(OUT)/synth.v: $(RTL) flow/synth.tcl $(LIBRARIES)
+# CONTENT STAMPS
+# Each stage depends on a stamp that holds the checksum of its own inputs and settings, and the
+# stamp is rewritten only when that checksum changes. A fresh checkout over a kept build folder
+# then reruns only the stages whose inputs changed in content.
+STAMPS := $(OUT)/stamps
+
+define write_stamp
+	@mkdir -p $(@D)
+	@{ cat $^; echo "$(1)"; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.md5: $(RTL) flow/synth.tcl
+	$(call write_stamp,ABC_DELAY=$(ABC_DELAY))
+
+$(STAMPS)/floorplan.md5: flow/floorplan.tcl flow/scan_replace.tcl flow/libraries.tcl
+	$(call write_stamp,)
+
+$(STAMPS)/pdn.md5: flow/pdn.tcl
+	$(call write_stamp,)
+
+$(STAMPS)/scan.md5: flow/scan_stitch.tcl
+	$(call write_stamp,)
+
+$(STAMPS)/place.md5: flow/place.tcl flow/libraries.tcl flow/layout_image.py $(CONSTRAINTS)
+	$(call write_stamp,SDC=$(SDC))
+
+$(OUT)/synth.v: $(STAMPS)/synth.md5 | $(LIBRARIES)
 	@mkdir -p $(OUT)/logs
 	/usr/bin/time -f "synthesis %e s" -o $(OUT)/synth_time.txt \
 	  $(YOSYS) -q -l $(OUT)/logs/synth.log -c flow/synth.tcl
 	@cat $(OUT)/synth_time.txt
 
 # A second pass keeps the hierarchy only for the cell count by module.
-$(OUT)/synth_modules.rpt: $(RTL) flow/synth.tcl $(LIBRARIES)
+$(OUT)/synth_modules.rpt: $(STAMPS)/synth.md5 | $(LIBRARIES)
 	@mkdir -p $(OUT)/logs
 	SYNTH_HIERARCHICAL=1 $(YOSYS) -q -l $(OUT)/logs/synth_modules.log -c flow/synth.tcl
 
-$(OUT)/floorplan.odb: $(OUT)/synth.v flow/floorplan.tcl flow/scan_replace.tcl flow/libraries.tcl
+$(OUT)/floorplan.odb: $(OUT)/synth.v $(STAMPS)/floorplan.md5
 	$(OPENROAD) -log $(OUT)/logs/floorplan.log flow/floorplan.tcl
 
-$(OUT)/pdn.odb: $(OUT)/floorplan.odb flow/pdn.tcl
+$(OUT)/pdn.odb: $(OUT)/floorplan.odb $(STAMPS)/pdn.md5
 	$(OPENROAD) -log $(OUT)/logs/pdn.log flow/pdn.tcl
 
-$(OUT)/scan.odb: $(OUT)/pdn.odb flow/scan_stitch.tcl
+$(OUT)/scan.odb: $(OUT)/pdn.odb $(STAMPS)/scan.md5
 	$(OPENROAD) -log $(OUT)/logs/scan.log flow/scan_stitch.tcl
 
-$(OUT)/place.odb: $(OUT)/scan.odb flow/place.tcl flow/libraries.tcl $(SDC) $(CONSTRAINTS)
+$(OUT)/place.odb: $(OUT)/scan.odb $(STAMPS)/place.md5
 	$(OPENROAD) -log $(OUT)/logs/place.log flow/place.tcl
 	openroad -python -no_init -exit flow/layout_image.py $@ $(OUT)/place.png
 
