@@ -38,7 +38,7 @@ $(LIBRARY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # STAGES
-.PHONY: all synth floorplan pdn scan place ci-flow check early model-check function-check ci clean
+.PHONY: all synth floorplan pdn scan place ci-flow check early model-check function-check dft-check ci clean
 
 all: place
 
@@ -109,6 +109,13 @@ check: $(OUT)/place.odb scripts/check_floorplan.tcl
 
 early: $(OUT)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/place.odb -j $(THREADS) --out $(BUILD)/signoff/early
+
+# Scan shift through every chain, clock controller pulses and the four-state reset run on the
+# placed netlist. They take about 25 minutes together, so they run with the full build, not in CI.
+dft-check: $(OUT)/place.odb
+	$(PYTHON) scripts/scan_shift/run.py $(OUT)/place.odb
+	$(PYTHON) scripts/occ_pulses/run.py $(OUT)/place.odb
+	$(PYTHON) scripts/reset_xcheck/run.py $(OUT)/place.odb
 
 # The generators rewrite the committed vectors, so a difference means they are stale.
 model-check:

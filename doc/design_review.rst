@@ -79,7 +79,9 @@ in ``design.json`` and are described in *Verification*.
      - serious
      - The OCC's own control flops are never scanned, and its counter is held clear while the
        synchronized scan_en is 1.
-     - Open: the netlist OCC simulation and the scan shift simulation come with scan stitching.
+     - ``scripts/occ_pulses/run.py`` (exact pulses per capture for counts 1 to 4, none in shift)
+       and ``scripts/scan_shift/run.py`` (every chain shifts at its length, the OCC flops on none of
+       the stitched chains) on the placed netlist of run P5. To be repeated on the routed netlist.
    * - B1
      - Port registers must arrive within 50 ps of the mean clock arrival, and edge registers are the
        far leaves of a mid-west tree.

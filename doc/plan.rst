@@ -168,3 +168,5 @@ down further.
 .. include:: plan/clocking.rst
 
 .. include:: plan/floorplan.rst
+
+.. include:: plan/dft_checks.rst

@@ -1,0 +1,189 @@
+Test checks on the netlist
+==========================
+
+Three scripts simulate the scan-inserted netlist in Icarus Verilog with the kit's cell models and
+our own macro models. The scan shift check moves a pattern through all eleven chains, the OCC
+check counts the capture pulses at both clock controllers, and the reset check shows that no
+control output is unknown after reset when the simulation starts from an all-X state. Each script
+runs from the repository root with one command and exits non-zero on a failure.
+
+=======================================  ===================================================
+Command                                  Check
+=======================================  ===================================================
+``python3 scripts/scan_shift/run.py``    every chain shifts a random pattern at its length
+``python3 scripts/occ_pulses/run.py``    pulses per capture and in shift at both OCCs
+``python3 scripts/reset_xcheck/run.py``  no unknown control output after reset
+=======================================  ===================================================
+
+Each takes the placed database or a Verilog netlist as its argument (or ``NETLIST``), by default
+``build/iqpc_slice/place.odb``, and works in a folder beside it (``--work`` moves it). The scan
+shift check reads ``scan_chains.rpt`` beside the database unless ``--report`` names another.
+Icarus runs on one thread, so the three can run side by side. The scan shift check takes 12 to
+14 minutes and the reset check about 10, too long for the continuous integration run, so they
+belong with the full sign-off build.
+
+Netlist and models
+------------------
+
+From a database the scripts write the netlist with OpenROAD's ``write_verilog``. The kit ships
+behavioural models for its RVT cells only, so the simulated copy of the netlist names each LVT cell
+by its RVT twin, which has the same function. The models are read from
+``$FLOW_HOME/platforms/asap7/verilog/stdcell`` at run time (the five library files and
+``empty.v``). The kit's ``dff.v`` is left out, because it is a two-state stand-in that defines
+the same flop names as the four-state models. The SRAM macros use the models in ``tb/macros``.
+
+Icarus runs the models without delays and ignores their timing checks. Every flop and latch
+starts unknown, and so do the macro arrays, which is the all-X start that the reset check needs.
+The flops are the kit's table-defined primitives, which keep an unknown unless a clean clock edge
+loads a known value.
+
+The top-level ports of the written netlist are single bits (``scan_out[3]``). The scripts gather
+them back into the vectors of the interface for the testbenches.
+
+Scan shift
+----------
+
+The chains are first traced in the netlist. From each ``scan_in`` pin the trace follows SI pins
+through buffers and inverters to the next SDFH and ends at the matching ``scan_out`` pin. A stage
+with no successor or with two fails, and so does a chain that ends on the wrong pin. Every SDFH of
+the netlist must lie on one of chains 0 to 9. The traced lengths must equal those of the
+stitcher's report. Chain 10 is the OCC program register, counted as the plain flops of
+``u_occ_program``, and it does not invert.
+
+SDFH has only QN, so a chain inverts when its length is odd. The eight dsp_clk chains and the
+mon_clk chain have even lengths and pass the pattern unchanged, and the ring_clk chain inverts it.
+
+The testbench holds ``test_mode`` and ``scan_en`` at 1 and runs dsp_clk, mon_clk and ring_clk at
+their functional periods, because the OCC control logic runs on the fast clocks. It drives a
+random 11-bit word on ``scan_in`` at each falling edge of the 10 ns scan_clk, for the longest
+chain plus 256 cycles. With scan_clk low it compares each ``scan_out`` bit with the bit that
+entered the chain its length earlier, inverted if the chain inverts. Before that point the output
+must still be unknown, which holds the chain to its exact length from the all-X start.
+
+The run below is on the database after detailed placement with 17,115 scan flops and 16 plain
+flops (the OCC control and program registers).
+
+=====  =========  ======  ========  ============  ===========  ==========================
+Chain  Domain     Length  Inverts   Bits checked  Mismatches   Known before its length
+=====  =========  ======  ========  ============  ===========  ==========================
+0-7    dsp_clk    2,040   no        257 each      0            0
+8      mon_clk    186     no        2,111         0            0
+9      ring_clk   609     yes       1,688         0            0
+10     scan_clk   4       no        2,293         0            0
+=====  =========  ======  ========  ============  ===========  ==========================
+
+The run shifted 2,296 cycles (23 us of simulated time). It took 720 s, of which 14 s were the
+Icarus build and 703 s the simulation. An earlier run of the same check took 816 s.
+
+OCC pulses
+----------
+
+The OCC outputs are the nets behind the output pins of ``u_occ_dsp.u_clock_mux.u_mux`` and
+``u_occ_mon.u_clock_mux.u_mux``. The script finds them by instance name, because the flow names
+the nets after their loads (``u_bin_buffer.clk`` and ``u_capture_control.mon_clk`` in this run).
+
+The testbench follows the sequence of the OCC programming note. Each capture shifts eight
+scan_clk cycles with the two counts in the last four bits of chain 10, lowers ``scan_en`` with
+scan_clk low, waits 40 ns with dsp_clk at 1.0 ns and mon_clk at 1.25 ns, and raises ``scan_en``
+again. It asserts:
+
+- exactly the programmed number of rising edges at each OCC output in the capture window
+- consecutive capture pulses one fast period apart
+- in shift, one OCC edge for each scan_clk edge and no OCC edge without a scan_clk edge
+- no unknown value at either OCC output in shift or capture
+- the first four bits unloaded on ``scan_out[10]`` equal the counts loaded for the previous capture
+
+=======  ====================  ===========  ====================  ===========
+Capture  dsp_clk programmed    dsp pulses   mon_clk programmed    mon pulses
+=======  ====================  ===========  ====================  ===========
+0        1                     1            4                     4
+1        2                     2            3                     3
+2        3                     3            2                     2
+3        4                     4            1                     1
+4        1                     1            1                     1
+5        2                     2            2                     2
+6        3                     3            3                     3
+7        4                     4            4                     4
+=======  ====================  ===========  ====================  ===========
+
+Each shift gave 8 scan_clk edges at both OCC outputs and no fast edge. The run took 39 s, of
+which 13 s were the build and 22 s the simulation.
+
+Reset from an all-X start
+-------------------------
+
+The testbench starts in functional mode (``test_mode`` and ``scan_en`` at 0, ``scan_in`` at 0)
+with every data input at 0 and the three resets low. dsp_clk, mon_clk and ring_clk run at their
+functional periods. After 200 ns (20 ring_clk cycles, enough for the ring line to carry known
+words to its end) all three resets are released. From then on ``samp_ready`` and ``dac_valid``
+are sampled on every falling dsp_clk edge and ``ring_out_valid`` on every falling ring_clk edge,
+and none may be unknown. ``samp_ready`` must also rise within 400 cycles, after the identity fill.
+Each reset is then applied alone in mid-run (dsp_rst_n for 20 ns, mon_rst_n for 20 ns,
+ring_rst_n for 50 ns) while the sampling goes on.
+
+The testbench then enters shift and shifts zeros. The data path and delay-line flops have no
+reset, so a chain's output may stay unknown until the zeros have passed all of its flops. From
+that point on every ``scan_out`` bit must be known. By default the shift runs for the longest
+chain plus four cycles (``--shift-cycles`` shortens it).
+
+================================================  ==========================================
+Item                                              Result
+================================================  ==========================================
+``samp_ready`` samples (dsp_clk)                  1,357, none unknown, 1,205 high
+``dac_valid`` samples (dsp_clk)                   1,357, none unknown, none high
+``ring_out_valid`` samples (ring_clk)             136, none unknown, none high
+``samp_ready`` rise after the reset release       68 dsp_clk cycles
+``scan_out`` unknown on entry to shift            6 of 11 (chains 2, 4, 5, 6, 7 and 10)
+``scan_out`` unknown after the chain's length     none, in 2,044 shift cycles
+================================================  ==========================================
+
+Flops without reset still hold unknowns when shift starts, which is why six outputs are unknown
+on entry. Chain 10 is first known after its four flops, chains 2, 4, 5 and 6 within 164 shifts
+and chain 7 after 443. The run took 625 s, of which 19 s were the build. A run with 20 shift
+cycles took 176 s of simulation, so most of the time is the shift.
+
+The synthesized netlist has no scan flops, so the script skips the shift part there. Its
+functional part gave the same figures as the placed netlist (no unknown sample, ``samp_ready``
+high 68 cycles after the release) in 124 s.
+
+Failure runs
+------------
+
+Each check was run once on a bad input made from the same netlist, and failed with exit code 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Bad input
+     - Result
+   * - Chain 3 skips one flop (stage 502 takes its SI from stage 500)
+     - the trace stops with two successors after stage 500
+   * - The chain report states 187 flops for chain 8
+     - chain 8 holds 186 flops, against the report
+   * - One flop of chain 5 with SE tied low
+     - chain 5 unknown at all 257 checked bits, the other ten chains pass
+   * - An added flop holds the dsp_clk gate enable one cycle longer
+     - 8 of 8 captures fail, with 2, 3, 4 and 5 dsp_clk pulses for counts 1 to 4
+   * - The ``samp_ready`` flop of the overlap buffer loads its own output, so reset never reaches it
+     - ``samp_ready`` unknown at 1,667 of 1,689 samples and never high
+
+The flop with SE tied low is a synchronizer's second stage, so in shift it loads the unknown first
+stage and passes an unknown down the rest of the chain. The chain trace cannot see this fault,
+because its SI connection is intact.
+
+Not checked
+-----------
+
+- Delays. The simulation is zero-delay, so shift hold times, clock skew between chain segments
+  and the glitch-free switch of the OCC multiplexers are left to static timing.
+- Capture of functional data into the chains and its unload. Only shift and the OCC pulses are
+  simulated, and no pattern from a test generator is applied.
+- The ring domain's single scan_clk capture pulse.
+- Metastability in the OCC ``scan_en`` synchronizers, so the late first pulse of the programming
+  note is never simulated. The time of the first pulse after the fall of ``scan_en`` is not
+  checked.
+- Reset behaviour beyond the three control outputs. Data outputs may hold unknowns from the
+  unreset data path and are not checked.
+- The routed netlist. The runs above are on the placed database, before clock tree synthesis and
+  routing, and must be repeated on the final netlist.

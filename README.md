@@ -25,8 +25,9 @@ full sign-off run are open, and the cell count is about twice the planned 53,000
 | Skew and insertion per fast domain | at most 80 ps and 350 ps | not built (no clock tree) | |
 | SLVT share | at most 25% of cells | 0% | run P5 |
 | Static IR drop per rail | at most 3% | not run | |
-| dsp_clk scan chains | eight within 5% in length, one per other domain | eight of 2,040 flops; mon_clk 186, ring_clk 609, OCC program 4; scan shift simulation not run | run P5 |
-| OCC pulses in netlist simulation | exactly the programmed pulses, none in shift | RTL bench run `test=occ` passes; netlist simulation not run | |
+| dsp_clk scan chains | eight within 5% in length, one per other domain | eight of 2,040 flops; mon_clk 186, ring_clk 609, OCC program 4; all eleven shift at their length in netlist simulation | run P5, `make dft-check` |
+| OCC pulses in netlist simulation | exactly the programmed pulses, none in shift | exact for counts 1 to 4 at both OCCs, none in shift (placed netlist, before the clock tree) | run P5, `make dft-check` |
+| No unknown control output after reset | four-state simulation | none unknown from an all-X start (Icarus, placed netlist) | run P5, `make dft-check` |
 | Starting utilization and outline | 52%, about 1:1.3 | 52.0% at the floorplan, 54.2% placed; core 169.9 x 220.9 um | run P5 |
 | Size | about 53,000 placed instances | 112,080 cells after synthesis | run P4, `runs/synthesis_first.rst` |
 | Coverage | 90% of lines and branches | 99.6% and 97.9% | `signoff --only coverage` |
@@ -37,8 +38,8 @@ full sign-off run are open, and the cell count is about twice the planned 53,000
 
 - The layout has been taken through detailed placement only. Clock trees, routing, GDS, hold at
   both corners, the shift and capture modes after placement, IR drop and the full `signoff` run
-  are still to come, with the scan shift simulation, the netlist simulation of the clock
-  controllers and the four-state reset simulation.
+  are still to come. The scan shift, clock controller and four-state simulations passed on the
+  placed netlist and must be repeated on the routed one.
 - The synthesized netlist has 112,080 cells, about twice the planned 53,000. Fifteen complex
   multipliers make up most of it (`runs/synthesis_first.rst`). POINTS = 1 would halve the
   throughput below the required 1.5 samples per cycle, so it was not built.
@@ -66,6 +67,7 @@ placed database.
 | `make synth` | Yosys netlist `build/iqpc_slice/synth.v` and the cell count by module |
 | `make floorplan`, `make pdn`, `make place` | OpenROAD databases, one per stage |
 | `make ci` | the checks above |
+| `make dft-check` | scan shift, clock controller pulses and four-state reset on the placed netlist (about 25 minutes) |
 
 Required tools: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
 Python 3 with NumPy, GNU make, the ASAP7 kit of OpenROAD-flow-scripts at `$FLOW_HOME`, and the
