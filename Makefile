@@ -38,7 +38,7 @@ $(LIBRARY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # STAGES
-.PHONY: all synth floorplan pdn scan place ci-flow check early model-check function-check dft-check ci clean
+.PHONY: all synth floorplan pdn scan place cts ci-flow check clock-check early model-check function-check dft-check ci clean
 
 all: place
 
@@ -51,6 +51,8 @@ pdn: $(OUT)/pdn.odb
 scan: $(OUT)/scan.odb
 
 place: $(OUT)/place.odb
+
+cts: $(OUT)/cts.odb
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that holds the checksum of its own inputs and settings, and the
@@ -79,6 +81,9 @@ $(STAMPS)/scan.md5: flow/scan_stitch.tcl
 $(STAMPS)/place.md5: flow/place.tcl flow/libraries.tcl flow/layout_image.py $(CONSTRAINTS)
 	$(call write_stamp,SDC=$(SDC))
 
+$(STAMPS)/cts.md5: flow/cts.tcl flow/libraries.tcl $(CONSTRAINTS)
+	$(call write_stamp,SDC=$(SDC))
+
 $(OUT)/synth.v: $(STAMPS)/synth.md5 | $(LIBRARIES)
 	@mkdir -p $(OUT)/logs
 	/usr/bin/time -f "synthesis %e s" -o $(OUT)/synth_time.txt \
@@ -103,12 +108,20 @@ $(OUT)/place.odb: $(OUT)/scan.odb $(STAMPS)/place.md5
 	$(OPENROAD) -log $(OUT)/logs/place.log flow/place.tcl
 	openroad -python -no_init -exit flow/layout_image.py $@ $(OUT)/place.png
 
+$(OUT)/cts.odb: $(OUT)/place.odb $(STAMPS)/cts.md5
+	$(OPENROAD) -log $(OUT)/logs/cts.log flow/cts.tcl
+
 # CHECKS
 check: $(OUT)/place.odb scripts/check_floorplan.tcl
 	CHECK_ODB=$(OUT)/place.odb $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 early: $(OUT)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/place.odb -j $(THREADS) --out $(BUILD)/signoff/early
+
+# Insertion, skew, port register arrival, SLVT share and utilization after the clock tree.
+clock-check: $(OUT)/cts.odb scripts/clock_report.tcl
+	CORNER=SS CLOCK_ODB=$(OUT)/cts.odb $(OPENROAD) -log $(OUT)/logs/clock_report_SS.log scripts/clock_report.tcl
+	CORNER=FF CLOCK_ODB=$(OUT)/cts.odb $(OPENROAD) -log $(OUT)/logs/clock_report_FF.log scripts/clock_report.tcl
 
 # Scan shift through every chain, clock controller pulses and the four-state reset run on the
 # placed netlist. They take about 25 minutes together, so they run with the full build, not in CI.

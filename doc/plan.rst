@@ -169,4 +169,6 @@ down further.
 
 .. include:: plan/floorplan.rst
 
+.. include:: plan/clock_tree.rst
+
 .. include:: plan/dft_checks.rst

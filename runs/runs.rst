@@ -72,3 +72,12 @@ are not measured before routing. Area is the placed design area of the flow's re
      - not run
      - 20,349
      - placement_first
+   * - C1
+     - clock tree and repair
+     - +0.5
+     - 0.0
+     - SS +16.6, FF -41.5
+     - not run
+     - not run
+     - 20,709
+     - cts_first

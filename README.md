@@ -10,7 +10,7 @@ built flat as `iqpc_slice` on ASAP7 at 1.0 GHz with 13 SRAM macros.
 
 ![Placed layout](runs/place.png)
 
-**Status: not signed off.** The design has been taken through placement only. Routing, GDS and the
+**Status: not signed off.** The design has been taken through placement and a first clock tree. Routing, GDS and the
 full sign-off run are open, and the cell count is about twice the planned 53,000.
 
 ## Targets and results
@@ -20,9 +20,9 @@ full sign-off run are open, and the cell count is about twice the planned 53,000
 | Throughput | at least 1.5 samples per cycle | 1.5 | bench run `test=workload`, `signoff --only bench` |
 | Latency, input beat to output beat | at most 420 dsp_clk cycles | 333 | bench run `test=workload` |
 | Setup at SS 0.63 V 100 C, 5% OCV, every mode | slack not negative | func after placement, ideal clocks: dsp_clk +5.3 ps, mon_clk +520 ps, ring_clk +5,173 ps; shift and capture not run | run P5, `runs/placement_first.rst` |
-| Hold at SS and FF | slack not negative | not run (no clock tree) | |
+| Hold at SS and FF | slack not negative | first tree: dsp_clk +16.6 ps at SS, -41.5 ps at FF (missed) | run C1 |
 | Uncertainty (30 ps dsp_clk, 35 ps mon_clk, 3% others, 10 ps hold) | as stated | set in `constraints/`; `signoff --early` sdc check passes | run P5 |
-| Skew and insertion per fast domain | at most 80 ps and 350 ps | not built (no clock tree) | |
+| Skew and insertion per fast domain | at most 80 ps and 350 ps | first tree, placement parasitics: dsp_clk skew 63.5 ps, insertion up to 462 ps at SS (missed); mon_clk 23.5 ps and 217 ps | run C1, `runs/cts_first.rst` |
 | SLVT share | at most 25% of cells | 0% | run P5 |
 | Static IR drop per rail | at most 3% | not run | |
 | dsp_clk scan chains | eight within 5% in length, one per other domain | eight of 2,040 flops; mon_clk 186, ring_clk 609, OCC program 4; all eleven shift at their length in netlist simulation | run P5, `make dft-check` |
@@ -36,9 +36,9 @@ full sign-off run are open, and the cell count is about twice the planned 53,000
 
 ## Open items
 
-- The layout has been taken through detailed placement only. Clock trees, routing, GDS, hold at
-  both corners, the shift and capture modes after placement, IR drop and the full `signoff` run
-  are still to come. The scan shift, clock controller and four-state simulations passed on the
+- The layout has been taken through placement and a first clock tree (run C1), which misses the
+  350 ps insertion target and hold at FF. Routing, GDS, the shift and capture modes after
+  placement, IR drop and the full `signoff` run are still to come. The scan shift, clock controller and four-state simulations passed on the
   placed netlist and must be repeated on the routed one.
 - The synthesized netlist has 112,080 cells, about twice the planned 53,000. Fifteen complex
   multipliers make up most of it (`runs/synthesis_first.rst`). POINTS = 1 would halve the
