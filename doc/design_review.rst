@@ -87,7 +87,9 @@ in ``design.json`` and are described in *Verification*.
        far leaves of a mid-west tree.
      - serious
      - The tree balances the edge registers to the mean. Output launch flops use LVT.
-     - Open: ``signoff`` port skew and the project's skew script come with the clock tree.
+     - ``scripts/clock_report.tcl`` on the first clock tree (run C1): port registers within -7.4 to
+       +34.4 ps of the mean at SS and -3.4 to +19.8 ps at FF. ``signoff``'s port skew check comes
+       with the routed run.
    * - B2
      - One macro column gives about 265 free tracks for the 256-bit pass-through.
      - serious
