@@ -177,6 +177,13 @@ The ring word, the opcodes, the error codes and the register map are given in th
 ring word entering at ``ring_in`` always leaves at ``ring_out`` 16 ring_clk cycles later, whether or
 not this slice executes it.
 
+When an update completes, times out or loses its capture to a mon_clk reset, ``STATUS.BUSY``
+reads 1 for one more dsp_clk cycle, until ``UPDATE_COUNT``, ``CAPTURE_TIMEOUT`` or
+``CAPTURE_ABORTED`` shows the result. An update abandoned by ``FREEZE`` shows ``FROZEN`` in the cycle
+in which ``BUSY`` falls. A read that finds ``BUSY`` at 0 after an update therefore always finds how
+it ended. The refusal of field accesses and the hold of ``CAPTURE_DELAY``, ``CAPTURE_MODE`` and
+``STEP`` follow the engine itself, one cycle ahead of ``BUSY`` at the end of an update.
+
 .. include:: ring_map.rst
    :start-line: 2
 

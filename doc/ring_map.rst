@@ -75,7 +75,8 @@ Address  Name                Access  Reset     Fields
 0x0E     ``DELAY_ESTIMATE``  RO      0x0000    last capture delay estimate, signed, engine units
 =======  ==================  ======  ========  ====================================================
 
-``STATUS`` bits 3:0 show the engine and the coefficient store as they are. Bits 6:4 are sticky and
+``STATUS`` bits 3:0 show the engine and the coefficient store as they are, except that ``BUSY``
+falls one cycle after the engine, together with the outcome of the update. Bits 6:4 are sticky and
 are cleared only by ``CLEAR_ERRORS`` or a dsp_clk reset. An event that sets one of them in the same
 cycle as a clear leaves it set. ``UPDATE_COUNT`` counts completed updates modulo 256 and is cleared
 only by a dsp_clk reset. ``READY`` always reads 1 over the ring, because a request that reaches the

@@ -55,6 +55,36 @@ The engine reads its coefficient slope before it asks for the capture (885 cycle
 idle), so the bench sends the beats of a capture 3 us after START. An update takes about 156,000
 dsp_clk cycles, and the bench polls ``STATUS`` every 18 ring cycles until ``BUSY`` falls.
 
+Assertions
+----------
+
+The RTL carries immediate assertions for simulation only. A failing one reports ``$error``, which
+fails the run. Synthesis removes them, together with the registers that feed only them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Checks in every cycle
+   * - ``bin_buffer``
+     - Forward bins arrive in bit-reversed order. No X or Y position is rewritten before its last
+       read or read before it was written.
+   * - ``sram_1r1w_64x64``, ``sram_1r1w_32x46``
+     - No read and write of one word in one cycle, where both ports share one clock
+   * - ``ring_target``
+     - A ``STATUS`` word in which ``BUSY`` has just fallen also shows ``CAPTURE_TIMEOUT``,
+       ``CAPTURE_ABORTED``, ``FROZEN`` or a changed ``UPDATE_COUNT``
+
+The check in ``sram_1r1w_64x64`` arms in the first cycle in which both enables are low, so the
+meaningless accesses of a simulation that starts with arbitrary flop values, before the first
+dsp_clk reset, do not fire it. From such a start the coefficient store arms at the end of its
+identity fill and the other instances in reset. The check in ``sram_1r1w_32x46`` is always armed,
+because its only users are the transform delay lines, whose enables are tied high and whose read
+address runs three words ahead of the write address. The ``bin_buffer`` checks arm at the first
+dsp_clk reset, since their occupancy flags mean nothing before it. From an all-ones start, the
+workload, stalls and resets runs pass with both rules in place.
+
 Runs
 ----
 
@@ -358,14 +388,23 @@ scratch copy of the RTL.
    * - Both time-out polls 16 ring cycles earlier in a scratch bench, as for a time-out 160 cycles
        late
      - resets: ``STATUS`` just after the capture time-out is a5020003
+   * - ``BUSY`` in ``STATUS`` taken from the engine alone, in a scratch copy of ``ring_target``
+     - resets (mon_clk reset during an update, then the capture time-out), update and capture:
+       ``STATUS 0001 shows BUSY fallen without the update's outcome``
+   * - Collision check armed from the start, with every flop started at 1
+       (``+verilator+rand+reset+1``)
+     - workload and resets: ``u_coefficient_store.u_c_low`` read and write of word 63 in one
+       cycle, at 1 ns
+   * - Bin order check armed at reset, compared against the next count instead of the current one,
+       in a scratch copy of ``bin_buffer``
+     - workload from an all-ones start: ``forward bin 32 out of bit-reversed order`` at 265 ns
 
 Not covered
 -----------
 
 The mon_clk controller's pulses cannot be seen at the ports in capture mode, so the bench does not
-count them. The bench does not check that ``BUSY`` and ``CAPTURE_TIMEOUT`` change in the same cycle.
-In a scratch run with the ring clock delayed by 7 ns we read ``STATUS`` as 0x0001 once, with
-``BUSY`` already low and ``CAPTURE_TIMEOUT`` not yet set. The engine case ``offset2`` and a freeze
+count them. The bench reads ``STATUS`` too rarely to meet the one cycle in which ``BUSY`` and
+the outcome of an update change, so the ``ring_target`` assertion checks that cycle. The engine case ``offset2`` and a freeze
 inside the pass B sweep are not run, to keep all runs within 40 seconds. Convergence over repeated
 updates on a skewed DAC is not run. No run meets a mon_clk reset with a capture done event in flight
 and then checks a further update bit-exact.

@@ -309,7 +309,9 @@ module bin_buffer (
   // OCCUPANCY CHECK
   // One flag per bin and address half, set by the write and cleared by the read that uses the
   // bin. A write that finds its flag set would overwrite a bin of block n before its last read.
-  // The flags feed only the assertions, so they vanish once synthesis drops the assertions.
+  // The flags feed only the assertions, so they vanish once synthesis drops the assertions. The
+  // checks arm at the first reset, because the flags mean nothing before it.
+  logic        checks_armed = 1'b0;
   logic [63:0] x_low_pending [2];
   logic [63:0] x_high_pending [2];
   logic [63:0] y_low_pending [2];
@@ -328,31 +330,32 @@ module bin_buffer (
         y_high_pending[half] <= 64'd0;
       end
       x_write_count <= 6'd0;
+      checks_armed <= 1'b1;
     end else begin
       if (bin_valid) begin
-        assert (bin_index == bitreverse6(bin_first ? 6'd0 : x_write_count))
+        assert (!checks_armed || bin_index == bitreverse6(bin_first ? 6'd0 : x_write_count))
         else $error("%m: forward bin %0d out of bit-reversed order", bin_index);
-        assert (!x_low_pending[x_write_bank][bin_index] && !x_high_pending[x_write_bank][bin_index])
+        assert (!checks_armed || !x_low_pending[x_write_bank][bin_index] && !x_high_pending[x_write_bank][bin_index])
         else $error("%m: X position %0d rewritten before its last read", bin_index);
         x_low_pending[x_write_bank][bin_index] <= 1'b1;
         x_high_pending[x_write_bank][bin_index] <= 1'b1;
         x_write_count <= bin_first ? 6'd1 : x_write_count + 6'd1;
       end
       if (x_read_valid) begin
-        assert (x_low_pending[x_read_address[5]][x_read_pair]
+        assert (!checks_armed || x_low_pending[x_read_address[5]][x_read_pair]
                 && x_high_pending[x_read_address[5]][x_read_mirror])
         else $error("%m: X pair %0d read before it was written", x_read_pair);
         x_low_pending[x_read_address[5]][x_read_pair] <= 1'b0;
         x_high_pending[x_read_address[5]][x_read_mirror] <= 1'b0;
       end
       if (y_valid) begin
-        assert (!y_low_pending[y_write_bank][y_index] && !y_high_pending[y_write_bank][y_mirror])
+        assert (!checks_armed || !y_low_pending[y_write_bank][y_index] && !y_high_pending[y_write_bank][y_mirror])
         else $error("%m: Y pair %0d rewritten before its last read", y_index);
         y_low_pending[y_write_bank][y_index] <= 1'b1;
         y_high_pending[y_write_bank][y_mirror] <= 1'b1;
       end
       if (y_read_valid) begin
-        assert (y_low_pending[y_read_address[5]][y_read_position]
+        assert (!checks_armed || y_low_pending[y_read_address[5]][y_read_position]
                 && y_high_pending[y_read_address[5]][y_read_position])
         else $error("%m: Y position %0d read before it was written", y_read_position);
         y_low_pending[y_read_address[5]][y_read_position] <= 1'b0;

@@ -200,6 +200,35 @@ module ring_target (
     end
   end
 
+  // STATUS WORD
+  // The engine is idle in the cycle of its outcome pulse, and the flags and the count take the
+  // pulse one cycle later. BUSY is held in that cycle so that no read sees it fall before them.
+  logic        status_busy;
+  logic [15:0] status_value;
+
+  assign status_busy = engine_busy || engine_timeout || engine_aborted || update_done;
+  assign status_value = {update_count, 1'b0, write_refused, capture_timeout, capture_aborted, engine_pass_b, engine_frozen, status_busy, fill_done};
+
+  // STATUS CHECK
+  // A read that finds BUSY fallen must also find how the update ended. The copies feed only the
+  // assertion, so they vanish once synthesis drops it.
+  logic       status_busy_previous;
+  logic [7:0] update_count_previous;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_busy_previous <= 1'b0;
+      update_count_previous <= 8'd0;
+    end else begin
+      if (status_busy_previous && !status_busy) begin
+        assert (capture_timeout || capture_aborted || engine_frozen || (update_count != update_count_previous))
+        else $error("%m: STATUS %h shows BUSY fallen without the update's outcome", status_value);
+      end
+      status_busy_previous <= status_busy;
+      update_count_previous <= update_count;
+    end
+  end
+
   // REGISTER READ
   logic [15:0] register_value;
 
@@ -207,7 +236,7 @@ module ring_target (
     case (request_address)
       ADDRESS_ID: register_value = IDENTIFIER;
       ADDRESS_CONTROL: register_value = {14'd0, freeze, 1'b0};
-      ADDRESS_STATUS: register_value = {update_count, 1'b0, write_refused, capture_timeout, capture_aborted, engine_pass_b, engine_frozen, engine_busy, fill_done};
+      ADDRESS_STATUS: register_value = status_value;
       ADDRESS_CAPTURE_DELAY: register_value = {6'd0, capture_delay_register};
       ADDRESS_CAPTURE_MODE: register_value = {15'd0, capture_mode_register};
       ADDRESS_STEP: register_value = {12'd0, step_register};

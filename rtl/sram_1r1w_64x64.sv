@@ -28,11 +28,19 @@ module sram_1r1w_64x64 #(
 
   // COLLISION CHECK
   // The macro gives no defined result for a read of the word being written. The check is
-  // meaningful only when both ports share one clock net.
+  // meaningful only when both ports share one clock net. It arms in the first cycle with both
+  // enables low, which every reset gives, because the contents mean nothing before then. The flag
+  // feeds only the assertion, so it vanishes once synthesis drops the assertion.
   generate
     if (SAME_CLOCK) begin : g_collision_check
+      logic armed = 1'b0;
+
       always_ff @(posedge read_clk) begin
-        if (write_enable && read_enable) begin
+        if (!write_enable && !read_enable) begin
+          armed <= 1'b1;
+        end
+
+        if (armed && write_enable && read_enable) begin
           assert (write_address != read_address)
           else $error("%m: read and write of word %0d in one cycle", read_address);
         end
