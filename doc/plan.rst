@@ -105,6 +105,14 @@ cycle would halve the rate to 0.75 samples per cycle, which is below the 1.5 sam
 the specification requires of the slice, so POINTS = 1 is not a candidate whatever its cell count.
 The cell count by unit of the first synthesis of the whole RTL is recorded in the run table.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4ad0f5d. Its netlist has 112,033 cells, and the outline derived from
+it at 52% starting utilization is a core of 169.884 x 220.860 um in a die of 174.204 x 225.180 um
+(see Floorplan). From the freeze on, an RTL change needs a reason from a report, a review finding
+or a failing test, and is recorded with that reason in the run records.
+
 Latency
 -------
 

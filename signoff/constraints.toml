@@ -130,3 +130,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "chains 0 to 9 are stitched after placement and scan flops replace plain flops after the floorplan"
+
+# Each chain's last flop drives its scan_out, which the tester samples on scan_clk in shift mode
+# only, when every chain flop runs on scan_clk.
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture"]
+from = ["*"]
+to = ["scan_out*"]
+reason = "scan_out is read only in shift mode, where the last flop of each chain is clocked by scan_clk"

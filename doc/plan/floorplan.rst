@@ -13,19 +13,20 @@ Size
 The core is sized from the scan netlist, because replacing each DFFHQNx1 (0.29 um2) by an
 SDFHx1 (0.36 um2) adds about 9% to the cell area. The starting utilization is 52% of the core,
 counted as cells and macros over the core, and the core is 1.3 times as tall as it is wide.
-The die adds a margin of 2.16 um (eight rows) on each side for the pins. The figures below are
-those of run P4 in the placement record.
+The die adds a margin of 2.16 um (eight rows) on each side for the pins. The outline below is
+derived from the netlist of the frozen RTL (commit 4ad0f5d), as ``make floorplan`` reports it, and
+is the outline at RTL freeze.
 
 =================================  ===============================
 Item                               Value
 =================================  ===============================
-Cells after synthesis              112,080 (13 of them macros)
+Cells after synthesis              112,033 (13 of them macros)
 Flops                              17,131, of which 16 stay plain
-Vt mix after synthesis             91,161 RVT, 20,906 LVT, no SLVT
-Cell area after scan replacement   16,879 um2
+Vt mix after synthesis             90,844 RVT, 21,176 LVT, no SLVT
+Cell area after scan replacement   16,868 um2
 Macro area                         2,642 um2
-Core                               169.938 x 220.860 um (37,533 um2)
-Die                                174.258 x 225.180 um
+Core                               169.884 x 220.860 um (37,521 um2), aspect 1:1.30
+Die                                174.204 x 225.180 um (39,227 um2)
 Utilization at the floorplan       52.0%
 =================================  ===============================
 

@@ -44,11 +44,8 @@ full sign-off run are open, and the cell count is about twice the planned 53,000
   multipliers make up most of it (`runs/synthesis_first.rst`). POINTS = 1 would halve the
   throughput below the required 1.5 samples per cycle, so it was not built.
 - Three mutants survive, each explained in `doc/verification.rst`.
-- The same-address assertion of a memory wrapper fires when a simulation starts with every flop
-  at 1, in the cycles before the reset synchronizer has asserted reset. The default start and the
-  netlists (which carry no assertions) are not affected.
-- STATUS can show BUSY low one ring read before CAPTURE_TIMEOUT is set.
-- RTL freeze is not declared.
+- The RTL is frozen at commit 4ad0f5d (specification, section RTL freeze). From there an RTL
+  change needs a reason from a report, a review finding or a failing test.
 - `make ci` took 1,427 s (24 minutes) in a clean clone on this machine, with other jobs running,
   against an aim of 20 minutes. Most of it is synthesis and placement of the full design.
 
