@@ -19,6 +19,14 @@ PYTHON ?= python3
 
 export DESIGN OUT THREADS PLATFORM_DIR LIBRARY_DIR SDC ABC_DELAY
 
+# STREAM VIEWS
+KLAYOUT_TEMPLATE := $(PLATFORM_DIR)/KLayout/asap7.lyt
+STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(foreach macro,fakeregfile_64x64 fakeregfile_32x46 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+
 # LIBRARIES
 # The kit ships most views compressed; the tools read plain copies from the build folder.
 KIT_LIBRARIES := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS TT FF, \
@@ -38,7 +46,7 @@ $(LIBRARY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # STAGES
-.PHONY: all synth floorplan pdn scan place cts ci-flow check clock-check early model-check function-check dft-check ci clean
+.PHONY: all synth floorplan pdn scan place cts global-route repair route final gds signoff signoff-run ci-flow check clock-check early model-check function-check dft-check ci clean
 
 all: place
 
@@ -53,6 +61,16 @@ scan: $(OUT)/scan.odb
 place: $(OUT)/place.odb
 
 cts: $(OUT)/cts.odb
+
+global-route: $(OUT)/global_route.odb
+
+repair: $(OUT)/repair.odb
+
+route: $(OUT)/route.odb
+
+final: $(OUT)/final.odb
+
+gds: $(OUT)/final.gds
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that holds the checksum of its own inputs and settings, and the
@@ -81,8 +99,23 @@ $(STAMPS)/scan.md5: flow/scan_stitch.tcl
 $(STAMPS)/place.md5: flow/place.tcl flow/libraries.tcl flow/layout_image.py $(CONSTRAINTS)
 	$(call write_stamp,SDC=$(SDC))
 
-$(STAMPS)/cts.md5: flow/cts.tcl flow/libraries.tcl $(CONSTRAINTS)
+$(STAMPS)/cts.md5: flow/cts.tcl flow/cts_hold.tcl flow/cts_final.tcl flow/libraries.tcl $(CONSTRAINTS)
 	$(call write_stamp,SDC=$(SDC))
+
+$(STAMPS)/global_route.md5: flow/global_route.tcl flow/libraries.tcl $(CONSTRAINTS)
+	$(call write_stamp,SDC=$(SDC))
+
+$(STAMPS)/repair.md5: flow/repair.tcl flow/libraries.tcl $(CONSTRAINTS)
+	$(call write_stamp,$(REPAIR_STEPS))
+
+$(STAMPS)/route.md5: flow/detail_route.tcl
+	$(call write_stamp,)
+
+$(STAMPS)/final.md5: flow/final.tcl flow/layout_image.py
+	$(call write_stamp,)
+
+$(STAMPS)/gds.md5: $(KLAYOUT_TEMPLATE) flow/gds_image.py
+	$(call write_stamp,$(STREAM_LEFS) $(STREAM_GDS))
 
 $(OUT)/synth.v: $(STAMPS)/synth.md5 | $(LIBRARIES)
 	@mkdir -p $(OUT)/logs
@@ -108,8 +141,54 @@ $(OUT)/place.odb: $(OUT)/scan.odb $(STAMPS)/place.md5
 	$(OPENROAD) -log $(OUT)/logs/place.log flow/place.tcl
 	openroad -python -no_init -exit flow/layout_image.py $@ $(OUT)/place.png
 
+# The tree and setup at SS, hold at FF, then setup and hold again at SS, one corner a session.
 $(OUT)/cts.odb: $(OUT)/place.odb $(STAMPS)/cts.md5
 	$(OPENROAD) -log $(OUT)/logs/cts.log flow/cts.tcl
+	CORNER=FF $(OPENROAD) -log $(OUT)/logs/cts_hold.log flow/cts_hold.tcl
+	$(OPENROAD) -log $(OUT)/logs/cts_final.log flow/cts_final.tcl
+
+$(OUT)/global_route.odb: $(OUT)/cts.odb $(STAMPS)/global_route.md5
+	$(OPENROAD) -log $(OUT)/logs/global_route.log flow/global_route.tcl
+
+# Hold is repaired at FF in each mode, then setup and hold at SS in func, one session each.
+REPAIR_STEPS := func:FF shift:FF capture:FF func:SS
+
+$(OUT)/repair.odb: $(OUT)/global_route.odb $(STAMPS)/repair.md5
+	@rm -f $(OUT)/repair.rpt
+	cp $(OUT)/global_route.odb $(OUT)/repair_0.odb
+	@step_count=0; \
+	for step in $(REPAIR_STEPS); do \
+	  mode=$${step%:*}; corner=$${step#*:}; next=$$((step_count + 1)); \
+	  MODE=$$mode CORNER=$$corner REPAIR_INPUT=$(OUT)/repair_$$step_count.odb REPAIR_OUTPUT=$(OUT)/repair_$$next.odb \
+	    $(OPENROAD) -log $(OUT)/logs/repair_$${mode}_$$corner.log flow/repair.tcl || exit 1; \
+	  rm $(OUT)/repair_$$step_count.odb; \
+	  step_count=$$next; \
+	done; \
+	mv $(OUT)/repair_$$step_count.odb $@
+	@cat $(OUT)/repair.rpt
+
+$(OUT)/route.odb: $(OUT)/repair.odb $(STAMPS)/route.md5
+	$(OPENROAD) -log $(OUT)/logs/detail_route.log flow/detail_route.tcl
+
+$(OUT)/final.odb: $(OUT)/route.odb $(STAMPS)/final.md5
+	$(OPENROAD) -log $(OUT)/logs/final.log flow/final.tcl
+	openroad -python -no_init -exit flow/layout_image.py $@ $(OUT)/final.png
+
+# GDS
+# KLayout reads the LEFs by paths relative to the DEF's folder, so the technology file is
+# written beside the DEF. The macros have no layout and stay empty cells.
+$(OUT)/klayout.lyt: $(STAMPS)/gds.md5
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TEMPLATE) \
+	  --output $@ --lef-files $(STREAM_LEFS) --reference-dir $(OUT)
+
+$(OUT)/final.gds: $(OUT)/final.odb $(OUT)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(OUT)/final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(OUT)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(OUT)/logs/gds.log 2>&1 \
+	  || { cat $(OUT)/logs/gds.log; rm -f $@; exit 1; }
+	@if grep -q "ERROR" $(OUT)/logs/gds.log; then grep "ERROR" $(OUT)/logs/gds.log; rm -f $@; exit 1; fi
+	klayout -zz -rd gds=$@ -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$(OUT)/final_layout.png \
+	  -r flow/gds_image.py
 
 # CHECKS
 check: $(OUT)/place.odb scripts/check_floorplan.tcl
@@ -119,16 +198,24 @@ early: $(OUT)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/place.odb -j $(THREADS) --out $(BUILD)/signoff/early
 
 # Insertion, skew, port register arrival, SLVT share and utilization after the clock tree.
-clock-check: $(OUT)/cts.odb scripts/clock_report.tcl
-	CORNER=SS CLOCK_ODB=$(OUT)/cts.odb $(OPENROAD) -log $(OUT)/logs/clock_report_SS.log scripts/clock_report.tcl
-	CORNER=FF CLOCK_ODB=$(OUT)/cts.odb $(OPENROAD) -log $(OUT)/logs/clock_report_FF.log scripts/clock_report.tcl
+CLOCK_ODB ?= $(OUT)/final.odb
+
+clock-check: $(CLOCK_ODB) scripts/clock_report.tcl
+	@failed=0; \
+	for corner in SS TT FF; do \
+	  CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) -log $(OUT)/logs/clock_report_$$corner.log \
+	    scripts/clock_report.tcl || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # Scan shift through every chain, clock controller pulses and the four-state reset run on the
 # placed netlist. They take about 25 minutes together, so they run with the full build, not in CI.
-dft-check: $(OUT)/place.odb
-	$(PYTHON) scripts/scan_shift/run.py $(OUT)/place.odb
-	$(PYTHON) scripts/occ_pulses/run.py $(OUT)/place.odb
-	$(PYTHON) scripts/reset_xcheck/run.py $(OUT)/place.odb
+DFT_ODB ?= $(OUT)/final.odb
+
+dft-check: $(DFT_ODB)
+	$(PYTHON) scripts/scan_shift/run.py $(DFT_ODB)
+	$(PYTHON) scripts/occ_pulses/run.py $(DFT_ODB)
+	$(PYTHON) scripts/reset_xcheck/run.py $(DFT_ODB)
 
 # The generators rewrite the committed vectors, so a difference means they are stale.
 model-check:
@@ -142,6 +229,27 @@ model-check:
 
 function-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function
+
+# SIGN-OFF
+# The whole build from the checkout to the GDS, the signoff command on it, then the project's own
+# clock, scan, clock controller and four-state checks. Every step runs even after a failure.
+SIGNOFF_STEPS := signoff-run clock-check dft-check
+
+signoff: $(OUT)/final.gds
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "step $$step failed"; \
+	  fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run: $(OUT)/final.gds
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(DESIGN)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.

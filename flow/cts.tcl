@@ -54,11 +54,27 @@ proc move_to_pin {prefix pin_name} {
 
 move_to_pin u_occ_dsp dsp_clk
 move_to_pin u_occ_mon mon_clk
+
+# Synthesis left the OCC clock gates and multiplexers in RVT, which is about 17 ps slower at SS
+# on the path that every fast register's clock takes. They become their LVT twins.
+foreach name {u_occ_dsp.u_clock_gate.u_cell u_occ_dsp.u_clock_mux.u_mux u_occ_mon.u_clock_gate.u_cell u_occ_mon.u_clock_mux.u_mux} {
+  set instance [$block findInst $name]
+  set master_name [[$instance getMaster] getName]
+  regsub {_R$} $master_name {_L} lvt_name
+  if {$lvt_name != $master_name} {
+    $instance swapMaster [[ord::get_db] findMaster $lvt_name]
+    puts "occ cell $name now $lvt_name"
+  }
+}
 detailed_placement
 
-# The moved OCCs lengthen the scan_clk, scan_en and test_mode nets that reach them.
+# The moved OCCs lengthen the scan_clk, scan_en and test_mode nets that reach them. Repair leaves
+# a net alone while case analysis holds it constant, as these and the scan inputs are in this
+# mode, so the case analysis is lifted for the repair.
+unset_case_analysis [get_ports {test_mode scan_en scan_in*}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en scan_in*}]
 detailed_placement
 
 # The tree builder would otherwise pull each OCC multiplexer to the centre of its sinks and leave
@@ -69,39 +85,14 @@ foreach instance [$block getInsts] {
   }
 }
 
-# SRAM CLOCK PINS
-# The tree builder gives macros a tree of their own, which clocked them well before the registers
-# that read them. Their clock pins are taken off before the tree and hung on the nearest leaf of
-# the register tree after it.
-set macro_clock_pins {}
-foreach instance [$block getInsts] {
-  if {![[$instance getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$instance getITerms] {
-    set name [[$iterm getMTerm] getName]
-    if {$name ni {clk wclk rclk}} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net == "NULL"} {
-      continue
-    }
-    lappend macro_clock_pins [list [$instance getName] $name [$net getName]]
-    $iterm disconnect
-  }
-}
-puts "sram clock pins taken off the tree: [llength $macro_clock_pins]"
-
-# CLOCK TREE
+# TRUNK DRIVER
+# The OCC multiplexer is a 2x cell, too weak for the 80 um trunk to the tree's root near the core
+# centre, so a 24x buffer beside it drives the trunk.
 proc output_net {instance_name pin_name} {
   global block
   return [[[$block findInst $instance_name] findITerm $pin_name] getNet]
 }
 
-# TRUNK DRIVER
-# The OCC multiplexer is a 2x cell, too weak for the 80 um trunk to the tree's root near the core
-# centre, so a 24x buffer beside it drives the trunk.
 set multiplexer [$block findInst u_occ_dsp.u_clock_mux.u_mux]
 lassign [$multiplexer getLocation] x y
 insert_buffer \
@@ -118,46 +109,208 @@ foreach iterm [[output_net u_occ_dsp.u_clock_mux.u_mux Y] getITerms] {
   }
 }
 $trunk_driver setPlacementStatus LOCKED
+set trunk_net [output_net [$trunk_driver getName] Y]
 puts "trunk driver [$trunk_driver getName] [[$trunk_driver getMaster] getName]"
 
-# Trees are built below the OCC multiplexers, the clock gates and the ring multiplexer, and on
-# scan_clk. The raw fast clock reaches only its OCC, a few um from the pin, and is left unbuffered.
-set tree_nets [list \
-  [output_net [$trunk_driver getName] Y] \
-  [output_net u_occ_mon.u_clock_mux.u_mux Y] \
-  [output_net u_ring_clock_mux.u_mux Y] \
-  [$block findNet scan_clk]]
-set clock_gates {}
-foreach instance [$block getInsts] {
-  if {[string match ICG* [[$instance getMaster] getName]] && ![string match u_occ_* [$instance getName]]} {
-    lappend tree_nets [output_net [$instance getName] GCLK]
-    lappend clock_gates [$instance getName]
+# DSP_CLK TREE
+# The tree builder gave seven buffer levels below the root, 263 ps at SS, so the dsp_clk tree is
+# built here with fewer. Its sinks are halved again and again at the median of the longer side of
+# their box, so every branch at one depth holds the same number of sinks within a compact area.
+# A buffer stands at the centroid of its sinks at the depths that the call names, the root near
+# the core centre and the leaves holding at most leaf_sinks registers.
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc halves {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+proc add_buffer {name master_name input_net x y} {
+  global block
+  set master [[ord::get_db] findMaster $master_name]
+  set instance [odb::dbInst_create $block $master $name]
+  $instance setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $instance setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$instance findITerm A] connect $input_net
+  [$instance findITerm Y] connect $net
+  return $net
+}
+
+# The nets of each level, by tree and depth
+set level_nets {}
+
+proc build_branch {tree sinks depth input_net levels leaf_depth path} {
+  global level_nets
+  if {[dict exists $levels $depth]} {
+    set x 0.0
+    set y 0.0
+    foreach sink $sinks {
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    set count [llength $sinks]
+    set input_net [add_buffer "clkbuf_${tree}${path}_level$depth" [dict get $levels $depth] $input_net \
+      [expr {$x / $count}] [expr {$y / $count}]]
+    dict lappend level_nets [list $tree $depth] $input_net
+  }
+  if {$depth == $leaf_depth} {
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+    return
+  }
+  set half 0
+  foreach part [halves $sinks] {
+    build_branch $tree $part [expr {$depth + 1}] $input_net $levels $leaf_depth "$path$half"
+    incr half
   }
 }
-set tree_net_names {}
-foreach net $tree_nets {
-  lappend tree_net_names [$net getName]
-}
-puts "clock tree nets: $tree_net_names"
 
-# LVT buffers only. Double spacing is put on the clock nets after repair, because repair on nets
-# that carry the tree builder's own rule can stop with ODB-0445.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Levels are given as depth and cell, counted from the top for the upper ones and from the
+# leaves for the lower ones. Clock gates move to the root net and are returned. An SRAM clock pin
+# loads its net as much as 54 registers, so each gets a leaf buffer of its own, on the nearest
+# net of the level above the leaves.
+proc build_tree {net tree leaf_sinks top_levels leaf_levels} {
+  global level_nets
+  set sinks {}
+  set macro_pins {}
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      lappend gates [$iterm getInst]
+    } elseif {[$master isBlock]} {
+      lappend macro_pins $iterm
+    } else {
+      lappend sinks [list $iterm {*}[pin_point $iterm]]
+    }
+  }
+  set leaf_depth [expr {max(1, int(ceil(log(double([llength $sinks]) / $leaf_sinks) / log(2))))}]
+  set levels {}
+  foreach {depth master_name} $top_levels {
+    dict set levels $depth $master_name
+  }
+  foreach {height master_name} $leaf_levels {
+    dict set levels [expr {$leaf_depth - $height}] $master_name
+  }
+  build_branch $tree $sinks 0 $net $levels $leaf_depth ""
+  set depths [lsort -integer [dict keys $levels]]
+
+  foreach gate $gates {
+    set clock_iterm [$gate findITerm CLK]
+    $clock_iterm disconnect
+    $clock_iterm connect [lindex [dict get $level_nets [list $tree 0]] 0]
+  }
+
+  set upper_nets [dict get $level_nets [list $tree [lindex $depths end-1]]]
+  set index 0
+  foreach iterm $macro_pins {
+    lassign [pin_point $iterm] pin_x pin_y
+    set best ""
+    foreach candidate $upper_nets {
+      lassign [[net_driver $candidate] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best == "" || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [add_buffer "clkbuf_${tree}_sram$index" [dict get $levels $leaf_depth] $best $pin_x $pin_y]
+    incr index
+  }
+  puts [format "tree %s: %d registers, %d sram clock pins, leaves at depth %d of about %.0f registers, buffers at depths %s" \
+    $tree [llength $sinks] [llength $macro_pins] $leaf_depth [expr {double([llength $sinks]) / (1 << $leaf_depth)}] $depths]
+  return $gates
+}
+
+set clock_gates [build_tree $trunk_net dsp_clk 64 {0 BUFx24_ASAP7_75t_L 2 BUFx24_ASAP7_75t_L} {3 BUFx24_ASAP7_75t_L 0 BUFx16f_ASAP7_75t_L}]
+
+# CLOCK GATES
+# The gate drives a tree of its own with one level less than the main tree, because the gate
+# itself is one. Synthesis gave it a 1x RVT cell, which took 96 ps at SS to reach the root of that
+# tree, so it becomes a 4x LVT one.
+foreach gate $clock_gates {
+  $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  build_tree $gated_net [$gated_net getName] 64 {0 BUFx24_ASAP7_75t_L} {3 BUFx24_ASAP7_75t_L 0 BUFx16f_ASAP7_75t_L}
+}
+detailed_placement
+
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocked them well before the registers
+# that read them. Their clock pins on the other clocks are taken off before the tree and hung on
+# the nearest leaf of the register tree after it.
+set macro_clock_pins {}
+foreach instance [$block getInsts] {
+  if {![[$instance getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$instance getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$name ni {clk wclk rclk}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net == "NULL" || [string match clkbuf_* [$net getName]]} {
+      continue
+    }
+    lappend macro_clock_pins [list [$instance getName] $name [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "sram clock pins taken off the tree: [llength $macro_clock_pins]"
+
+# OTHER CLOCKS
+# The tree builder serves mon_clk below its OCC, the ring multiplexer and scan_clk, each a small
+# domain or a slow one. LVT buffers only. Double spacing is put on the clock nets after repair,
+# because repair on nets that carry the tree builder's own rule can stop with ODB-0445.
+set tree_net_names [list \
+  [[output_net u_occ_mon.u_clock_mux.u_mux Y] getName] \
+  [[output_net u_ring_clock_mux.u_mux Y] getName] \
+  scan_clk]
+puts "tree builder nets: $tree_net_names"
+
 clock_tree_synthesis \
   -clk_nets $tree_net_names \
-  -buf_list $clock_buffers \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
   -sink_clustering_max_diameter 50 \
   -apply_ndr none
+detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# clock nets longer than the wire limit
-repair_clock_nets
-detailed_placement
 
 # SRAM CLOCK PINS BACK
 # Each pin joins the leaf net whose buffer is nearest. The search follows buffers down from the
@@ -193,22 +346,11 @@ proc leaf_nets {root_name} {
   return $leaves
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
-
 foreach entry $macro_clock_pins {
   lassign $entry instance_name pin_name root_name
   set instance [$block findInst $instance_name]
   set iterm [$instance findITerm $pin_name]
-  set pin_box [$iterm getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [pin_point $iterm] pin_x pin_y
   set best "NULL"
   set best_distance 0
   foreach net [leaf_nets $root_name] {
@@ -231,10 +373,9 @@ foreach entry $macro_clock_pins {
 }
 
 # GATED BRANCHES
-# The tree builder hangs each clock gate on a short branch of its own, so the registers behind
-# the gate arrive about 100 ps before the rest of the domain. The gate is moved to the net of the
-# main tree whose buffer output arrives that much later, the nearest such net, and the unused
-# branch is removed.
+# A clock gate starts on the root net. It is moved to the net of the main tree whose arrival brings
+# the registers behind it nearest the mean of the main tree, among the nets that pass within
+# 40 um of it.
 proc late_arrival {pin_name} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set arrival ""
@@ -297,52 +438,43 @@ proc tree_nets_below {root_name} {
   return $nets
 }
 
-proc remove_unused_branch {net} {
-  global block
-  while {$net != "NULL"} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        incr loads
-      }
+proc distance_to_net {net x y} {
+  global dbu
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [pin_point $iterm] pin_x pin_y
+    set distance [expr {double(abs($pin_x - $x) + abs($pin_y - $y)) / $dbu}]
+    if {$nearest == "" || $distance < $nearest} {
+      set nearest $distance
     }
-    set driver [net_driver $net]
-    if {$loads > 0 || $driver == "NULL" || ![string match clkbuf* [$driver getName]]} {
-      return
-    }
-    set input_net [[$driver findITerm A] getNet]
-    puts "removed unused clock buffer [$driver getName]"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input_net
   }
+  return $nearest
 }
 
-set main_root [[output_net u_occ_dsp.u_clock_mux.u_mux Y] getName]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
-set main_mean [mean_sink_arrival $main_root]
+set main_mean [mean_sink_arrival [$trunk_net getName]]
+set main_nets [tree_nets_below [$trunk_net getName]]
 foreach gate $clock_gates {
-  set gate_instance [$block findInst $gate]
-  set clock_iterm [$gate_instance findITerm CLK]
+  set gate_name [$gate getName]
+  set clock_iterm [$gate findITerm CLK]
   set old_net [$clock_iterm getNet]
-  set gate_mean [mean_sink_arrival [[output_net $gate GCLK] getName]]
-  set clock_arrival [late_arrival "$gate/CLK"]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set gate_mean [mean_sink_arrival [$gated_net getName]]
+  set clock_arrival [late_arrival "$gate_name/CLK"]
   set target [expr {$clock_arrival + $main_mean - $gate_mean}]
-  lassign [$gate_instance getLocation] gate_x gate_y
+  lassign [pin_point $clock_iterm] gate_x gate_y
   puts [format "clock gate %s: sinks %.1f ps against %.1f in the main tree, gate clock %.1f ps, target %.1f ps" \
-    $gate $gate_mean $main_mean $clock_arrival $target]
+    $gate_name $gate_mean $main_mean $clock_arrival $target]
 
-  # Candidates within 30 um, best arrival first
+  # Candidates within 40 um, best arrival first
   set candidates {}
-  foreach net [tree_nets_below $main_root] {
+  foreach net $main_nets {
     set driver [net_driver $net]
-    if {$driver == "NULL" || ![string match clkbuf* [$driver getName]] || $net == $old_net} {
+    if {$driver == "NULL" || $net == $old_net || $net == $trunk_net} {
       continue
     }
-    lassign [$driver getLocation] x y
-    set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
-    if {$distance > 30.0} {
+    if {[distance_to_net $net $gate_x $gate_y] > 40.0} {
       continue
     }
     lappend candidates [list [expr {abs([late_arrival "[$driver getName]/Y"] - $target)}] $net]
@@ -358,7 +490,7 @@ foreach gate $clock_gates {
     $clock_iterm connect $net
     estimate_parasitics -placement
     sta::worst_slack_cmd max
-    set gap [expr {abs($main_mean - [mean_sink_arrival [[output_net $gate GCLK] getName]])}]
+    set gap [expr {abs([mean_sink_arrival [$trunk_net getName]] - [mean_sink_arrival [$gated_net getName]])}]
     puts [format "  on %s the gated registers are %.1f ps from the main tree" [$net getName] $gap]
     if {$gap < $best_gap} {
       set best_net $net
@@ -367,83 +499,26 @@ foreach gate $clock_gates {
   }
   $clock_iterm disconnect
   $clock_iterm connect $best_net
-  if {$best_net != $old_net} {
-    remove_unused_branch $old_net
-  }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  puts [format "clock gate %s on %s, %.1f ps from the main tree" $gate [$best_net getName] $best_gap]
+  puts [format "clock gate %s on %s, %.1f ps from the main tree" $gate_name [$best_net getName] $best_gap]
 }
 
 # PORT BUDGETS AFTER THE TREE
-# The budgets now count from the register nearest the mean arrival at each corner.
+# The budgets now count from the register nearest the mean arrival.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-set report $out/cts_timing.rpt
-set channel [open $report w]
-puts $channel [format "before repair: wns %.1f ps, hold %.1f ps" \
+set channel [open $out/cts_timing.rpt w]
+puts $channel [format "SS before repair: wns %.1f ps, hold %.1f ps" \
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 close $channel
 
-# TIMING REPAIR
-# Setup first with LVT and RVT, then hold with a margin for the fast corner that this session
-# does not load.
+# SETUP REPAIR
+# Setup is repaired here at SS with LVT and RVT, then hold at FF and setup again at SS, each in
+# a session of one corner.
 repair_timing -setup -skip_last_gasp
-set hold_margin 20
-set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
-
 detailed_placement
-optimize_mirroring
-check_placement -verbose
 
-# CLOCK WIRES
-# Every clock net gets double spacing on M5 to M7, its layers.
-create_ndr -name clock_double_spacing -spacing {M5:M7 *2}
-assign_ndr -ndr clock_double_spacing -all_clocks
-
-global_connect
-
-# REPORTS
-estimate_parasitics -placement
-
-set clock_buffer_count 0
-foreach instance [$block getInsts] {
-  set name [$instance getName]
-  if {[string match clkbuf* $name] || [string match clkload* $name]} {
-    incr clock_buffer_count
-  }
-}
-
-set channel [open $report a]
-foreach clock {dsp_clk mon_clk ring_clk scan_clk} {
-  foreach {side label} {max setup min hold} {
-    set paths [find_timing_paths -path_group $clock -path_delay $side -group_path_count 1]
-    if {[llength $paths] == 0} {
-      puts $channel "worst_${label}_slack $clock none"
-    } else {
-      puts $channel [format "worst_%s_slack %s %.1f ps" $label $clock [get_property [lindex $paths 0] slack]]
-    }
-  }
-}
-puts $channel [format "wns %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}]]
-puts $channel [format "tns %.1f ps" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-puts $channel [format "worst_hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}]]
-puts $channel "hold_margin $hold_margin ps"
-puts $channel "hold_buffers $hold_buffers"
-puts $channel "clock_buffers $clock_buffer_count"
-close $channel
-
-sta::redirect_file_append_begin $report
-report_design_area
-report_clock_skew
-report_clock_latency
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
-report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-sta::redirect_file_end
-
-write_db $out/cts.odb
+write_db $out/cts_tree.odb
