@@ -46,7 +46,7 @@ $(LIBRARY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # STAGES
-.PHONY: all synth floorplan pdn scan place cts global-route repair route final gds signoff signoff-run ci-flow check clock-check early model-check function-check dft-check ci clean
+.PHONY: all synth floorplan pdn scan place cts global-route repair route final gds signoff signoff-run ci-flow check clock-check congestion-check early model-check function-check dft-check ci clean
 
 all: place
 
@@ -208,6 +208,21 @@ clock-check: $(CLOCK_ODB) scripts/clock_report.tcl
 	done; \
 	test $$failed -eq 0
 
+# Global route usage over the pass-through corridor, all layers and M5 and M7 alone, as maps and
+# figures. Any map cell of the corridor above 100% fails.
+CORRIDOR_HALF_WIDTH := 15.0
+
+congestion-check: $(OUT)/repair.odb flow/congestion_map.tcl flow/congestion_image.py
+	CONGESTION_ODB=$(OUT)/repair.odb QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(THREADS) \
+	  -exit -log $(OUT)/logs/congestion_map.log flow/congestion_map.tcl
+	@failed=0; \
+	for layer in all M5 M7; do \
+	  $(PYTHON) flow/congestion_image.py $(OUT)/congestion_$$layer.csv $(OUT)/congestion_$$layer.png \
+	    $(OUT)/congestion_$$layer.rpt $(CORRIDOR_HALF_WIDTH) || failed=1; \
+	  cat $(OUT)/congestion_$$layer.rpt; \
+	done; \
+	test $$failed -eq 0
+
 # Scan shift through every chain, clock controller pulses and the four-state reset run on the
 # placed netlist. They take about 25 minutes together, so they run with the full build, not in CI.
 DFT_ODB ?= $(OUT)/final.odb
@@ -233,7 +248,7 @@ function-check:
 # SIGN-OFF
 # The whole build from the checkout to the GDS, the signoff command on it, then the project's own
 # clock, scan, clock controller and four-state checks. Every step runs even after a failure.
-SIGNOFF_STEPS := signoff-run clock-check dft-check
+SIGNOFF_STEPS := signoff-run clock-check congestion-check dft-check
 
 signoff: $(OUT)/final.gds
 	@passed=0; failed=0; \

@@ -95,7 +95,10 @@ in ``design.json`` and are described in *Verification*.
      - serious
      - The corridor spans the whole centre region, M7 straps are sparse over it and the clock
        crosses it on M6.
-     - Open: global route congestion map at the first routed run.
+     - ``make congestion-check`` on the repaired global routes of run R1 (first routed layout):
+       no overflow on any layer, and no map cell of the corridor above 100%. Mean usage in the
+       corridor is 64% over all layers (57% outside) and 68% on M5 (40% outside). The clock may
+       use M5 to M7 across the corridor. Whether it crosses on M6 alone was not checked.
    * - B3
      - Fifteen complex multipliers at the widest word lengths give 63,000 to 79,000 instances.
      - serious

@@ -1,10 +1,9 @@
-import os
-import struct
 import sys
-import zlib
 
 import odb
 from openroad import Design, Tech
+
+from png_image import write_png
 
 # INPUTS
 database_path = sys.argv[1]
@@ -72,13 +71,4 @@ for bterm in block.getBTerms():
             fill(box, (210, 20, 20))
 
 # PNG
-raw = b"".join(b"\x00" + bytes(row) for row in pixels)
-def chunk(kind, data):
-    body = kind + data
-    return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-with open(image_path, "wb") as image:
-    image.write(b"\x89PNG\r\n\x1a\n")
-    image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    image.write(chunk(b"IDAT", zlib.compress(raw, 6)))
-    image.write(chunk(b"IEND", b""))
+write_png(image_path, pixels)

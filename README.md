@@ -55,7 +55,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/iqpc_slice.toml --only lock,design,bench,mutants`, the model checks,
+It runs `signoff run signoff/iqpc_slice.toml --only lock,design,bench,coverage,mutants`, the model checks,
 the flow from synthesis through placement with the floorplan check, and `signoff run --early` on the
 placed database.
 
@@ -63,11 +63,16 @@ placed database.
 |---|---|
 | `make synth` | Yosys netlist `build/iqpc_slice/synth.v` and the cell count by module |
 | `make floorplan`, `make pdn`, `make place` | OpenROAD databases, one per stage |
-| `make ci` | the checks above |
-| `make dft-check` | scan shift, clock controller pulses and four-state reset on the placed netlist (about 25 minutes) |
+| `make cts`, `make global-route`, `make repair`, `make route`, `make final` | clock trees, global routing, hold and setup repair by mode and corner, fill and detailed routing, the final database |
+| `make gds` | `build/iqpc_slice/final.gds` and a picture of it |
+| `make signoff` | everything above from a clean checkout, `signoff run` on the result, then the clock, congestion and netlist checks below |
+| `make clock-check` | insertion, skew and port register arrival per fast domain at SS, TT and FF |
+| `make congestion-check` | global route usage maps over the pass-through corridor |
+| `make dft-check` | scan shift, clock controller pulses and four-state reset on the final netlist (about 25 minutes) |
+| `make ci` | the test command above |
 
 Required tools: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
-Python 3 with NumPy, GNU make, the ASAP7 kit of OpenROAD-flow-scripts at `$FLOW_HOME`, and the
+Python 3 with NumPy, KLayout (GDS and pictures), GNU make, the ASAP7 kit of OpenROAD-flow-scripts at `$FLOW_HOME`, and the
 `signoff` command, which is the project's sign-off. Only a `SIGNOFF PASS` of `signoff` counts as
 signed off.
 
