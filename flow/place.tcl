@@ -35,6 +35,37 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 # The placement starts from the one that ordered the scan chains.
 global_placement -timing_driven -skip_initial_place -density 0.62
 
+# PORT BUFFERS
+# Every signal port meets a buffer of its own at the pin, clocks and test inputs too. The
+# resizer's buffer_ports skips clocks and inputs under case analysis, so each buffer is put in by
+# insert_buffer. A port already served by a single buffer, such as scan_out, keeps it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [[[$iterm getInst] getMaster] getName]
+  }
+  if {[llength $cells] == 0 || ([llength $cells] == 1 && [string match BUF* [lindex $cells 0]])} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+  set port_name [regsub -all {[\[\]]} [$bterm getName] _]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+    -buffer_name port_buffer_$port_name -net_name port_net_$port_name
+  incr port_buffers
+}
+puts "port buffers inserted: $port_buffers"
+
 # REPAIR
 set tie_separation 5
 repair_tie_fanout -separation $tie_separation TIELOx1_ASAP7_75t_L/L

@@ -119,10 +119,9 @@ proc fix_chain_end {chain} {
   return $chain
 }
 
-# The database keeps bus bits of ports with escaped brackets
 proc port_net {name} {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+  set bterm [$block findBTerm $name]
   if {$bterm == "NULL"} {
     error "no port $name"
   }

@@ -85,7 +85,7 @@ yosys opt_clean
 # NETLIST CLEANUP
 yosys setundef -zero
 yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
-yosys splitnets -ports
+yosys splitnets
 yosys insbuf -buf BUFx2_ASAP7_75t_L A Y
 yosys opt_clean -purge
 yosys check -assert

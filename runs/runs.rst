@@ -3,7 +3,10 @@ Runs
 
 One row per run that decided something. Timing is worst setup slack and total negative slack of
 dsp_clk at SS with 5% derates and ideal clocks, from the flow's own report. Hold, overflow and DRC
-are not measured before routing. Area is the placed design area of the flow's report.
+are not measured before routing. Area is the placed design area of the flow's report. From run R1
+on, the figures are the sign-off command's, on extracted parasitics in every mode: setup at SS,
+hold at each corner, DRC as markers beyond those of stock blocks, and area as the cell area
+without fill.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +84,21 @@ are not measured before routing. Area is the placed design area of the flow's re
      - not run
      - 20,709
      - cts_first
+   * - C2
+     - clock tree and repair
+     - +1.4
+     - not kept
+     - SS +9.8, FF -16.4
+     - not run
+     - not run
+     - not kept
+     - cts_second
+   * - R1
+     - routed, GDS, sign-off
+     - -30.4
+     - -30.4 (one output)
+     - SS -0.4, TT -16.9, FF -26.6
+     - 0
+     - 0 (31,793 stock markers)
+     - 18,744
+     - route_first

@@ -226,7 +226,7 @@ if {$plain == 0} {
 # Chains are traced from each scan_in pin through SI and QN
 proc port_bterm {name} {
   set block [ord::get_db_block]
-  return [$block findBTerm [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+  return [$block findBTerm $name]
 }
 
 # Nets reached from a net through buffers, since repair buffers long scan wires too
