@@ -1,118 +1,150 @@
 Clock tree
 ==========
 
-``flow/cts.tcl`` builds the clock trees on the placed database, hangs the SRAM clock pins on the
-register tree, reads the constraints again with the tree in place, repairs setup and hold with
-propagated clocks and writes ``cts.odb``. Timing in this stage is read at the slow corner (SS) with
-placement parasitics, clock wires estimated as M5 and the functional constraints.
+The clock stage takes the placed database through three sessions of one corner each.
+``flow/cts.tcl`` moves the OCCs, builds the clock trees, hangs the SRAM clock pins on them, reads
+the constraints again with the tree in place and repairs setup at the slow corner (SS).
+``flow/cts_hold.tcl`` repairs hold with the fast corner (FF) views alone. ``flow/cts_final.tcl``
+repairs setup and hold again at SS, puts the clock wire rule on and writes ``cts.odb``. Timing in
+this stage is read with placement parasitics, clock wires estimated as M5 and the functional
+constraints.
 
 Structure
 ---------
 
 dsp_clk enters at the middle of the west edge. Its OCC (``u_occ_dsp``) is moved beside the pin,
-legalized and locked, so the raw clock reaches the clock gate over a few um and is left
-unbuffered. A ``BUFx24_ASAP7_75t_L`` beside the OCC multiplexer drives the trunk, about 80 um
+legalized and locked, so the raw clock reaches the clock gate over a few um through the port
+buffer that placement puts at every pin. A ``BUFx24_ASAP7_75t_L`` beside the OCC multiplexer drives the trunk, about 80 um
 to the root of the tree near the core centre. The mon_clk OCC is moved beside its pin on the
-north edge in the same way. Global placement had left it 130 um south of its pin, next to the dsp_clk
-OCC.
+north edge in the same way. Global placement had left it 130 um south of its pin, next to the
+dsp_clk OCC. Synthesis left the OCC clock gates and multiplexers in RVT, which is about 17 ps
+slower at SS on the path of every fast register's clock, so both OCCs get their LVT twins.
 
-The tree builder runs only on the nets below the two OCC multiplexers, below the engine's clock
-gate, below the ring multiplexer and on scan_clk. In the first run, on every clock net and
-without the lock, it moved the dsp_clk multiplexer to the centre of its sinks, which left the 1x
-clock gate to drive the trunk, and it put two buffers ahead of the gate. Locking the OCCs and
-building trees only below them took 176 ps off the mean insertion.
+Moving the OCCs lengthens the scan_clk, scan_en and test_mode nets that reach them. Repair leaves
+a net alone while case analysis holds it constant, so the case analysis on test_mode, scan_en
+and the scan inputs is lifted while ``repair_design`` runs after the move.
+
+The dsp_clk tree is built by the script and not by the tree builder. Its registers are halved
+again and again at the median of the longer side of their box, and a buffer stands at the
+centroid of each branch at four depths. The script aims at 64 registers a leaf. No wire repeaters
+are added.
+
+==========================  ===================  ========================
+Level                       Cell                 Count
+==========================  ===================  ========================
+Root, near the core centre  ``BUFx24`` LVT       1
+Quadrant                    ``BUFx24`` LVT       4
+Branch                      ``BUFx24`` LVT       32, eight a quadrant
+Leaf                        ``BUFx16f`` LVT      256, about 54 registers
+==========================  ===================  ========================
+
+The engine's clock gate moves to the root net and becomes an ``ICGx4`` LVT cell. Synthesis gave
+it a 1x RVT cell, which took 96 ps at SS to reach the root of its tree. The gate drives a tree of
+its own with one level less than the main tree, because the gate itself is one. The script then
+tries up to three nets of the main tree within 40 um of the gate and keeps a move only if the
+gated registers come nearer the mean of the main tree. In run C2 the gate stayed on the root net.
+
+The tree builder serves the nets below the mon_clk OCC multiplexer and the ring multiplexer, and
+scan_clk. Each is a small domain or a slow one.
 
 ====================================  =====================================================
 Item                                  Setting
 ====================================  =====================================================
-Tree buffers                          ``BUFx4``, ``BUFx8``, ``BUFx12`` LVT, root ``BUFx16f`` LVT
-Trunk driver                          ``BUFx24`` LVT, locked beside the OCC multiplexer
-Sink clusters                         up to 30 sinks within 50 um
+dsp_clk trunk driver                  ``BUFx24`` LVT, locked beside the OCC multiplexer
+dsp_clk tree                          scripted, four levels as above
+Engine clock gate                     ``ICGx4`` LVT on the dsp_clk root net
+Tree builder buffers                  ``BUFx4``, ``BUFx8``, ``BUFx12`` LVT, root ``BUFx16f`` LVT
+Tree builder sink clusters            up to 30 sinks within 50 um
 Clock layers                          M5 to M7
 Clock wire rule                       ``clock_double_spacing``, twice the spacing on M5 to M7
-Hold margin                           20 ps at SS
+Hold margin                           10 ps at FF, then 5 ps at SS
 Cell flavours for repair              LVT and RVT, no SLVT view loaded
 ====================================  =====================================================
 
 The double-spacing rule is put on every clock net after timing repair. Repair on nets that carry
-the tree builder's own rule can stop with ODB-0445, so the tree is built without one.
+the tree builder's own rule can stop with ODB-0445, so the tree builder runs without one.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
-The tree builder puts macros on a tree of their own, which clocked them well before the
-registers that read them. The 25 SRAM clock pins (24 on dsp_clk, the capture memory's write clock
-on mon_clk) are therefore taken off their nets before the tree and joined after it to the leaf net
-whose buffer is nearest, found by following buffers down from the net that each pin left. The
-distance from the leaf buffer is 2 to 28 um. The scratch memory stays behind the engine's clock
-gate.
+An SRAM clock pin loads its net with 25 fF, as much as 54 registers. In run C1 a leaf that held
+two of them arrived 40 ps after the others and set the maximum insertion. Every SRAM clock pin on
+the dsp_clk register tree now gets a ``BUFx16f`` of its own at the pin, driven from the nearest
+branch net, so it arrives with the registers. The scratch memory stays behind the engine's clock
+gate, with its leaf buffer on the gate's tree.
 
-Gated branch
-~~~~~~~~~~~~
+The tree builder puts macros on a tree of their own, which clocked them well before the registers
+that read them. The capture memory's write clock on mon_clk is therefore taken off its net before
+the tree builder runs and joined after it to the leaf net whose buffer is nearest, found by
+following buffers down from the net that the pin left.
 
-The tree builder hangs the engine's clock gate on a short branch from the root, and the 2,514
-registers behind it arrived 22.7 ps before the mean of the main tree. The script moves the gate's
-clock pin to the main tree net whose arrival makes up the difference, tries the three best nets
-within 30 um and keeps the best. The gate now sits on the first level of the main tree, and the
-gap is 8.5 ps. The unused branch (two buffers) is removed.
+Repair sessions
+~~~~~~~~~~~~~~~
 
-After the tree
-~~~~~~~~~~~~~~
+Each session loads the views of one corner, so every clock latency and library is that corner's
+alone. A session with both corners loaded repaired against mixed latencies, added 14,198 cells
+and ended worse at both corners, so it was not kept.
 
-The script sets ``::clock_tree_built``, reads the mode's SDC again so that the port budgets count
-from the register nearest the mean arrival, propagates the clocks and repairs setup and then hold.
-Detailed placement follows. SLVT stays out of this stage, because setup closed with LVT and RVT.
+=========================  ======  ============================================================
+Script                     Corner  Work
+=========================  ======  ============================================================
+``flow/cts.tcl``           SS      OCCs, trees, SRAM clock pins, setup repair
+``flow/cts_hold.tcl``      FF      hold repair with a 10 ps margin
+``flow/cts_final.tcl``     SS      setup repair, hold repair with a 5 ps margin, clock wire rule
+=========================  ======  ============================================================
+
+After the tree the first script sets ``::clock_tree_built`` and reads the mode's SDC again, so
+that the port budgets count from the register nearest the mean arrival. The later sessions read
+it the same way at their own corner, with propagated clocks. The last setup repair keeps the
+buffers that hold repair put in at FF. In one run the delay cells of hold repair broke the slew
+limit on three pins at SS, so ``repair_design`` and hold repair run once more at the end. SLVT
+stays out of this stage, because setup closed with LVT and RVT. In run C2 the stage took 900 s on
+4 threads (483 s, 203 s and 214 s).
 
 Results
 -------
 
-Figures of the kept run (the last row of the run table below), from ``scripts/clock_report.tcl`` on ``cts.odb`` in one session per
-corner. Insertion is the late arrival of the rising edge at every register and macro clock pin,
-OCC and port driver included, with the 5% derate. The OCC's own control flops run on the raw
-clock ahead of the gate and are left out.
+Figures of run C2, from ``scripts/clock_report.tcl`` on ``cts.odb`` in one session per corner and
+from the stage's own timing report. Insertion is the late arrival of the rising edge at every
+register and macro clock pin, OCC and port driver included, with the 5% derate. The OCC's own
+control flops run on the raw clock ahead of the gate and are left out. The run record Second
+clock tree gives the causes and the runs that were not kept.
 
 ===========================================  ================  ================  =======
 Figure                                       SS                FF                Target
 ===========================================  ================  ================  =======
-dsp_clk insertion, min, mean, max (ps)       398, 413, 462     236, 245, 286     350
-dsp_clk skew (ps)                            63.5              49.9              80
-dsp_clk port registers from the mean (ps)    -7.4 to +34.4     -3.4 to +19.8     50
-mon_clk insertion, min, mean, max (ps)       193, 200, 217     101, 106, 117     350
+dsp_clk insertion, min, mean, max (ps)       357, 380, 426     236, 254, 288     350
+dsp_clk skew (ps)                            68.8              51.5              80
+dsp_clk port registers from the mean (ps)    -21.3 to +30.3    -16.2 to +30.0    50
+mon_clk insertion, max (ps)                  191               109               350
 mon_clk skew (ps)                            23.5              16.3              80
-mon_clk port registers from the mean (ps)    -6.2 to +17.3     -5.5 to +10.7     50
-dsp_clk worst setup, hold slack (ps)         +0.5, +16.6       +251.5, -41.5
-mon_clk worst setup, hold slack (ps)         +336.0, +20.4     +482.6, -22.1
-ring_clk worst setup, hold slack (ps)        +5145.5, +22.6    +5430.5, +3.3
-scan_clk worst setup, hold slack (ps)        +9482.9, +79.1    +9601.6, +34.5
-SLVT cells                                   0 of 122,187                        25%
-Utilization (cells, taps, macros)            55.1%
-Clock buffers and dummy loads                772
+mon_clk port registers from the mean (ps)    -6.2 to +17.2     -5.5 to +10.7     50
+dsp_clk worst setup, hold slack (ps)         +1.4, +9.8        +201.8, -16.4
+mon_clk worst setup, hold slack (ps)         +336.6, +32.5     +483.6, +8.2
+ring_clk worst hold slack (ps)               +30.9             +9.1
+scan_clk worst hold slack (ps)               +79.1             +34.5
+Hold cells added                             1                 3,152
+Slew, capacitance, fanout violations         0                 not read
+SLVT share                                   0%                                  25%
+Utilization (cells, taps, macros)            55.5%
 ===========================================  ================  ================  =======
 
-There are 602 dsp_clk port registers (samples and pass-through stage 1 on the input side,
-``samp_ready``, DAC and pass-through stage 2 on the output side) and 65 mon_clk port registers.
-The latest dsp_clk pin is the write clock of X-high, and the latest port register is the overlap
-buffer's input register at the west edge.
+The latest dsp_clk sinks are the engine's registers, which arrive about 37 ps after the main tree
+because their gate sits on the root net. The root net is the earliest net that does not load the
+trunk.
 
-Hold repair added 1,573 cells at SS, where the tool's own summary line reports 1,291 hold
-buffers. We have not traced the difference. Before repair the worst setup slack was -85.4 ps, at the
-engine's clock gate enable, and the worst hold slack -120.4 ps.
+The insertion delay came down over four steps, each judged from its clock paths.
 
-The insertion delay came down in three runs, each judged from its clock paths.
-
-====================================================  ==============  =========
-Run                                                   dsp_clk (ps)    Skew (ps)
-====================================================  ==============  =========
-OCCs moved, not locked, trees on every clock net      595, 616, 667   71.7
-OCCs locked at their pins, trees only below the OCC   426, 440, 488   61.9
-Trunk driver, sink clusters of 30                     398, 413, 462   63.5
-====================================================  ==============  =========
+=============================================================  ==============  =========
+Run                                                            dsp_clk (ps)    Skew (ps)
+=============================================================  ==============  =========
+C1, OCCs moved, not locked, trees on every clock net           595, 616, 667   71.7
+C1, OCCs locked at their pins, trees only below the OCC        426, 440, 488   61.9
+C1, trunk driver, sink clusters of 30                          398, 413, 462   63.5
+C2, scripted tree, LVT OCC cells, ``ICGx4`` on the root net    357, 380, 426   68.8
+=============================================================  ==============  =========
 
 The dsp_clk figures are the minimum, mean and maximum insertion at SS.
-
-In the last run the clock leaves the OCC at 80 ps, the trunk driver at 114 ps and the root buffer
-near the core centre at 155 ps. The tree below the root has seven buffer levels of 24 to 50 ps
-each and takes another 263 ps to the registers.
 
 Measurement
 -----------
@@ -126,27 +158,31 @@ SLVT share misses its target. The limits can be tightened through ``INSERTION_LI
 ``SKEW_LIMIT`` and ``PORT_LIMIT``. Slack is printed and not judged, since the sign-off command
 judges it.
 
-At FF with ``PORT_LIMIT=10`` the script failed as it should, on the overlap buffer register at
-+19.8 ps and the capture register at +10.7 ps.
+On run C2 the script exits 1 at SS on the insertion and passes at FF. On run C1 at FF with
+``PORT_LIMIT=10`` it failed as it should, on the overlap buffer register at +19.8 ps and the
+capture register at +10.7 ps.
 
 Open items
 ----------
 
-- dsp_clk insertion is 462 ps at SS against 350 ps. The tree below its root takes 263 ps, so the
-  target needs a shallower tree (fewer and stronger levels, or our own H-tree of large buffers)
-  and not only a shorter path through the OCC and the trunk.
-- Hold at FF fails by 41.5 ps on dsp_clk and 22.1 ps on mon_clk. Repair runs at SS only, with a
-  20 ps margin. One run loaded both corners and repaired hold at both with the same margin (the
-  tree then had to be built without dummy loads, because the tree builder found no layout for its
-  dummy inverter, CTS-0118). It found 16,528 hold endpoints, added 14,198 cells (the tool's line
-  says 4,708 hold buffers, +7.1% area) and ended worse, at -68.4 ps hold at SS and -44.3 ps at FF
-  with setup at -0.2 ps, so we kept the single-corner repair. The input paths with a zero minimum
-  delay need a look before the next attempt.
-- 27 slew violations remain on scan_en, test_mode and scan_clk nets, which repair left alone
-  (scan_en and test_mode are constants under case analysis in functional mode). Placement left
-  23 of them. Moving the OCCs made some worse (711 ps at the mon_clk OCC's scan_en
-  synchronizer, and scan_clk at the ring multiplexer went from 695 to 820 ps). They need buffers
-  inserted by hand.
-- Timing here rests on placement parasitics, not on global routes, and the macros have only a
-  typical view, so every figure is an estimate. The TT corner and the shift and capture modes
-  were not run on the tree, and the clock wire rule was not yet seen by the router.
+- dsp_clk insertion is 426 ps at SS against 350 ps. In run C1 a buffer level cost 45 to 60 ps with
+  its wire, and about a third of the delay below the trunk driver was wire. A tree of three levels
+  below the root, with leaves of about 108 registers, gave the same mean (376.9 ps against
+  374.6 ps), because its longer and heavier nets took back what the missing level saved.
+- The engine's registers set the maximum. We tried a branch of its own for the clock gate from a
+  second ``BUFx24`` beside the OCC multiplexer, with the 1x RVT gate as the missing level. It read
+  363, 378 and 407 ps with 44.4 ps of skew at SS. At FF the RVT gate is relatively faster, an
+  engine register became the earliest sink and skew rose to 71.8 ps with hold at -41.9 ps, so it
+  was not kept.
+- With clock wires estimated on M5 to M7 instead of M5 alone, a tree of this shape read 14 ps less
+  at the mean. We kept the M5 estimate, so the figures compare with run C1.
+- Hold at FF fails by 16.4 ps after this stage, on three endpoints from the ``samp_valid`` input
+  into the overlap buffer (-16.4, -12.1 and -10.9 ps). Repair at FF left +8.8 ps there, and the
+  setup repair at SS that followed took back 25 ps on the same cone. A hold margin of 25 ps at FF
+  found 21,753 endpoints against 3,071 at 10 ps, so that run was stopped. The repair stage after
+  global routing takes hold up again at FF in each mode and then setup and hold at SS.
+- The TT corner and the shift and capture modes were not measured in this stage. Clock-pin slew
+  at TT, which sign-off holds to 60 ps, was not read. On the paths in the stage's report the
+  register clock pins see 34 to 38 ps at SS.
+- Timing here rests on placement parasitics and the macros have only a typical view, so every
+  figure is an estimate.
