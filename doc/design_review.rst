@@ -87,9 +87,10 @@ in ``design.json`` and are described in *Verification*.
        far leaves of a mid-west tree.
      - serious
      - The tree balances the edge registers to the mean. Output launch flops use LVT.
-     - ``scripts/clock_report.tcl`` on the first clock tree (run C1): port registers within -7.4 to
-       +34.4 ps of the mean at SS and -3.4 to +19.8 ps at FF. ``signoff``'s port skew check comes
-       with the routed run.
+     - ``signoff``'s port skew items on the routed run R1, with extracted parasitics: the 602
+       dsp_clk port registers lie within 44.0 ps (SS), 32.4 ps (TT) and 26.4 ps (FF) of the mean,
+       and the 65 mon_clk ones within 21.4, 15.9 and 12.9 ps. Every item passed. Before routing,
+       ``scripts/clock_report.tcl`` gave -21.3 to +30.3 ps at SS on the tree of run C2.
    * - B2
      - One macro column gives about 265 free tracks for the 256-bit pass-through.
      - serious

@@ -37,18 +37,19 @@ starts unknown, and so do the macro arrays, which is the all-X start that the re
 The flops are the kit's table-defined primitives, which keep an unknown unless a clean clock edge
 loads a known value.
 
-The top-level ports of the written netlist are single bits (``scan_out[3]``). The scripts gather
-them back into the vectors of the interface for the testbenches.
+Netlists synthesized up to run R1 have single-bit top-level ports (``scan_out[3]``), later ones
+the vectors of the interface. The scripts accept both and gather single bits back into vectors for
+the testbenches.
 
 Scan shift
 ----------
 
 The chains are first traced in the netlist. From each ``scan_in`` pin the trace follows SI pins
-through buffers and inverters to the next SDFH and ends at the matching ``scan_out`` pin. A stage
-with no successor or with two fails, and so does a chain that ends on the wrong pin. Every SDFH of
-the netlist must lie on one of chains 0 to 9. The traced lengths must equal those of the
-stitcher's report. Chain 10 is the OCC program register, counted as the plain flops of
-``u_occ_program``, and it does not invert.
+through buffers, hold delay cells (HB) and inverters to the next SDFH and ends at the matching
+``scan_out`` pin. A stage with no successor or with two fails, and so does a chain that ends on the
+wrong pin. Every SDFH of the netlist must lie on one of chains 0 to 9. The traced lengths must
+equal those of the stitcher's report. Chain 10 is the OCC program register, counted as the plain
+flops of ``u_occ_program``, and it does not invert.
 
 SDFH has only QN, so a chain inverts when its length is odd. The eight dsp_clk chains and the
 mon_clk chain have even lengths and pass the pattern unchanged, and the ring_clk chain inverts it.

@@ -161,7 +161,7 @@ def successors(design, by_name, net, inverted, depth):
     for cell, name, pin in design.loads.get(net, []):
         if cell.startswith("SDFH") and pin == "SI":
             found.append(("flop", name, inverted))
-        elif depth < 6 and pin == "A" and (cell.startswith("BUF") or cell.startswith("INV")):
+        elif depth < 6 and pin == "A" and cell.startswith(("BUF", "INV", "HB")):
             output = by_name[name][2].get("Y")
             flip = inverted ^ cell.startswith("INV")
             if output and re.fullmatch(r"scan_out\[\d+\]", output):
