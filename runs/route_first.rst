@@ -138,5 +138,10 @@ Fixes that followed
 - The clock stage of run C2 lifts case analysis on the test inputs while it repairs slew, and
   builds leaves of BUFx16f.
 
-Not checked in R1: the project's clock, scan shift, clock controller and four-state scripts on
-the routed netlist, and the clock layer in the corridor.
+The project's netlist checks then ran on R1's final database with ``make dft-check``. The chain
+trace first stopped at the first HB delay cell that hold repair had put on a scan path, and now
+passes such cells. After that the scan shift check passed on all eleven chains (2,296 shift
+cycles, 1,090 s), the OCC check on eight captures (82 s) and the four-state reset check (838 s).
+
+Not checked in R1: ``scripts/clock_report.tcl`` on the routed database, the clock layer in the
+corridor, and any delay-annotated simulation.

@@ -186,5 +186,8 @@ Not checked
   checked.
 - Reset behaviour beyond the three control outputs. Data outputs may hold unknowns from the
   unreset data path and are not checked.
-- The routed netlist. The runs above are on the placed database, before clock tree synthesis and
-  routing, and must be repeated on the final netlist.
+- Delay-annotated simulation of the routed netlist. All three checks passed zero-delay on the
+  routed netlist of run R1 (``make dft-check DFT_ODB=`` its final database): the scan shift
+  check on all eleven chains in 2,296 shift cycles (1,090 s), the OCC check on eight captures
+  with 1 to 4 pulses at both controllers and none in shift (82 s), and the reset check with no
+  control output unknown (838 s).

@@ -30,9 +30,9 @@ planned 53,000.
 | Static IR drop per rail | at most 3% | not run: power did not run on R1 (vector ports, see open items) | run R1 |
 | Routing on M2 to M7, DRC, LVS | clean | no router marker, open or short; DRC beyond stock rules and LVS pass | run R1, `signoff run` |
 | Pass-through corridor | no overflow | no corridor map cell above 100%, M5 mean 68% | run R1, `make congestion-check` |
-| dsp_clk scan chains | eight within 5% in length, one per other domain | eight of 2,040 flops; mon_clk 186, ring_clk 609, OCC program 4; all eleven shift at their length in netlist simulation | run P5, `make dft-check` |
-| OCC pulses in netlist simulation | exactly the programmed pulses, none in shift | exact for counts 1 to 4 at both OCCs, none in shift (placed netlist, before the clock tree) | run P5, `make dft-check` |
-| No unknown control output after reset | four-state simulation | none unknown from an all-X start (Icarus, placed netlist) | run P5, `make dft-check` |
+| dsp_clk scan chains | eight within 5% in length, one per other domain | eight of 2,040 flops; mon_clk 186, ring_clk 609, OCC program 4; all eleven shift at their length in simulation of the routed netlist | run R1, `make dft-check` |
+| OCC pulses in netlist simulation | exactly the programmed pulses, none in shift | exact for counts 1 to 4 at both OCCs, none in shift (routed netlist) | run R1, `make dft-check` |
+| No unknown control output after reset | four-state simulation | none unknown from an all-X start (Icarus, routed netlist) | run R1, `make dft-check` |
 | Starting utilization and outline | 52%, about 1:1.3 | 52.0% at the floorplan of the frozen RTL; core 169.884 x 220.860 um, die 174.204 x 225.180 um | RTL freeze, `doc/plan/floorplan.rst` |
 | Size | about 53,000 placed instances | 112,033 cells after synthesis, 136,658 placed before fill | RTL freeze, run R1 |
 | Coverage | 90% of lines and branches | 99.6% and 97.9% | `signoff --only coverage` |
@@ -49,8 +49,8 @@ planned 53,000.
   limit and 17 ports had no buffer. Synthesis now keeps vector ports, placement buffers every
   port and the clock stage is that of run C2. The committed flow has not yet been run to the end
   with `make signoff`, and no routed ECO exists for the last hold misses.
-- The scan shift, clock controller and four-state simulations passed on the placed netlist of run
-  P5 and have not yet been run on a routed netlist.
+- The scan shift, clock controller and four-state simulations passed on the routed netlist of run
+  R1, without delays.
 - dsp_clk insertion is 426 ps at SS against 350 ps (run C2).
 - The synthesized netlist has 112,033 cells, about twice the planned 53,000. Fifteen complex
   multipliers make up most of it (`runs/synthesis_first.rst`). POINTS = 1 would halve the
@@ -80,7 +80,7 @@ placed database.
 | `make signoff` | everything above from a clean checkout, `signoff run` on the result, then the clock, congestion and netlist checks below |
 | `make clock-check` | insertion, skew and port register arrival per fast domain at SS, TT and FF |
 | `make congestion-check` | global route usage maps over the pass-through corridor |
-| `make dft-check` | scan shift, clock controller pulses and four-state reset on the final netlist (about 25 minutes) |
+| `make dft-check` | scan shift, clock controller pulses and four-state reset on the final netlist (about 35 minutes) |
 | `make ci` | the test command above |
 
 Required tools: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
