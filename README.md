@@ -58,8 +58,8 @@ planned 53,000.
 - Three mutants survive, each explained in `doc/verification.rst`.
 - The RTL is frozen at commit 4ad0f5d (specification, section RTL freeze). From there an RTL
   change needs a reason from a report, a review finding or a failing test.
-- `make ci` took 1,427 s (24 minutes) in a clean clone on this machine, with other jobs running,
-  against an aim of 20 minutes. Most of it is synthesis and placement of the full design.
+- `make ci` took 1,248 s (21 minutes) in the last landing CI run, against an aim of 20 minutes.
+  Most of it is synthesis and placement of the full design and the early sign-off checks.
 
 ## Using the repository
 
