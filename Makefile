@@ -4,6 +4,8 @@ BUILD ?= build
 OUT := $(BUILD)/$(DESIGN)
 THREADS ?= 8
 SIGNOFF_THREADS ?= 12
+# --record writes the run's figures to runs/signoff.csv; give it on the command line.
+SIGNOFF_FLAGS ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIBRARY_DIR := $(OUT)/lib
 SDC ?= constraints/func.sdc
@@ -264,7 +266,7 @@ signoff: $(OUT)/final.gds
 	test $$failed -eq 0
 
 signoff-run: $(OUT)/final.gds
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(DESIGN)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
