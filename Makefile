@@ -48,7 +48,7 @@ $(LIBRARY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # STAGES
-.PHONY: all synth floorplan pdn scan place cts global-route repair route final gds signoff signoff-run ci-flow check clock-check congestion-check early model-check function-check dft-check ci clean
+.PHONY: all synth floorplan pdn scan place cts global-route repair route eco final gds signoff signoff-run ci-flow check clock-check congestion-check early model-check function-check dft-check ci clean
 
 all: place
 
@@ -69,6 +69,8 @@ global-route: $(OUT)/global_route.odb
 repair: $(OUT)/repair.odb
 
 route: $(OUT)/route.odb
+
+eco: $(OUT)/eco.odb
 
 final: $(OUT)/final.odb
 
@@ -98,20 +100,23 @@ $(STAMPS)/pdn.md5: flow/pdn.tcl
 $(STAMPS)/scan.md5: flow/scan_stitch.tcl
 	$(call write_stamp,)
 
-$(STAMPS)/place.md5: flow/place.tcl flow/libraries.tcl flow/layout_image.py $(CONSTRAINTS)
+$(STAMPS)/place.md5: flow/place.tcl flow/stage.tcl flow/libraries.tcl flow/layout_image.py $(CONSTRAINTS)
 	$(call write_stamp,SDC=$(SDC))
 
-$(STAMPS)/cts.md5: flow/cts.tcl flow/cts_hold.tcl flow/cts_final.tcl flow/libraries.tcl $(CONSTRAINTS)
+$(STAMPS)/cts.md5: flow/cts.tcl flow/cts_hold.tcl flow/cts_final.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
 	$(call write_stamp,SDC=$(SDC))
 
-$(STAMPS)/global_route.md5: flow/global_route.tcl flow/libraries.tcl $(CONSTRAINTS)
+$(STAMPS)/global_route.md5: flow/global_route.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
 	$(call write_stamp,SDC=$(SDC))
 
-$(STAMPS)/repair.md5: flow/repair.tcl flow/libraries.tcl $(CONSTRAINTS)
+$(STAMPS)/repair.md5: flow/repair.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
 	$(call write_stamp,$(REPAIR_STEPS))
 
-$(STAMPS)/route.md5: flow/detail_route.tcl
+$(STAMPS)/route.md5: flow/detail_route.tcl flow/stage.tcl flow/libraries.tcl
 	$(call write_stamp,)
+
+$(STAMPS)/eco.md5: flow/eco.tcl flow/eco_route.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
+	$(call write_stamp,$(ECO_STEPS))
 
 $(STAMPS)/final.md5: flow/final.tcl flow/layout_image.py
 	$(call write_stamp,)
@@ -172,7 +177,26 @@ $(OUT)/repair.odb: $(OUT)/global_route.odb $(STAMPS)/repair.md5
 $(OUT)/route.odb: $(OUT)/repair.odb $(STAMPS)/route.md5
 	$(OPENROAD) -log $(OUT)/logs/detail_route.log flow/detail_route.tcl
 
-$(OUT)/final.odb: $(OUT)/route.odb $(STAMPS)/final.md5
+# ECO on the routed database: one session a mode with the three corners and extracted wires,
+# then one detailed route for what they changed.
+ECO_STEPS := func shift capture
+
+$(OUT)/eco.odb: $(OUT)/route.odb $(STAMPS)/eco.md5
+	@rm -f $(OUT)/eco.rpt
+	cp $(OUT)/route.odb $(OUT)/eco_0.odb
+	@step_count=0; \
+	for mode in $(ECO_STEPS); do \
+	  next=$$((step_count + 1)); \
+	  MODE=$$mode ECO_INPUT=$(OUT)/eco_$$step_count.odb ECO_OUTPUT=$(OUT)/eco_$$next.odb \
+	    $(OPENROAD) -log $(OUT)/logs/eco_$$mode.log flow/eco.tcl || exit 1; \
+	  rm $(OUT)/eco_$$step_count.odb; \
+	  step_count=$$next; \
+	done; \
+	ECO_INPUT=$(OUT)/eco_$$step_count.odb $(OPENROAD) -log $(OUT)/logs/eco_route.log flow/eco_route.tcl || exit 1; \
+	rm $(OUT)/eco_$$step_count.odb
+	@cat $(OUT)/eco.rpt
+
+$(OUT)/final.odb: $(OUT)/eco.odb $(STAMPS)/final.md5
 	$(OPENROAD) -log $(OUT)/logs/final.log flow/final.tcl
 	openroad -python -no_init -exit flow/layout_image.py $@ $(OUT)/final.png
 
@@ -248,14 +272,24 @@ function-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function
 
 # SIGN-OFF
-# The whole build from the checkout to the GDS, the signoff command on it, then the project's own
-# clock, scan, clock controller and four-state checks. Every step runs even after a failure.
+# The whole build from the checkout to the GDS, then side by side the signoff command on it and
+# the project's own clock, congestion, scan, clock controller and four-state checks. Every step
+# runs even after a failure; each writes its own log, printed once all have ended.
 SIGNOFF_STEPS := signoff-run clock-check congestion-check dft-check
 
 signoff: $(OUT)/final.gds
-	@passed=0; failed=0; \
+	@mkdir -p $(OUT)/logs
+	@for step in $(SIGNOFF_STEPS); do \
+	  rm -f $(OUT)/logs/signoff_$$step.status; \
+	  ( $(MAKE) --no-print-directory $$step > $(OUT)/logs/signoff_$$step.out 2>&1; \
+	    echo $$? > $(OUT)/logs/signoff_$$step.status ) & \
+	done; \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  echo "== $$step"; \
+	  tail -n 40 $(OUT)/logs/signoff_$$step.out; \
+	  if [ "$$(cat $(OUT)/logs/signoff_$$step.status 2>/dev/null)" = "0" ]; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); \

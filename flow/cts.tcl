@@ -1,35 +1,10 @@
-# DATABASE
-set platform_dir $::env(PLATFORM_DIR)
-set out $::env(OUT)
-
-source $platform_dir/liberty_suppressions.tcl
-read_db $out/place.odb
-source flow/libraries.tcl
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-# CONSTRAINTS
-# Before the tree the port budgets count from the clock edge itself.
-proc read_constraints {} {
-  utl::teeStringBegin
-  read_sdc $::env(SDC)
-  set messages [utl::teeStringEnd]
-  if {[regexp {not found|no valid objects} $messages]} {
-    error "the constraints name objects that the design lacks"
-  }
-}
-
-read_constraints
-
-# WIRE MODEL
-source $platform_dir/setRC.tcl
-set_wire_rc -signal -layer M3
-set_wire_rc -clock -layer M5
-set_routing_layers -signal M2-M7 -clock M5-M7
-
-# Flops keep the sizes that placement left, as in placement.
-set_dont_use {SDFHx2_* SDFHx3_* SDFHx4_* SDFHx1_ASAP7_75t_R DFFHQNx2_* DFFHQNx3_* DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_R ICG*}
+# SESSION
+# Before the tree the port budgets count from the clock edge itself (flow/stage.tcl).
+source flow/stage.tcl
+stage_read_db $out/place.odb
+stage_read_constraints $::env(SDC) 0
+stage_wire_model
+stage_dont_use 1
 
 # OCC PLACEMENT
 # Each OCC stands beside its clock pin, so the raw fast clock reaches the gate over a few um and
@@ -506,8 +481,7 @@ foreach gate $clock_gates {
 
 # PORT BUDGETS AFTER THE TREE
 # The budgets now count from the register nearest the mean arrival.
-set ::clock_tree_built 1
-read_constraints
+stage_read_constraints $::env(SDC) 1
 estimate_parasitics -placement
 
 set channel [open $out/cts_timing.rpt w]

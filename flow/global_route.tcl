@@ -1,31 +1,13 @@
-# DATABASE
-set platform_dir $::env(PLATFORM_DIR)
-set out $::env(OUT)
-
-source $platform_dir/liberty_suppressions.tcl
-read_db $out/cts.odb
-source flow/libraries.tcl
-
-set block [ord::get_db_block]
-
-# CONSTRAINTS
-# The tree is built, so port budgets count from the mean register arrival.
-set ::clock_tree_built 1
-utl::teeStringBegin
-read_sdc $::env(SDC)
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {not found|no valid objects} $sdc_messages]} {
-  error "the constraints name objects that the design lacks"
-}
-set_propagated_clock [all_clocks]
-
-source $platform_dir/setRC.tcl
-set_dont_use {SDFHx2_* SDFHx3_* SDFHx4_* SDFHx1_ASAP7_75t_R DFFHQNx2_* DFFHQNx3_* DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_R ICG*}
+# SESSION
+# The tree is built, so port budgets count from the mean register arrival (flow/stage.tcl).
+source flow/stage.tcl
+stage_read_db $out/cts.odb
+stage_read_constraints $::env(SDC) 1
+stage_wire_model
+stage_dont_use 1
 
 # ROUTING LAYERS
-# Signals stay on M2 to M7 and the clock on M5 to M7. M2 carries the followpin rails, so it keeps
-# half its tracks for pin access.
-set_routing_layers -signal M2-M7 -clock M5-M7
+# M2 carries the followpin rails, so it keeps half its tracks for pin access.
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2

@@ -1,35 +1,10 @@
-# DATABASE
-set platform_dir $::env(PLATFORM_DIR)
-set out $::env(OUT)
-
-source $platform_dir/liberty_suppressions.tcl
-read_db $out/scan.odb
-source flow/libraries.tcl
-
-# CONSTRAINTS
-# A constraint that matches nothing stops the flow.
-utl::teeStringBegin
-read_sdc $::env(SDC)
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {not found|no valid objects} $sdc_messages]} {
-  error "the constraints name objects that the design lacks"
-}
-
-# WIRE MODEL
-# Layer values are the kit's. Signal wires are estimated as M3, clock wires as M5, where the
-# tree will run.
-source $platform_dir/setRC.tcl
-set_wire_rc -signal -layer M3
-set_wire_rc -clock -layer M5
-
-# FLOP SIZES
-# Each flop stays the SDFHx1 that scan replacement made. Before the tree a clock net holds up to
-# 15,000 pins, and every flop resize re-times that whole net, which stalled repair for hours.
-set_dont_use {SDFHx2_* SDFHx3_* SDFHx4_* SDFHx1_ASAP7_75t_R DFFHQNx2_* DFFHQNx3_* DFFHQNx1_ASAP7_75t_R}
-
-# ROUTING LAYERS
-# Signals use M2 to M7. The clock tree runs on M5 to M7.
-set_routing_layers -signal M2-M7 -clock M5-M7
+# SESSION
+# Before the tree, clocks are ideal and the flops keep their scan sizes (flow/stage.tcl).
+source flow/stage.tcl
+stage_read_db $out/scan.odb
+stage_read_constraints $::env(SDC) 0
+stage_wire_model
+stage_dont_use 0
 
 # GLOBAL PLACEMENT
 # The placement starts from the one that ordered the scan chains.
@@ -39,8 +14,6 @@ global_placement -timing_driven -skip_initial_place -density 0.62
 # Every signal port meets a buffer of its own at the pin, clocks and test inputs too. The
 # resizer's buffer_ports skips clocks and inputs under case analysis, so each buffer is put in by
 # insert_buffer. A port already served by a single buffer, such as scan_out, keeps it.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {

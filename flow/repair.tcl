@@ -1,28 +1,14 @@
-# DATABASE
-# One mode at one corner a session, so every clock latency and library is that corner's alone.
-set platform_dir $::env(PLATFORM_DIR)
-set out $::env(OUT)
+# SESSION
+# One mode at one corner a session, so every clock latency and library is that corner's alone
+# (flow/stage.tcl).
 set mode $::env(MODE)
 set corner $::env(CORNER)
 
-source $platform_dir/liberty_suppressions.tcl
-read_db $::env(REPAIR_INPUT)
-source flow/libraries.tcl
-
-set block [ord::get_db_block]
-
-# CONSTRAINTS
-set ::clock_tree_built 1
-utl::teeStringBegin
-read_sdc constraints/$mode.sdc
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {not found|no valid objects} $sdc_messages]} {
-  error "the constraints name objects that the design lacks"
-}
-set_propagated_clock [all_clocks]
-
-set_dont_use {SDFHx2_* SDFHx3_* SDFHx4_* SDFHx1_ASAP7_75t_R DFFHQNx2_* DFFHQNx3_* DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_R ICG*}
-set_routing_layers -signal M2-M7 -clock M5-M7
+source flow/stage.tcl
+stage_read_db $::env(REPAIR_INPUT)
+stage_read_constraints constraints/$mode.sdc 1
+stage_wire_model
+stage_dont_use 1
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
@@ -30,9 +16,6 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # WIRE MODEL
 # Repair works on placement estimates. With the global router live, every hold buffer re-routed
 # its nets at once, and one session ran for over a quarter of an hour without finishing a pass.
-source $platform_dir/setRC.tcl
-set_wire_rc -signal -layer M3
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 proc slack_line {label} {

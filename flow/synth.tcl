@@ -36,6 +36,14 @@ if {$hierarchical} {
 yosys read_slang {*}$read_arguments {*}$sources
 yosys hierarchy -check -top $design
 
+# MEMORIES
+# Every array becomes one flop per word and bit here, named after its RTL word and bit, as in
+# delay[9][42]. Left to the coarse script, port sharing widened each 16-word delay line into two
+# words of 352 bits, and its flops then had no partner in the comparison with the RTL. Output
+# registers stay registers of their own (-nordff).
+yosys proc
+yosys memory -nordff -nowiden
+
 # COARSE
 if {$hierarchical} {
   yosys synth -top $design -noabc -run :fine

@@ -1,0 +1,80 @@
+# STAGE SESSION
+# The placement, clock, global route, repair and ECO sessions open alike: the database with the
+# library views of the session's corner, the constraints, the wire model and the cells that
+# repair may not use. Each stage sources this file and calls the procedures it needs.
+set platform_dir $::env(PLATFORM_DIR)
+set out $::env(OUT)
+
+# The database, then the views of one corner (flow/libraries.tcl): SS unless CORNER names another.
+proc stage_read_db {path} {
+  source $::platform_dir/liberty_suppressions.tcl
+  read_db $path
+  uplevel #0 {source flow/libraries.tcl}
+  set ::block [ord::get_db_block]
+  set ::dbu [$::block getDbUnitsPerMicron]
+}
+
+# A constraint that matches nothing stops the flow. Once the tree is built (tree_built 1), port
+# budgets count from the mean register arrival and the clocks are propagated.
+proc stage_read_constraints {sdc tree_built} {
+  if {$tree_built} {
+    set ::clock_tree_built 1
+  }
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  if {[regexp {not found|no valid objects} $messages]} {
+    error "the constraints name objects that the design lacks"
+  }
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Layer values are the kit's. Signal wires are estimated as M3 and clock wires as M5, where the
+# tree runs. Signals use M2 to M7 and the clock M5 to M7.
+proc stage_wire_model {} {
+  uplevel #0 {source $platform_dir/setRC.tcl}
+  set_wire_rc -signal -layer M3
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal M2-M7 -clock M5-M7
+}
+
+# Each flop stays the SDFHx1 that scan replacement made. Before the tree a clock net holds up to
+# 15,000 pins, and every flop resize re-times that whole net, which stalled repair for hours. From
+# the tree on, the plain LVT flops of the clock controllers and the clock gates keep their sizes
+# too (flops_fixed 1).
+proc stage_dont_use {flops_fixed} {
+  set cells {SDFHx2_* SDFHx3_* SDFHx4_* SDFHx1_ASAP7_75t_R DFFHQNx2_* DFFHQNx3_* DFFHQNx1_ASAP7_75t_R}
+  if {$flops_fixed} {
+    lappend cells DFFHQNx1_ASAP7_75t_L ICG*
+  }
+  set_dont_use $cells
+}
+
+# Decap and filler cells go in before detailed routing, so the router sees them. Each Vt keeps
+# its own implant, so both flavours have fill.
+proc stage_fill {} {
+  set fill_cells {}
+  foreach vt {L R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+}
+
+# Detailed routing with a fixed seed, so that a run repeats, then the antenna check. The reports
+# take the name that the caller gives.
+proc stage_detailed_route {name} {
+  detailed_route \
+    -output_drc $::out/${name}_drc.rpt \
+    -output_maze $::out/${name}_maze.log \
+    -or_seed 42 \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  global_connect
+  check_antennas -report_file $::out/${name}_antennas.rpt
+}
