@@ -48,7 +48,7 @@ $(LIBRARY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # STAGES
-.PHONY: all synth floorplan pdn scan place cts global-route repair route eco final gds signoff signoff-run ci-flow check clock-check congestion-check early model-check function-check dft-check ci clean
+.PHONY: all synth floorplan pdn scan place cts global-route repair route eco final gds signoff signoff-run ci-flow ci-placement check clock-check congestion-check early model-check function-check dft-check ci clean
 
 all: place
 
@@ -271,53 +271,58 @@ model-check:
 function-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function
 
-# SIGN-OFF
-# The whole build from the checkout to the GDS, then side by side the signoff command on it and
-# the project's own clock, congestion, scan, clock controller and four-state checks. Every step
-# runs even after a failure; each writes its own log, printed once all have ended.
-SIGNOFF_STEPS := signoff-run clock-check congestion-check dft-check
-
-signoff: $(OUT)/final.gds
+# STEPS SIDE BY SIDE
+# The steps of the first list run one after another, then those of the second side by side, each
+# as a make of its own with its own log. Every step runs even after another fails. Once all have
+# ended, the end of each log is printed, or the whole log of a failed step, and the last line
+# counts them.
+define run_steps
 	@mkdir -p $(OUT)/logs
-	@for step in $(SIGNOFF_STEPS); do \
-	  rm -f $(OUT)/logs/signoff_$$step.status; \
-	  ( $(MAKE) --no-print-directory $$step > $(OUT)/logs/signoff_$$step.out 2>&1; \
-	    echo $$? > $(OUT)/logs/signoff_$$step.status ) & \
+	@for step in $(1); do \
+	  $(MAKE) --no-print-directory $$step > $(OUT)/logs/$(3)_$$step.out 2>&1; \
+	  echo $$? > $(OUT)/logs/$(3)_$$step.status; \
+	done; \
+	for step in $(2); do \
+	  rm -f $(OUT)/logs/$(3)_$$step.status; \
+	  ( $(MAKE) --no-print-directory $$step > $(OUT)/logs/$(3)_$$step.out 2>&1; \
+	    echo $$? > $(OUT)/logs/$(3)_$$step.status ) & \
 	done; \
 	wait; \
 	passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(1) $(2); do \
 	  echo "== $$step"; \
-	  tail -n 40 $(OUT)/logs/signoff_$$step.out; \
-	  if [ "$$(cat $(OUT)/logs/signoff_$$step.status 2>/dev/null)" = "0" ]; then \
+	  if [ "$$(cat $(OUT)/logs/$(3)_$$step.status 2>/dev/null)" = "0" ]; then \
+	    tail -n 40 $(OUT)/logs/$(3)_$$step.out; \
 	    passed=$$((passed + 1)); \
 	  else \
+	    cat $(OUT)/logs/$(3)_$$step.out; \
 	    failed=$$((failed + 1)); \
 	    echo "step $$step failed"; \
 	  fi; \
 	done; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "$(3): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+# SIGN-OFF
+# The whole build from the checkout to the GDS, then side by side the signoff command on it and
+# the project's own clock, congestion, scan, clock controller and four-state checks.
+SIGNOFF_STEPS := signoff-run clock-check congestion-check dft-check
+
+signoff: $(OUT)/final.gds
+	$(call run_steps,,$(SIGNOFF_STEPS),signoff)
 
 signoff-run: $(OUT)/final.gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(DESIGN)
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, and the last line counts them.
-CI_STEPS := model-check function-check ci-flow early
-
+# The model checks rewrite the committed vectors, so they run first. The bench checks then run
+# beside the flow, which places the design and runs the early sign-off checks on it.
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "step $$step failed"; \
-	  fi; \
-	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,model-check,function-check ci-placement,ci)
+
+ci-placement:
+	@$(MAKE) --no-print-directory ci-flow && $(MAKE) --no-print-directory early
 
 ci-flow: place check
 
