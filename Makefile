@@ -48,7 +48,7 @@ $(LIBRARY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # STAGES
-.PHONY: all synth floorplan pdn scan place cts global-route repair route eco final gds signoff signoff-run ci-flow ci-placement check clock-check congestion-check early model-check function-check dft-check ci clean
+.PHONY: all synth floorplan pdn scan place cts global-route repair route eco final gds signoff signoff-run ci-flow ci-placement corridor-check check clock-check congestion-check early model-check function-check dft-check ci clean
 
 all: place
 
@@ -249,6 +249,14 @@ congestion-check: $(OUT)/repair.odb flow/congestion_map.tcl flow/congestion_imag
 	done; \
 	test $$failed -eq 0
 
+# Clock wires inside the pass-through corridor on the routed database: M6 only on the bus layers,
+# M5 to M7, apart from via stubs. Leaf wiring below M5 is counted but allowed.
+CORRIDOR_ODB ?= $(OUT)/final.odb
+
+corridor-check: $(CORRIDOR_ODB) scripts/corridor_clock.tcl
+	CORRIDOR_ODB=$(CORRIDOR_ODB) CORRIDOR_HALF_WIDTH=$(CORRIDOR_HALF_WIDTH) $(OPENROAD) \
+	  -log $(OUT)/logs/corridor_clock.log scripts/corridor_clock.tcl
+
 # Scan shift through every chain, clock controller pulses and the four-state reset run on the
 # placed netlist. They take about 25 minutes together, so they run with the full build, not in CI.
 DFT_ODB ?= $(OUT)/final.odb
@@ -306,8 +314,8 @@ endef
 
 # SIGN-OFF
 # The whole build from the checkout to the GDS, then side by side the signoff command on it and
-# the project's own clock, congestion, scan, clock controller and four-state checks.
-SIGNOFF_STEPS := signoff-run clock-check congestion-check dft-check
+# the project's own clock, congestion, corridor, scan, clock controller and four-state checks.
+SIGNOFF_STEPS := signoff-run clock-check congestion-check corridor-check dft-check
 
 signoff: $(OUT)/final.gds
 	$(call run_steps,,$(SIGNOFF_STEPS),signoff)
