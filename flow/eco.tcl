@@ -29,16 +29,16 @@ proc slack_line {label} {
   return $line
 }
 
+# SNAPSHOT
+# Every cell's master and place before repair, so that only new, resized or moved cells count as
+# changed afterwards. Fill comes out first and goes back in before the detailed route.
+remove_fillers
+global_route -start_incremental
+
 set report $out/eco.rpt
 set channel [open $report a]
 puts $channel [slack_line before]
 close $channel
-
-# SNAPSHOT
-# Every cell's master and place before repair, so that only new, resized or moved cells count as
-# changed afterwards.
-remove_fillers
-global_route -start_incremental
 
 # Each cell's signature is its master, its place and the net on each of its pins.
 proc signature {instance} {
@@ -56,13 +56,11 @@ foreach instance [$block getInsts] {
 }
 
 # REPAIR
-# Setup at SS in the functional mode, then hold at every corner without breaking setup. Setup
-# repair only sizes and buffers, so no routed net is merged or split. The hold margin allows for
-# the difference between this extraction and the sign-off one.
+# Setup at SS in every mode, then hold at every corner without breaking setup. Setup repair only
+# sizes and buffers, so no routed net is merged or split. The hold margin allows for the
+# difference between this extraction and the sign-off one.
 set hold_margin 8
-if {$mode == "func"} {
-  repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -setup_margin 5
-}
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -setup_margin 5
 repair_timing -hold -hold_margin $hold_margin
 
 # PLACEMENT
@@ -123,7 +121,10 @@ dict for {net_name flag} $changed_nets {
 global_route -end_incremental -congestion_report_file $out/congestion_eco_$mode.rpt
 global_connect
 
+# The rerouted nets have no parasitics until the next extraction, so the slack after repair
+# leaves their wires out.
 set channel [open $report a]
+puts $channel [slack_line after]
 puts $channel [format "%s: %d cells new or changed, %d nets to route again" $mode $changed_cells $rerouted]
 close $channel
 

@@ -67,19 +67,21 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run signoff/iqpc_slice.toml --only lock,design,bench,coverage,mutants`, the model checks,
-the flow from synthesis through placement with the floorplan check, and `signoff run --early` on the
-placed database.
+It runs the model checks, then side by side `signoff run signoff/iqpc_slice.toml --only
+lock,design,bench,coverage,mutants` and the flow from synthesis through placement with the floorplan
+check, followed by `signoff run --early` on the placed database.
 
 | Target | What it builds |
 |---|---|
 | `make synth` | Yosys netlist `build/iqpc_slice/synth.v` and the cell count by module |
 | `make floorplan`, `make pdn`, `make place` | OpenROAD databases, one per stage |
-| `make cts`, `make global-route`, `make repair`, `make route`, `make final` | clock trees, global routing, hold and setup repair by mode and corner, fill and detailed routing, the final database |
+| `make cts`, `make global-route`, `make repair`, `make route` | clock trees, global routing, hold and setup repair by mode and corner, fill and detailed routing |
+| `make eco`, `make final` | setup and hold repair on extracted wires, one session a mode at SS, TT and FF, the detailed route of what changed, and the final database |
 | `make gds` | `build/iqpc_slice/final.gds` and a picture of it |
-| `make signoff` | everything above from a clean checkout, `signoff run` on the result, then the clock, congestion and netlist checks below |
+| `make signoff` | everything above from a clean checkout, then side by side `signoff run` on the result and the clock, congestion, corridor and netlist checks below |
 | `make clock-check` | insertion, skew and port register arrival per fast domain at SS, TT and FF |
 | `make congestion-check` | global route usage maps over the pass-through corridor |
+| `make corridor-check` | routed clock wire on each layer inside the pass-through corridor, which must keep off M5 and M7 |
 | `make dft-check` | scan shift, clock controller pulses and four-state reset on the final netlist (about 35 minutes) |
 | `make ci` | the test command above |
 
