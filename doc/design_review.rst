@@ -98,8 +98,11 @@ in ``design.json`` and are described in *Verification*.
        crosses it on M6.
      - ``make congestion-check`` on the repaired global routes of run R1 (first routed layout):
        no overflow on any layer, and no map cell of the corridor above 100%. Mean usage in the
-       corridor is 64% over all layers (57% outside) and 68% on M5 (40% outside). The clock may
-       use M5 to M7 across the corridor. Whether it crosses on M6 alone was not checked.
+       corridor is 64% over all layers (57% outside) and 68% on M5 (40% outside).
+       ``make corridor-check`` on R1's routed database fails: the clock crosses on M6 (577 um),
+       but 100 pieces of tree nets run along the corridor on the bus layers, 636 um on M5 and
+       19 um on M7. They serve registers placed inside the band. The miss stands in
+       ``signoff/pending`` under ``corridor_clock``.
    * - B3
      - Fifteen complex multipliers at the widest word lengths give 63,000 to 79,000 instances.
      - serious

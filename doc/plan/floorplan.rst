@@ -144,7 +144,10 @@ bit as one straight vertical wire over the macro columns, which block only M1 to
 The corridor is the middle 30 um of the core. On M5 it holds 625 tracks and on M7 468, of which
 the bus takes 128 each. No M7 supply strap stands in it, so the M7 straps leave a 33 um gap over
 the corridor against their plain pitch of 10.8 um. The M5 straps cross it at their plain pitch,
-and the clock tree is to cross it on M6.
+and the clock tree is to cross it on M6. Standard cells are placed in the corridor too, under the
+bus. ``make corridor-check`` sums the routed clock wire inside the band by layer and fails on any
+M5 or M7 piece longer than 1 um, which is more than a via stub needs. Clock wiring below M5 to
+the registers in the band takes no bus track and is allowed.
 
 Power grid
 ----------
