@@ -320,14 +320,25 @@ if {$stitched == 0} {
 }
 
 # FLOW SETTINGS
-# Signal routing is held to M2..M7 by the flow scripts.
-set settings [open flow/place.tcl r]
-set text [read $settings]
-close $settings
-if {![regexp {set_routing_layers -signal (M[0-9])-(M[0-9])} $text -> bottom top] || $bottom != "M2" || $top != "M7"} {
-  fail "flow/place.tcl does not hold signal routing to M2-M7"
+# Every stage sets its routing layers, most of them through flow/stage.tcl, and each setting must
+# hold signals to M2..M7.
+set settings_found 0
+set settings_wrong {}
+foreach script [lsort [glob flow/*.tcl]] {
+  set channel [open $script r]
+  set text [read $channel]
+  close $channel
+  foreach {match bottom top} [regexp -all -inline {set_routing_layers -signal (M[0-9])-(M[0-9])} $text] {
+    incr settings_found
+    if {$bottom != "M2" || $top != "M7"} {
+      lappend settings_wrong "$script $bottom-$top"
+    }
+  }
+}
+if {$settings_found == 0 || [llength $settings_wrong] > 0} {
+  fail "signal routing not held to M2-M7 ($settings_found settings found, off: $settings_wrong)"
 } else {
-  pass "signal routing layers M2-M7"
+  pass "signal routing layers M2-M7 in $settings_found settings"
 }
 
 # VERDICT
