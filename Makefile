@@ -178,7 +178,9 @@ $(OUT)/route.odb: $(OUT)/repair.odb $(STAMPS)/route.md5
 	$(OPENROAD) -log $(OUT)/logs/detail_route.log flow/detail_route.tcl
 
 # ECO on the routed database: one session a mode with the three corners and extracted wires,
-# then one detailed route for what they changed.
+# then one detailed route for what they changed. The detailed route of the ECO did not converge
+# (over a million violations in its first pass, with the fill in or out), so the final database
+# is still taken from the first detailed route and the ECO stage runs only on demand.
 ECO_STEPS := func shift capture
 
 $(OUT)/eco.odb: $(OUT)/route.odb $(STAMPS)/eco.md5
@@ -196,7 +198,7 @@ $(OUT)/eco.odb: $(OUT)/route.odb $(STAMPS)/eco.md5
 	rm $(OUT)/eco_$$step_count.odb
 	@cat $(OUT)/eco.rpt
 
-$(OUT)/final.odb: $(OUT)/eco.odb $(STAMPS)/final.md5
+$(OUT)/final.odb: $(OUT)/route.odb $(STAMPS)/final.md5
 	$(OPENROAD) -log $(OUT)/logs/final.log flow/final.tcl
 	openroad -python -no_init -exit flow/layout_image.py $@ $(OUT)/final.png
 

@@ -1,6 +1,6 @@
 # DATABASE
 set out $::env(OUT)
-read_db $out/eco.odb
+read_db $out/route.odb
 
 # CHECKS
 check_placement -verbose

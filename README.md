@@ -76,7 +76,8 @@ check, followed by `signoff run --early` on the placed database.
 | `make synth` | Yosys netlist `build/iqpc_slice/synth.v` and the cell count by module |
 | `make floorplan`, `make pdn`, `make place` | OpenROAD databases, one per stage |
 | `make cts`, `make global-route`, `make repair`, `make route` | clock trees, global routing, hold and setup repair by mode and corner, fill and detailed routing |
-| `make eco`, `make final` | setup and hold repair on extracted wires, one session a mode at SS, TT and FF, the detailed route of what changed, and the final database |
+| `make final` | the final database and DEF from the detailed route |
+| `make eco` | setup and hold repair on extracted wires, one session a mode at SS, TT and FF, then the detailed route of what changed; not part of `make signoff` yet, because that route does not converge |
 | `make gds` | `build/iqpc_slice/final.gds` and a picture of it |
 | `make signoff` | everything above from a clean checkout, then side by side `signoff run` on the result and the clock, congestion, corridor and netlist checks below |
 | `make clock-check` | insertion, skew and port register arrival per fast domain at SS, TT and FF |
