@@ -362,6 +362,9 @@ module iqpc_slice_tb;
   bit rx_check;
   logic [255:0] rx_history [2];
   int rx_fill;
+  // The OCC opens its gate on the first dsp_clk edge after power-up, so from a random initial
+  // state the pass-through may miss the first edges, as a netlist run showed at 2 ns.
+  localparam int RX_SETTLE_CYCLES = 4;
 
   bit shift_watch;
   bit scan_edge_seen;
@@ -2200,7 +2203,7 @@ module iqpc_slice_tb;
     dsp_reset_cycles = 0;
     dsp_release_cycles = 0;
     rx_check = 1'b1;
-    rx_fill = 0;
+    rx_fill = -RX_SETTLE_CYCLES;
     zero_feed = 1'b0;
 
     ring_cycle = 0;
