@@ -96,13 +96,13 @@ in ``design.json`` and are described in *Verification*.
      - serious
      - The corridor spans the whole centre region, M7 straps are sparse over it and the clock
        crosses it on M6.
-     - ``make congestion-check`` on the repaired global routes of run R1 (first routed layout):
-       no overflow on any layer, and no map cell of the corridor above 100%. Mean usage in the
-       corridor is 64% over all layers (57% outside) and 68% on M5 (40% outside).
-       ``make corridor-check`` on R1's routed database fails: the clock crosses on M6 (577 um),
-       but 100 pieces of tree nets run along the corridor on the bus layers, 636 um on M5 and
-       19 um on M7. They serve registers placed inside the band. The miss stands in
-       ``signoff/pending`` under ``corridor_clock``.
+     - ``make congestion-check`` on the repaired global routes of run R3: no overflow on any
+       layer, and no map cell of the corridor above 100%. Mean usage in the corridor is 64.2%
+       over all layers (57.0% outside) and 68.9% on M5 (39.8% outside), as in run R1.
+       ``make corridor-check`` on R3's routed database fails: the clock crosses on M6 (478 um),
+       but 62 pieces of tree nets run along the corridor on the bus layers, 538 um on M5 and
+       12 um on M7 (R1: 636 and 19 um). They serve registers placed inside the band. The miss
+       stands in ``signoff/pending`` under ``corridor_clock``.
    * - B3
      - Fifteen complex multipliers at the widest word lengths give 63,000 to 79,000 instances.
      - serious

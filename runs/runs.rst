@@ -102,3 +102,21 @@ without fill.
      - 0 (31,793 stock markers)
      - 18,744
      - route_first
+   * - R2
+     - routed
+     - -27.0 (port paths)
+     - -60.7
+     - every corner met
+     - 0
+     - 0 router markers
+     - not kept
+     - route_second
+   * - R3
+     - routed, GDS, sign-off
+     - -51.0 (port paths)
+     - -730.0
+     - TT -3.4, FF -13.7; shift FF -33.5
+     - 0
+     - 0 beyond stock rules
+     - 18,658
+     - route_second

@@ -190,4 +190,7 @@ Not checked
   routed netlist of run R1 (``make dft-check DFT_ODB=`` its final database): the scan shift
   check on all eleven chains in 2,296 shift cycles (1,090 s), the OCC check on eight captures
   with 1 to 4 pulses at both controllers and none in shift (82 s), and the reset check with no
-  control output unknown (838 s).
+  control output unknown (838 s). On run R3 they passed again inside ``make signoff``: 2,276
+  shift cycles (1,153 s), eight captures (93 s) and the reset check (940 s). The scan shift check
+  could not build R3's netlist until the final stage gave the clock tree nets names apart from
+  their buffers' names.

@@ -8,11 +8,11 @@ beat to the DAC interface at 1.5 samples per cycle. A slow update engine adapts 
 from a captured monitor-receiver block, and firmware reaches it over a register ring. The block is
 built flat as `iqpc_slice` on ASAP7 at 1.0 GHz with 13 SRAM macros.
 
-![Routed layout of run R1](runs/route_first.png)
+![Routed layout of run R3](runs/route_third.png)
 
-**Status: not signed off.** The frozen RTL has been taken to a routed GDS once (run R1), and
-`signoff run` on it ended in SIGNOFF FAIL with 21 checks passed and 8 failed. The misses and their
-fixes are in `runs/route_first.rst` and `signoff/pending`. The cell count is about twice the
+**Status: not signed off.** `make signoff` has rebuilt the frozen RTL from a clean clone to a
+routed GDS (run R3) and run `signoff` and the project's own checks on it. It ended in SIGNOFF FAIL with 20 checks passed, 6 open on `signoff/pending` and 2 failed only because their pending rows (power, record) no longer had a miss under them; those rows are now removed. The
+misses are in `signoff/pending` and `runs/route_second.rst`. The cell count is about twice the
 planned 53,000.
 
 ## Targets and results
@@ -21,45 +21,50 @@ planned 53,000.
 |---|---|---|---|
 | Throughput | at least 1.5 samples per cycle | 1.5 | bench run `test=workload`, `signoff --only bench` |
 | Latency, input beat to output beat | at most 420 dsp_clk cycles | 333 | bench run `test=workload` |
-| Setup at SS 0.63 V 100 C, 5% OCV, every mode | slack not negative | -30.4 ps on one output (rx_out[228]) in func and capture; every register path met (missed) | run R1, `signoff run` |
-| Hold at SS, TT and FF | slack not negative | -0.4, -16.9 and -26.6 ps, 51 endpoints at FF (missed) | run R1, `signoff run` |
+| Setup at SS 0.63 V 100 C, 5% OCV, every mode | slack not negative | -51.0 ps on 73 rx_in paths and -12.3 ps on 6 rx_out outputs in func and capture; every register-to-register path met (missed) | run R3, `signoff run` |
+| Hold at SS, TT and FF | slack not negative | SS met; -3.4 ps at TT and -13.7 ps at FF on 4 endpoints, shift -33.5 ps at FF on 28 (missed) | run R3, `signoff run` |
 | Uncertainty (30 ps dsp_clk, 35 ps mon_clk, 3% others, 10 ps hold) | as stated | set in `constraints/`; `signoff --early` sdc check passes | run P5 |
-| Skew and insertion per fast domain | at most 80 ps and 350 ps | scripted tree, placement parasitics: dsp_clk skew 68.8 ps, insertion up to 426 ps at SS (missed); mon_clk 23.5 ps and 191 ps | run C2, `runs/cts_second.rst` |
-| Clock pin slew at TT | at most 60 ps | up to 189 ps on 366 pins with the C1 tree (missed) | run R1, `signoff run` |
-| SLVT share | at most 25% of cells | 0% | run P5 |
-| Static IR drop per rail | at most 3% | not run: power did not run on R1 (vector ports, see open items) | run R1 |
-| Routing on M2 to M7, DRC, LVS | clean | no router marker, open or short; DRC beyond stock rules and LVS pass | run R1, `signoff run` |
-| Pass-through corridor | no overflow | no corridor map cell above 100%, M5 mean 68% | run R1, `make congestion-check` |
-| dsp_clk scan chains | eight within 5% in length, one per other domain | eight of 2,040 flops; mon_clk 186, ring_clk 609, OCC program 4; all eleven shift at their length in simulation of the routed netlist | run R1, `make dft-check` |
-| OCC pulses in netlist simulation | exactly the programmed pulses, none in shift | exact for counts 1 to 4 at both OCCs, none in shift (routed netlist) | run R1, `make dft-check` |
-| No unknown control output after reset | four-state simulation | none unknown from an all-X start (Icarus, routed netlist) | run R1, `make dft-check` |
+| Skew and insertion per fast domain | at most 80 ps and 350 ps | routed: dsp_clk skew 75.1 ps, insertion up to 440.3 ps at SS (missed), 345.3 at TT, 292.2 at FF; mon_clk 22.6 ps and 217.2 ps | run R3, `make clock-check` |
+| Clock pin slew at TT | at most 60 ps | up to 437 ps on three OCC program flops on the untreed scan_clk net and up to 74 ps on 140 registers of ten dsp_clk leaf nets (missed) | run R3, `signoff run` |
+| SLVT share | at most 25% of cells | 0% | run R3, `make clock-check` |
+| Static IR drop per rail | at most 3% | 3.14% VDD, 3.39% VSS at the east delay macro (missed) | run R3, `signoff run` |
+| Routing on M2 to M7, DRC, LVS | clean | no router marker, open or short; DRC beyond stock rules and LVS pass | run R3, `signoff run` |
+| Pass-through corridor | no overflow, clock across on M6 | no corridor map cell above 100%, M5 mean 68.9%; clock crosses on M6 but runs 538 um along it on M5 and 12 um on M7 (missed) | run R3, `make congestion-check`, `make corridor-check` |
+| dsp_clk scan chains | eight within 5% in length, one per other domain | eight of 2,019 to 2,020 flops; mon_clk 186, ring_clk 609, OCC program 4; all eleven shift at their length in simulation of the routed netlist | run R3, `make dft-check` |
+| OCC pulses in netlist simulation | exactly the programmed pulses, none in shift | exact for counts 1 to 4 at both OCCs, none in shift (routed netlist) | run R3, `make dft-check` |
+| No unknown control output after reset | four-state simulation | none unknown from an all-X start (Icarus, routed netlist) | run R3, `make dft-check` |
 | Starting utilization and outline | 52%, about 1:1.3 | 52.0% at the floorplan of the frozen RTL; core 169.884 x 220.860 um, die 174.204 x 225.180 um | RTL freeze, `doc/plan/floorplan.rst` |
-| Size | about 53,000 placed instances | 112,033 cells after synthesis, 136,658 placed before fill | RTL freeze, run R1 |
-| Coverage | 90% of lines and branches | 99.6% and 97.9% | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | `signoff --only mutants` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: gatesim, rtl, power, ir, slack, clocks, electrical and record failed | run R1 |
+| Size | about 53,000 placed instances | 111,826 cells after synthesis, 136,076 placed before fill | run R3 |
+| Coverage | 90% of lines and branches | 99.6% and 97.9% | run R3, `signoff run` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | run R3, `signoff run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 20 passed; gatesim, rtl, ir, slack, clocks and electrical open; power and record failed on stale pending rows | run R3 |
 
 ## Open items
 
-- Run R1 (first routed layout) used the clock stage of run C1. Its sign-off misses, in
-  `signoff/pending`, are: gatesim, power and IR drop could not run, because synthesis wrote each
-  port bit as a port of its own; the RTL comparison lost 2,107 delay-line registers that
-  synthesis leaves unnamed; setup missed by 30.4 ps on one output and hold by up to 26.6 ps at FF
-  on 51 endpoints; clock pin slew at TT reached 189 ps against 60 ps; the test nets broke the slew
-  limit and 17 ports had no buffer. Synthesis now keeps vector ports, placement buffers every
-  port and the clock stage is that of run C2. The committed flow has not yet been run to the end
-  with `make signoff`, and no routed ECO exists for the last hold misses.
-- The scan shift, clock controller and four-state simulations passed on the routed netlist of run
-  R1, without delays.
-- dsp_clk insertion is 426 ps at SS against 350 ps (run C2).
-- The synthesized netlist has 112,033 cells, about twice the planned 53,000. Fifteen complex
+- Run R3's sign-off misses, each in `signoff/pending` with its figure:
+  - setup at SS on the receive pass-through ports, -51.0 ps on 73 rx_in paths and -12.3 ps on
+    6 rx_out outputs;
+  - hold on 4 endpoints in func and capture (-13.7 ps at FF) and on 28 in shift (-33.5 ps at FF,
+    led by the ring response synchronizer);
+  - slew up to 555 ps on the six scan_clk pins, which the scan_clk port buffer drives across the
+    die with no tree;
+  - static IR drop of 3.14% (VDD) and 3.39% (VSS) against 3%, at the east delay macro;
+  - the OCC test of the final-netlist simulation (every other netlist run passes);
+  - the RTL comparison, with 478 RTL and 63 netlist registers unpaired after synthesis merges;
+  - dsp_clk insertion of 440 ps at SS against 350 ps (`make clock-check`);
+  - clock wire along the pass-through corridor on M5 and M7 (`make corridor-check`).
+- The ECO stage (`make eco`) repairs setup and hold on extracted wires, but its detailed route of
+  the changed nets does not converge, so no ECO is in the final database yet
+  (`runs/route_second.rst`).
+- The synthesized netlist has 111,826 cells, about twice the planned 53,000. Fifteen complex
   multipliers make up most of it (`runs/synthesis_first.rst`). POINTS = 1 would halve the
   throughput below the required 1.5 samples per cycle, so it was not built.
 - Three mutants survive, each explained in `doc/verification.rst`.
 - The RTL is frozen at commit 4ad0f5d (specification, section RTL freeze). From there an RTL
   change needs a reason from a report, a review finding or a failing test.
-- `make ci` took 1,248 s (21 minutes) in the last landing CI run, against an aim of 20 minutes.
-  Most of it is synthesis and placement of the full design and the early sign-off checks.
+- The last landing's CI run took 2,070 s (35 minutes) against an aim of 20 minutes. The bench
+  checks now run beside the placement flow, which takes about 23 minutes alone; the time of the
+  new arrangement has not been measured on an idle machine.
 
 ## Using the repository
 
@@ -99,4 +104,5 @@ signed off.
 - `doc/occ_programming.rst`: the clock controller programming note
 - `doc/design_review.rst`: review findings and the test or run that covers each
 - `doc/verification.rst`: the bench and its runs
-- `runs/`: the run table and run records
+- `runs/`: the run table and run records, and `runs/signoff.csv`, the figures of run R3 as
+  `signoff run --record` wrote them (`make signoff SIGNOFF_FLAGS=--record`)
