@@ -62,9 +62,10 @@ planned 53,000.
 - Three mutants survive, each explained in `doc/verification.rst`.
 - The RTL is frozen at commit 4ad0f5d (specification, section RTL freeze). From there an RTL
   change needs a reason from a report, a review finding or a failing test.
-- The last landing's CI run took 2,070 s (35 minutes) against an aim of 20 minutes. The bench
-  checks now run beside the placement flow, which takes about 23 minutes alone; the time of the
-  new arrangement has not been measured on an idle machine.
+- The last landing's CI run took 2,070 s (35 minutes) against an aim of 20 minutes. With the
+  bench checks beside the placement flow, `.ci/run` on a clean clone of commit 3c32631 with an
+  empty HOME took 1,597 s (27 minutes) here, next to a 4-thread detailed route. Synthesis and
+  placement of the full design take most of it.
 
 ## Using the repository
 
