@@ -80,9 +80,10 @@ wires. Its first pass reported 0 violations at 20% and 1,147,645 at 30%, rising 
 80%, against about 12,000 at that point of a full route. With the fill left out until after the
 route the count at 30% was the same. Both runs were stopped. The final database is therefore still
 taken from the first detailed route, and ``make eco`` stays out of ``make signoff``. The cause is
-not found. What differs from the ECO sequence known to work with this router is that the global
-route ends in one session and the detailed route runs in another, which reads its guides back
-from the database.
+not found. A plain ``detailed_route`` on R3's untouched routed database, in a session of its
+own, reported 0 violations at 30% of its first pass and was stopped there, so a new session alone
+does not explain it. What the ECO sessions add is extraction, fill removal, the incremental global
+route and the wires taken off the changed nets.
 
 Sign-off of R3
 --------------
