@@ -179,8 +179,10 @@ $(OUT)/route.odb: $(OUT)/repair.odb $(STAMPS)/route.md5
 
 # ECO on the routed database: one session a mode with the three corners and extracted wires,
 # then one detailed route for what they changed. The detailed route of the ECO did not converge
-# (over a million violations in its first pass, with the fill in or out), so the final database
-# is still taken from the first detailed route and the ECO stage runs only on demand.
+# (over a million violations in its first pass), and a routed database that a session had only
+# extracted and written back did the same, so the extraction must move to a session of its own.
+# Until then the final database is taken from the first detailed route and the ECO stage runs
+# only on demand.
 ECO_STEPS := func shift capture
 
 $(OUT)/eco.odb: $(OUT)/route.odb $(STAMPS)/eco.md5

@@ -79,11 +79,14 @@ places the fill again and runs ``detailed_route`` on the database, whose other n
 wires. Its first pass reported 0 violations at 20% and 1,147,645 at 30%, rising to 2,534,443 at
 80%, against about 12,000 at that point of a full route. With the fill left out until after the
 route the count at 30% was the same. Both runs were stopped. The final database is therefore still
-taken from the first detailed route, and ``make eco`` stays out of ``make signoff``. The cause is
-not found. A plain ``detailed_route`` on R3's untouched routed database, in a session of its
-own, reported 0 violations at 30% of its first pass and was stopped there, so a new session alone
-does not explain it. What the ECO sessions add is extraction, fill removal, the incremental global
-route and the wires taken off the changed nets.
+taken from the first detailed route, and ``make eco`` stays out of ``make signoff``. The cause lies
+with the extraction. A plain ``detailed_route`` on R3's untouched routed database, in a session of
+its own, reported 0 violations at 30% of its first pass. The same route on a copy that one session
+had only extracted (``extract_parasitics``) and written back reported 1,158,630 at 30%, as the ECO
+did. The extracted database is 281 MB against 220 MB, so OpenRCX leaves its RC network in the
+database, and the router then reports violations over the whole design. Both runs were stopped at 30%. The ECO
+sessions must extract in a session that writes only the SPEF, and repair on a database that was
+never extracted. That change is not made yet.
 
 Sign-off of R3
 --------------
