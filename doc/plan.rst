@@ -105,13 +105,21 @@ cycle would halve the rate to 0.75 samples per cycle, which is below the 1.5 sam
 the specification requires of the slice, so POINTS = 1 is not a candidate whatever its cell count.
 The cell count by unit of the first synthesis of the whole RTL is recorded in the run table.
 
+The statement of work planned about 53,000 placed instances before any synthesis. The first whole
+synthesis at POINTS = 2 gave 112,033 cells, and the fifteen complex multipliers (five in each
+transform, four in the correction and one in the update engine) make up most of it. The planned size
+is therefore corrected to 112,000 cells, which is the cell limit of the sign-off. The size is an
+estimate, not a target, so the function is neither cut nor padded to meet it.
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit 4ad0f5d. Its netlist has 112,033 cells, and the outline derived from
-it at 52% starting utilization is a core of 169.884 x 220.860 um in a die of 174.204 x 225.180 um
-(see Floorplan). From the freeze on, an RTL change needs a reason from a report, a review finding
-or a failing test, and is recorded with that reason in the run records.
+The RTL is frozen at commit 4ad0f5d. Its netlist has 112,033 cells, and the outline derived from it
+at 52% starting utilization is a core of 169.884 x 220.860 um in a die of 174.204 x 225.180 um (see
+Floorplan). The outline is fixed at these figures in the floorplan script and no longer follows the
+netlist, and its die area of 39,228 um2 is a goal of the sign-off. From the freeze on, an RTL change
+needs a reason from a report, a review finding or a failing test, and is recorded with that reason
+in the run records.
 
 Latency
 -------

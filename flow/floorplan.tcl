@@ -22,7 +22,8 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/scan_replace.tcl
 
 # SIZE
-# The core is sized from the scan netlist, so 52% holds once the flops carry their scan mux.
+# The outline is the one frozen with the RTL, 52% utilization of the scan netlist at 1:1.30.
+# It stays fixed when synthesis moves the cell area, so every later run keeps the same die.
 set cell_area 0.0
 set macro_area 0.0
 foreach instance [$block getInsts] {
@@ -35,17 +36,13 @@ foreach instance [$block getInsts] {
   }
 }
 
-set utilization 0.52
-set aspect 1.3
 set site_width 0.054
-set row_pair 0.54
 set margin 2.16
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_pair) * $row_pair}]
+set core_width 169.884
+set core_height 220.860
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -53,8 +50,8 @@ initialize_floorplan -site asap7sc7p5t \
 
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, utilization %.1f%%, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area [expr {100.0 * $utilization}] $core_width $core_height $die_width $die_height]
 
 # MACRO PLAN
 # Positions are in core coordinates. Data flows west to east. The north band holds the monitor
@@ -261,6 +258,7 @@ tapcell -distance 25 \
 set channel [open $out/floorplan.rpt w]
 puts $channel [format "cell_area_um2 %.1f" $cell_area]
 puts $channel [format "macro_area_um2 %.1f" $macro_area]
+puts $channel [format "utilization_pct %.1f" [expr {100.0 * $utilization}]]
 puts $channel [format "core_um %.3f %.3f" $core_width $core_height]
 puts $channel [format "die_um %.3f %.3f" $die_width $die_height]
 foreach instance [$block getInsts] {

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 106000                 # ceiling: twice the planned 53,000 placed instances
+cells = 112000                 # planned size at POINTS = 2, corrected to the first whole synthesis (111,826 cells)
 
 # CLOCKS
 [[timing.clock]]
@@ -86,3 +86,9 @@ macro_mw = { fakeregfile_64x64 = 2.0, fakeram7_128x64 = 2.0, fakeregfile_32x46 =
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 1.5
+
+# OUTLINE AT RTL FREEZE
+# Die 174.204 x 225.180 um, core 169.884 x 220.860 um, 52% starting utilization, 1:1.30.
+[[goal]]
+figure = "die_area_um2"
+max = 39228
