@@ -48,7 +48,7 @@ $(LIBRARY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # STAGES
-.PHONY: all synth floorplan pdn scan place cts global-route repair route eco final gds signoff signoff-run ci-flow ci-placement corridor-check check clock-check congestion-check early model-check function-check dft-check ci clean
+.PHONY: all synth floorplan pdn scan global-place place cts global-route repair route eco final gds signoff signoff-run ci-flow ci-placement corridor-check check clock-check congestion-check early model-check function-check dft-check ci clean
 
 all: place
 
@@ -59,6 +59,8 @@ floorplan: $(OUT)/floorplan.odb
 pdn: $(OUT)/pdn.odb
 
 scan: $(OUT)/scan.odb
+
+global-place: $(OUT)/global_place.odb
 
 place: $(OUT)/place.odb
 
@@ -99,6 +101,9 @@ $(STAMPS)/pdn.md5: flow/pdn.tcl
 
 $(STAMPS)/scan.md5: flow/scan_stitch.tcl
 	$(call write_stamp,)
+
+$(STAMPS)/global_place.md5: flow/global_place.tcl flow/passthrough.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
+	$(call write_stamp,SDC=$(SDC))
 
 $(STAMPS)/place.md5: flow/place.tcl flow/stage.tcl flow/libraries.tcl flow/layout_image.py $(CONSTRAINTS)
 	$(call write_stamp,SDC=$(SDC))
@@ -144,7 +149,10 @@ $(OUT)/pdn.odb: $(OUT)/floorplan.odb $(STAMPS)/pdn.md5
 $(OUT)/scan.odb: $(OUT)/pdn.odb $(STAMPS)/scan.md5
 	$(OPENROAD) -log $(OUT)/logs/scan.log flow/scan_stitch.tcl
 
-$(OUT)/place.odb: $(OUT)/scan.odb $(STAMPS)/place.md5
+$(OUT)/global_place.odb: $(OUT)/scan.odb $(STAMPS)/global_place.md5
+	$(OPENROAD) -log $(OUT)/logs/global_place.log flow/global_place.tcl
+
+$(OUT)/place.odb: $(OUT)/global_place.odb $(STAMPS)/place.md5
 	$(OPENROAD) -log $(OUT)/logs/place.log flow/place.tcl
 	openroad -python -no_init -exit flow/layout_image.py $@ $(OUT)/place.png
 
@@ -221,11 +229,17 @@ $(OUT)/final.gds: $(OUT)/final.odb $(OUT)/klayout.lyt
 	  -r flow/gds_image.py
 
 # CHECKS
-check: $(OUT)/place.odb scripts/check_floorplan.tcl
-	CHECK_ODB=$(OUT)/place.odb $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
+# CI stops after global placement, so the floorplan, scan and early checks read that database
+# there and the placed one in a full build.
+CHECK_ODB ?= $(OUT)/place.odb
+CHECK_LEGAL ?= 1
 
-early: $(OUT)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(OUT)/place.odb -j $(THREADS) --out $(BUILD)/signoff/early
+check: $(CHECK_ODB) scripts/check_floorplan.tcl flow/passthrough.tcl
+	CHECK_ODB=$(CHECK_ODB) CHECK_LEGAL=$(CHECK_LEGAL) $(OPENROAD) -log $(OUT)/logs/check_floorplan.log \
+	  scripts/check_floorplan.tcl
+
+early: $(CHECK_ODB)
+	signoff run signoff/$(DESIGN).toml --early $(CHECK_ODB) -j $(THREADS) --out $(BUILD)/signoff/early
 
 # Insertion, skew, port register arrival, SLVT share and utilization after the clock tree.
 CLOCK_ODB ?= $(OUT)/final.odb
@@ -329,14 +343,16 @@ signoff-run: $(OUT)/final.gds
 
 # CONTINUOUS INTEGRATION
 # The model checks rewrite the committed vectors, so they run first. The bench checks then run
-# beside the flow, which places the design and runs the early sign-off checks on it.
+# beside the flow, which takes the design through global placement and runs the early sign-off
+# checks on it.
 ci:
 	$(call run_steps,model-check,function-check ci-placement,ci)
 
 ci-placement:
-	@$(MAKE) --no-print-directory ci-flow && $(MAKE) --no-print-directory early
+	@$(MAKE) --no-print-directory ci-flow CHECK_ODB=$(OUT)/global_place.odb CHECK_LEGAL=0 && \
+	  $(MAKE) --no-print-directory early CHECK_ODB=$(OUT)/global_place.odb
 
-ci-flow: place check
+ci-flow: global-place check
 
 clean:
 	rm -rf $(OUT)

@@ -1,14 +1,10 @@
 # SESSION
 # Before the tree, clocks are ideal and the flops keep their scan sizes (flow/stage.tcl).
 source flow/stage.tcl
-stage_read_db $out/scan.odb
+stage_read_db $out/global_place.odb
 stage_read_constraints $::env(SDC) 0
 stage_wire_model
 stage_dont_use 0
-
-# GLOBAL PLACEMENT
-# The placement starts from the one that ordered the scan chains.
-global_placement -timing_driven -skip_initial_place -density 0.62
 
 # PORT BUFFERS
 # Every signal port meets a buffer of its own at the pin, clocks and test inputs too. The

@@ -96,9 +96,17 @@ foreach macro $macros {
   }
 }
 
-# Keep-outs: no standard cell inside a macro's halo
+# Keep-outs: no standard cell inside a macro's halo. Global placement is not legal yet, so a
+# database from before detailed placement (CHECK_LEGAL 0) is not judged here.
 set intruders 0
+set judge_keepouts [expr {![info exists ::env(CHECK_LEGAL)] || $::env(CHECK_LEGAL) != 0}]
+if {!$judge_keepouts} {
+  puts "NOT JUDGED keep-outs around the macros: the database is from before legalization"
+}
 foreach instance [$block getInsts] {
+  if {!$judge_keepouts} {
+    break
+  }
   set master [$instance getMaster]
   if {[$master isBlock] || ![$instance isPlaced]} {
     continue
@@ -115,8 +123,10 @@ foreach instance [$block getInsts] {
     }
   }
 }
-if {$intruders == 0} {
+if {$intruders == 0 && $judge_keepouts} {
   pass "[llength $macros] macros placed, oriented and clear of cells within $halo um"
+} elseif {$intruders == 0} {
+  pass "[llength $macros] macros placed and oriented"
 }
 
 # PINS
@@ -339,6 +349,39 @@ if {$settings_found == 0 || [llength $settings_wrong] > 0} {
   fail "signal routing not held to M2-M7 ($settings_found settings found, off: $settings_wrong)"
 } else {
   pass "signal routing layers M2-M7 in $settings_found settings"
+}
+
+# PASS-THROUGH REGISTERS
+# Each stage register stays beside its own pin: at most 3 um along the edge and 8 um into the core.
+source flow/passthrough.tcl
+set along_limit 3.0
+set across_limit 8.0
+set far_registers 0
+foreach {port_name finder} {rx_in register_from_input rx_out register_from_output} {
+  for {set bit 0} {$bit < 256} {incr bit} {
+    set bterm [$block findBTerm "$port_name\[$bit\]"]
+    if {[catch {$finder $bterm} register]} {
+      fail $register
+      incr far_registers
+      continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set box [$register getBBox]
+    set along [expr {abs([$box xMin] + [$box xMax] - [$pin_box xMin] - [$pin_box xMax]) / 2.0 / $dbu}]
+    set across [expr {abs([$box yMin] + [$box yMax] - [$pin_box yMin] - [$pin_box yMax]) / 2.0 / $dbu}]
+    if {$along > $along_limit || $across > $across_limit} {
+      incr far_registers
+      if {$far_registers <= 5} {
+        fail [format "%s of %s is %.1f um along and %.1f um across from its pin" [$register getName] \
+          "$port_name\[$bit\]" $along $across]
+      }
+    }
+  }
+}
+if {$far_registers == 0} {
+  pass "512 pass-through registers within $along_limit um along and $across_limit um across from their pins"
+} elseif {$far_registers > 5} {
+  fail "$far_registers pass-through registers in all away from their pins"
 }
 
 # VERDICT
