@@ -44,12 +44,33 @@ yosys hierarchy -check -top $design
 yosys proc
 yosys memory -nordff -nowiden
 
+# REGISTER HOLD
+# Every register bit of the RTL stays a flop of its own up to the flop mapping, so that the
+# netlist's registers pair one to one with the RTL's in the comparison. Left free, the coarse script
+# merged equal registers under the name of either (the start pipelines of the two transform lanes,
+# equal bits of a twiddle register), dropped the upper copies of a sign bit and recoded state
+# machines, and the readers of each lost register then had no partner to compare with. The coarse
+# script is therefore written out here without the state machine pass, and with flops left out of
+# the width reduction, which ignores the hold.
+yosys setattr -set keep 1 t:\$*dff*
+
 # COARSE
-if {$hierarchical} {
-  yosys synth -top $design -noabc -run :fine
-} else {
-  yosys synth -top $design -flatten -noabc -run :fine
+if {!$hierarchical} {
+  yosys flatten
 }
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff
+yosys opt
+yosys wreduce t:\$*dff* %n
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt
+yosys memory -nomap
+yosys opt_clean
 
 # Immediate assertions in the memory wrappers leave check cells behind.
 yosys chformal -remove
@@ -59,6 +80,13 @@ yosys opt_clean
 # Adders take a Kogge-Stone carry network. The default ripple carry put 12 to 20 majority gates
 # in a row on the inverse transform's 23-bit butterflies, which missed the cycle after placement.
 yosys synth -top $design -noabc -extra-map +/choices/kogge-stone.v -run fine:check
+
+# The hold ends here. Flops with a constant input or no reader go now, as the coarse script would
+# have removed them.
+yosys setattr -unset keep t:\$_*DFF*
+yosys opt_dff
+yosys opt_expr
+yosys opt_clean
 
 # REGISTER NAMES
 # Each flop takes the name of the register bit it drives, so equivalence and constraints can

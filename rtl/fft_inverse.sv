@@ -54,15 +54,21 @@ module fft_inverse (
   assign difference_real = low_real - high_real;
   assign difference_imag = low_imag - high_imag;
 
-  // Sum half a[k] waits for the difference product
-  logic [33:0] sum_pipe [SPLIT_LATENCY];
+  // Sum half a[k] waits for the difference product. The halved sums fit 16 bits and are
+  // sign extended to the lane's 17 bits after the delay.
+  logic [31:0] sum_pipe [SPLIT_LATENCY];
+  logic [31:0] sum_delayed;
+  logic [33:0] sum_extended;
 
   always_ff @(posedge clk) begin
-    sum_pipe[0] <= {sum_imag[16], sum_imag[16:1], sum_real[16], sum_real[16:1]};
+    sum_pipe[0] <= {sum_imag[16:1], sum_real[16:1]};
     for (int index = 1; index < SPLIT_LATENCY; index++) begin
       sum_pipe[index] <= sum_pipe[index-1];
     end
   end
+
+  assign sum_delayed = sum_pipe[SPLIT_LATENCY-1];
+  assign sum_extended = {sum_delayed[31], sum_delayed[31:16], sum_delayed[15], sum_delayed[15:0]};
 
   // Difference half, b[k], rounded to 15 fraction bits
   logic [31:0] split_twiddle;
@@ -122,7 +128,7 @@ module fft_inverse (
     .clk                 (clk),
     .rst                 (rst),
     .start_in            (lane_start),
-    .data_in             (sum_pipe[SPLIT_LATENCY-1]),
+    .data_in             (sum_extended),
     .start_out           (output_start),
     .data_out            (time_data[45:0]),
     .delay_write_address (even_write_address),

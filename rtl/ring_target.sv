@@ -303,7 +303,7 @@ module ring_target (
   logic [5:0]  ring_coef_index;
   logic [1:0]  ring_coef_field;
   logic [15:0] ring_coef_data;
-  logic [63:0] ring_coef_mask;
+  logic [3:0]  ring_coef_fields;
 
   always_ff @(posedge clk) begin
     if (coef_claim) begin
@@ -315,13 +315,19 @@ module ring_target (
     end
   end
 
-  assign ring_coef_mask = 64'hFFFF << {ring_coef_field, 4'd0};
+  assign ring_coef_fields = 4'b0001 << ring_coef_field;
 
   // PORT REGISTERS
   // The store takes the port signals into its macros and its sweep compare in the same cycle, so
   // they come from registers here. They follow the ring from its claim to its done and the engine
-  // otherwise. Each requester holds its values until done, so the registers hold too.
-  logic ring_selected;
+  // otherwise. Each requester holds its values until done, so the registers hold too. A write word
+  // repeats its low half and a mask covers whole 16-bit fields, from the ring and the engine alike,
+  // so only one half and one mask bit per field are registered.
+  logic        ring_selected;
+  logic [31:0] write_half_low;
+  logic [31:0] write_half_high;
+  logic [3:0]  write_fields_low;
+  logic [3:0]  write_fields_high;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -337,19 +343,24 @@ module ring_target (
     if (ring_selected) begin
       coef_write <= ring_coef_write;
       coef_index <= ring_coef_index;
-      coef_write_data_low <= {4{ring_coef_data}};
-      coef_write_data_high <= {4{ring_coef_data}};
-      coef_write_mask_low <= ring_coef_high ? 64'd0 : ring_coef_mask;
-      coef_write_mask_high <= ring_coef_high ? ring_coef_mask : 64'd0;
+      write_half_low <= {2{ring_coef_data}};
+      write_half_high <= {2{ring_coef_data}};
+      write_fields_low <= ring_coef_high ? 4'd0 : ring_coef_fields;
+      write_fields_high <= ring_coef_high ? ring_coef_fields : 4'd0;
     end else begin
       coef_write <= engine_coef_write;
       coef_index <= engine_coef_index;
-      coef_write_data_low <= engine_coef_write_data_low;
-      coef_write_data_high <= engine_coef_write_data_high;
-      coef_write_mask_low <= engine_coef_write_mask_low;
-      coef_write_mask_high <= engine_coef_write_mask_high;
+      write_half_low <= engine_coef_write_data_low[31:0];
+      write_half_high <= engine_coef_write_data_high[31:0];
+      write_fields_low <= {engine_coef_write_mask_low[48], engine_coef_write_mask_low[32], engine_coef_write_mask_low[16], engine_coef_write_mask_low[0]};
+      write_fields_high <= {engine_coef_write_mask_high[48], engine_coef_write_mask_high[32], engine_coef_write_mask_high[16], engine_coef_write_mask_high[0]};
     end
   end
+
+  assign coef_write_data_low = {2{write_half_low}};
+  assign coef_write_data_high = {2{write_half_high}};
+  assign coef_write_mask_low = {{16{write_fields_low[3]}}, {16{write_fields_low[2]}}, {16{write_fields_low[1]}}, {16{write_fields_low[0]}}};
+  assign coef_write_mask_high = {{16{write_fields_high[3]}}, {16{write_fields_high[2]}}, {16{write_fields_high[1]}}, {16{write_fields_high[0]}}};
 
   assign engine_coef_done = coef_done && engine_owns;
   assign engine_coef_read_data_low = coef_read_data_low;

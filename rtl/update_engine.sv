@@ -355,8 +355,8 @@ module update_engine (
   logic signed [33:0] floor_imag_next;
   logic               round_real_next;
   logic               round_imag_next;
-  logic signed [33:0] floor_real;
-  logic signed [33:0] floor_imag;
+  logic signed [26:0] floor_real;  // the shift is 6 bits or more
+  logic signed [27:0] floor_imag;
   logic               round_real;
   logic               round_imag;
   logic signed [18:0] nearest_real;
@@ -422,15 +422,15 @@ module update_engine (
     term_real <= product_real;
     term_imag <= product_conjugate ? -product_imag : product_imag;
 
-    floor_real <= floor_real_next;
-    floor_imag <= floor_imag_next;
+    floor_real <= floor_real_next[26:0];
+    floor_imag <= floor_imag_next[27:0];
     round_real <= round_real_next;
     round_imag <= round_imag_next;
 
-    wide_real <= (floor_real[33:17] != {17{floor_real[17]}});
-    wide_imag <= (floor_imag[33:17] != {17{floor_imag[17]}});
-    negative_real <= floor_real[33];
-    negative_imag <= floor_imag[33];
+    wide_real <= (floor_real[26:17] != {10{floor_real[17]}});
+    wide_imag <= (floor_imag[27:17] != {11{floor_imag[17]}});
+    negative_real <= floor_real[26];
+    negative_imag <= floor_imag[27];
     nearest_real <= 19'($signed(floor_real[17:0])) + 19'(round_real);
     nearest_imag <= 19'($signed(floor_imag[17:0])) + 19'(round_imag);
 
@@ -483,8 +483,8 @@ module update_engine (
   logic signed [39:0] accumulator_real;
   logic signed [39:0] accumulator_imag;
   logic [1:0]  accumulate_stage;  // chunks of the last term still to add
-  logic [25:0] addend_real;       // bits 39:14 of the last term
-  logic [25:0] addend_imag;
+  logic [19:0] addend_real;       // bits 33:14 of the last term, the rest copy its sign
+  logic [19:0] addend_imag;
   logic        carry_real;
   logic        carry_imag;
   logic [19:0] angle_offset;      // centre step minus the coefficient step
@@ -751,8 +751,8 @@ module update_engine (
     imag_wide = 40'(imag_part);
     {carry_real, accumulator_real[13:0]} <= {1'b0, accumulator_real[13:0]} + {1'b0, real_wide[13:0]};
     {carry_imag, accumulator_imag[13:0]} <= {1'b0, accumulator_imag[13:0]} + {1'b0, imag_wide[13:0]};
-    addend_real <= real_wide[39:14];
-    addend_imag <= imag_wide[39:14];
+    addend_real <= real_wide[33:14];
+    addend_imag <= imag_wide[33:14];
     accumulate_stage <= 2'd2;
   endtask
 
@@ -791,8 +791,8 @@ module update_engine (
         {carry_imag, accumulator_imag[26:14]} <= {1'b0, accumulator_imag[26:14]} + {1'b0, addend_imag[12:0]} + {13'd0, carry_imag};
         accumulate_stage <= 2'd1;
       end else if (accumulate_stage == 2'd1) begin
-        accumulator_real[39:27] <= accumulator_real[39:27] + addend_real[25:13] + {12'd0, carry_real};
-        accumulator_imag[39:27] <= accumulator_imag[39:27] + addend_imag[25:13] + {12'd0, carry_imag};
+        accumulator_real[39:27] <= accumulator_real[39:27] + {{6{addend_real[19]}}, addend_real[19:13]} + {12'd0, carry_real};
+        accumulator_imag[39:27] <= accumulator_imag[39:27] + {{6{addend_imag[19]}}, addend_imag[19:13]} + {12'd0, carry_imag};
         accumulate_stage <= 2'd0;
       end
 
