@@ -49,7 +49,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # MACRO GRIDS
-# The macros' M4 supply bars are joined to the M5 straps that cross them.
+# The core pitch crosses a 6.08 um delay RAM with a single strap of each net, and the whole macro
+# current then runs through that strap and its bar vias. The delay RAMs get three strap pairs of
+# their own, which replace the core straps over them and their 2 um side halos. The halo is 1 um
+# at the ends, so the cut core straps still reach the first rail beyond the row gap.
+define_pdn_grid -name delay_macros -macro -cells {fakeregfile_32x46} -voltage_domains CORE \
+  -orient {R0 R180 MX MY} -halo {2.0 1.0 2.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid delay_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.0 -offset 0.9
+add_pdn_connect -grid delay_macros -layers {M4 M5}
+add_pdn_connect -grid delay_macros -layers {M5 M6}
+
+# The other macros' M4 supply bars are joined to the M5 straps that cross them.
 define_pdn_grid -name macros -macro -voltage_domains CORE \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}
