@@ -52,7 +52,7 @@ ring reset changes no register.
 =======  ==================  ======  ========  ====================================================
 Address  Name                Access  Reset     Fields
 =======  ==================  ======  ========  ====================================================
-0x00     ``ID``              RO      0x1C01    slice identifier
+0x00     ``ID``              RO      0x1C01    block identifier, the same in every slice
 0x01     ``CONTROL``         RW      0x0000    bit 0 ``START`` (write 1 to start an update, reads 0),
                                                bit 1 ``FREEZE``, bit 2 ``CLEAR_ERRORS`` (write 1 to
                                                clear ``STATUS`` bits 6:4, reads 0)

@@ -1,0 +1,533 @@
+Integration notes
+=================
+
+The slice is hardened flat as ``iqpc_slice`` and placed 24 times per polarization, 48 times on
+the die. These notes give what the chip needs to place, supply, clock, connect and test the
+slices. The figures are those of run R3, the first routed layout built from a clean clone (runs
+record *Second and third routed layouts*), unless a row names another source. R3 is not signed
+off, and its misses are listed at the end. Times are in ps and capacitances in fF, as in the
+kit's libraries and in the constraints.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/iqpc_slice/handoff/`` from the final database and
+the GDS, and reads each of them back once with the tool that the chip flow would use. A read-back
+that fails stops the target, and the make log holds every read-back's result lines. Nothing in
+that folder is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 36
+
+   * - File
+     - Content
+     - Read back by
+   * - ``iqpc_slice.gds``
+     - The routed and filled layout with the standard cells' layout merged, as the sign-off reads
+       it. The SRAMs are empty cells (see SRAM views).
+     - KLayout: one top cell, the die outline, every component of the DEF placed as its master
+   * - ``iqpc_slice.lef``
+     - Abstract: outline, signal pins on their edges and layers, the M7 supply straps as the
+       ``VDD`` and ``VSS`` pins, and obstructions over the whole outline on M1 to M7
+     - OpenROAD, against the final database: every terminal with its direction, layers and
+       shapes, the supply pins shape for shape against the M7 straps, and the obstructions
+   * - ``iqpc_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models in func mode, one session a corner, from the extracted database
+     - OpenROAD (pins against the database) and OpenSTA (arrival at every output port against
+       flat timing)
+   * - ``iqpc_slice.v``
+     - The scan-inserted, routed netlist
+     - The scan shift simulation of ``make dft-check`` through all eleven chains
+   * - ``iqpc_slice_pg.v``
+     - The same netlist with ``VDD`` and ``VSS`` ports and supply pins, for LVS at the top
+     - OpenROAD: every instance with its master and its supply pins on ``VDD`` and ``VSS``
+   * - ``iqpc_slice_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Parasitics as extracted for sign-off
+     - OpenSTA on ``iqpc_slice.v``: every driver with a load annotated
+   * - ``iqpc_slice_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - The constraints of each mode, one file each
+     - OpenSTA on ``iqpc_slice.v``: no warning or error while read, so no name that matches
+       nothing
+
+Fill, decap and tap cells have no signal pin and are left out of both netlists, as in the
+netlists that the sign-off writes from the layout. The kit has one set of extraction rules, so the
+three SPEF files hold one extraction, made in a session that never writes the database back. R3's
+is identical to the sign-off's own apart from its date line.
+
+Each constraints file stands alone and sources no other file, so it reads without the project's
+build and without the sign-off installation. It is its mode file from ``constraints/`` with the
+shared files put in place, and with each call of the installation's arrival helper replaced by its
+result on the routed database (see Port budgets). It sets ``clock_tree_built``, so every clock is
+propagated.
+
+Outline and pins
+----------------
+
+The die is 173.934 x 224.640 um, with the core 2.16 um inside it on every side (R3). Pins are
+0.4 um long, sit on the die edge and lie on the routing tracks of their layer. The routed design
+uses M1 to M7, and the abstract obstructs all of them over the whole outline, the pass-through
+corridor included, so the chip routes over the slice on M8 and M9 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 50 34
+
+   * - Edge
+     - Layer
+     - Pins, in order from south to north or from west to east
+     - Centres of the pins (R3, um)
+   * - west
+     - M4
+     - ``samp_ready``, ``samp_valid``, ``samp_data[0]`` to ``[19]``, ``dsp_clk``,
+       ``dsp_rst_n``, ``samp_data[20]`` to ``[39]``, at a pitch of 0.192 um
+     - y 108.108 to 116.364, ``dsp_clk`` at y 112.332
+   * - east
+     - M4
+     - ``dac_valid``, ``dac_data[0]`` to ``[31]``, at a pitch of 0.192 um
+     - y 109.260 to 115.404
+   * - north
+     - M5
+     - ``mon_clk``, ``mon_rst_n``, ``cap_valid``, ``cap_data[0]`` to ``[63]``, at a pitch of
+       0.384 um
+     - x 5.532 to 30.876
+   * - north
+     - M5, M7
+     - ``rx_in[0]`` to ``[255]``
+     - x 74.700 to 99.152
+   * - north
+     - M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[31]``,
+       ``ring_out_valid``, ``ring_out_data[0]`` to ``[31]``, ``slice_id[0]`` to ``[5]``, at a
+       pitch of 0.336 um
+     - x 120.876 to 145.404
+   * - south
+     - M5
+     - ``scan_clk``, ``test_mode``, ``scan_en``, then ``scan_in[n]`` and ``scan_out[n]`` in turn
+       for n = 0 to 10, at a pitch of 0.384 um
+     - x 15.708 to 24.924
+   * - south
+     - M5, M7
+     - ``rx_out[0]`` to ``[255]``
+     - x 74.700 to 99.152
+
+The pass-through bus is in bit order from west to east, ``rx_in[0]`` first, and its layers
+alternate: bit 2k is on M5 at about x = 74.700 + 0.192k um and bit 2k+1 on M7 about 0.07 um
+further east, each on its layer's track. Every ``rx_out`` bit has exactly the x and the layer of
+the same ``rx_in`` bit, so slices stacked north to south line up bit for bit. The corridor of
+30 um around the bus holds no M7 strap.
+
+Supplies
+--------
+
+The supply pins are the block's M7 straps, 14 for ``VDD`` and 14 for ``VSS``. Each is 0.544 um
+wide and runs from y 2.151 to 222.489 um. They stand in pairs, each ``VSS`` strap 1.056 um west
+of its ``VDD`` strap, at a pitch of 10.8 um in a west group (x 2.9 to 69.3 um) and an east group
+(x 102.7 to 169.1 um), with the corridor between them. The chip grid lands on them from M8.
+Below M7 the block has its own grid: M6 and M5 straps at a pitch of 5.4 um, M5 over every macro
+for its M4 supply pins, and rails on M1 and M2.
+
+The specification allows a static drop of 3% per rail at the cells, shared between the block and
+the chip grid. The sign-off measures the block's own share with the M7 pins as ideal sources at
+0.7 V. What the block takes is no longer available to the chip grid down to the M7 pins.
+
+=======  ==========  ===========================  =============================
+Rail     Limit       Block's own drop (R3)        Left to the chip grid (R3)
+=======  ==========  ===========================  =============================
+VDD      3% (21 mV)  3.14% (22.0 mV)              none, 0.14% over
+VSS      3% (21 mV)  3.39% (23.8 mV)              none, 0.39% over
+=======  ==========  ===========================  =============================
+
+R3's worst drop is at the transform delay macro ``u_fft_inverse.u_lane0_delay`` on the east
+edge. The miss is being fixed, and the table will be updated with the run that fixes it. The
+figures are estimates. The sign-off takes each SRAM's power from its typical-only view with the
+workload's activity, 6.5 to 7.5 mW for every macro but the scratch memory (2.2 mW), whereas the
+specification states the limit with 2 mW for each 64x64 and 128x64 macro and 1 mW for each
+32x46.
+
+Power
+-----
+
+The slice takes 148.3 mW at TT (R3, sign-off power with the activity of the sustained workload
+run). The figure is an estimate, because 87.8 mW of it is the SRAMs' power from their
+typical-only views. Sequential cells take 26.3 mW, combinational cells 26.2 mW and the clock
+network 8.0 mW.
+
+Clocks
+------
+
+Each clock enters at one pin and reaches its registers through the block's own tree. dsp_clk and
+mon_clk first pass an on-chip clock controller (OCC) beside their pin, and ring_clk a test
+multiplexer. scan_clk has no tree. In func mode it reaches only the four OCC program flops.
+
+=========  ==========================  ======  ==========================================
+Clock      Pin                         Period  Registers
+=========  ==========================  ======  ==========================================
+dsp_clk    west, M4, y 112.332         1000    data path, engine, ring port, pass-through,
+                                               12 macros, capture macro read side
+mon_clk    north, M5, x 5.532          1250    capture control, capture macro write side
+ring_clk   north, M5, x 120.876        10000   ring node
+scan_clk   south, M5, x 15.708         10000   OCC program chain, every domain in shift
+=========  ==========================  ======  ==========================================
+
+The table below gives the clock arrival at the register clock pins, by corner, for balancing at
+the chip. The rows marked extracted come from the hand-off run on R3's extracted parasitics and
+are the latencies that the timing models hold. The mean counts every register, as the port
+budgets do, and the leaves leave out the OCC's own control flops, which run on the raw clock. The
+rows marked estimated are ``make clock-check`` on R3, which estimates the clock wires from
+placement and reads about 70 ps more at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (R3)
+     - SS
+     - TT
+     - FF
+   * - dsp_clk mean arrival, extracted
+     - 317.6
+     - 246.3
+     - 206.1
+   * - dsp_clk leaves, earliest to latest, extracted
+     - 295.2 to 362.4
+     - 226.2 to 282.9
+     - 186.9 to 238.5
+   * - dsp_clk skew, extracted
+     - 67.2
+     - 56.7
+     - 51.6
+   * - mon_clk mean arrival, extracted
+     - 168.2
+     - 123.1
+     - 97.7
+   * - mon_clk leaves, earliest to latest, extracted
+     - 165.1 to 185.8
+     - 119.5 to 136.0
+     - 93.5 to 108.1
+   * - ring_clk mean arrival and leaves, extracted
+     - 153.9, 151.6 to 157.2
+     - 112.0, 109.5 to 115.3
+     - 88.2, 85.6 to 91.7
+   * - dsp_clk insertion, min, mean and max, estimated
+     - 365.2, 389.1, 440.3
+     - 282.8, 303.3, 345.3
+     - 235.9, 254.6, 292.2
+   * - dsp_clk skew, estimated
+     - 75.1
+     - 62.5
+     - 56.3
+   * - mon_clk insertion max and skew, estimated
+     - 217.2, 22.6
+     - 157.5, 18.1
+     - 124.1, 15.7
+
+The specification limits insertion to 350 ps and skew to 80 ps in each fast domain. dsp_clk misses
+the insertion limit at SS in R3 with either wire model.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the slice's registers, not from the clock pin.
+A 550 ps output budget on ``dac_data`` means that the data is valid at the pin 450 ps after that
+mean arrival. Seen from the clock pin, every budget moves by the mean arrival of its clock at that
+corner (table above). Timing of a port path at the chip must therefore include the slice's clock
+latency, which the timing models and the netlist with its SPEF both carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Ports
+     - Input
+     - Output
+     - Clock
+   * - ``samp_valid``, ``samp_data``
+     - 450
+     -
+     - dsp_clk
+   * - ``samp_ready``
+     -
+     - 550
+     - dsp_clk
+   * - ``dac_valid``, ``dac_data``
+     -
+     - 550
+     - dsp_clk
+   * - ``rx_in``, ``rx_out``
+     - 500
+     - 500
+     - dsp_clk
+   * - ``cap_valid``, ``cap_data``
+     - 600
+     -
+     - mon_clk
+   * - ``ring_in_*``, ``ring_out_*``
+     - 4000
+     - 4000
+     - ring_clk, scan_clk in capture
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 2000
+     - 2000
+     - scan_clk
+
+In shift every port is timed against scan_clk. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output sees 5 fF in every mode, and every -min is 0. The reset
+pins and ``slice_id`` have no budget. Each is bounded by one period of its domain with
+``set_max_delay -ignore_clock_latency``, the strap by one ring period.
+
+The constraints files express the mean as a reference register. Every port delay is set with
+``-reference_pin`` on the register whose arrival is nearest the mean at SS, TT and FF together,
+as the sign-off's helper picks it. In func mode these are, for R3:
+
+=========  ==============================================================  ====================
+Clock      Reference register                                              Arrival off the
+                                                                           mean (SS, TT, FF)
+=========  ==============================================================  ====================
+dsp_clk    ``u_fft_forward.u_lane0.u_twiddle_4.u_multiplier``              0.0, 0.0, 0.0
+           ``.g_tree[0].high_sum_row[2]$_DFF_P_``
+mon_clk    ``u_capture_control.delay_remaining[8]$_DFFE_PP_``              +0.6, 0.0, -0.7
+ring_clk   ``u_ring_node.line_data[5][16]$_DFF_P_``                        +0.1, 0.0, 0.0
+scan_clk   ``u_occ_program.program_bits[2]$_DFFE_PP_``                     +34.8, +33.2, +32.5
+=========  ==============================================================  ====================
+
+scan_clk reaches only four registers in func mode, over a net with no tree, so no register lies
+near their mean. The shift and capture files name their own reference registers.
+
+Timing models
+-------------
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session with one corner's views,
+the extracted parasitics and the func constraints. Arcs from a clock pin hold the block's clock
+latency as a clock tree path, which the timer adds only to a propagated clock, so the chip must
+propagate its clocks into the slices. The chip should know how the models were made:
+
+- No input driving cell. With one, every arc from the clock pin would include the driving cell's
+  delay, which the chip then counts again.
+- No on-chip variation derate. The chip applies its own derates to the model like any other cell.
+- Output pins have 0 capacitance. ``write_timing_model`` gives each output pin the capacitance of
+  the block's own port net, which its delay tables already hold, so a reader would count that net
+  twice (up to 8.8 ps at SS in R3). The hand-off script sets it to 0.
+- ``VDD`` and ``VSS`` are power and ground pins at the corner's voltage. ``write_timing_model``
+  writes them as plain inputs, and the hand-off script changes them.
+- Each output arc is one table over the output load and holds the latest arrival, so the model's
+  earliest arrival at an output equals its latest. Hold at the chip's capture registers is
+  therefore optimistic on the models, by up to 55.9 ps at SS, 40.2 ps at TT and 33.4 ps at FF
+  (R3, on ``rx_out``). Hold on these paths should be signed off with the netlist and its SPEF.
+- Input setup and hold constraints are single values, with no index on the input slew.
+
+The read-back compares the latest arrival at each of the 323 timed output ports on the model with
+flat timing of the routed block under the same conditions (5 fF load, no driving cell, no
+derate). The tolerance is 1 ps or 0.5% of the arrival, whichever is larger, to cover the linear
+interpolation between the table points at 2.88 and 5.76 fF. The table gives the latest arrival of
+each interface after the clock pin's edge, flat and on the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Output ports (R3)
+     - SS
+     - TT
+     - FF
+   * - ``dac_valid``, ``dac_data``
+     - 455.3, 455.4
+     - 338.9, 338.9
+     - 274.1, 274.1
+   * - ``samp_ready``
+     - 502.0, 501.3
+     - 375.5, 375.2
+     - 303.8, 303.7
+   * - ``rx_out``
+     - 779.9, 780.0
+     - 581.5, 581.5
+     - 469.8, 469.8
+   * - ``ring_out_valid``, ``ring_out_data``
+     - 297.7, 297.8
+     - 208.2, 208.2
+     - 158.3, 158.3
+   * - Largest difference over all ports
+     - 0.9
+     - 0.9
+     - 0.8
+
+No port path of the models passes through an SRAM (each model session traces the cones), so the
+models do not rest on the SRAMs' typical-only views. The SRAM clock pins are leaves of the tree,
+and only their pin capacitance comes from those views.
+
+Resets
+------
+
+Each clock domain has an active-low reset pin, asynchronous at the pin and synchronized by two
+flops in its own domain. All logic behind it resets synchronously, so the domain's clock must run
+while the reset is low, and the reset must be held for at least three cycles of that clock. Each
+domain can be reset alone and in any order. No port accepts a transfer while the logic behind it
+is in reset.
+
+==============  =========  ==============================================================
+Reset           Clock      After release
+==============  =========  ==============================================================
+``dsp_rst_n``   dsp_clk    The coefficient store writes its identity values to every word.
+                           ``samp_ready`` rises after the fill, 68 dsp_clk cycles after the
+                           release in the netlist reset check of R3. Ring requests are
+                           answered ``NOT_READY`` until then.
+``mon_rst_n``   mon_clk    Capture control is idle. A running update is aborted with
+                           ``STATUS.CAPTURE_ABORTED``.
+``ring_rst_n``  ring_clk   The node forwards every word unchanged and executes none until 15
+                           ring_clk cycles after its synchronized reset falls.
+==============  =========  ==============================================================
+
+At power-up, all four clocks should run and all three resets should be held low for at least
+three cycles of the slowest clock (30 ns). They can be released in any order. The receive
+pass-through has no reset and carries the bus from the first dsp_clk edges. Firmware should read
+``ID`` until it is answered ``RESPONSE_OK`` before it writes the reference bins.
+
+Register ring
+-------------
+
+Each slice has a node on the register ring. ``ring_out_valid`` and ``ring_out_data`` of one slice
+connect to ``ring_in_valid`` and ``ring_in_data`` of the next, and the ring controller closes the
+loop. Both groups of pins are on the north edge, ``ring_in`` west of ``ring_out``. Every node
+passes every word on exactly 16 ring_clk cycles after it entered, whether it executes it or not,
+so a ring of n slices has a latency of 16n ring_clk cycles plus the controller's own. That is 384
+cycles (3.84 us) for the 24 slices of one polarization and 768 cycles for all 48.
+
+``slice_id[5:0]`` is a static strap, tied on the die, that a request's slice field must equal.
+Every slice on one ring needs its own value. The strap is read on ring_clk and must not change
+after power-up. Its paths are bounded by one ring period and have no hold check.
+
+Between two slices the ring is a register-to-register path on ring_clk. In R3 at SS an output
+arrives at most 297.7 ps after the clock pin's edge, and an input needs at most 735.0 ps of setup
+and at most -60.1 ps of hold against that edge. Nearly all of the 10 ns period is therefore left
+to the wire and the skew between neighbours. The earliest output arrival is 246.7 ps at SS and
+135.6 ps at FF (flat timing without derates, see Timing models), against a hold need of at most
+-19.6 ps at FF.
+
+The ring word, the registers and the outcome of requests that meet are in *Ring map*.
+
+Receive pass-through
+--------------------
+
+The receive path's 256-bit equalized-symbol bus crosses the slice from ``rx_in`` on the north
+edge to ``rx_out`` on the south edge through exactly two dsp_clk register stages that the slice
+owns, one beside each edge, with nothing between them. The stages have no reset, so ``rx_out``
+equals ``rx_in`` of two cycles earlier in every state, a dsp_clk reset included. Each end has a
+budget of 500 ps against the mean dsp_clk arrival. A column of k slices adds 2k cycles to the
+receiver's latency.
+
+In R3 the north stage misses its input budget by 51.0 ps on 73 ``rx_in`` bits, and the south
+stage its output budget by 12.3 ps on 6 ``rx_out`` bits, at SS in func and capture. Until this is
+fixed, the chip must leave the slice that much more of each budget. The latest arrival at the
+``rx_out`` bits ranges from 426.5 to 779.9 ps after the clock pin's edge at SS (flat timing without
+derates), so the bits are far from aligned.
+
+Test
+----
+
+The test ports are on the south edge, west of the corridor. ``test_mode`` is 0 in func mode and 1
+in both test modes, and ``scan_en`` selects shift (1) or capture (0). In func mode ``scan_en`` and
+every ``scan_in`` bit must be held at 0. scan_clk runs at 100 MHz.
+
+=====  ========  =========  ====================================================
+Chain  Clock     Length     Note
+=====  ========  =========  ====================================================
+0      dsp_clk   2,019      inverts
+1-7    dsp_clk   2,020      each
+8      mon_clk   186
+9      ring_clk  609        inverts
+10     scan_clk  4          OCC pulse counts, see *OCC programming note*
+=====  ========  =========  ====================================================
+
+The lengths are the stitcher's and those of the scan shift simulation of R3's routed netlist,
+which agree. The eight dsp_clk chains differ by one flop. The scan flops have only an inverted
+output, so a chain inverts from ``scan_in`` to ``scan_out`` when it holds an odd number of
+inversions in all.
+
+The modes are func, shift and capture. In shift every domain runs on scan_clk, and a pattern
+takes 2,020 scan_clk cycles, the length of the longest chain. In capture the OCCs of dsp_clk and
+mon_clk each give their programmed one to four pulses at the functional frequency, and the ring
+domain takes scan_clk. The tester sequence, the program bits and the hazards are in
+*OCC programming note*. dsp_clk and mon_clk must also run in shift, because the OCC control logic
+runs on them.
+
+``make dft-check`` simulates the routed netlist: scan shift through every chain, OCC pulses per
+capture and none in shift, and no unknown control output after reset. ``make handoff`` repeats
+the scan shift on the hand-off netlist. Both pass on R3. The sign-off's own simulation of the final
+netlist still fails its OCC test (see Open items).
+
+SRAM views
+----------
+
+The slice holds 13 macros of the kit: eight ``fakeregfile_64x64``, four ``fakeregfile_32x46``
+and one ``fakeram7_128x64``. The kit gives each a LEF abstract and a single typical Liberty view,
+and nothing else that can be used.
+
+- Timing at SS and FF uses the typical view with a 10% derate instead of 5%, so every path into or
+  out of a macro is an estimate at those corners. No port path passes a macro.
+- Their power in the R3 figures comes from the typical view and is an estimate, and so is the
+  static drop that rests on it.
+- They have no layout. The GDS holds them as empty cells, so DRC and LVS did not see their inside.
+  The chip must merge the macros' layout once it exists.
+- The kit's simulation models are unusable (the regfile models have the wrong ports, and the
+  fakeram model ORs its writes), so ``tb/macros`` holds our own, with the pins of the LEF and
+  Liberty views. Chip simulation should use them.
+
+Read-back checks
+----------------
+
+Each read-back was seen to fail once on a bad input. The bad inputs were made by hand from R3's
+views and given to the same command as the make rule, with the file named in ``LEF_FILE``,
+``LIBERTY_FILES``, ``LIBERTY_FILE``, ``SPEF_FILE``, ``SDC_FILE`` or ``NETLIST_FILE``, or as the
+argument of the GDS and scan shift scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Check
+     - Bad input
+     - Result
+   * - GDS
+     - One ``SDFHx1_ASAP7_75t_L`` instance deleted from the top cell
+     - ``FAIL SDFHx1_ASAP7_75t_L: 16953 placed in the layout, 16954 in the DEF``
+   * - LEF
+     - Pin ``rx_out[7]`` removed
+     - ``FAIL terminal rx_out[7] of the database has no pin in the LEF``
+   * - LEF
+     - The M7 obstruction removed
+     - ``FAIL the LEF does not obstruct M7 over the outline``
+   * - Liberty pins
+     - Pin ``samp_ready`` removed from the SS model
+     - ``FAIL terminal samp_ready of the database has no pin in`` the model
+   * - Liberty timing
+     - The SS model as ``write_timing_model`` wrote it, output pin capacitance kept
+     - 18 ports outside the tolerance, the largest difference 8.8 ps
+   * - Liberty timing
+     - The TT model against SS flat timing
+     - All 323 ports outside the tolerance, the largest difference 200.6 ps
+   * - SPEF
+     - The SS file without the net of ``dac_valid``
+     - ``FAIL port_buffer_dac_valid13728/Y drives a load and has no parasitics``
+   * - SDC
+     - ``samp_data*`` written as ``sample_data*`` in the func file
+     - ``FAIL Warning 366: ... port 'sample_data*' not found.``
+   * - Netlist, scan shift
+     - The scan input of one flop left open
+     - ``FAIL chain 3 has 0 successors after stage 367``
+   * - Netlist, LVS
+     - One instance's ``VDD`` pin left open
+     - ``FAIL supply pin _099224_/VDD is not on VDD``
+
+The SPEF check accepts a driver without parasitics only when it drives nothing. In R3 these are 89
+pins: the outputs of 17 dummy clock loads and 72 unused SRAM read data bits.
+
+Open items
+----------
+
+- R3 is not signed off. Setup at SS misses on the pass-through ports (above). Hold misses on 4
+  endpoints in func and capture (-13.7 ps at FF) and on 28 in shift (-33.5 ps at FF). Clock pin
+  slew on the scan_clk net, which has no tree, reaches 437 ps at TT. The static drop is over 3% on
+  both rails, and dsp_clk insertion is over 350 ps at SS.
+- The sign-off's simulation of the final netlist fails its OCC test (ring word 1 is left as 0 at
+  1,798 ns), while the same test passes on the synthesized netlist. The cause is not found.
+- The figures here are R3's and will be taken again from the run that closes these items.
