@@ -228,6 +228,9 @@ $(OUT)/final.gds: $(OUT)/final.odb $(OUT)/klayout.lyt
 	klayout -zz -rd gds=$@ -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd image=$(OUT)/final_layout.png \
 	  -r flow/gds_image.py
 
+# HAND-OFF
+include flow/handoff.mk
+
 # CHECKS
 # CI stops after global placement, so the floorplan, scan and early checks read that database
 # there and the placed one in a full build.
