@@ -1,10 +1,10 @@
 # CORNER VIEWS
-# Logic and flops in LVT and RVT, and the macros by their single view. A session reads one corner,
+# Logic and flops in LVT, RVT and SLVT, and the macros by their single view. A session reads one corner,
 # SS unless CORNER names another, or every corner that library_corners lists, each under its own
 # name.
 proc library_files {corner} {
   set files {}
-  foreach vt {LVT RVT} {
+  foreach vt {LVT RVT SLVT} {
     lappend files $::env(LIBRARY_DIR)/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib
     lappend files $::env(LIBRARY_DIR)/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib
     lappend files $::env(LIBRARY_DIR)/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib

@@ -43,9 +43,9 @@ proc stage_wire_model {} {
 # Each flop stays the SDFHx1 that scan replacement made. Before the tree a clock net holds up to
 # 15,000 pins, and every flop resize re-times that whole net, which stalled repair for hours. From
 # the tree on, the plain LVT flops of the clock controllers and the clock gates keep their sizes
-# too (flops_fixed 1).
+# too (flops_fixed 1). SLVT is kept for the clock path, which the clock stage builds itself.
 proc stage_dont_use {flops_fixed} {
-  set cells {SDFHx2_* SDFHx3_* SDFHx4_* SDFHx1_ASAP7_75t_R DFFHQNx2_* DFFHQNx3_* DFFHQNx1_ASAP7_75t_R}
+  set cells {SDFHx2_* SDFHx3_* SDFHx4_* SDFHx1_ASAP7_75t_R DFFHQNx2_* DFFHQNx3_* DFFHQNx1_ASAP7_75t_R *_ASAP7_75t_SL}
   if {$flops_fixed} {
     lappend cells DFFHQNx1_ASAP7_75t_L ICG*
   }
