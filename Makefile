@@ -26,8 +26,10 @@ KLAYOUT_TEMPLATE := $(PLATFORM_DIR)/KLayout/asap7.lyt
 STREAM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(foreach macro,fakeregfile_64x64 fakeregfile_32x46 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
-STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+STREAM_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # LIBRARIES
 # The kit ships most views compressed; the tools read plain copies from the build folder.
