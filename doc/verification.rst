@@ -164,6 +164,15 @@ Runs
 
 The pass-through, the ring words of other slices and the reset checks run in every run.
 
+On a scan-inserted netlist the ring node's delay line is part of scan chain 9, so every shift
+clock loads it with chain data, as the interface's test ports and the controller programming note
+state. A ring word that was in the node at a rising ring-domain edge with ``test_mode`` and
+``scan_en`` both 1 is therefore not compared when it leaves. In the occ test these are the 15 words
+that entered during the last shift, and no request is in flight during any shift. Before this
+rule the occ test failed on run R3's final netlist from every initial state with those 15 words,
+and passed on the RTL and the synthesized netlist, which have no scan multiplexers. An error forced
+on ``ring_out_data`` is still reported in the capture window and on the first word after the shift.
+
 Resets
 ------
 

@@ -543,6 +543,8 @@ module iqpc_slice_tb;
 
   int ring_cycle;
   logic [32:0] ring_sent_word [32];
+  int ring_sent_cycle [32];
+  int ring_shift_cycle;
   int ring_expect_kind [32];
   int ring_expect_tag [32];
   logic [32:0] ring_result_word [256];
@@ -578,12 +580,21 @@ module iqpc_slice_tb;
     return {valid, word};
   endfunction
 
+  // The node's delay line is on scan chain 9, so a shift clock replaces every word in it with chain
+  // data. Words that were in the line at a shift clock are not compared when they leave.
+  always @(posedge ring_domain_clock) begin
+    if (test_mode === 1'b1 && scan_en === 1'b1) begin
+      ring_shift_cycle = ring_cycle;
+    end
+  end
+
   always @(negedge ring_domain_clock) begin
     int slot;
     int kind;
     logic [32:0] seen;
     logic [32:0] sent;
     logic [32:0] word;
+    bit shifted;
 
     if (ring_rst_n === 1'b0) begin
       ring_reset_cycles = ring_reset_cycles + 1;
@@ -600,12 +611,13 @@ module iqpc_slice_tb;
     sent = ring_sent_word[slot];
     seen = {ring_out_valid, ring_out_data};
     ring_expect_kind[slot] = RING_ANY;
+    shifted = ring_shift_cycle > ring_sent_cycle[slot];
 
-    if (kind == RING_PASS && ring_check && seen !== sent) begin
+    if (kind == RING_PASS && ring_check && !shifted && seen !== sent) begin
       report_error($sformatf("ring word %0d:%08h left as %0d:%08h", sent[32], sent[31:0], seen[32], seen[31:0]));
     end
 
-    if (kind == RING_RESPONSE && ring_check) begin
+    if (kind == RING_RESPONSE && ring_check && !shifted) begin
       if (seen[32] !== 1'b1 || seen[31] !== 1'b1 || seen[29:16] !== sent[29:16]) begin
         report_error($sformatf("request %08h left as %0d:%08h, not as its response", sent[31:0], seen[32],
                                seen[31:0]));
@@ -632,6 +644,7 @@ module iqpc_slice_tb;
     end
 
     ring_sent_word[slot] = word;
+    ring_sent_cycle[slot] = ring_cycle;
     ring_in_valid = word[32];
     ring_in_data = word[31:0];
     ring_cycle = ring_cycle + 1;
@@ -2207,6 +2220,7 @@ module iqpc_slice_tb;
     zero_feed = 1'b0;
 
     ring_cycle = 0;
+    ring_shift_cycle = -1;
     ring_next_tag = 0;
     ring_check = 1'b0;
     ring_background = 1'b0;
@@ -2216,6 +2230,7 @@ module iqpc_slice_tb;
       ring_expect_kind[slot] = RING_ANY;
       ring_expect_tag[slot] = -1;
       ring_sent_word[slot] = 33'd0;
+      ring_sent_cycle[slot] = 0;
     end
     for (int tag = 0; tag < 256; tag++) begin
       ring_result_ready[tag] = 1'b0;
