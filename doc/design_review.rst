@@ -107,8 +107,11 @@ in ``design.json`` and are described in *Verification*.
      - Fifteen complex multipliers at the widest word lengths give 63,000 to 79,000 instances.
      - serious
      - Word lengths no wider than SQNR needs. The first synthesis is counted and the outline
-       follows from it.
-     - The first synthesis record in ``runs/``.
+       follows from it. The outline is then fixed at the RTL freeze.
+     - The first synthesis record in ``runs/``: 112,033 cells at POINTS = 2, mostly the fifteen
+       multipliers, so the specification corrects the planned size to 112,000 cells. Run R4's
+       synthesis gives 112,543 cells, which sign-off's ``size`` check holds to 1.5 times the planned
+       size, and the floorplan keeps the frozen die of 39,228 um2 (52.4% starting utilization).
    * - S1
      - The LMS gradient is centred on tap 0 while the filter's main tap is tap 16, so a gain error
        grows a pre-echo at tap 0.

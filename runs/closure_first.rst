@@ -1,0 +1,178 @@
+Closure of run R3's misses
+==========================
+
+Run R3 left six sign-off checks open (slack, clocks, electrical, ir, gatesim, rtl) and failed the
+project's clock and corridor checks. This record takes each class in turn, with the lines from the
+reports that gave the cause, the fix and the figures before and after. Run R4 is the flow with
+these fixes, built from a clean clone.
+
+Outline and planned size
+------------------------
+
+The limits now set the planned size at 112,000 cells and add the die area at RTL freeze as a goal
+(at most 39,228 um2). R3's die was 39,072.5 um2, because the floorplan derived the outline from
+each netlist and the netlist had moved since the freeze. ``flow/floorplan.tcl`` now fixes the core
+at 169.884 x 220.860 um and the die at 174.204 x 225.180 um, and reports the utilization instead
+(51.8% for R3's netlist).
+
+RTL comparison
+--------------
+
+R3's ``rtl`` check reported 2,226 of 17,598 registers differing, 478 RTL and 63 netlist registers
+without a partner, and 189 of 1,650 macro inputs differing. Tracing what feeds each register in
+R3's synthesized netlist gave these causes. No register was retimed: the flow runs no retiming
+pass and ABC maps combinational logic only.
+
+==============================================================================  ======
+Cause                                                                           Points
+==============================================================================  ======
+Equal bits of the 16-point twiddle register merged                              824
+Start pipelines of the two transform lanes merged, lane registers renamed       510
+Sign copies of the correction multiplier inputs dropped                         480
+State machines recoded                                                          313
+Sign copies of the rotation stage outputs merged                                31
+Sign copies in the update engine merged                                         28
+Sign copies in the inverse transform's sum pipeline merged                      10
+Bin buffer address copies merged                                                3
+Next to constant carry-save bits, not traced further                            27
+==============================================================================  ======
+
+Two changes follow from it.
+
+- Synthesis holds every flop with ``keep`` from ``proc`` to the flop mapping. The coarse script is
+  written out without the state-machine pass and with flops left out of the width reduction, which
+  dropped upper sign copies even under ``keep``. Constant and unread flops are removed after the
+  hold, as before.
+- Where the report showed redundant registers, the frozen RTL changes, with this report as the
+  reason. The inverse transform's sum pipeline stores 32 bits and extends the sign after the delay.
+  The ring target's coefficient port registers keep one data half and one mask bit for each 16-bit
+  field, which covers both requesters because each writes whole fields with a repeated half. The
+  update engine's floor and addend registers lose their sign copies. All edits are bit-exact.
+
+==========================================  =============  =============
+Figure                                      R3             after
+==========================================  =============  =============
+Cells after synthesis                       111,826        112,543
+Flops                                       16,970         17,148
+Registers paired in the rtl check           15,372         17,708 of 17,708
+Macro inputs paired                         1,461          1,650 of 1,650
+Bench, tests passed                         17 of 17       17 of 17
+Coverage, lines and branches                99.6%, 97.9%   99.6%, 97.9%
+Mutants, all and control                    28/30, 19/20   28/30, 19/20
+==========================================  =============  =============
+
+The "after" column comes from ``signoff run --only rtl,lock,design,bench,coverage,mutants`` on the
+synthesized netlist of commit 9af2e89. The rtl check on a routed netlist is part of run R4. About
+152 duplicate flops stay in the RTL (the lane start pipelines, equal twiddle bits and a few sign
+copies), because removing them would need shared lane control or narrower multiplier inputs.
+Synthesis keeps them now, which is where most of the 717 extra cells come from.
+
+Receive pass-through ports
+--------------------------
+
+R3 missed setup at SS by 51.0 ps on 73 rx_in paths. The worst path shows where the time went:
+
+.. code-block:: text
+
+   0.5000    0.8441 v input external delay
+   0.0070    0.8512 v rx_in[119] (in)
+   0.1124    0.9636 v hold23976/Y (HB4xp67_ASAP7_75t_R)
+   0.1652    1.1288 v hold14894/Y (HB4xp67_ASAP7_75t_R)
+   0.0609    1.1897 v port_buffer_rx_in_119_13790/Y (BUFx4_ASAP7_75t_L)
+   0.1129    1.3026 v hold14895/Y (HB4xp67_ASAP7_75t_R)
+                     1.3028   data arrival time
+                     1.2518   data required time
+
+Three hold cells take 390 ps of a path whose wire and port buffer take 70 ps. They come from the
+hold repair in shift mode at FF. There, the port budget counts from the mean scan_clk arrival,
+292.9 ps, and the north-stage register's clock arrives at 354.4 ps, 61.5 ps later. Without the
+hold cells, its hold check would miss by about 33 ps. In func at FF the same register is 39.8 ps
+later than the mean dsp_clk arrival. The registers themselves were mostly near their pins, but
+362 of the 512 stage registers were more than 3 um along or 8 um across from their pin, up to
+28 um.
+
+The pass-through stages are now placed before global placement (``flow/global_place.tcl``). The
+north stage stands in fourteen rows under the rx_in pins and the south stage over the rx_out pins,
+bit under bit in pin order, five rows in from the edge so the port buffers sit between pin and
+register. The registers are found from the ports through buffers and inverters
+(``flow/passthrough.tcl``). The floorplan check now requires each one within 3 um along and 8 um
+across from its pin, and fails on R3's placed database with 362 registers outside.
+
+Static IR drop
+--------------
+
+R3's ``ir`` check gave 3.14% on VDD and 3.39% on VSS against 3%, worst at the east delay RAM
+``u_fft_inverse.u_lane0_delay``. The drop map has every hot spot on a macro, and standard cells
+reach 8.7 mV at most. The check charges each macro its Liberty power (about 5.5 mW) plus the
+specification's 2 mW or 1 mW, so the macros carry 88 of the 148 mW.
+
+The resistances along the path, taken from the network that OpenROAD's IR analysis wrote for VSS,
+show where the current narrows. The core M5 straps are 5.4 um apart and a delay RAM is 6.08 um
+wide, so one strap of each net crosses it, near its east edge. Each of the RAM's 11 M4 bars per net
+reaches that strap through 1.15 um of M4 (5.82 ohm) and one 2-cut via (5.9 ohm), about 1.06 ohm
+in parallel, which costs about 10 mV at 9.3 mA. From there VSS runs 2.1 um on M6 to its M7 strap
+(2.76 ohm at 2.64 mA, another 7.3 mV). VDD's M7 strap is 1.2 um away, which is why VSS was worse.
+The lane 1 RAM on the same edge dropped as much, and the west delay RAMs, which two straps of each
+net cross, dropped about 15 mV, so neither the die edge nor the M7 straps were the cause.
+
+The four delay RAMs now have a macro grid of their own in ``flow/pdn.tcl``: three M5 strap pairs
+at 2 um pitch, 0.12 um wide, joined to the M4 bars and to M6, in place of the core straps over the
+RAM and its side halos. M6 and M7 are unchanged, so no strap enters the pass-through corridor. Over
+a delay RAM and its halos the supply takes 24 of 210 M5 tracks instead of 16.
+
+The figures come from sign-off's ``ir`` check on R3's routed database with the supply wiring
+removed and the grid rebuilt by ``flow/pdn.tcl``. With the unchanged script, that rebuild gave all
+101,270 supply shapes of R3 and the same 3.14% and 3.39%.
+
+================================================  ===============  ===============
+Drop (mV)                                         VDD, R3 / new    VSS, R3 / new
+================================================  ===============  ===============
+Inverse transform lane 0 delay RAM (east)         21.98 / 7.66     23.76 / 9.22
+Inverse transform lane 1 delay RAM (east)         21.57 / 6.65     23.71 / 9.98
+Forward transform delay RAMs (west)               15.25 / 9.03     14.67 / 10.19
+Coefficient RAM ``u_c_low`` (64x64), now worst    17.34 / 17.34    17.54 / 17.54
+Sign-off figure                                   3.14% / 2.48%    3.39% / 2.51%
+================================================  ===============  ===============
+
+The same macro grid over the 64x64 RAMs gave 1.29% and 1.46% in OpenROAD's IR analysis, at the
+cost of 8 to 16 more M5 tracks over each, where R3 routed up to 38 signal segments. It was not
+applied, so the margin is 0.5% of the supply. On the frozen outline the grid script reports 178
+PDN-0195 warnings at x = 105.015 um, with the old and the new script alike: that VSS strap lies on
+the row ends west of the east macro column, so those rails have no stacked via at that strap and
+are fed by the neighbouring straps. Six M5-M6 vias at the lower edge of the lane 1 delay RAMs are
+partial cuts under a VDD M6 strap that straddles the macro edge, which the LEF's via rules allow.
+
+Clock trees
+-----------
+
+R3's routed dsp_clk insertion was 440.3 ps at SS against 350 ps after three LVT tree structures,
+with no SLVT cell in the design. scan_clk had no tree: its port buffer drove the three clock
+multiplexers and the OCC program flops across the die, which gave 437 ps of clock-pin slew at TT
+(sign-off ``clocks``) and 555 ps at SS (``electrical``). Ten dsp_clk leaf nets reached 61 to 74 ps
+at TT against 60 ps, and 538 um of clock wire ran along the pass-through corridor on M5.
+
+The fourth dsp_clk structure in ``flow/cts.tcl`` is built of SLVT cells along the whole path:
+the dsp_clk port buffer (12x), the OCC gate and multiplexer, a 24x trunk driver and the tree
+buffers. The registers are halved at the median of the longer side of their box, the first cut
+across x, and the roots of the two halves stand on the trunk's row at either side of the corridor.
+No clock cell stands in the corridor's band, so clock nets that drive buffers cross it on M6, and
+registers inside the band are reached by leaf nets that route like signals below M5. scan_clk gets
+a tree of its own from the port buffer to its pin groups, with repeaters on the way (four groups
+and five repeaters in R4). The SLVT views are loaded in every session, and repair and placement
+may not use SLVT, so the clock cells are the only SLVT in the design.
+
+R4 at the end of the clock stage, on placement estimates (``make clock-check`` on ``cts.odb``):
+
+==================================  ================  ================  ================
+Figure                              SS                TT                FF
+==================================  ================  ================  ================
+dsp_clk insertion, mean / max (ps)  298.5 / 325.5     241.8 / 268.9     213.1 / 240.9
+dsp_clk skew (ps)                   47.5              50.4              53.2
+Port registers from the mean (ps)   -11.8 to +27.0    -10.7 to +27.1    -10.3 to +27.9
+mon_clk insertion max, skew (ps)    214.5, 21.6       155.4, 17.3       122.2, 14.9
+dsp_clk setup / hold slack (ps)     3.4 / 20.1        174.7 / 14.0      260.8 / 8.7
+==================================  ================  ================  ================
+
+SLVT cells are 869 of 126,113 (0.7%). R3's clock stage gave 365 to 440 ps of routed insertion at
+SS, so the routed figures of R4 are the ones that decide; they are in the sign-off section below.
+The latest dsp_clk registers are those of the north pass-through stage, 27 ps after the mean.
