@@ -174,5 +174,45 @@ dsp_clk setup / hold slack (ps)     3.4 / 20.1        174.7 / 14.0      260.8 / 
 ==================================  ================  ================  ================
 
 SLVT cells are 869 of 126,113 (0.7%). R3's clock stage gave 365 to 440 ps of routed insertion at
-SS, so the routed figures of R4 are the ones that decide; they are in the sign-off section below.
+SS, so the routed figures of R4 are the ones that decide.
 The latest dsp_clk registers are those of the north pass-through stage, 27 ps after the mean.
+
+Run R4
+------
+
+R4 started from a clean clone of commit 9af2e89 with an empty build folder. As later commits
+landed, the clone was updated and make rebuilt only the stages whose inputs had changed in content:
+the supply grid and what follows it after commit 737d6df, everything from the floorplan after
+3674f1e (the SLVT views change the session of every stage), the clock stage after 72b5bf9 and the
+detailed route after 8f879b1. The first detailed route stopped at once with DPL-0050 (no fill for
+the SLVT rows), which commit 8f879b1 fixed.
+
+=====================================  ==========================================
+Stage                                  Time, threads
+=====================================  ==========================================
+Synthesis                              237 s
+Floorplan to placement                 1,114 s, 8 threads
+Clock stage                            873 s, 8 threads
+Global route and repair                about 1,980 s, 10 threads
+=====================================  ==========================================
+
+The repair sessions, on placement estimates:
+
+.. code-block:: text
+
+   before func FF: setup 260.5 ps, tns 0.0 ps, hold -6.5 ps, cells 131688
+   after func FF: setup 215.2 ps, tns 0.0 ps, hold 14.4 ps, cells 137885
+   before shift FF: setup 685.2 ps, tns 0.0 ps, hold -60.7 ps, cells 137885
+   after shift FF: setup 685.2 ps, tns 0.0 ps, hold 14.8 ps, cells 138058
+   after capture FF: setup 215.4 ps, tns 0.0 ps, hold 15.0 ps, cells 138058
+   before func SS: setup -76.4 ps, tns -146.1 ps, hold 22.9 ps, cells 138058
+   after func SS: setup 5.2 ps, tns 0.0 ps, hold 22.9 ps, cells 138058
+
+``make congestion-check`` on R4's repaired global route found no overflow and no corridor map cell
+above 100%. The corridor's mean usage is 73.1% over all layers (57.5% outside) and 76.4% on M5
+(40.6% outside), up from R3's 64.2% and 68.9%, since the bus now runs the whole height between
+the two stages.
+
+``signoff run --early`` on R4's globally placed database, as CI now runs it, passed placement
+(taps), sdc, constrained and exceptions, and the floorplan and scan check passed on it with the
+keep-outs stated as not judged.
