@@ -120,3 +120,21 @@ without fill.
      - 0 beyond stock rules
      - 18,658
      - route_second
+   * - P6
+     - detailed placement, frozen outline, pass-through stages at their pins (R4)
+     - +18.5
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 20,664
+     - closure_first
+   * - R4
+     - repaired global route; detailed route running at the end of the session
+     - +5.2 (placement estimates)
+     - 0.0
+     - func FF 14.4, shift FF 14.8, SS 22.9 (estimates)
+     - 0
+     - not yet
+     - not yet
+     - closure_first
