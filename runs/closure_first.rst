@@ -194,7 +194,12 @@ Synthesis                              237 s
 Floorplan to placement                 1,114 s, 8 threads
 Clock stage                            873 s, 8 threads
 Global route and repair                about 1,980 s, 10 threads
+Detailed route                         6,202 s, 14 threads beside other jobs
 =====================================  ==========================================
+
+The detailed route ended with no marker after passes of 27,217, 2,320, 1,319, 33 and 0 violations
+(R3: 26,102, 2,491, 1,097, 29, 2, 2 and 0). The final database, the GDS, sign-off and the
+project's routed checks of R4 have not run yet.
 
 The repair sessions, on placement estimates:
 

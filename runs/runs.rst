@@ -130,11 +130,11 @@ without fill.
      - 20,664
      - closure_first
    * - R4
-     - repaired global route; detailed route running at the end of the session
+     - detailed route; final database and sign-off not yet run
      - +5.2 (placement estimates)
      - 0.0
      - func FF 14.4, shift FF 14.8, SS 22.9 (estimates)
      - 0
-     - not yet
+     - 0 router markers
      - not yet
      - closure_first

@@ -14,7 +14,7 @@ built flat as `iqpc_slice` on ASAP7 at 1.0 GHz with 13 SRAM macros.
 run. It ended in SIGNOFF FAIL with six checks open. Run R4 takes the fixes of `runs/closure_first.rst`
 through the flow from a clean clone: fixed outline, pass-through stages at their pins, a supply
 grid of their own for the delay RAMs, one flop per RTL register, an SLVT clock path with a scan_clk
-tree, and a corrected ring check in the bench. R4 has reached the detailed route; its sign-off,
+tree, and a corrected ring check in the bench. R4's detailed route has ended with no router marker; its sign-off,
 the routed ECO inside `make signoff` and release 1.0 are still to come. The figures below name the
 run and commit that made them.
 
@@ -45,8 +45,7 @@ run and commit that made them.
 
 ## Open items
 
-- R4's detailed route, its sign-off run and the project's clock, corridor and netlist checks on
-  it. Until then the pending rows of `signoff/pending` that R4 should close (slack, clocks,
+- R4's final database, GDS, sign-off run and the project's clock, corridor and netlist checks. Until then the pending rows of `signoff/pending` that R4 should close (slack, clocks,
   electrical, clock insertion, corridor) still give R3's figures.
 - The routed ECO (`make eco`) is not yet inside `make signoff`.
 - Port registers: R4's north pass-through stage is 27 ps after the mean dsp_clk arrival at the
