@@ -122,7 +122,7 @@ $(STAMPS)/repair.md5: flow/repair.tcl flow/stage.tcl flow/libraries.tcl $(CONSTR
 $(STAMPS)/route.md5: flow/detail_route.tcl flow/stage.tcl flow/libraries.tcl
 	$(call write_stamp,)
 
-$(STAMPS)/eco.md5: flow/eco.tcl flow/eco_route.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
+$(STAMPS)/eco.md5: flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
 	$(call write_stamp,$(ECO_STEPS))
 
 $(STAMPS)/final.md5: flow/final.tcl flow/layout_image.py
@@ -187,30 +187,34 @@ $(OUT)/repair.odb: $(OUT)/global_route.odb $(STAMPS)/repair.md5
 $(OUT)/route.odb: $(OUT)/repair.odb $(STAMPS)/route.md5
 	$(OPENROAD) -log $(OUT)/logs/detail_route.log flow/detail_route.tcl
 
-# ECO on the routed database: one session a mode with the three corners and extracted wires,
-# then one detailed route for what they changed. The detailed route of the ECO did not converge
-# (over a million violations in its first pass), and a routed database that a session had only
-# extracted and written back did the same, so the extraction must move to a session of its own.
-# Until then the final database is taken from the first detailed route and the ECO stage runs
-# only on demand.
-ECO_STEPS := func shift capture
+# ECO on the routed database, one mode a session with SS, TT and FF loaded, then one detailed
+# route of what the sessions changed. Before each session a session of its own extracts the
+# database as it stands and writes only the SPEF, because a database that OpenRCX has extracted
+# no longer routes. The repair session reads the SPEF for every net that still has wires and
+# estimates the nets that earlier sessions changed. Func goes first, because it holds every
+# at-speed path, then capture, which times most of the same paths, and shift last. Each session
+# keeps its hold buffers off the nets that an earlier mode needs for setup (flow/eco.tcl).
+ECO_STEPS := func capture shift
 
 $(OUT)/eco.odb: $(OUT)/route.odb $(STAMPS)/eco.md5
-	@rm -f $(OUT)/eco.rpt
+	@rm -f $(OUT)/eco.rpt $(OUT)/eco_setup_*.nets
 	cp $(OUT)/route.odb $(OUT)/eco_0.odb
 	@step_count=0; \
 	for mode in $(ECO_STEPS); do \
 	  next=$$((step_count + 1)); \
-	  MODE=$$mode ECO_INPUT=$(OUT)/eco_$$step_count.odb ECO_OUTPUT=$(OUT)/eco_$$next.odb \
+	  ECO_INPUT=$(OUT)/eco_$$step_count.odb ECO_SPEF=$(OUT)/eco_$$step_count.spef \
+	    $(OPENROAD) -log $(OUT)/logs/eco_extract_$$mode.log flow/eco_extract.tcl || exit 1; \
+	  MODE=$$mode ECO_INPUT=$(OUT)/eco_$$step_count.odb ECO_SPEF=$(OUT)/eco_$$step_count.spef \
+	    ECO_OUTPUT=$(OUT)/eco_$$next.odb \
 	    $(OPENROAD) -log $(OUT)/logs/eco_$$mode.log flow/eco.tcl || exit 1; \
-	  rm $(OUT)/eco_$$step_count.odb; \
+	  rm $(OUT)/eco_$$step_count.odb $(OUT)/eco_$$step_count.spef; \
 	  step_count=$$next; \
 	done; \
 	ECO_INPUT=$(OUT)/eco_$$step_count.odb $(OPENROAD) -log $(OUT)/logs/eco_route.log flow/eco_route.tcl || exit 1; \
 	rm $(OUT)/eco_$$step_count.odb
 	@cat $(OUT)/eco.rpt
 
-$(OUT)/final.odb: $(OUT)/route.odb $(STAMPS)/final.md5
+$(OUT)/final.odb: $(OUT)/eco.odb $(STAMPS)/final.md5
 	$(OPENROAD) -log $(OUT)/logs/final.log flow/final.tcl
 	openroad -python -no_init -exit flow/layout_image.py $@ $(OUT)/final.png
 
@@ -246,14 +250,21 @@ check: $(CHECK_ODB) scripts/check_floorplan.tcl flow/passthrough.tcl
 early: $(CHECK_ODB)
 	signoff run signoff/$(DESIGN).toml --early $(CHECK_ODB) -j $(THREADS) --out $(BUILD)/signoff/early
 
-# Insertion, skew, port register arrival, SLVT share and utilization after the clock tree.
+# Insertion, skew, port register arrival, SLVT share and utilization after the clock tree. A routed
+# database is extracted first and timed on its SPEF; CLOCK_SPEF= (empty) times a database before
+# routing on placement estimates.
 CLOCK_ODB ?= $(OUT)/final.odb
+CLOCK_SPEF ?= $(OUT)/clock_check.spef
 
-clock-check: $(CLOCK_ODB) scripts/clock_report.tcl
-	@failed=0; \
+clock-check: $(CLOCK_ODB) scripts/clock_report.tcl flow/eco_extract.tcl
+	@if [ -n "$(CLOCK_SPEF)" ]; then \
+	  ECO_INPUT=$(CLOCK_ODB) ECO_SPEF=$(CLOCK_SPEF) $(OPENROAD) -log $(OUT)/logs/clock_extract.log \
+	    flow/eco_extract.tcl || exit 1; \
+	fi; \
+	failed=0; \
 	for corner in SS TT FF; do \
-	  CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) -log $(OUT)/logs/clock_report_$$corner.log \
-	    scripts/clock_report.tcl || failed=1; \
+	  CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) \
+	    -log $(OUT)/logs/clock_report_$$corner.log scripts/clock_report.tcl || failed=1; \
 	done; \
 	test $$failed -eq 0
 

@@ -1,74 +1,167 @@
 # SESSION
 # One mode a session, with SS, TT and FF loaded together. The design has no generated or divided
-# clock, so no clock latency mixes corners. The routed wires give the parasitics, extracted with
-# the kit's rules, so repair sees what the routing made rather than an estimate.
+# clock, so no clock latency mixes corners.
 set mode $::env(MODE)
 set library_corners {SS TT FF}
 
 source flow/stage.tcl
 stage_read_db $::env(ECO_INPUT)
+
+# NET NAMES
+# The tree nets named after their buffer take the suffix that flow/eco_extract.tcl gives them, so
+# that they match the SPEF. Only the first session finds any.
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] != "NULL" && ![$net rename "${name}_net"]} {
+    error "net $name could not be renamed"
+  }
+}
+
 stage_read_constraints constraints/$mode.sdc 1
 stage_wire_model
 stage_dont_use 1
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco_$mode.spef
+# PARASITICS
+# Fill comes out here and goes back in before the detailed route. The global router starts from
+# the database's routes and routes each net that repair changes, so the detailed router gets
+# guides for it. Every net is first estimated from its global route, and each net with wires then
+# takes its extraction from flow/eco_extract.tcl, run on this same database. A net that an
+# earlier session changed has no wires, so the SPEF leaves it out and it keeps its estimate.
+# Repair estimates each net it changes from its new global route.
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
 foreach corner $library_corners {
-  read_spef -corner $corner $out/eco_$mode.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+proc unrouted_count {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[$net getWire] == "NULL" && ![$net isSpecial] && [$net getITermCount] + [$net getBTermCount] > 1} {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc slack_line {label} {
   set line [format "%s %s:" $label $::mode]
   foreach corner $::library_corners {
     set scene [sta::find_scene $corner]
-    append line [format " %s setup %.1f hold %.1f ps;" $corner \
-      [expr {1e12 * [sta::worst_slack_scene $scene max]}] [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+    append line [format " %s setup %.1f tns %.1f hold %.1f tns %.1f ps;" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
   }
   append line [format " cells %d" [llength [$::block getInsts]]]
   return $line
 }
 
 # SNAPSHOT
-# Every cell's master and place before repair, so that only new, resized or moved cells count as
-# changed afterwards. Fill comes out first and goes back in before the detailed route.
-remove_fillers
-global_route -start_incremental
-
+# Every cell's footprint and place before repair, so that only new, resized or moved cells count as
+# changed afterwards.
 set report $out/eco.rpt
 set channel [open $report a]
 puts $channel [slack_line before]
+puts $channel [format "%s: %d nets without wires" $mode [unrouted_count]]
 close $channel
 
-# Each cell's signature is its master, its place and the net on each of its pins.
+# The incremental global router takes the wires off each net that it routes again while repair
+# runs, the nets of cells that only change flavour among them. Every wire is therefore held apart
+# from its net until the ECO is done.
+set held {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire != "NULL"} {
+    $wire detach
+    lappend held [$net getName] $wire
+  }
+}
+
+# Each cell's signature is its footprint, its place and the net on each of its pins. The kit's
+# threshold flavours of a cell differ only in their implant layers, so a cell swapped to another
+# flavour in place keeps the wires of its nets.
+proc footprint {instance} {
+  return [regsub {_ASAP7_75t_[A-Z]+$} [[$instance getMaster] getName] ""]
+}
+
 proc signature {instance} {
   set nets {}
   foreach iterm [$instance getITerms] {
     set net [$iterm getNet]
     lappend nets [expr {$net == "NULL" ? "" : [$net getName]}]
   }
-  return [list [[$instance getMaster] getName] [$instance getLocation] $nets]
+  return [list [footprint $instance] [$instance getLocation] $nets]
 }
 
 set before [dict create]
+set masters [dict create]
 foreach instance [$block getInsts] {
   dict set before [$instance getName] [signature $instance]
+  dict set masters [$instance getName] [[$instance getMaster] getName]
 }
 
 # REPAIR
-# Setup at SS in every mode, then hold at every corner without breaking setup. Setup repair only
-# sizes and buffers, so no routed net is merged or split. The hold margin allows for the
-# difference between this extraction and the sign-off one.
-set hold_margin 8
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin
+# Setup at SS by sizing alone. The receive pass-through port paths that miss at SS are a matter
+# of placement, so the ECO gives them no buffers. Hold at every corner follows without breaking
+# setup. The margins allow for the difference between the estimate of a net that is routed again
+# and its extraction.
+repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+  -skip_buffer_removal -skip_last_gasp
+
+# Repair sees the setup of this mode alone. In shift, a hold buffer at the sample input port for a
+# shift path took 95 ps from a functional path that had 5 ps left at SS. Each session therefore
+# lists the nets on its paths with less than 200 ps of setup slack, about what two hold buffers
+# add at SS, and the sessions after it keep buffers off those nets.
+set guarded {}
+foreach file [glob -nocomplain $out/eco_setup_*.nets] {
+  if {$file == "$out/eco_setup_$mode.nets"} {
+    continue
+  }
+  set channel [open $file]
+  foreach net_name [split [string trim [read $channel]] "\n"] {
+    set net [$block findNet $net_name]
+    if {$net != "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend guarded $net
+    }
+  }
+  close $channel
+}
+
+repair_timing -hold -hold_margin 8
+
+foreach net $guarded {
+  $net setDoNotTouch 0
+}
+
+set critical [dict create]
+foreach end [sta::find_timing_paths -path_delay max -slack_max 200 -group_path_count 1000000 \
+    -endpoint_path_count 1] {
+  foreach pin [[$end path] pins] {
+    set term [sta::sta_to_db_pin $pin]
+    if {$term == "NULL"} {
+      continue
+    }
+    set net [$term getNet]
+    if {$net != "NULL"} {
+      dict set critical [$net getName] 1
+    }
+  }
+}
+set channel [open $out/eco_setup_$mode.nets w]
+puts $channel [join [dict keys $critical] "\n"]
+close $channel
 
 # PLACEMENT
-# Unchanged cells are locked, so that legalisation moves only new and resized cells.
+# Cells of an unchanged footprint are locked, so that legalisation moves only new and resized
+# cells.
 set locked {}
 foreach instance [$block getInsts] {
   set name [$instance getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$instance getMaster] getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] == [footprint $instance]
       && [$instance getPlacementStatus] == "PLACED"} {
     $instance setPlacementStatus LOCKED
     lappend locked $instance
@@ -81,51 +174,61 @@ foreach instance $locked {
 check_placement -verbose
 
 # WIRES
-# A net whose pins were added, resized or moved loses its wires and is routed again.
-# The nets a changed cell had before count as well as those it has now.
+# A net loses its wires and is routed again when a pin joined or left it, or when a cell on it
+# was added, resized or moved. A flop that only gained a hold buffer at its input keeps its clock
+# and scan enable wires, and a cell that only changed its threshold flavour keeps all of them.
 set changed_nets [dict create]
 set changed_cells 0
+set swapped_cells 0
 foreach instance [$block getInsts] {
   set name [$instance getName]
   set now [signature $instance]
+  if {[dict exists $masters $name] && [dict get $masters $name] != [[$instance getMaster] getName]
+      && [lindex [dict get $before $name] 0] == [lindex $now 0]} {
+    incr swapped_cells
+  }
+  set was {}
   if {[dict exists $before $name]} {
     set was [dict get $before $name]
-    if {$was == $now} {
-      continue
-    }
-    foreach net_name [lindex $was 2] {
-      if {$net_name != ""} {
-        dict set changed_nets $net_name 1
-      }
-    }
+  }
+  if {$was == $now} {
+    continue
   }
   incr changed_cells
-  foreach net_name [lindex $now 2] {
-    if {$net_name != ""} {
+  if {$was != {} && [lrange $was 0 1] == [lrange $now 0 1]} {
+    foreach net_was [lindex $was 2] net_now [lindex $now 2] {
+      if {$net_was != $net_now} {
+        dict set changed_nets $net_was 1
+        dict set changed_nets $net_now 1
+      }
+    }
+  } else {
+    foreach net_name [concat [lindex $was 2] [lindex $now 2]] {
       dict set changed_nets $net_name 1
     }
   }
 }
-set rerouted 0
-dict for {net_name flag} $changed_nets {
+dict unset changed_nets ""
+set rerouted [llength [dict keys $changed_nets]]
+
+# The wires that stand go back to their nets, and those of the changed nets are dropped.
+global_route -end_incremental -congestion_report_file $out/congestion_eco_$mode.rpt
+foreach {net_name wire} $held {
   set net [$block findNet $net_name]
-  if {$net == "NULL" || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire != "NULL"} {
+  if {$net == "NULL" || [dict exists $changed_nets $net_name]} {
     odb::dbWire_destroy $wire
-    incr rerouted
+  } else {
+    $wire attach $net
   }
 }
-global_route -end_incremental -congestion_report_file $out/congestion_eco_$mode.rpt
 global_connect
 
-# The rerouted nets have no parasitics until the next extraction, so the slack after repair
-# leaves their wires out.
 set channel [open $report a]
 puts $channel [slack_line after]
-puts $channel [format "%s: %d cells new or changed, %d nets to route again" $mode $changed_cells $rerouted]
+puts $channel [format "%s: %d cells new, resized or moved, %d swapped in threshold, %d nets to route again" \
+  $mode $changed_cells $swapped_cells $rerouted]
+puts $channel [format "%s: %d nets without wires, %d nets kept free of buffers" $mode [unrouted_count] \
+  [llength $guarded]]
 close $channel
 
 write_db $::env(ECO_OUTPUT)

@@ -53,10 +53,10 @@ proc stage_dont_use {flops_fixed} {
 }
 
 # Decap and filler cells go in before detailed routing, so the router sees them. Each Vt keeps
-# its own implant, so both flavours have fill.
+# its own implant, so every flavour has fill, SLVT too since the clock stage places SLVT cells.
 proc stage_fill {} {
   set fill_cells {}
-  foreach vt {L R} {
+  foreach vt {L R SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
       lappend fill_cells ${cell}_ASAP7_75t_$vt
     }

@@ -38,10 +38,26 @@ foreach macro {fakeregfile_64x64 fakeregfile_32x46 fakeram7_128x64} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
+# PARASITICS
+# A routed database is timed on its extraction (CLOCK_SPEF, written by flow/eco_extract.tcl), and a
+# database before routing on placement estimates. On run R3 the estimate put the slowest dsp_clk
+# leaf at 440.3 ps and the extraction at 391.8 ps.
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layer M3
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) != ""} {
+  read_spef $::env(CLOCK_SPEF)
+  utl::teeStringBegin
+  report_parasitic_annotation
+  set annotation [utl::teeStringEnd]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "the parasitic annotation report could not be read"
+  }
+  puts "clock_report: parasitics extracted from $::env(CLOCK_SPEF), $unannotated drivers unannotated"
+} else {
+  estimate_parasitics -placement
+  puts "clock_report: parasitics estimated from placement"
+}
 
 # ARRIVALS
 # The late arrival of the rising clock edge at a pin, in ps, or an empty string for a pin that no
@@ -254,6 +270,7 @@ foreach clock {dsp_clk mon_clk ring_clk scan_clk} {
 # CELL MIX AND UTILIZATION
 set cells 0
 set slvt 0
+set fill_cells 0
 set cell_area 0.0
 set macro_area 0.0
 foreach instance [$block getInsts] {
@@ -261,6 +278,11 @@ foreach instance [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  # Fill and decap cells of a routed database are neither logic nor utilization.
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    incr fill_cells
     continue
   }
   set cell_area [expr {$cell_area + $area}]
@@ -275,7 +297,8 @@ foreach instance [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set share [expr {double($slvt) / $cells}]
-puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $share}]]
+puts [format "cells %d, SLVT %d (%.1f%%), fill and decap cells left out %d" $cells $slvt [expr {100.0 * $share}] \
+  $fill_cells]
 puts [format "utilization %.1f%% (cells and taps %.1f um2, macros %.1f um2, core %.1f um2)" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 if {$share > $slvt_limit} {

@@ -47,7 +47,8 @@ run and commit that made them.
 
 - R4's final database, GDS, sign-off run and the project's clock, corridor and netlist checks. Until then the pending rows of `signoff/pending` that R4 should close (slack, clocks,
   electrical, clock insertion, corridor) still give R3's figures.
-- The routed ECO (`make eco`) is not yet inside `make signoff`.
+- The routed ECO (`make eco`) is inside `make signoff` from this change on; no sign-off run of a
+  database that went through it has ended yet.
 - Port registers: R4's north pass-through stage is 27 ps after the mean dsp_clk arrival at the
   clock stage, within the 50 ps of review finding B1. Whether the shift-mode hold repair still puts
   hold cells on the rx_in paths is decided by R4's sign-off.
@@ -77,11 +78,11 @@ not legalized there, so that floorplan check states that it leaves the macro kee
 | `make synth` | Yosys netlist `build/iqpc_slice/synth.v` and the cell count by module |
 | `make floorplan`, `make pdn`, `make scan`, `make global-place`, `make place` | OpenROAD databases, one per stage |
 | `make cts`, `make global-route`, `make repair`, `make route` | clock trees, global routing, hold and setup repair by mode and corner, fill and detailed routing |
-| `make final` | the final database and DEF from the detailed route |
-| `make eco` | setup and hold repair on extracted wires, one session a mode at SS, TT and FF, then the detailed route of what changed; not part of `make signoff` yet, because that route does not converge |
+| `make eco` | setup and hold repair on extracted wires, one session a mode at SS, TT and FF, each after an extraction of its own, then the detailed route of the nets that changed |
+| `make final` | the final database and DEF from the ECO's database |
 | `make gds` | `build/iqpc_slice/final.gds` and a picture of it |
 | `make signoff` | everything above from a clean checkout, then side by side `signoff run` on the result and the clock, congestion, corridor and netlist checks below |
-| `make clock-check` | insertion, skew and port register arrival per fast domain at SS, TT and FF |
+| `make clock-check` | insertion, skew and port register arrival per fast domain at SS, TT and FF, on the extraction of the final database |
 | `make congestion-check` | global route usage maps over the pass-through corridor |
 | `make corridor-check` | routed clock wire on each layer inside the pass-through corridor, which must keep off M5 and M7 |
 | `make dft-check` | scan shift, clock controller pulses and four-state reset on the final netlist (about 35 minutes) |
