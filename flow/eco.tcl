@@ -211,8 +211,13 @@ foreach instance [$block getInsts] {
 dict unset changed_nets ""
 set rerouted [llength [dict keys $changed_nets]]
 
-# The wires that stand go back to their nets, and those of the changed nets are dropped.
-global_route -end_incremental -congestion_report_file $out/congestion_eco_$mode.rpt
+# The wires that stand go back to their nets, and those of the changed nets are dropped. With the
+# standing wires detached, the incremental route counts only the demand of the nets it routes
+# again (897 of 3,957,614 resources in R4's shift session). There it reported one overflow on M3
+# and stopped with GRT-0116. Overflow is therefore allowed here, and the detailed route, whose
+# markers sign-off judges, settles it.
+global_route -end_incremental -allow_congestion -verbose \
+  -congestion_report_file $out/congestion_eco_$mode.rpt
 foreach {net_name wire} $held {
   set net [$block findNet $net_name]
   if {$net == "NULL" || [dict exists $changed_nets $net_name]} {

@@ -177,6 +177,42 @@ SLVT cells are 869 of 126,113 (0.7%). R3's clock stage gave 365 to 440 ps of rou
 SS, so the routed figures of R4 are the ones that decide.
 The latest dsp_clk registers are those of the north pass-through stage, 27 ps after the mean.
 
+Routed ECO
+----------
+
+Run R3's repair ended at +0.5 ps of setup in the flow's own estimate and missed hold at FF, and
+its first ECO attempt (run record *Second and third routed layouts*) could not be routed. ``make eco`` now works in
+three steps for each mode, func, capture and shift in that order:
+
+1. A session that only extracts the routed database and writes the SPEF
+   (``flow/eco_extract.tcl``). OpenROAD leaves the RC network in a database it extracts, and a
+   detailed route of such a database reported over a million violations in its first pass.
+2. A repair session (``flow/eco.tcl``) with SS, TT and FF loaded and the SPEF read for each corner.
+   Every standing wire is detached from its net while the incremental global route runs, so that
+   only nets whose cells were added, resized or moved lose their wires. Setup is repaired at SS by
+   sizing with a 5 ps margin, hold at every corner with an 8 ps margin.
+3. After the last mode, one detailed route of the nets without wires (``flow/eco_route.tcl``),
+   with fill put back first.
+
+On R3's routed database, in a scratch build, the three sessions gave (setup and hold in ps):
+
+.. code-block:: text
+
+   before func: SS setup -49.7 tns -649.3 hold 11.4; TT hold -3.4; FF hold -13.7
+   after func: SS setup 5.4 hold 27.9; TT hold 15.9; FF hold 8.0; 62 nets to route again
+   before shift: FF hold -33.5 tns -344.6
+   after shift: SS setup 464.9; FF hold 8.0; 62 more nets to route again
+
+The detailed route of the 126 nets ended with no marker (100, 1 and 0 violations in its passes,
+69 minutes on 4 threads, 19 GB). Extracted again, func and capture missed setup at SS by up to
+94.9 ps on five paths from ``samp_valid`` into the overlap buffer: the shift session had put hold
+buffers on the ``samp_valid`` net for a shift path, and repair in one mode does not see another
+mode's setup. Each session now writes the nets of its paths with less than 200 ps of setup slack,
+and later sessions keep hold buffers off them (about 24,000 nets after func). With that rule the
+three sessions on the same database ended at +5.4 ps of setup at SS in func and capture and +3.8 ps
+of hold at FF in shift, before the detailed route. That route was not run on R3; R4 is the first
+database to go through the whole stage.
+
 Run R4
 ------
 
