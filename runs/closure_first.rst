@@ -257,3 +257,51 @@ the two stages.
 ``signoff run --early`` on R4's globally placed database, as CI now runs it, passed placement
 (taps), sdc, constrained and exceptions, and the floorplan and scan check passed on it with the
 keep-outs stated as not judged.
+
+R4's routed database
+~~~~~~~~~~~~~~~~~~~~
+
+``make clock-check`` on R4's detailed route, timed on its extraction (a SPEF written by
+``flow/eco_extract.tcl``; the check reads it since commit 594192f), passed at every corner:
+
+==========================================  =============  =============  =============
+Figure                                      SS             TT             FF
+==========================================  =============  =============  =============
+dsp_clk insertion, min to max (ps)          243.6-289.6    192.6-237.4    166.6-211.8
+dsp_clk skew (ps)                           46.1           44.8           45.2
+dsp_clk port registers from the mean (ps)   -11.8, +14.2   -11.0, +14.1   -10.8, +14.7
+mon_clk insertion, max (ps)                 202.4          148.3          117.9
+mon_clk skew (ps)                           23.7           18.8           16.4
+==========================================  =============  =============  =============
+
+The clock stage's database read 325.5 ps at SS on placement estimates. The SLVT
+share is 869 of 132,499 cells (0.7%), fill and decap left out.
+
+``make corridor-check`` on the same database failed on one net: the clock crosses the corridor on
+M6 (168.2 um) and its leaves below M5 reach the pass-through stages (M2 4,218 um across, M3
+2,125 um along, M4 720 um), but ``clknet_scan_clk_repeater4`` runs 4.4 um along the corridor on M5,
+at x = 98.892 um from y = 200.592 to 205.008 um (R3: 62 pieces, 538 um on M5 and 12 um on M7). Its
+global route guide already held that step: M6 from the repeater west of the corridor to x = 99.18
+um, M5 down five gcell rows, M6 on to the group buffer east of it. Forcing the net into the ECO's
+incremental global route did not route it again: disconnecting and reconnecting its driver, or
+moving the driver by a site, left ``rerouting 0 nets`` and the old guide, with or without a region
+adjustment that empties M5 and M7 over the corridor. The ECO therefore gives such a net new guides
+by hand (``flow/eco.tcl``): the pin stacks as before, M6 straight across in the row of the west
+pin, and the step between rows on M5 in the column of the east pin, outside the corridor.
+
+Timed on its extraction, R4's route had these slacks before the ECO (``eco.rpt``, func session):
+
+.. code-block:: text
+
+   before func: SS setup 4.1 tns 0.0 hold 2.6; TT setup 166.6 hold -0.3 tns -0.3;
+                FF setup 252.2 hold -2.4 tns -3.8 ps; cells 138058
+   after func:  SS setup 10.8 hold 19.4; TT hold 11.4; FF hold 8.1; 58 cells new, resized or moved
+   before shift: SS hold -17.2 tns -79.4; TT hold -4.2; FF hold 4.3
+   after shift:  SS hold 12.4; TT hold 15.0; FF hold 8.3; 15 hold buffers
+
+The flow's repair had fixed shift hold at FF only; after extraction shift missed hold at SS, led
+by ``u_ring_node.u_ready_synchronizer.synchronizer_first_stage``. The first shift session stopped
+with GRT-0116 at the end of the incremental global route: with every standing wire detached, that
+route counted only the demand of the 12 nets it routed again (897 of 3,957,614 resources) and
+found one overflow on M3. The session now allows the overflow and leaves it to the detailed route
+(commit 6828970), and it then ended as above.

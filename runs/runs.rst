@@ -29,7 +29,7 @@ without fill.
      -
      -
      - 21,400 (cells)
-     - synthesis_first
+     - *First synthesis of the whole RTL*
    * - P1
      - detailed placement
      - -193.7
@@ -38,7 +38,7 @@ without fill.
      - not run
      - not run
      - 20,295
-     - placement_first
+     - *First placed runs at 1.0 GHz*
    * - P2
      - detailed placement
      - -76
@@ -47,7 +47,7 @@ without fill.
      - not run
      - not run
      - not kept
-     - placement_first
+     - *First placed runs at 1.0 GHz*
    * - P3
      - detailed placement
      - -61.7
@@ -56,7 +56,7 @@ without fill.
      - not run
      - not run
      - 20,147
-     - placement_first
+     - *First placed runs at 1.0 GHz*
    * - P4
      - detailed placement
      - -10.9
@@ -65,7 +65,7 @@ without fill.
      - not run
      - not run
      - 20,350
-     - placement_first
+     - *First placed runs at 1.0 GHz*
    * - P5
      - detailed placement
      - +5.3
@@ -74,7 +74,7 @@ without fill.
      - not run
      - not run
      - 20,349
-     - placement_first
+     - *First placed runs at 1.0 GHz*
    * - C1
      - clock tree and repair
      - +0.5
@@ -83,7 +83,7 @@ without fill.
      - not run
      - not run
      - 20,709
-     - cts_first
+     - *First clock tree*
    * - C2
      - clock tree and repair
      - +1.4
@@ -92,7 +92,7 @@ without fill.
      - not run
      - not run
      - not kept
-     - cts_second
+     - *Second clock tree*
    * - R1
      - routed, GDS, sign-off
      - -30.4
@@ -101,7 +101,7 @@ without fill.
      - 0
      - 0 (31,793 stock markers)
      - 18,744
-     - route_first
+     - *First routed layout*
    * - R2
      - routed
      - -27.0 (port paths)
@@ -110,7 +110,7 @@ without fill.
      - 0
      - 0 router markers
      - not kept
-     - route_second
+     - *Second and third routed layouts*
    * - R3
      - routed, GDS, sign-off
      - -51.0 (port paths)
@@ -119,7 +119,7 @@ without fill.
      - 0
      - 0 beyond stock rules
      - 18,658
-     - route_second
+     - *Second and third routed layouts*
    * - P6
      - detailed placement, frozen outline, pass-through stages at their pins (R4)
      - +18.5
@@ -128,7 +128,7 @@ without fill.
      - not run
      - not run
      - 20,664
-     - closure_first
+     - *Closure of run R3's misses*
    * - R4
      - detailed route; final database and sign-off not yet run
      - +5.2 (placement estimates)
@@ -137,4 +137,4 @@ without fill.
      - 0
      - 0 router markers
      - not yet
-     - closure_first
+     - *Closure of run R3's misses*

@@ -58,9 +58,10 @@ run and commit that made them.
 - Three mutants survive, each explained in `doc/verification.rst`.
 - The RTL is frozen at commit 4ad0f5d (specification, section RTL freeze). The changes since then
   carry their reason in `runs/closure_first.rst`.
-- CI: the last landing's CI run took 2,084 s. CI now stops after global placement; the whole CI
-  run on a clean clone of this change has not been timed yet. Global placement alone took 15 minutes
-  on 4 threads here, and its timing-driven buffering is most of that.
+- CI time: the first CI run that stops after global placement (the landing of commit 7285c09) took
+  1,531 s, against an aim of 20 minutes. Synthesis, the floorplan to scan stages and global
+  placement run one after another there, and global placement with its timing-driven buffering
+  takes about 12 minutes of it (release run R5: 07:57 to 08:09 on 12 threads).
 
 ## Using the repository
 
