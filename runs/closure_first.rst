@@ -305,3 +305,32 @@ with GRT-0116 at the end of the incremental global route: with every standing wi
 route counted only the demand of the 12 nets it routed again (897 of 3,957,614 resources) and
 found one overflow on M3. The session now allows the overflow and leaves it to the detailed route
 (commit 6828970), and it then ended as above.
+
+Run R5
+------
+
+R5 was the first try at release 1.0: ``make signoff`` with ``THREADS=12`` from a clean clone of
+commit 594192f with an empty build folder, updated to commit 6828970 while the clock stage ran
+(that commit changes only the ECO stage). The stage databases appeared at these times (UTC):
+
+=====================================  ==========
+Stage database                         Written
+=====================================  ==========
+Start                                  07:49:05
+``synth.v``                            07:52:05
+``floorplan.odb``                      07:52:35
+``pdn.odb``                            07:55:05
+``scan.odb``                           07:57:05
+``global_place.odb``                   08:09:05
+``place.odb``                          08:11:05
+``cts.odb``                            08:24:36
+``global_route.odb``                   08:31:37
+``repair.odb``                         08:54:09
+=====================================  ==========
+
+The first pass of the detailed route reported 27,217 violations, the figure of R4's first pass,
+so the flow repeats from the same committed files. The machine was shut down during the second
+pass, at about 09:45, and that ended the run. Beside it, the ECO of R4's routed database with the
+corridor guides had ended its three sessions (figures above) and was in the first pass of its
+detailed route; it ended with the machine too, so the hand guides were never taken through a
+detailed route before release run R6.

@@ -130,11 +130,20 @@ without fill.
      - 20,664
      - *Closure of run R3's misses*
    * - R4
-     - detailed route; final database and sign-off not yet run
-     - +5.2 (placement estimates)
+     - detailed route and the ECO's repair sessions; no final database, its build ended with the machine
+     - +4.1 (routed, extracted, func, before the ECO)
      - 0.0
-     - func FF 14.4, shift FF 14.8, SS 22.9 (estimates)
+     - func TT -0.3, FF -2.4; shift SS -17.2 (routed, extracted, before the ECO)
      - 0
      - 0 router markers
-     - not yet
+     - not kept
+     - *Closure of run R3's misses*
+   * - R5
+     - detailed route, second pass; ended when the machine was shut down
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
      - *Closure of run R3's misses*
