@@ -202,8 +202,10 @@ Test ports
 (``test_mode`` = 1, ``scan_en`` = 1) every domain is clocked by ``scan_clk`` and the eleven chains
 shift from ``scan_in`` to ``scan_out``. In capture mode (``test_mode`` = 1, ``scan_en`` = 0) the
 clock controllers on dsp_clk and mon_clk give their programmed number of functional clock pulses,
-and the ring domain takes ``scan_clk``. The controller programming note gives the chain order, the
-program bits and the tester sequence.
+and the ring domain takes ``scan_clk``. The ring node's delay line is on scan chain 9, so every
+shift loads its 16 words with chain data and a ring word that is in the node during a shift is
+lost. The controller programming note gives the chain order, the program bits and the tester
+sequence.
 
 Resets
 ------

@@ -3,7 +3,8 @@ OCC programming note
 
 The slice has one on-chip clock controller (OCC) on dsp_clk and one on mon_clk. In capture each
 gives a programmed number of functional-rate pulses to its domain, from one to four. The tester
-programs both counts through scan chain 10 and then runs the usual shift and capture sequence.
+loads both counts on scan chain 10 in the same shift that loads the pattern, so every capture can
+have its own counts.
 Clock structure and timing are described in the plan, section Clocking, resets and modes.
 
 Program chain
@@ -58,6 +59,12 @@ Capture sequence
 dsp_clk and mon_clk must run throughout, in shift as well, because the OCC control logic runs on
 them. While ``scan_en`` is 1 the OCC passes no fast pulse, whatever the counts.
 
+To return to functional mode, set ``scan_en`` and ``test_mode`` to 0 with scan_clk low. Each OCC
+opens its gate at the first fast edge after ``test_mode`` falls and passes the fast clock from the
+next edge on. The ring domain changes to ring_clk at once, and ring_clk is not aligned with
+scan_clk, so that switch can clip a pulse. Every domain still holds pattern data, so the three
+resets are applied before functional traffic.
+
 Hazards
 -------
 
@@ -67,3 +74,16 @@ Hazards
   middle of the burst and can clip a fast pulse.
 - The OCC counter and its synchronizer are not on any chain, so they never hold pattern data and
   need no initialization beyond a few fast cycles with ``scan_en`` at 1.
+- The ring node's delay line is on chain 9, so every shift loads the 16 words in it with chain
+  data. Ring words that are in the node during a shift are lost, and while ``test_mode`` is 1 the
+  ring moves one word per scan_clk pulse.
+
+This note was compared with the RTL at commit 9af2e89 (``occ``, ``occ_program``, ``clock_gate``,
+``clock_mux``, ``synchronizer`` and the clock section of ``iqpc_slice``) and with the sequences that
+the occ run of the testbench, ``scripts/occ_pulses`` and ``scripts/scan_shift`` drive. The occ run
+passes on that RTL. On the netlist synthesized from it, ``scripts/occ_pulses`` gave exactly the
+programmed one to four pulses at both controllers in all eight captures, no fast edge in any shift
+and the previous counts on unload. A standalone simulation of ``occ`` with the kit's cell models,
+which is not part of the repository, put the first pulse on the fourth fast edge after the fall of
+``scan_en`` and the last of four on the seventh. The scan shift check and the runs on the placed
+and final netlists were not repeated for this comparison.

@@ -36,7 +36,8 @@ Code    Error            Cause
                          between the request's arrival and its response.
 2       ``REFUSED``      Coefficient field access, or reference field write, while
                          ``STATUS.BUSY`` is 1.
-3       ``BUSY``         Another access to this slice was outstanding.
+3       ``BUSY``         Another access to this slice was outstanding, or after a ring reset
+                         the dsp_clk side was still serving an access from before it.
 4       ``BAD_ADDRESS``  Address 0x0F or above.
 5       ``TIMEOUT``      No response from the dsp_clk domain within the node latency. The
                          latency covers the slowest access, so this code is never expected.
@@ -60,8 +61,9 @@ Address  Name                Access  Reset     Fields
                                                bit 3 ``PASS_B``, bit 4 ``CAPTURE_ABORTED``, bit 5
                                                ``CAPTURE_TIMEOUT``, bit 6 ``WRITE_REFUSED``, bits
                                                15:8 ``UPDATE_COUNT``
-0x03     ``CAPTURE_DELAY``   RW      0x0000    bits 9:0, mon_clk cycles from the block-start marker
-                                               to the first stored beat
+0x03     ``CAPTURE_DELAY``   RW      0x0000    bits 9:0, mon_clk cycles waited after the
+                                               block-start marker, or after the capture request
+                                               when ``WAIT_MARKER`` is 0, before beats are stored
 0x04     ``CAPTURE_MODE``    RW      0x0001    bit 0 ``WAIT_MARKER`` (1 waits for the marker)
 0x05     ``STEP``            RW      0x0004    bits 3:0, step size mu = 2^-STEP
 0x06     ``COEF_INDEX``      RW      0x0000    bits 6:0, bin of the coefficient fields
@@ -72,7 +74,8 @@ Address  Name                Access  Reset     Fields
 0x0B     ``REF_INDEX``       RW      0x0000    bits 6:0, bin of the reference fields
 0x0C     ``REF_I``           RW      none      in-phase part of reference bin ``REF_INDEX``
 0x0D     ``REF_Q``           RW      none      quadrature part of reference bin ``REF_INDEX``
-0x0E     ``DELAY_ESTIMATE``  RO      0x0000    last capture delay estimate, signed, engine units
+0x0E     ``DELAY_ESTIMATE``  RO      0x0000    last capture delay estimate, signed, in units of
+                                               1/512 sample
 =======  ==================  ======  ========  ====================================================
 
 ``STATUS`` bits 3:0 show the engine and the coefficient store as they are, except that ``BUSY``
@@ -81,6 +84,9 @@ are cleared only by ``CLEAR_ERRORS`` or a dsp_clk reset. An event that sets one 
 cycle as a clear leaves it set. ``UPDATE_COUNT`` counts completed updates modulo 256 and is cleared
 only by a dsp_clk reset. ``READY`` always reads 1 over the ring, because a request that reaches the
 registers before the identity fill has finished is answered ``NOT_READY``.
+
+Every write to ``CONTROL`` loads ``FREEZE`` from bit 1. A write that sets ``START`` or
+``CLEAR_ERRORS`` must therefore carry the ``FREEZE`` value that is to stay.
 
 The coefficient fields address bin ``COEF_INDEX`` in the coefficient store. Bins 0 to 63 are word k
 of C-low, bin 64 is word 0 of C-high and bin 128 - k is word k of C-high. A field write is a masked
@@ -102,7 +108,8 @@ Access rules
 One access per slice can be outstanding. It is outstanding from the cycle in which its request
 enters the node until its response leaves, 16 ring_clk cycles later. A request to the same slice
 that enters in any of the 15 cycles after it leaves as ``RESPONSE_ERROR`` ``BUSY`` and changes
-nothing. The first access completes undisturbed.
+nothing. The first access completes undisturbed. A request that is answered as it enters, with
+``BUSY`` or ``NOT_READY``, is not an access and holds off no request after it.
 
 The coefficient fields are open to the ring only while ``STATUS.BUSY`` is 0, that is while the
 engine is idle or frozen. Reads and writes are both refused otherwise, because an apply sweep can
@@ -140,7 +147,8 @@ Requests that meet
        the cycle in which the correction reads the same word, so a block sees either the old or the
        new field.
    * - Ring and engine request the coefficient port in the same cycle
-     - The ring goes first. The engine waits for the ring's access to finish.
+     - Does not occur, because the engine uses the port only while it is busy, and the ring's
+       coefficient field accesses are refused then. The port arbiter would serve the ring first.
    * - Reference field read while the engine uses the scratch memory
      - The ring is served first, within four cycles.
    * - Reference field write while ``STATUS.BUSY`` is 1
@@ -148,8 +156,17 @@ Requests that meet
    * - ``FREEZE`` written during an apply sweep
      - Answered at once. The sweep completes and ``STATUS`` then shows ``FROZEN`` = 1 and ``BUSY`` =
        0, after which coefficient and reference writes are accepted. Until then they are refused.
+       A freeze in the pass A sweep ends the update there, so blocks run with the new A and the
+       old B and ``UPDATE_COUNT`` is unchanged. A freeze in the pass B sweep lets the update
+       complete.
+   * - ``FREEZE`` written while an update runs outside an apply sweep
+     - Answered at once. The update is abandoned as soon as no coefficient read of the engine is
+       in progress, with no further coefficient write, no error bit and ``UPDATE_COUNT`` unchanged.
+       ``FROZEN`` rises as ``BUSY`` falls. Clearing ``FREEZE`` leaves the engine idle, and the
+       update must be started again.
    * - ``START`` while ``BUSY`` or ``FROZEN``
-     - Answered ``RESPONSE_OK``. The engine ignores it.
+     - Answered ``RESPONSE_OK``. The engine ignores it. A ``START`` written with bit 1 at 0 while
+       frozen also clears ``FREEZE``, so the engine returns to idle without starting.
    * - ``CLEAR_ERRORS`` in the cycle of a new error
      - The new error stays set.
    * - Request while the dsp_clk domain is in reset or in the identity fill
@@ -166,3 +183,10 @@ Requests that meet
        dsp_clk side before that access has finished is answered ``BUSY``.
    * - ring_clk reset alone, after any number of requests
      - No request reaches the registers.
+
+This map was compared with the RTL at commit 9af2e89 (``ring_node``, ``ring_port``,
+``ring_target``, ``coefficient_store``, ``update_engine`` and ``capture_control``) and with what the
+ring, resets, freeze, update and capture runs of the testbench drive and check. Every item of
+``signoff run signoff/iqpc_slice.toml --only bench`` passed on that RTL (17 items). Three rows rest on the RTL alone,
+because no run reaches them: a clear in the cycle of a new error, a reference read during an engine
+access to the scratch memory, and the ring-first rule of the coefficient port arbiter.
