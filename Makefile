@@ -50,7 +50,7 @@ $(LIBRARY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # STAGES
-.PHONY: all synth floorplan pdn scan global-place place cts global-route repair route eco final gds signoff signoff-run ci-flow ci-placement corridor-check check clock-check congestion-check early model-check function-check dft-check ci clean
+.PHONY: all synth floorplan pdn scan global-place place cts global-route repair route eco final gds signoff signoff-run ci-function ci-placement corridor-check check clock-check congestion-check early model-check function-check dft-check ci clean
 
 all: place
 
@@ -358,17 +358,19 @@ signoff-run: $(OUT)/final.gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(DESIGN)
 
 # CONTINUOUS INTEGRATION
-# The model checks rewrite the committed vectors, so they run first. The bench checks then run
-# beside the flow, which takes the design through global placement and runs the early sign-off
-# checks on it.
+# The model checks rewrite the committed vectors that the bench reads, so the bench checks follow
+# them. Beside both, the flow takes the design through global placement, and the floorplan and
+# scan check and the early sign-off checks then read that database side by side.
 ci:
-	$(call run_steps,model-check,function-check ci-placement,ci)
+	$(call run_steps,,ci-function ci-placement,ci)
+
+ci-function:
+	@$(MAKE) --no-print-directory model-check && $(MAKE) --no-print-directory function-check
 
 ci-placement:
-	@$(MAKE) --no-print-directory ci-flow CHECK_ODB=$(OUT)/global_place.odb CHECK_LEGAL=0 && \
-	  $(MAKE) --no-print-directory early CHECK_ODB=$(OUT)/global_place.odb
-
-ci-flow: global-place check
+	@$(MAKE) --no-print-directory global-place && \
+	  $(MAKE) --no-print-directory -j 2 --output-sync=target check early \
+	    CHECK_ODB=$(OUT)/global_place.odb CHECK_LEGAL=0
 
 clean:
 	rm -rf $(OUT)

@@ -59,9 +59,11 @@ run and commit that made them.
 - The RTL is frozen at commit 4ad0f5d (specification, section RTL freeze). The changes since then
   carry their reason in `runs/closure_first.rst`.
 - CI time: the first CI run that stops after global placement (the landing of commit 7285c09) took
-  1,531 s, against an aim of 20 minutes. Synthesis, the floorplan to scan stages and global
-  placement run one after another there, and global placement with its timing-driven buffering
-  takes about 12 minutes of it (release run R5: 07:57 to 08:09 on 12 threads).
+  1,531 s, against an aim of 20 minutes. The test command now runs the bench checks beside the flow
+  and the two checks on the placed database side by side. On a clean clone of that change,
+  `make ci THREADS=3 SIGNOFF_THREADS=3` took 1,357 s beside the release run, which held 12 of the
+  15 cores. Its long parts were global placement (about 14.5 minutes), the early sign-off check
+  (478 s) and the mutants (757 s). The time of CI itself on a free machine has not been measured yet.
 
 ## Using the repository
 
@@ -69,10 +71,12 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model checks, then side by side `signoff run signoff/iqpc_slice.toml --only
-lock,design,bench,coverage,mutants` and the flow from synthesis through global placement, followed
-by the floorplan and scan check and `signoff run --early` on the globally placed database. Cells are
-not legalized there, so that floorplan check states that it leaves the macro keep-outs out.
+It runs two jobs side by side. One runs the model checks and then `signoff run
+signoff/iqpc_slice.toml --only lock,design,bench,coverage,mutants`, since the model checks rewrite
+the vectors that the bench reads. The other runs the flow from synthesis through global placement
+and then, side by side, the floorplan and scan check and `signoff run --early` on the globally
+placed database. Cells are not legalized there, so that floorplan check states that it leaves the
+macro keep-outs out.
 
 | Target | What it builds |
 |---|---|
