@@ -3,10 +3,12 @@ Integration notes
 
 The slice is hardened flat as ``iqpc_slice`` and placed 24 times per polarization, 48 times on
 the die. These notes give what the chip needs to place, supply, clock, connect and test the
-slices. The figures are those of run R3, the first routed layout built from a clean clone (runs
-record *Second and third routed layouts*), unless a row names another source. R3 is not signed
-off, and its misses are listed at the end. Times are in ps and capacitances in fF, as in the
-kit's libraries and in the constraints.
+slices. The outline, the pins, the M7 supply straps and the scan chains, as given in Outline and
+pins, Supplies and Test, are taken from the placed database of run R6, the release run. The flow
+moves no pin or strap after placement. The other figures are those of run R3, the first routed
+layout built from a clean clone (runs record *Second and third routed layouts*), unless a row
+names another source. R3 is not signed off, and its misses are listed at the end. Times are in
+ps and capacitances in fF, as in the kit's libraries and in the constraints.
 
 Views
 -----
@@ -64,10 +66,11 @@ propagated.
 Outline and pins
 ----------------
 
-The die is 173.934 x 224.640 um, with the core 2.16 um inside it on every side (R3). Pins are
-0.4 um long, sit on the die edge and lie on the routing tracks of their layer. The routed design
-uses M1 to M7, and the abstract obstructs all of them over the whole outline, the pass-through
-corridor included, so the chip routes over the slice on M8 and M9 only.
+The die is 174.204 x 225.180 um and the core 169.884 x 220.860 um, 2.16 um inside the die on
+every side (R6). The outline is fixed in the floorplan and no longer follows the cell area.
+Pins are 0.4 um long, sit on the die edge and lie on the routing tracks of their layer. The routed
+design uses M1 to M7, and the abstract obstructs all of them over the whole outline, the
+pass-through corridor included, so the chip routes over the slice on M8 and M9 only.
 
 .. list-table::
    :header-rows: 1
@@ -76,56 +79,59 @@ corridor included, so the chip routes over the slice on M8 and M9 only.
    * - Edge
      - Layer
      - Pins, in order from south to north or from west to east
-     - Centres of the pins (R3, um)
+     - Centres of the pins (R6, um)
    * - west
      - M4
      - ``samp_ready``, ``samp_valid``, ``samp_data[0]`` to ``[19]``, ``dsp_clk``,
        ``dsp_rst_n``, ``samp_data[20]`` to ``[39]``, at a pitch of 0.192 um
-     - y 108.108 to 116.364, ``dsp_clk`` at y 112.332
+     - y 108.348 to 116.604, ``dsp_clk`` at y 112.572
    * - east
      - M4
      - ``dac_valid``, ``dac_data[0]`` to ``[31]``, at a pitch of 0.192 um
-     - y 109.260 to 115.404
+     - y 109.500 to 115.644
    * - north
      - M5
      - ``mon_clk``, ``mon_rst_n``, ``cap_valid``, ``cap_data[0]`` to ``[63]``, at a pitch of
        0.384 um
-     - x 5.532 to 30.876
+     - x 5.580 to 30.924
    * - north
      - M5, M7
      - ``rx_in[0]`` to ``[255]``
-     - x 74.700 to 99.152
+     - x 74.796 to 99.280
    * - north
      - M5
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]`` to ``[31]``,
        ``ring_out_valid``, ``ring_out_data[0]`` to ``[31]``, ``slice_id[0]`` to ``[5]``, at a
        pitch of 0.336 um
-     - x 120.876 to 145.404
+     - x 121.068 to 145.596
    * - south
      - M5
      - ``scan_clk``, ``test_mode``, ``scan_en``, then ``scan_in[n]`` and ``scan_out[n]`` in turn
        for n = 0 to 10, at a pitch of 0.384 um
-     - x 15.708 to 24.924
+     - x 15.756 to 24.972
    * - south
      - M5, M7
      - ``rx_out[0]`` to ``[255]``
-     - x 74.700 to 99.152
+     - x 74.796 to 99.280
 
 The pass-through bus is in bit order from west to east, ``rx_in[0]`` first, and its layers
-alternate: bit 2k is on M5 at about x = 74.700 + 0.192k um and bit 2k+1 on M7 about 0.07 um
-further east, each on its layer's track. Every ``rx_out`` bit has exactly the x and the layer of
-the same ``rx_in`` bit, so slices stacked north to south line up bit for bit. The corridor of
-30 um around the bus holds no M7 strap.
+alternate. Bit 2k is on M5 at x = 74.796 + 0.192k um and bit 2k+1 on M7 0.100 um further east,
+so each layer holds 128 bits at a pitch of 0.192 um (four M5 tracks or three M7 tracks). Every
+``rx_out`` bit has exactly the x and the layer of the same ``rx_in`` bit, so slices stacked north
+to south line up bit for bit. The corridor of 30 um around the bus (x 72.1 to 102.1 um) holds no
+M7 strap.
 
 Supplies
 --------
 
-The supply pins are the block's M7 straps, 14 for ``VDD`` and 14 for ``VSS``. Each is 0.544 um
-wide and runs from y 2.151 to 222.489 um. They stand in pairs, each ``VSS`` strap 1.056 um west
-of its ``VDD`` strap, at a pitch of 10.8 um in a west group (x 2.9 to 69.3 um) and an east group
-(x 102.7 to 169.1 um), with the corridor between them. The chip grid lands on them from M8.
-Below M7 the block has its own grid: M6 and M5 straps at a pitch of 5.4 um, M5 over every macro
-for its M4 supply pins, and rails on M1 and M2.
+The supply pins are the block's M7 straps, 14 for ``VDD`` and 14 for ``VSS`` (R6). Each is
+0.544 um wide and runs from y 2.151 to 223.029 um. They stand in pairs, each ``VSS`` strap
+1.056 um west of its ``VDD`` strap, at a pitch of 10.8 um in a west group of seven pairs (x 2.9
+to 69.3 um) and an east group of seven (x 102.8 to 169.2 um), with the corridor between them. The
+chip grid lands on them from M8. Below M7 the block has its own grid: M6 and M5 straps at a pitch
+of 5.4 um, M5 over every macro for its M4 supply pins, and rails on M1 and M2. Each of the four
+delay RAMs has three M5 strap pairs of its own at a pitch of 2 um, in place of the core's M5
+straps over the macro and its halo.
 
 The specification allows a static drop of 3% per rail at the cells, shared between the block and
 the chip grid. The sign-off measures the block's own share with the M7 pins as ideal sources at
@@ -431,24 +437,27 @@ every ``scan_in`` bit must be held at 0. scan_clk runs at 100 MHz.
 =====  ========  =========  ====================================================
 Chain  Clock     Length     Note
 =====  ========  =========  ====================================================
-0      dsp_clk   2,019      inverts
-1-7    dsp_clk   2,020      each
-8      mon_clk   186
+0-2    dsp_clk   2,042      each
+3      dsp_clk   2,043      inverts
+4-6    dsp_clk   2,042      each
+7      dsp_clk   2,043      inverts
+8      mon_clk   185        inverts
 9      ring_clk  609        inverts
 10     scan_clk  4          OCC pulse counts, see *OCC programming note*
 =====  ========  =========  ====================================================
 
-The lengths are the stitcher's and those of the scan shift simulation of R3's routed netlist,
-which agree. The eight dsp_clk chains differ by one flop. The scan flops have only an inverted
-output, so a chain inverts from ``scan_in`` to ``scan_out`` when it holds an odd number of
-inversions in all.
+The lengths are R6's, from the stitcher's report and from a trace of each chain from
+``scan_in`` to ``scan_out`` in the placed database, which agree. Chain 10 is a shift register in
+the RTL and is not stitched. The eight dsp_clk chains differ by one flop. The scan flops have only
+an inverted output, so a chain inverts from ``scan_in`` to ``scan_out`` when it holds an odd
+number of inversions in all.
 
-The modes are func, shift and capture. In shift every domain runs on scan_clk, and a pattern
-takes 2,020 scan_clk cycles, the length of the longest chain. In capture the OCCs of dsp_clk and
-mon_clk each give their programmed one to four pulses at the functional frequency, and the ring
-domain takes scan_clk. The tester sequence, the program bits and the hazards are in
-*OCC programming note*. dsp_clk and mon_clk must also run in shift, because the OCC control logic
-runs on them.
+The modes are func, shift and capture. In shift every domain runs on scan_clk, and loading a
+pattern takes 2,043 scan_clk cycles, the length of the longest chains (3 and 7). In capture the
+OCCs of dsp_clk and mon_clk each give their programmed one to four pulses at the functional
+frequency, and the ring domain takes scan_clk. The tester sequence, the program bits and the
+hazards are in *OCC programming note*. dsp_clk and mon_clk must also run in shift, because the
+OCC control logic runs on them.
 
 ``make dft-check`` simulates the routed netlist: scan shift through every chain, OCC pulses per
 capture and none in shift, and no unknown control output after reset. ``make handoff`` repeats
