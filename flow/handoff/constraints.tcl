@@ -75,9 +75,13 @@ set lines [list \
   ""]
 lappend lines {*}[flatten constraints/$mode.sdc]
 
+# A register name may hold the word source (a crossing's source toggle, say), so only a source
+# command counts.
 set text [join $lines \n]
-if {[regexp {source|/opt/|at_mean_arrival|constraint_directory} [join [lrange $lines 1 end] \n] found]} {
-  error "the flattened constraints still hold '$found'"
+foreach line [lrange $lines 1 end] {
+  if {[regexp {^\s*source\M|/opt/|at_mean_arrival|constraint_directory} $line]} {
+    error "the flattened constraints still hold: $line"
+  }
 }
 set channel [open $handoff/$::env(DESIGN)_$mode.sdc w]
 puts $channel $text
