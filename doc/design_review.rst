@@ -6,7 +6,10 @@ worked concrete cases through it. The first round looked at ordinary operation (
 and mode changes (L) and budgets (B). The second round (S) worked five further cases through the
 update engine, the ring and the bin buffer. Every case below held for the plan as written. The
 table gives the fix and the test or run that covers it now. Bench runs are named by their plusargs
-in ``design.json`` and are described in *Verification*.
+in ``design.json`` and are described in *Verification*. Every bench run named below, those of
+the second round included, also passes on the final netlist of release run R6, which is the
+sign-off's ``gatesim`` check (22 of 22 items over the synthesized and the final netlist, from three
+random initial states and from all ones).
 
 .. list-table::
    :header-rows: 1
@@ -81,37 +84,43 @@ in ``design.json`` and are described in *Verification*.
        synchronized scan_en is 1.
      - ``scripts/occ_pulses/run.py`` (exact pulses per capture for counts 1 to 4, none in shift)
        and ``scripts/scan_shift/run.py`` (every chain shifts at its length, the OCC flops on none of
-       the stitched chains) on the placed netlist of run P5. To be repeated on the routed netlist.
+       the stitched chains), first on the placed netlist of run P5. ``make dft-check`` runs both on
+       the final netlist of release run R6, and both pass there: eleven chains shift at their
+       stitched lengths (2,042 or 2,043 flops on dsp_clk, 185 on mon_clk, 609 on ring_clk and the
+       four program flops on scan_clk), and eight captures give exactly their programmed pulses.
    * - B1
      - Port registers must arrive within 50 ps of the mean clock arrival, and edge registers are the
        far leaves of a mid-west tree.
      - serious
      - The tree balances the edge registers to the mean. Output launch flops use LVT.
-     - ``signoff``'s port skew items on the routed run R1, with extracted parasitics: the 602
-       dsp_clk port registers lie within 44.0 ps (SS), 32.4 ps (TT) and 26.4 ps (FF) of the mean,
-       and the 65 mon_clk ones within 21.4, 15.9 and 12.9 ps. Every item passed. Before routing,
-       ``scripts/clock_report.tcl`` gave -21.3 to +30.3 ps at SS on the tree of run C2.
+     - ``make clock-check`` on the extraction of release run R6's final database: the 602 dsp_clk
+       port registers arrive between -11.8 and +14.2 ps (SS), -11.0 and +14.1 ps (TT) and -10.8
+       and +14.7 ps (FF) from the mean, and the 65 mon_clk ones between -6.4 and +16.2, -5.9 and
+       +12.1, and -5.8 and +9.9 ps. The pass-through stages are placed at their pins by
+       ``flow/passthrough.tcl``. On the routed run R1, ``signoff``'s port skew items gave 44.0,
+       32.4 and 26.4 ps for dsp_clk and passed.
    * - B2
      - One macro column gives about 265 free tracks for the 256-bit pass-through.
      - serious
      - The corridor spans the whole centre region, M7 straps are sparse over it and the clock
        crosses it on M6.
-     - ``make congestion-check`` on the repaired global routes of run R3: no overflow on any
-       layer, and no map cell of the corridor above 100%. Mean usage in the corridor is 64.2%
-       over all layers (57.0% outside) and 68.9% on M5 (39.8% outside), as in run R1.
-       ``make corridor-check`` on R3's routed database fails: the clock crosses on M6 (478 um),
-       but 62 pieces of tree nets run along the corridor on the bus layers, 538 um on M5 and
-       12 um on M7 (R1: 636 and 19 um). They serve registers placed inside the band. The miss
-       stands in ``signoff/pending`` under ``corridor_clock``.
+     - ``make congestion-check`` on the repaired global route of release run R6: no overflow on
+       any layer and no map cell of the corridor above 100%. Mean usage in the corridor is 73.1%
+       over all layers (57.5% outside) and 76.4% on M5 (40.6% outside), above R3's 64.2% and 68.9%
+       because the bus now runs the whole height between the two pass-through stages.
+       ``make corridor-check`` on R6's routed database passes: the clock crosses on M6 (168.2 um)
+       and reaches the pass-through stages on M2 to M4, and on M5 only 11 via landings under 1 um
+       remain (2.3 um in all). R3 had 538 um of clock along the corridor on M5 and 12 um on M7.
    * - B3
      - Fifteen complex multipliers at the widest word lengths give 63,000 to 79,000 instances.
      - serious
      - Word lengths no wider than SQNR needs. The first synthesis is counted and the outline
        follows from it. The outline is then fixed at the RTL freeze.
      - The first synthesis record in ``runs/``: 112,033 cells at POINTS = 2, mostly the fifteen
-       multipliers, so the specification corrects the planned size to 112,000 cells. Run R4's
-       synthesis gives 112,543 cells, which sign-off's ``size`` check holds to 1.5 times the planned
-       size, and the floorplan keeps the frozen die of 39,228 um2 (52.4% starting utilization).
+       multipliers, so the specification corrects the planned size to 112,000 cells. Release run
+       R6's synthesis gives 112,543 cells, which sign-off's ``size`` check holds to 1.5 times the
+       planned size, and the floorplan keeps the frozen die of 39,228 um2 (52.4% starting
+       utilization).
    * - S1
      - The LMS gradient is centred on tap 0 while the filter's main tap is tap 16, so a gain error
        grows a pre-echo at tap 0.

@@ -68,59 +68,6 @@ puts $channel [slack_line before]
 puts $channel [format "%s: %d nets without wires" $mode [unrouted_count]]
 close $channel
 
-# CLOCK WIRES ALONG THE CORRIDOR
-# The bus takes the vertical tracks of M5 and M7 in the pass-through corridor, the middle 30 um of
-# the die, and clock wires may only cross it on M6 (make corridor-check). Where M6 was full, the
-# global route of R4 took a scan_clk repeater net 4.4 um down the corridor on M5 and the detailed
-# route followed that guide. Such nets are found here, before any wire is held, and routed again
-# on guides of their own (below).
-proc corridor_clock_nets {half_width stub_limit} {
-  set die [$::block getDieArea]
-  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-  set low [expr {$centre - round($half_width * $::dbu)}]
-  set high [expr {$centre + round($half_width * $::dbu)}]
-  set limit [expr {round($stub_limit * $::dbu)}]
-  set decoder [odb::dbWireDecoder]
-  set found {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] != "CLOCK" || [$net getWire] == "NULL"} {
-      continue
-    }
-    $decoder begin [$net getWire]
-    set layer NULL
-    set point {}
-    while {1} {
-      set opcode [$decoder next]
-      if {$opcode == 12} {
-        break
-      }
-      if {$opcode <= 3} {
-        set layer [$decoder getLayer]
-        set point {}
-      } elseif {$opcode == 4 || $opcode == 5} {
-        set next [lrange [expr {$opcode == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
-        if {$point != {} && [$layer getName] in {M5 M7}} {
-          lassign $point x1 y1
-          lassign $next x2 y2
-          if {$x1 == $x2 && $x1 >= $low && $x1 <= $high && abs($y2 - $y1) >= $limit} {
-            lappend found $net
-            break
-          }
-        }
-        set point $next
-      } elseif {$opcode == 6 || $opcode == 7} {
-        set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-        set bottom [$via getBottomLayer]
-        set layer [expr {[$layer getName] == [$bottom getName] ? [$via getTopLayer] : $bottom}]
-      }
-    }
-  }
-  return $found
-}
-
-# The half width and the stub length are those of the corridor check.
-set corridor_nets [corridor_clock_nets 15.0 1.0]
-
 # The incremental global router takes the wires off each net that it routes again while repair
 # runs, the nets of cells that only change flavour among them. Every wire is therefore held apart
 # from its net until the ECO is done.
@@ -208,6 +155,95 @@ set channel [open $out/eco_setup_$mode.nets w]
 puts $channel [join [dict keys $critical] "\n"]
 close $channel
 
+# SLEW
+# The scan enable leaves that reach the pass-through stages at the die edge, and the wire between
+# the two stages, meet the 320 ps slew limit on estimates but not on their extraction (R6: up to
+# 354 ps at SS on 53 pins). The driver of each net with a pin within 10 ps of the limit is sized
+# up to at least twice its drive, a few rounds at most. This comes after repair, because the
+# resizer's own commands stop with EST-0104 once a cell has been replaced outside them.
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -digits 4
+  set lines [split [utl::teeStringEnd] "\n"]
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+      lappend pins $pin $slew
+    }
+  }
+  return $pins
+}
+
+proc stronger_master {master} {
+  if {![regexp {^([A-Za-z0-9]+)x(\d+)(f?)_ASAP7_75t_([A-Z]+)$} [$master getName] -> function drive - vt]
+      || $vt == "SL" || [string match SDFH* $function] || [string match DFF* $function]
+      || [string match ICG* $function]} {
+    return NULL
+  }
+  set best NULL
+  set best_drive 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach candidate [$library getMasters] {
+      if {![regexp "^${function}x(\\d+)f?_ASAP7_75t_${vt}\$" [$candidate getName] -> size]
+          || $size <= $drive} {
+        continue
+      }
+      set wanted [expr {$size >= 2 * $drive}]
+      set have [expr {$best_drive >= 2 * $drive}]
+      if {$best == "NULL" || ($wanted && (!$have || $size < $best_drive)) || (!$wanted && !$have && $size > $best_drive)} {
+        set best $candidate
+        set best_drive $size
+      }
+    }
+  }
+  return $best
+}
+
+set_max_transition 310 [current_design]
+set slew_before [expr {[llength [slew_violators]] / 2}]
+set slew_sized 0
+for {set round 0} {$round < 3} {incr round} {
+  set drivers [dict create]
+  foreach {pin slew} [slew_violators] {
+    set name [string map {[ \\[ ] \\]} $pin]
+    set split [string last / $name]
+    set instance [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$instance == "NULL"} {
+      continue
+    }
+    set iterm [$instance findITerm [string range $name [expr {$split + 1}] end]]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set drivers [[$other getInst] getName] [$other getInst]
+      }
+    }
+  }
+  set sized 0
+  foreach instance [dict values $drivers] {
+    set master [stronger_master [$instance getMaster]]
+    if {$master != "NULL"} {
+      replace_cell [$instance getName] [$master getName]
+      incr sized
+    }
+  }
+  incr slew_sized $sized
+  if {$sized == 0} {
+    break
+  }
+}
+set slew_after [slew_violators]
+set worst 0
+foreach {pin slew} $slew_after {
+  set worst [expr {max($worst, $slew)}]
+}
+set channel [open $report a]
+puts $channel [format "%s: %d pins within 10 ps of the slew limit, %d drivers sized up, %d pins left, worst %.1f ps" \
+  $mode $slew_before $slew_sized [expr {[llength $slew_after] / 2}] $worst]
+close $channel
+
 # PLACEMENT
 # Cells of an unchanged footprint are locked, so that legalisation moves only new and resized
 # cells.
@@ -263,10 +299,6 @@ foreach instance [$block getInsts] {
 }
 dict unset changed_nets ""
 
-# A clock net found along the corridor loses its wires too.
-foreach net $corridor_nets {
-  dict set changed_nets [$net getName] 1
-}
 set rerouted [llength [dict keys $changed_nets]]
 
 # The wires that stand go back to their nets, and those of the changed nets are dropped. With the
@@ -285,78 +317,12 @@ foreach {net_name wire} $held {
   }
 }
 
-# The incremental global route leaves a net alone unless repair changed it, so each clock net found
-# along the corridor gets new guides by hand: the stack at each pin as the global route made it,
-# one M6 piece across in the row of the pin west of the corridor, and the step between rows on M5
-# in the column of the east pin, outside the corridor. This serves a net of two pins on either
-# side of the corridor. Any other such net keeps the guides of the global route, is named in the
-# log and in eco.rpt, and make corridor-check judges it as before.
-proc corridor_guides {net} {
-  set tech [[ord::get_db] getTech]
-  set pins {}
-  foreach guide [$net getGuides] {
-    if {[$guide isConnectedToTerm]} {
-      set box [$guide getBox]
-      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set pins [lsort -unique $pins]
-  if {[llength $pins] != 2 || [$net getITermCount] + [$net getBTermCount] != 2} {
-    puts "ECO: corridor clock net [$net getName] has [llength $pins] pin guides and keeps its global route"
-    return 0
-  }
-  lassign [lsort -integer -index 0 $pins] west east
-  lassign $west wx1 wy1 wx2 wy2
-  lassign $east ex1 ey1 ex2 ey2
-  set die [$::block getDieArea]
-  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-  set half [expr {round(15.0 * $::dbu)}]
-  if {$wx2 >= $centre - $half || $ex1 <= $centre + $half} {
-    puts "ECO: corridor clock net [$net getName] has a pin inside the corridor and keeps its global route"
-    return 0
-  }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-  }
-  set layers {}
-  foreach name {M1 M2 M3 M4 M5 M6} {
-    lappend layers [$tech findLayer $name]
-  }
-  # the stacks, each layer up to the next
-  foreach pin [list $west $east] {
-    for {set level 0} {$level < 5} {incr level} {
-      set guide [odb::dbGuide_create $net [lindex $layers $level] [lindex $layers [expr {$level + 1}]] \
-        [odb::new_Rect {*}$pin] 0]
-      if {$level == 0} {
-        $guide setIsConnectedToTerm 1
-      }
-    }
-  }
-  set m5 [lindex $layers 4]
-  set m6 [lindex $layers 5]
-  odb::dbGuide_create $net $m6 $m6 [odb::new_Rect $wx1 $wy1 $ex2 $wy2] 0
-  odb::dbGuide_create $net $m5 $m6 [odb::new_Rect $ex1 $wy1 $ex2 $wy2] 0
-  if {$ey1 != $wy1} {
-    odb::dbGuide_create $net $m5 $m5 [odb::new_Rect $ex1 [expr {min($wy1, $ey1)}] $ex2 \
-      [expr {max($wy2, $ey2)}]] 0
-  }
-  return 1
-}
-set guided {}
-foreach net $corridor_nets {
-  if {[corridor_guides $net]} {
-    lappend guided $net
-  }
-}
 global_connect
 
 set channel [open $report a]
 puts $channel [slack_line after]
 puts $channel [format "%s: %d cells new, resized or moved, %d swapped in threshold, %d nets to route again" \
   $mode $changed_cells $swapped_cells $rerouted]
-puts $channel [format "%s: %d clock nets found along the corridor, %d given new guides%s" $mode \
-  [llength $corridor_nets] [llength $guided] \
-  [expr {[llength $corridor_nets] > 0 ? " ([join [lmap net $corridor_nets {$net getName}] {, }])" : ""}]]
 puts $channel [format "%s: %d nets without wires, %d nets kept free of buffers" $mode [unrouted_count] \
   [llength $guarded]]
 close $channel

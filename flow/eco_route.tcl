@@ -13,6 +13,131 @@ foreach net [$block getNets] {
   }
 }
 
+# CLOCK WIRES ALONG THE CORRIDOR
+# The bus takes the vertical tracks of M5 and M7 in the pass-through corridor, the middle 30 um of
+# the die, and clock wires may only cross it on M6 (make corridor-check). Where M6 was full, the
+# global route of R4 took a scan_clk repeater net 4.4 um down the corridor on M5 and the detailed
+# route followed that guide. Such nets are routed again here, after the repair sessions, so that
+# every session times them on their extracted wires. In R6 the func session dropped the wires of
+# that net, and the shift session, which estimated it with no wire, met a ring hold path by 8.2 ps
+# that missed by 3.7 ps on the extraction.
+proc corridor_clock_nets {half_width stub_limit} {
+  set die [$::block getDieArea]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  set low [expr {$centre - round($half_width * $::dbu)}]
+  set high [expr {$centre + round($half_width * $::dbu)}]
+  set limit [expr {round($stub_limit * $::dbu)}]
+  set decoder [odb::dbWireDecoder]
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] != "CLOCK" || [$net getWire] == "NULL"} {
+      continue
+    }
+    $decoder begin [$net getWire]
+    set layer NULL
+    set point {}
+    while {1} {
+      set opcode [$decoder next]
+      if {$opcode == 12} {
+        break
+      }
+      if {$opcode <= 3} {
+        set layer [$decoder getLayer]
+        set point {}
+      } elseif {$opcode == 4 || $opcode == 5} {
+        set next [lrange [expr {$opcode == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {$point != {} && [$layer getName] in {M5 M7}} {
+          lassign $point x1 y1
+          lassign $next x2 y2
+          if {$x1 == $x2 && $x1 >= $low && $x1 <= $high && abs($y2 - $y1) >= $limit} {
+            lappend found $net
+            break
+          }
+        }
+        set point $next
+      } elseif {$opcode == 6 || $opcode == 7} {
+        set via [expr {$opcode == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [$via getBottomLayer]
+        set layer [expr {[$layer getName] == [$bottom getName] ? [$via getTopLayer] : $bottom}]
+      }
+    }
+  }
+  return $found
+}
+
+# The half width and the stub length are those of the corridor check.
+set corridor_nets [corridor_clock_nets 15.0 1.0]
+
+# The incremental global route leaves a net alone unless repair changed it, so each clock net found
+# along the corridor gets new guides by hand: the stack at each pin as the global route made it,
+# one M6 piece across in the row of the pin west of the corridor, and the step between rows on M5
+# in the column of the east pin, outside the corridor. This serves a net of two pins on either
+# side of the corridor. Any other such net keeps the guides of the global route, is named in the
+# log and in eco.rpt, and make corridor-check judges it as before.
+proc corridor_guides {net} {
+  set tech [[ord::get_db] getTech]
+  set pins {}
+  foreach guide [$net getGuides] {
+    if {[$guide isConnectedToTerm]} {
+      set box [$guide getBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set pins [lsort -unique $pins]
+  if {[llength $pins] != 2 || [$net getITermCount] + [$net getBTermCount] != 2} {
+    puts "ECO: corridor clock net [$net getName] has [llength $pins] pin guides and keeps its global route"
+    return 0
+  }
+  lassign [lsort -integer -index 0 $pins] west east
+  lassign $west wx1 wy1 wx2 wy2
+  lassign $east ex1 ey1 ex2 ey2
+  set die [$::block getDieArea]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  set half [expr {round(15.0 * $::dbu)}]
+  if {$wx2 >= $centre - $half || $ex1 <= $centre + $half} {
+    puts "ECO: corridor clock net [$net getName] has a pin inside the corridor and keeps its global route"
+    return 0
+  }
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  set layers {}
+  foreach name {M1 M2 M3 M4 M5 M6} {
+    lappend layers [$tech findLayer $name]
+  }
+  # the stacks, each layer up to the next
+  foreach pin [list $west $east] {
+    for {set level 0} {$level < 5} {incr level} {
+      set guide [odb::dbGuide_create $net [lindex $layers $level] [lindex $layers [expr {$level + 1}]] \
+        [odb::new_Rect {*}$pin] 0]
+      if {$level == 0} {
+        $guide setIsConnectedToTerm 1
+      }
+    }
+  }
+  set m5 [lindex $layers 4]
+  set m6 [lindex $layers 5]
+  odb::dbGuide_create $net $m6 $m6 [odb::new_Rect $wx1 $wy1 $ex2 $wy2] 0
+  odb::dbGuide_create $net $m5 $m6 [odb::new_Rect $ex1 $wy1 $ex2 $wy2] 0
+  if {$ey1 != $wy1} {
+    odb::dbGuide_create $net $m5 $m5 [odb::new_Rect $ex1 [expr {min($wy1, $ey1)}] $ex2 \
+      [expr {max($wy2, $ey2)}]] 0
+  }
+  return 1
+}
+set guided {}
+foreach net $corridor_nets {
+  if {[corridor_guides $net]} {
+    odb::dbWire_destroy [$net getWire]
+    lappend guided $net
+  }
+}
+set channel [open $out/eco.rpt a]
+puts $channel [format "route: %d clock nets found along the corridor, %d given new guides%s" \
+  [llength $corridor_nets] [llength $guided] \
+  [expr {[llength $corridor_nets] > 0 ? " ([join [lmap net $corridor_nets {$net getName}] {, }])" : ""}]]
+close $channel
+
 # FILL AND DETAILED ROUTE
 # The router keeps the wires that stand and routes the nets that lost theirs (flow/stage.tcl).
 # It gives access points only to the pins of nets that it routes, so when a later pass rips up a

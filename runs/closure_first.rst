@@ -334,3 +334,126 @@ pass, at about 09:45, and that ended the run. Beside it, the ECO of R4's routed 
 corridor guides had ended its three sessions (figures above) and was in the first pass of its
 detailed route; it ended with the machine too, so the hand guides were never taken through a
 detailed route before release run R6.
+
+Release run R6
+--------------
+
+R6 is the release run: ``make signoff THREADS=12 SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record`` from a
+clean clone of commit 2e8d1c1 with an empty build folder, started at 10:12:28 UTC. The stage
+databases appeared at these times:
+
+=====================================  ==========  ==========================================
+Stage database                         Written     Note
+=====================================  ==========  ==========================================
+``synth.v``                            10:14:53    synthesis 142.6 s
+``floorplan.odb``                      10:15:09
+``pdn.odb``                            10:16:39
+``scan.odb``                           10:18:17
+``global_place.odb``                   10:27:37
+``place.odb``                          10:28:55
+``cts.odb``                            10:38:04
+``global_route.odb``                   10:42:37
+``repair.odb``                         10:59:32    ``repair.rpt`` equal to R4's, line for line
+``route.odb``                          12:00:10    passes of 27,217, 2,320, 1,319, 33, 0
+``eco.odb``                            12:54:34    three sessions, then 62 and 0 violations
+``final.odb``, ``final.gds``           12:55:15
+=====================================  ==========  ==========================================
+
+The detailed route took 49 minutes 37 seconds (peak 20.7 GB) and repeated R4's passes exactly. The
+ECO (``eco.rpt``) found the same routed slacks as on R4, and the corridor net was the one that
+R4's corridor check had named:
+
+.. code-block:: text
+
+   before func: SS setup 4.1 hold 2.6; TT hold -0.3; FF hold -2.4 tns -3.8 ps
+   after func: SS setup 10.8 hold 19.4; TT hold 11.4; FF hold 8.1 ps
+   func: 58 cells new, resized or moved, 1 swapped in threshold, 59 nets to route again
+   func: 1 clock nets found along the corridor, 1 given new guides (clknet_scan_clk_repeater4)
+   capture: 0 cells new, resized or moved, 0 swapped in threshold, 0 nets to route again
+   before shift: SS hold -8.2 tns -11.4; TT hold 6.5; FF hold 8.3 ps
+   after shift: SS hold 8.4; TT hold 12.6; FF hold 8.3 ps
+   shift: 10 cells new, resized or moved, 0 swapped in threshold, 10 nets to route again
+
+The detailed route of the 68 nets without wires took 26 minutes 19 seconds on 12 threads and
+ended with no marker after a first pass of 62 violations. The hand guides of the corridor net
+were therefore taken through a detailed route for the first time here.
+
+The project's routed checks on the final database:
+
+- ``make corridor-check`` passed. Clock wire crosses the corridor on M6 (168.2 um), the leaves
+  reach the pass-through stages on M2 to M4, and on M5 only 11 stubs under 1 um are left (2.3 um
+  in all, via landings), with no piece along the corridor on M5 or M7 (R4: 4.4 um on M5).
+- ``make congestion-check`` on the repaired global route passed with R4's figures: no corridor
+  map cell above 100%, mean usage 73.1% over all layers and 76.4% on M5.
+- ``make clock-check`` passed at every corner, timed on the extraction of the final database:
+
+==========================================  =============  =============  =============
+Figure                                      SS             TT             FF
+==========================================  =============  =============  =============
+dsp_clk insertion, min to max (ps)          243.6-289.6    192.6-237.4    166.6-211.9
+dsp_clk skew (ps)                           46.1           44.8           45.2
+dsp_clk port registers from the mean (ps)   -11.8, +14.2   -11.0, +14.1   -10.8, +14.7
+mon_clk insertion, max (ps)                 202.4          148.3          117.9
+mon_clk skew (ps)                           23.7           18.8           16.4
+mon_clk port registers from the mean (ps)   -6.4, +16.2    -5.9, +12.1    -5.8, +9.9
+dsp_clk worst setup / hold slack (ps)       21.2 / 17.4    166.3 / 11.4   261.5 / 6.5
+==========================================  =============  =============  =============
+
+The SLVT share is 869 of 132,533 cells (0.7%), fill and decap left out, and the utilization of the
+core is 58.4%.
+
+``signoff run`` (``--record``, 8 jobs) ran beside those checks from 12:55:40 to 13:39:57 and ended
+in SIGNOFF FAIL: 24 checks passed, slack and electrical stayed open on their pending rows, clocks
+failed, and lock, frozen, antenna, rebuilt, levels, faults and record had nothing to judge. The
+clocks check passed every one of its items (clock pin slew 44.9 ps at TT, port registers at most
+12.7 ps from the mean for dsp_clk and 19.7 ps for mon_clk) and failed only because the pending
+list of commit 2e8d1c1 still held the row ``iqpc_slice:clocks`` written for R3. The pending list
+now keeps only the two misses below. The worst path of each mode and corner is in
+``runs/release_worst_paths.txt``, which ``scripts/worst_paths.py`` writes from the sign-off
+reports.
+
+=====================================  ==============================  ==============================
+Figure                                 R3                              R6
+=====================================  ==============================  ==============================
+Setup at SS                            -51.0 ps (73 rx_in paths)       +13.0 ps (func and capture)
+Hold, func and capture                 -13.7 ps at FF                  +6.5 ps at FF
+Hold, shift                            -33.5 ps at FF                  -3.7 ps at SS, 3 endpoints
+dsp_clk insertion at SS                440.3 ps                        289.6 ps (``make clock-check``)
+Clock pin slew at TT                   437 ps                          44.9 ps
+Slew, any pin, at SS                   555 ps                          353.9 ps on 52 pins
+Static IR drop, VDD / VSS              3.14% / 3.39%                   2.50% / 2.55%
+Clock along the corridor on M5 / M7    538 um / 12 um                  none (11 via landings, 2.3 um)
+Power at TT                            148.3 mW                        155.1 mW
+Cell area without fill                 18,658 um2                      19,111 um2
+Wire length                            615,897 um                      677,021 um
+Sign-off                               FAIL, 20 passed, 6 open         FAIL, 24 passed, 2 open
+=====================================  ==============================  ==============================
+
+Hold in shift
+~~~~~~~~~~~~~
+
+The three shift hold misses at SS end at the ring node (``u_ring_node.result_error``, -3.7 ps,
+and two response data flops), launched on the dsp_clk tree and captured on the ring tree, both
+driven by scan_clk in shift. The capture clock runs through ``clknet_scan_clk_repeater4``, the
+net to which the func session gave new guides across the corridor. That session dropped the
+net's wires, and the shift session after it estimated the net from a global route that did not
+hold it, so with no wire. Timed on R6's final database with the net's extraction, the path has
+-3.73 ps; with that one net left out of the SPEF and estimated as the shift session did, it has
++8.16 ps, the figure that the session repaired to. The corridor nets are therefore routed again
+in ``flow/eco_route.tcl``, after all sessions, so that every session times them on their
+extracted wires. The new route crosses on M6 in the west pin's row, about the length of the old
+one.
+
+Slew
+~~~~
+
+The 52 pins over the limit at SS are scan enable pins of the pass-through stages and of flops
+near the south edge, fed by scan enable leaf buffers (BUFx4) whose 24 loads spread up to 117 um
+from them, and the data pins at the end of the wire between the two pass-through stages, driven
+by a BUFx3 up to 145 um away. Each meets the limit on estimates and misses it on the extraction,
+and the ECO did no design-rule repair. Each session now sizes up, to at least twice its drive,
+the driver of every net that has a pin within 10 ps of the limit, after its timing repair, since
+the resizer stops with EST-0104 once a cell is replaced outside it. On R6's final database with
+its extraction (func, SS) that sized 19 drivers in two rounds and left no pin within 10 ps of the
+limit, with the flow's own worst setup slack unchanged at 21.2 ps. ``repair_design`` could not be
+used there: it stops with RSZ-0074 on the incrementally global-routed nets.

@@ -147,3 +147,12 @@ without fill.
      - not reached
      - not reached
      - *Closure of run R3's misses*
+   * - R6
+     - release run: routed, ECO, GDS, sign-off (SIGNOFF FAIL)
+     - +13.0
+     - 0.0
+     - shift SS -3.7 on 3 endpoints; func and capture met (FF +6.5)
+     - 0
+     - 0 beyond stock rules
+     - 19,111
+     - *Closure of run R3's misses*

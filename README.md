@@ -8,56 +8,62 @@ beat to the DAC interface at 1.5 samples per cycle. A slow update engine adapts 
 from a captured monitor-receiver block, and firmware reaches it over a register ring. The block is
 built flat as `iqpc_slice` on ASAP7 at 1.0 GHz with 13 SRAM macros.
 
-![Routed layout of run R3](runs/route_third.png)
+![Routed layout of release run R6](runs/release_layout.png)
 
-**Status: not signed off.** Run R3 (commit 3c32631) is the last layout with a whole `signoff`
-run. It ended in SIGNOFF FAIL with six checks open. Run R4 takes the fixes of `runs/closure_first.rst`
-through the flow from a clean clone: fixed outline, pass-through stages at their pins, a supply
-grid of their own for the delay RAMs, one flop per RTL register, an SLVT clock path with a scan_clk
-tree, and a corrected ring check in the bench. R4's detailed route has ended with no router marker; its sign-off,
-the routed ECO inside `make signoff` and release 1.0 are still to come. The figures below name the
-run and commit that made them.
+**Status: not signed off.** Release 1.0 was run as R6: `make signoff` from a clean clone of commit
+2e8d1c1, ECO included, in 3 hours 27 minutes (run record *Closure of run R3's misses*, section
+Release run R6). The layout is routed with no router marker, passes DRC beyond the stock rules, LVS,
+equivalence, the RTL comparison, the final-netlist simulation, IR drop, the clock checks and the
+project's clock, congestion, corridor and scan checks. Sign-off ended in SIGNOFF FAIL with two
+checks open and one failed:
+
+- slack: hold misses by 3.7 ps at SS in shift on three ring node endpoints;
+- electrical: 52 pins exceed the 320 ps slew limit at SS by up to 33.9 ps;
+- clocks: every item passed, but the pending list still held a row for it, which the check
+  rejects.
+
+The ECO has been changed for the first two, and that change has not been through a release run
+yet. `signoff run --release` on R6's result therefore fails. The figures below name the run and
+commit that made them.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 1.5 samples per cycle | 1.5 | bench run `test=workload`, `signoff --only bench`, commit e8282e2 |
-| Latency, input beat to output beat | at most 420 dsp_clk cycles | 333 | bench run `test=workload`, commit e8282e2 |
-| Setup at SS 0.63 V 100 C, 5% OCV, every mode | slack not negative | R3: -51.0 ps on 73 rx_in paths (three hold cells each, added in shift at FF) and -12.3 ps on 6 rx_out outputs (missed). R4 after repair, placement estimates: +5.2 ps | R3 `signoff run`; R4 `repair.rpt`, commit 72b5bf9 |
-| Hold at SS, TT and FF | slack not negative | R3: -13.7 ps at FF on 4 endpoints, shift -33.5 ps at FF on 28 (missed). R4 after repair, placement estimates: 14.4 ps func FF, 14.8 ps shift FF, 22.9 ps SS | R3 `signoff run`; R4 `repair.rpt` |
-| Uncertainty (30 ps dsp_clk, 35 ps mon_clk, 3% others, 10 ps hold) | as stated | set in `constraints/`; `signoff --early` sdc check passes | run P5 |
-| Skew and insertion per fast domain | at most 80 ps and 350 ps | R3 routed: dsp_clk insertion 440.3 ps at SS (missed). R4 after the clock stage, placement estimates: dsp_clk 325.5 / 268.9 / 240.9 ps at SS / TT / FF, skew 47.5 to 53.2 ps; mon_clk 214.5 ps, skew 21.6 ps | R3 `make clock-check`; R4 `make clock-check` on `cts.odb`, commit 72b5bf9 |
-| Clock pin slew at TT | at most 60 ps | R3: 437 ps on the untreed scan_clk net and up to 74 ps on ten dsp_clk leaf nets (missed). R4: scan_clk has a tree; routed figure pending | R3 `signoff run` |
-| SLVT share | at most 25% of cells | 0.7% (869 clock cells) | R4 `make clock-check` on `cts.odb` |
-| Static IR drop per rail | at most 3% | 2.48% VDD, 2.51% VSS on R3's database with the new grid (R3 itself: 3.14% and 3.39%) | `signoff --only ir`, commit 737d6df |
-| Routing on M2 to M7, DRC, LVS | clean | R3: no router marker, open or short; DRC beyond stock rules and LVS pass | R3 `signoff run` |
-| Pass-through corridor | no overflow, clock across on M6 | R4 repaired global route: no corridor map cell above 100%, mean 73.1% over all layers and 76.4% on M5. R3 routed: 538 um of clock along the corridor on M5 (missed) | R4 `congestion-check` on `repair.odb`; R3 `make corridor-check` |
-| dsp_clk scan chains | eight within 5% in length, one per other domain | R4 placed: eight of 2,042 to 2,043 flops | R4 `make check`, commit 3674f1e |
-| OCC pulses, scan shift, reset in netlist simulation | exact pulses, no unknown control output | R3 routed netlist: all pass | R3 `make dft-check` |
-| Starting utilization and outline | 52%, about 1:1.3; die at most 39,228 um2 | 52.4% of R4's netlist on the fixed outline, core 169.884 x 220.860 um, die 174.204 x 225.180 um (39,227.3 um2) | R4 `floorplan.rpt`, commit 7409659 |
-| Size | planned 112,000 cells (first estimate 53,000 placed instances, before synthesis) | 112,543 cells after synthesis | R4 `synth_stat.rpt`, commit 9af2e89 |
-| RTL against netlist registers | every register paired | 17,708 of 17,708 on the synthesized netlist | `signoff --only rtl`, commit 9af2e89 |
-| Final-netlist simulation | every run passes | all 22 runs on R3's synthesized and final netlists with the corrected ring check | `signoff --only gatesim`, commit e8282e2 |
-| Coverage | 90% of lines and branches | 99.6% and 97.9% | `signoff --only coverage`, commit e8282e2 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | `signoff --only mutants`, commit e8282e2 |
-| Sign-off | SIGNOFF PASS | R3: SIGNOFF FAIL, 20 passed, six open. R4: not run yet | run R3 |
+| Throughput | at least 1.5 samples per cycle | 1.5 | R6 `signoff run`, bench `test=workload` |
+| Latency, input beat to output beat | at most 420 dsp_clk cycles | 333 | R6 `signoff run`, bench `test=workload` |
+| Setup at SS 0.63 V 100 C, 5% OCV, every mode | slack not negative | +13.0 ps (func and capture at SS) | R6 `signoff run`, commit 2e8d1c1 |
+| Hold at SS, TT and FF | slack not negative | -3.7 ps at SS in shift on 3 of 35,511 endpoints (missed); func and capture +6.5 ps at FF | R6 `signoff run` |
+| Uncertainty (30 ps dsp_clk, 35 ps mon_clk, 3% others, 10 ps hold) | as stated | set in `constraints/`; the sdc check passes (32 of 32 items) | R6 `signoff run` |
+| Skew and insertion per fast domain | at most 80 ps and 350 ps | dsp_clk insertion 289.6 / 237.4 / 211.9 ps at SS / TT / FF, skew 46.1 / 44.8 / 45.2 ps; mon_clk 202.4 ps at SS, skew 23.7 ps | R6 `make clock-check` on the extracted final database |
+| Port registers from the mean clock arrival | within 50 ps | dsp_clk 12.7 ps, mon_clk 19.7 ps at SS | R6 `signoff run`, clocks check |
+| Clock pin slew at TT | at most 60 ps | 44.9 ps | R6 `signoff run`, clocks check |
+| Slew at every pin | at most 320 ps | 353.9 ps at SS on 52 pins (missed) | R6 `signoff run`, electrical check |
+| SLVT share | at most 25% of cells | 0.7% (869 clock cells of 132,533) | R6 `make clock-check` |
+| Static IR drop per rail | at most 3% | 2.50% VDD, 2.55% VSS | R6 `signoff run`, ir check |
+| Power at TT on the sustained workload | no limit; given for integration | 155.1 mW, 87.8 mW of it in the SRAM views (estimates) | R6 `signoff run`, power check |
+| Routing on M2 to M7, DRC, LVS | clean | no router marker, open or short; DRC beyond stock rules and LVS pass | R6 `signoff run` |
+| Pass-through corridor | no overflow, clock across on M6 | no corridor map cell above 100%, mean 73.1% over all layers and 76.4% on M5; clock across on M6 only | R6 `make congestion-check` and `make corridor-check` |
+| dsp_clk scan chains | eight within 5% in length, one per other domain | eight of 2,042 to 2,043 flops; scan shift, OCC pulses and reset pass on the final netlist | R6 `make dft-check` |
+| Starting utilization and outline | 52%, about 1:1.3; die at most 39,228 um2 | 52.4%, core 169.884 x 220.860 um, die 174.204 x 225.180 um (39,227.3 um2) | R6 `floorplan.rpt` |
+| Size | planned 112,000 cells (first estimate 53,000 placed instances, before synthesis) | 112,543 cells after synthesis, 132,533 placed without fill | R6 `synth_stat.rpt`, `make clock-check` |
+| RTL against netlist registers | every register paired | rtl check passes (6 of 6 items) | R6 `signoff run` |
+| Final-netlist simulation | every run passes | 22 of 22 | R6 `signoff run`, gatesim check |
+| Coverage | 90% of lines and branches | 99.6% and 97.9% | R6 `signoff run` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | R6 `signoff run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed, slack and electrical open, clocks failed on a stale pending row | R6 `signoff run` |
 
 ## Open items
 
-- R4's final database, GDS, sign-off run and the project's clock, corridor and netlist checks. Until then the pending rows of `signoff/pending` that R4 should close (slack, clocks,
-  electrical, clock insertion, corridor) still give R3's figures.
-- The routed ECO (`make eco`) is inside `make signoff` from this change on; no sign-off run of a
-  database that went through it has ended yet.
-- Port registers: R4's north pass-through stage is 27 ps after the mean dsp_clk arrival at the
-  clock stage, within the 50 ps of review finding B1. Whether the shift-mode hold repair still puts
-  hold cells on the rx_in paths is decided by R4's sign-off.
-- The supply grid has 0.5% of the supply left under the 3% limit, at a 64x64 coefficient RAM.
+- Hold in shift and slew (above). Their fixes are in the ECO and await the next release run.
+- The pending list of the release commit still named the clock insertion, clock, and corridor
+  items that R6 closed. Those rows are gone now.
+- The supply grid leaves 0.45% of the supply under the 3% limit, at a 64x64 coefficient RAM.
 - About 152 duplicate flops remain in the RTL (lane start pipelines, equal twiddle bits, a few
-  sign copies); synthesis keeps them now.
-- Three mutants survive, each explained in `doc/verification.rst`.
+  sign copies); synthesis keeps them.
+- Three mutants survive, each explained in *Verification*, section Coverage and mutants.
 - The RTL is frozen at commit 4ad0f5d (specification, section RTL freeze). The changes since then
-  carry their reason in `runs/closure_first.rst`.
+  carry their reason in the run record *Closure of run R3's misses*.
 - CI time: the first CI run that stops after global placement (the landing of commit 7285c09) took
   1,531 s, against an aim of 20 minutes. The test command now runs the bench checks beside the flow
   and the two checks on the placed database side by side. On a clean clone of that change,
