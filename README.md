@@ -114,5 +114,5 @@ signed off.
 - `doc/integration.rst`: what chip integration needs, and the hand-off views
 - `doc/design_review.rst`: review findings and the test or run that covers each
 - `doc/verification.rst`: the bench and its runs
-- `runs/`: the run table and run records, and `runs/signoff.csv`, the figures of run R3 as
+- `runs/`: the run table and run records, and `runs/signoff.csv`, the figures of release run R6 as
   `signoff run --record` wrote them (`make signoff SIGNOFF_FLAGS=--record`)
