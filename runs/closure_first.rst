@@ -457,3 +457,30 @@ the resizer stops with EST-0104 once a cell is replaced outside it. On R6's fina
 its extraction (func, SS) that sized 19 drivers in two rounds and left no pin within 10 ps of the
 limit, with the flow's own worst setup slack unchanged at 21.2 ps. ``repair_design`` could not be
 used there: it stops with RSZ-0074 on the incrementally global-routed nets.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff THREADS=3`` ran in the same clone beside the sign-off run. The first run stopped
+after 38 minutes at the capture constraints: the check that the flattened SDC holds no ``source``
+command matched the word anywhere, and a reference register's name holds it. Commit f467c81 makes
+it look for the command only, and ``make handoff`` then went on in the same clone from that
+commit (23.6 minutes, the constraints and the models made again) and stopped at the SS model
+read-back. ``make -k handoff`` ran the remaining read-backs (2.4 minutes). Every view was
+written. The GDS, abstract, netlist, scan shift, SPEF (three corners) and SDC (three modes)
+read-backs passed. The model read-back failed at every corner on one of 323 output ports:
+
+.. code-block:: text
+
+   FAIL samp_ready: model 424.2 ps, flat 426.6 ps
+   MODEL SS: 323 ports compared, largest difference 2.3 ps, tolerance 1.0 ps or 0.5%
+   FAIL samp_ready: model 316.5 ps, flat 318.3 ps
+   MODEL TT: 323 ports compared, largest difference 1.9 ps, tolerance 1.0 ps or 0.5%
+   FAIL samp_ready: model 257.6 ps, flat 259.1 ps
+   MODEL FF: 323 ports compared, largest difference 1.6 ps, tolerance 1.0 ps or 0.5%
+
+In the hand-off netlist the port buffer of ``samp_ready`` drives the port and also a NAND2 inside
+the block (the input handshake reads its own ready), so the output net carries an internal pin
+and its wire besides the 5 fF of the comparison. The model is optimistic by that load's delay.
+This reading of the netlist has not been confirmed by a run with the internal reader moved to the
+buffer's input, which is a change to the port buffering before placement.

@@ -58,6 +58,13 @@ commit that made them.
 - Hold in shift and slew (above). Their fixes are in the ECO and await the next release run.
 - The pending list of the release commit still named the clock insertion, clock, and corridor
   items that R6 closed. Those rows are gone now.
+- Hand-off views: `make handoff` in R6's clone wrote every view. Its first run stopped after 38
+  minutes on a false match in the SDC flattening check, fixed in commit f467c81; the run from that
+  commit took 23.6 minutes and `make -k handoff` 2.4 more. The GDS, abstract, netlist, scan shift,
+  SPEF and SDC read-backs pass. The Liberty model read-back fails at every corner on `samp_ready`
+  alone, where the model is 2.3 ps (SS), 1.9 ps (TT) and 1.6 ps (FF) earlier than the flat timing,
+  against 1.0 ps or 0.5%. The port's buffer also drives a gate inside the block, which the
+  comparison's 5 fF load leaves out; moving that reader to the buffer's input is still to do.
 - The supply grid leaves 0.45% of the supply under the 3% limit, at a 64x64 coefficient RAM.
 - About 152 duplicate flops remain in the RTL (lane start pipelines, equal twiddle bits, a few
   sign copies); synthesis keeps them.
