@@ -429,6 +429,13 @@ Wire length                            615,897 um                      677,021 u
 Sign-off                               FAIL, 20 passed, 6 open         FAIL, 24 passed, 2 open
 =====================================  ==============================  ==============================
 
+``signoff run signoff/iqpc_slice.toml --release -j 10`` followed on the same result, from 13:40:04
+to 14:22:07, and ended in SIGNOFF FAIL: 25 checks passed, record among them (20 of 20 figures
+within 2% of the file that the recording run had just written), and slack, electrical and clocks
+failed with the same items, since a release allows no open item. A first try to run it beside the
+recording run, with ``--record`` too, was refused at once: ``CI and releases compare figures with
+the record; write it in a run of your own``.
+
 Hold in shift
 ~~~~~~~~~~~~~
 

@@ -148,7 +148,7 @@ without fill.
      - not reached
      - *Closure of run R3's misses*
    * - R6
-     - release run: routed, ECO, GDS, sign-off (SIGNOFF FAIL)
+     - release run: routed, ECO, GDS, sign-off and --release run (both SIGNOFF FAIL)
      - +13.0
      - 0.0
      - shift SS -3.7 on 3 endpoints; func and capture met (FF +6.5)

@@ -22,9 +22,11 @@ checks open and one failed:
 - clocks: every item passed, but the pending list still held a row for it, which the check
   rejects.
 
-The ECO has been changed for the first two, and that change has not been through a release run
-yet. `signoff run --release` on R6's result therefore fails. The figures below name the run and
-commit that made them.
+`signoff run signoff/iqpc_slice.toml --release` on R6's result then ran for 42 minutes and also
+ended in SIGNOFF FAIL: 25 checks passed, the record check among them (20 of 20 figures within 2%
+of `runs/signoff.csv`), and slack, electrical and clocks failed, since nothing may be open in a
+release. The ECO has been changed for the first two misses, and that change has not been through
+a release run yet. The figures below name the run and commit that made them.
 
 ## Targets and results
 
