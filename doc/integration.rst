@@ -3,12 +3,14 @@ Integration notes
 
 The slice is hardened flat as ``iqpc_slice`` and placed 24 times per polarization, 48 times on
 the die. These notes give what the chip needs to place, supply, clock, connect and test the
-slices. The outline, the pins, the M7 supply straps and the scan chains, as given in Outline and
-pins, Supplies and Test, are taken from the placed database of run R6, the release run. The flow
-moves no pin or strap after placement. The other figures are those of run R3, the first routed
-layout built from a clean clone (runs record *Second and third routed layouts*), unless a row
-names another source. R3 is not signed off, and its misses are listed at the end. Times are in
-ps and capacitances in fF, as in the kit's libraries and in the constraints.
+slices. Every figure comes from run R6, the release run (run record *Closure of run R3's misses*,
+section Release run R6). The outline, the pins, the M7 supply straps and the scan chains are taken
+from its placed database, and the flow moves no pin or strap after placement. The other figures
+come from its sign-off report, from the project's clock and scan checks on its final database and
+from the hand-off build made in its clone. Only the bad-input tests of the read-backs are older
+(R3). A figure that rests on the SRAMs' typical-only views is marked as an estimate. R6 is not
+signed off, and its misses are listed at the end. Times are in ps and capacitances in fF, as in
+the kit's libraries and in the constraints.
 
 Views
 -----
@@ -54,7 +56,7 @@ that folder is committed.
 
 Fill, decap and tap cells have no signal pin and are left out of both netlists, as in the
 netlists that the sign-off writes from the layout. The kit has one set of extraction rules, so the
-three SPEF files hold one extraction, made in a session that never writes the database back. R3's
+three SPEF files hold one extraction, made in a session that never writes the database back. R6's
 is identical to the sign-off's own apart from its date line.
 
 Each constraints file stands alone and sources no other file, so it reads without the project's
@@ -138,98 +140,106 @@ the chip grid. The sign-off measures the block's own share with the M7 pins as i
 0.7 V. What the block takes is no longer available to the chip grid down to the M7 pins.
 
 =======  ==========  ===========================  =============================
-Rail     Limit       Block's own drop (R3)        Left to the chip grid (R3)
+Rail     Limit       Block's own drop (R6)        Left to the chip grid (R6)
 =======  ==========  ===========================  =============================
-VDD      3% (21 mV)  3.14% (22.0 mV)              none, 0.14% over
-VSS      3% (21 mV)  3.39% (23.8 mV)              none, 0.39% over
+VDD      3% (21 mV)  2.50% (17.5 mV)              0.50% (3.5 mV)
+VSS      3% (21 mV)  2.55% (17.9 mV)              0.45% (3.1 mV)
 =======  ==========  ===========================  =============================
 
-R3's worst drop is at the transform delay macro ``u_fft_inverse.u_lane0_delay`` on the east
-edge. The miss is being fixed, and the table will be updated with the run that fixes it. The
-figures are estimates. The sign-off takes each SRAM's power from its typical-only view with the
-workload's activity, 6.5 to 7.5 mW for every macro but the scratch memory (2.2 mW), whereas the
-specification states the limit with 2 mW for each 64x64 and 128x64 macro and 1 mW for each
-32x46.
+R6's worst drop on ``VDD`` is at the bin buffer macro ``u_bin_buffer.u_x_high`` and on ``VSS`` at
+the coefficient macro ``u_coefficient_store.u_c_low``, at x = 62.986 um and y = 62.016 and
+95.472 um. The figures are estimates. The sign-off charges each SRAM the power of its typical-only
+view with the workload's activity (5.5 mW for every macro but the capture memory at 5.0 mW and
+the scratch memory at 0.2 mW) and adds the specification's 2 mW for each 64x64 and 128x64 macro
+and 1 mW for each 32x46.
 
 Power
 -----
 
-The slice takes 148.3 mW at TT (R3, sign-off power with the activity of the sustained workload
-run). The figure is an estimate, because 87.8 mW of it is the SRAMs' power from their
-typical-only views. Sequential cells take 26.3 mW, combinational cells 26.2 mW and the clock
-network 8.0 mW.
+The slice takes 155.1 mW at TT (R6, sign-off power with the activity of the sustained workload
+run). The figure is an estimate, because 87.8 mW of it is the SRAMs' power, charged as in
+Supplies. Sequential cells take 26.3 mW, combinational cells 27.5 mW and the clock network
+13.4 mW. Leakage is 1.8 mW of the total.
 
 Clocks
 ------
 
 Each clock enters at one pin and reaches its registers through the block's own tree. dsp_clk and
 mon_clk first pass an on-chip clock controller (OCC) beside their pin, and ring_clk a test
-multiplexer. scan_clk has no tree. In func mode it reaches only the four OCC program flops.
+multiplexer. scan_clk runs from its port buffer to the three clock multiplexers and the four OCC
+program flops through a tree of group buffers and repeaters (four pin groups and five repeaters in
+R6). In func mode it clocks only the OCC program flops.
 
 =========  ==========================  ======  ==========================================
 Clock      Pin                         Period  Registers
 =========  ==========================  ======  ==========================================
-dsp_clk    west, M4, y 112.332         1000    data path, engine, ring port, pass-through,
+dsp_clk    west, M4, y 112.572         1000    data path, engine, ring port, pass-through,
                                                12 macros, capture macro read side
-mon_clk    north, M5, x 5.532          1250    capture control, capture macro write side
-ring_clk   north, M5, x 120.876        10000   ring node
-scan_clk   south, M5, x 15.708         10000   OCC program chain, every domain in shift
+mon_clk    north, M5, x 5.580          1250    capture control, capture macro write side
+ring_clk   north, M5, x 121.068        10000   ring node
+scan_clk   south, M5, x 15.756         10000   OCC program chain, every domain in shift
 =========  ==========================  ======  ==========================================
 
 The table below gives the clock arrival at the register clock pins, by corner, for balancing at
-the chip. The rows marked extracted come from the hand-off run on R3's extracted parasitics and
-are the latencies that the timing models hold. The mean counts every register, as the port
-budgets do, and the leaves leave out the OCC's own control flops, which run on the raw clock. The
-rows marked estimated are ``make clock-check`` on R3, which estimates the clock wires from
-placement and reads about 70 ps more at SS.
+the chip. The rows marked hand-off come from the arrival report of R6's hand-off build, on the
+extracted parasitics of the final database, and are the latencies that the timing models hold.
+The mean counts every register, as the port budgets do, and the leaves leave out the OCC's own
+control flops, which run on the raw clock. The rows marked clock-check are ``make clock-check`` on
+an extraction of the same database. They read 8 to 23 ps later than the hand-off rows, and that
+difference has not been traced.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (R3)
+   * - Figure (R6)
      - SS
      - TT
      - FF
-   * - dsp_clk mean arrival, extracted
-     - 317.6
-     - 246.3
-     - 206.1
-   * - dsp_clk leaves, earliest to latest, extracted
-     - 295.2 to 362.4
-     - 226.2 to 282.9
-     - 186.9 to 238.5
-   * - dsp_clk skew, extracted
-     - 67.2
-     - 56.7
-     - 51.6
-   * - mon_clk mean arrival, extracted
-     - 168.2
-     - 123.1
-     - 97.7
-   * - mon_clk leaves, earliest to latest, extracted
-     - 165.1 to 185.8
-     - 119.5 to 136.0
-     - 93.5 to 108.1
-   * - ring_clk mean arrival and leaves, extracted
-     - 153.9, 151.6 to 157.2
-     - 112.0, 109.5 to 115.3
-     - 88.2, 85.6 to 91.7
-   * - dsp_clk insertion, min, mean and max, estimated
-     - 365.2, 389.1, 440.3
-     - 282.8, 303.3, 345.3
-     - 235.9, 254.6, 292.2
-   * - dsp_clk skew, estimated
-     - 75.1
-     - 62.5
-     - 56.3
-   * - mon_clk insertion max and skew, estimated
-     - 217.2, 22.6
-     - 157.5, 18.1
-     - 124.1, 15.7
+   * - dsp_clk mean arrival, hand-off
+     - 241.4
+     - 193.3
+     - 169.2
+   * - dsp_clk leaves, earliest to latest, hand-off
+     - 225.0 to 266.6
+     - 178.4 to 218.8
+     - 154.7 to 195.6
+   * - dsp_clk skew, hand-off
+     - 41.6
+     - 40.4
+     - 40.9
+   * - mon_clk mean arrival, hand-off
+     - 165.8
+     - 121.4
+     - 96.3
+   * - mon_clk leaves, earliest to latest, hand-off
+     - 164.5 to 185.5
+     - 119.4 to 135.9
+     - 93.8 to 108.1
+   * - ring_clk mean arrival and leaves, hand-off
+     - 156.2, 153.2 to 159.7
+     - 113.6, 110.6 to 116.8
+     - 89.6, 86.5 to 92.6
+   * - scan_clk in shift, mean arrival and leaves, hand-off
+     - 362.6, 59.7 to 442.6
+     - 283.3, 42.3 to 328.4
+     - 239.9, 32.4 to 264.9
+   * - dsp_clk insertion, min, mean and max, clock-check
+     - 243.6, 262.0, 289.6
+     - 192.6, 209.3, 237.4
+     - 166.6, 182.9, 211.9
+   * - dsp_clk skew, clock-check
+     - 46.1
+     - 44.8
+     - 45.2
+   * - mon_clk insertion max and skew, clock-check
+     - 202.4, 23.7
+     - 148.3, 18.8
+     - 117.9, 16.4
 
-The specification limits insertion to 350 ps and skew to 80 ps in each fast domain. dsp_clk misses
-the insertion limit at SS in R3 with either wire model.
+The specification limits insertion to 350 ps and skew to 80 ps in each fast domain. R6 meets both
+at every corner, with 289.6 ps of dsp_clk insertion and 46.1 ps of skew at SS as the worst. Clock
+pin slew is at most 44.9 ps at TT in the sign-off, against its limit of 60 ps.
 
 Port budgets
 ------------
@@ -238,7 +248,9 @@ Port budgets count from the mean clock arrival at the slice's registers, not fro
 A 550 ps output budget on ``dac_data`` means that the data is valid at the pin 450 ps after that
 mean arrival. Seen from the clock pin, every budget moves by the mean arrival of its clock at that
 corner (table above). Timing of a port path at the chip must therefore include the slice's clock
-latency, which the timing models and the netlist with its SPEF both carry.
+latency, which the timing models and the netlist with its SPEF both carry. The registers on port
+paths are balanced to the mean. In R6 the sign-off finds them at most 13.2 ps from it for dsp_clk
+(12.7 ps at SS) and 19.7 ps for mon_clk.
 
 .. list-table::
    :header-rows: 1
@@ -284,21 +296,21 @@ pins and ``slice_id`` have no budget. Each is bounded by one period of its domai
 
 The constraints files express the mean as a reference register. Every port delay is set with
 ``-reference_pin`` on the register whose arrival is nearest the mean at SS, TT and FF together,
-as the sign-off's helper picks it. In func mode these are, for R3:
+as the sign-off's helper picks it. In func mode these are, for R6:
 
 =========  ==============================================================  ====================
 Clock      Reference register                                              Arrival off the
                                                                            mean (SS, TT, FF)
 =========  ==============================================================  ====================
-dsp_clk    ``u_fft_forward.u_lane0.u_twiddle_4.u_multiplier``              0.0, 0.0, 0.0
-           ``.g_tree[0].high_sum_row[2]$_DFF_P_``
-mon_clk    ``u_capture_control.delay_remaining[8]$_DFFE_PP_``              +0.6, 0.0, -0.7
-ring_clk   ``u_ring_node.line_data[5][16]$_DFF_P_``                        +0.1, 0.0, 0.0
-scan_clk   ``u_occ_program.program_bits[2]$_DFFE_PP_``                     +34.8, +33.2, +32.5
+dsp_clk    ``u_fft_forward.bin_high[9]$_DFF_P_``                           -0.1, -0.1, +0.1
+mon_clk    ``u_capture_control.capture_write_data[26]$_DFF_P_``            +0.7, -0.1, -0.7
+ring_clk   ``u_ring_node.line_data[0][17]$_DFF_P_``                        0.0, 0.0, 0.0
+scan_clk   ``u_occ_program.program_bits[1]$_DFFE_PP_``                     +22.9, +17.5, +14.2
 =========  ==============================================================  ====================
 
-scan_clk reaches only four registers in func mode, over a net with no tree, so no register lies
-near their mean. The shift and capture files name their own reference registers.
+scan_clk clocks only the four OCC program flops in func mode, and their arrivals spread from 59.7
+to 151.3 ps at SS, so no register lies near their mean. The shift and capture files name their
+own reference registers.
 
 Timing models
 -------------
@@ -313,13 +325,15 @@ propagate its clocks into the slices. The chip should know how the models were m
 - No on-chip variation derate. The chip applies its own derates to the model like any other cell.
 - Output pins have 0 capacitance. ``write_timing_model`` gives each output pin the capacitance of
   the block's own port net, which its delay tables already hold, so a reader would count that net
-  twice (up to 8.8 ps at SS in R3). The hand-off script sets it to 0.
+  twice. The hand-off script sets it to 0. What the net would add was not measured on R6.
 - ``VDD`` and ``VSS`` are power and ground pins at the corner's voltage. ``write_timing_model``
   writes them as plain inputs, and the hand-off script changes them.
-- Each output arc is one table over the output load and holds the latest arrival, so the model's
-  earliest arrival at an output equals its latest. Hold at the chip's capture registers is
-  therefore optimistic on the models, by up to 55.9 ps at SS, 40.2 ps at TT and 33.4 ps at FF
-  (R3, on ``rx_out``). Hold on these paths should be signed off with the netlist and its SPEF.
+- Each output arc holds the latest arrival of each edge as one table over the output load, so the
+  model's earliest arrival at an output lies close to its latest. Hold at the chip's capture
+  registers is therefore optimistic on the models, by up to 54.0 ps at SS, 38.9 ps at TT and
+  29.2 ps at FF on ``samp_ready`` and up to 25.1 ps at SS on the other outputs (R6, earliest
+  arrival on the model against flat timing under the read-back's conditions). Hold on these
+  paths should be signed off with the netlist and its SPEF.
 - Input setup and hold constraints are single values, with no index on the input slew.
 
 The read-back compares the latest arrival at each of the 323 timed output ports on the model with
@@ -332,30 +346,35 @@ each interface after the clock pin's edge, flat and on the model.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Output ports (R3)
+   * - Output ports (R6)
      - SS
      - TT
      - FF
    * - ``dac_valid``, ``dac_data``
-     - 455.3, 455.4
-     - 338.9, 338.9
-     - 274.1, 274.1
+     - 381.1, 381.2
+     - 286.5, 286.5
+     - 236.7, 236.7
    * - ``samp_ready``
-     - 502.0, 501.3
-     - 375.5, 375.2
-     - 303.8, 303.7
+     - 426.6, 424.2
+     - 318.3, 316.5
+     - 259.1, 257.6
    * - ``rx_out``
-     - 779.9, 780.0
-     - 581.5, 581.5
-     - 469.8, 469.8
+     - 462.7, 462.7
+     - 341.9, 342.0
+     - 276.1, 276.1
    * - ``ring_out_valid``, ``ring_out_data``
-     - 297.7, 297.8
-     - 208.2, 208.2
-     - 158.3, 158.3
+     - 297.3, 297.3
+     - 209.9, 209.9
+     - 159.3, 159.3
    * - Largest difference over all ports
-     - 0.9
-     - 0.9
-     - 0.8
+     - 2.3
+     - 1.9
+     - 1.6
+
+In R6 ``samp_ready`` is outside the tolerance at every corner, where it allows 2.1, 1.6 and 1.3 ps.
+Its arrival on the model is the earlier one, so the model is optimistic for setup at the chip by
+the difference (see Open items). Every other port is within its tolerance, the largest difference
+being 1.05 ps (``dac_data[30]`` at SS).
 
 No port path of the models passes through an SRAM (each model session traces the cones), so the
 models do not rest on the SRAMs' typical-only views. The SRAM clock pins are leaves of the tree,
@@ -375,7 +394,7 @@ Reset           Clock      After release
 ==============  =========  ==============================================================
 ``dsp_rst_n``   dsp_clk    The coefficient store writes its identity values to every word.
                            ``samp_ready`` rises after the fill, 68 dsp_clk cycles after the
-                           release in the netlist reset check of R3. Ring requests are
+                           release in the netlist reset check of R6. Ring requests are
                            answered ``NOT_READY`` until then.
 ``mon_rst_n``   mon_clk    Capture control is idle. A running update is aborted with
                            ``STATUS.CAPTURE_ABORTED``.
@@ -402,12 +421,12 @@ cycles (3.84 us) for the 24 slices of one polarization and 768 cycles for all 48
 Every slice on one ring needs its own value. The strap is read on ring_clk and must not change
 after power-up. Its paths are bounded by one ring period and have no hold check.
 
-Between two slices the ring is a register-to-register path on ring_clk. In R3 at SS an output
-arrives at most 297.7 ps after the clock pin's edge, and an input needs at most 735.0 ps of setup
-and at most -60.1 ps of hold against that edge. Nearly all of the 10 ns period is therefore left
-to the wire and the skew between neighbours. The earliest output arrival is 246.7 ps at SS and
-135.6 ps at FF (flat timing without derates, see Timing models), against a hold need of at most
--19.6 ps at FF.
+Between two slices the ring is a register-to-register path on ring_clk. In R6 at SS an output
+arrives at most 297.3 ps after the clock pin's edge, and an input needs at most 624.2 ps of setup
+and at most -16.0 ps of hold against that edge (flat timing and the SS model). Nearly all of the
+10 ns period is therefore left to the wire and the skew between neighbours. The earliest output
+arrival is 250.1 ps at SS and 137.6 ps at FF (flat timing without derates, see Timing models),
+against a hold need of at most 8.0 ps at FF (FF model).
 
 The ring word, the registers and the outcome of requests that meet are in *Ring map*.
 
@@ -421,11 +440,12 @@ equals ``rx_in`` of two cycles earlier in every state, a dsp_clk reset included.
 budget of 500 ps against the mean dsp_clk arrival. A column of k slices adds 2k cycles to the
 receiver's latency.
 
-In R3 the north stage misses its input budget by 51.0 ps on 73 ``rx_in`` bits, and the south
-stage its output budget by 12.3 ps on 6 ``rx_out`` bits, at SS in func and capture. Until this is
-fixed, the chip must leave the slice that much more of each budget. The latest arrival at the
-``rx_out`` bits ranges from 426.5 to 779.9 ps after the clock pin's edge at SS (flat timing without
-derates), so the bits are far from aligned.
+In R6 both ends meet their budgets in func and capture. At SS the worst ``rx_in`` bit has 37.6 ps
+of setup slack into the north stage and the worst ``rx_out`` bit 235.3 ps against its output
+budget (sign-off timing with derates). The latest arrival at the ``rx_out`` bits ranges from
+349.5 to 462.7 ps after the clock pin's edge at SS (flat timing without derates), so the bits are
+not aligned with each other. Slew at the stages' scan enable pins and at the data pins of the south
+stage is still over its limit (see Open items).
 
 Test
 ----
@@ -461,8 +481,10 @@ OCC control logic runs on them.
 
 ``make dft-check`` simulates the routed netlist: scan shift through every chain, OCC pulses per
 capture and none in shift, and no unknown control output after reset. ``make handoff`` repeats
-the scan shift on the hand-off netlist. Both pass on R3. The sign-off's own simulation of the final
-netlist still fails its OCC test (see Open items).
+the scan shift on the hand-off netlist. Both pass on R6, with no mismatch in 2,299 shift cycles
+through the eleven chains and the programmed pulses in each of 8 captures. The sign-off's own
+simulation passes all 11 tests on both the synthesized and the final netlist, the OCC test
+included.
 
 SRAM views
 ----------
@@ -473,7 +495,7 @@ and nothing else that can be used.
 
 - Timing at SS and FF uses the typical view with a 10% derate instead of 5%, so every path into or
   out of a macro is an estimate at those corners. No port path passes a macro.
-- Their power in the R3 figures comes from the typical view and is an estimate, and so is the
+- Their power in the R6 figures comes from the typical view and is an estimate, and so is the
   static drop that rests on it.
 - They have no layout. The GDS holds them as empty cells, so DRC and LVS did not see their inside.
   The chip must merge the macros' layout once it exists.
@@ -484,10 +506,62 @@ and nothing else that can be used.
 Read-back checks
 ----------------
 
-Each read-back was seen to fail once on a bad input. The bad inputs were made by hand from R3's
-views and given to the same command as the make rule, with the file named in ``LEF_FILE``,
+R6's views were built and read back in R6's own clone. The first ``make handoff``, at commit
+2e8d1c1, stopped after 38 minutes at the capture constraints, because the flattening check matched
+the word "source" inside a register name. Commit f467c81 counts only a ``source`` command, and
+``make handoff`` was run again in the same clone. That run stopped when the SS model failed its
+read-back, and a third run with ``make -k handoff`` ran the remaining read-backs. The scan shift
+read-back ran in the first run, on the netlist that the later runs kept. Each read-back gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Check
+     - Result
+     - Figures (R6)
+   * - GDS
+     - pass
+     - Top cell ``iqpc_slice``, 174.204 x 225.180 um, 288,627 components of 136 masters placed
+       as in the DEF, the three SRAM masters as empty cells
+   * - LEF
+     - pass
+     - 757 of 757 database terminals, 14 ``VDD`` and 14 ``VSS`` M7 straps as pin shapes,
+       obstructions on M1 to M7 over the outline
+   * - Liberty pins
+     - pass
+     - 755 pins at each of SS, TT and FF match the database terminals, with ``VDD`` and ``VSS``
+       as supply pins
+   * - Liberty timing
+     - fail
+     - 1 of 323 ports outside the tolerance at each corner, ``samp_ready``: model 424.2 ps
+       against flat 426.6 ps at SS (2.3 ps), 316.5 against 318.3 ps at TT (1.9 ps) and 257.6
+       against 259.1 ps at FF (1.6 ps)
+   * - SPEF
+     - pass
+     - 133,697 nets at each of SS, TT and FF, 89 drivers without parasitics and none of them
+       with a load, none partially annotated
+   * - SDC
+     - pass
+     - func, shift and capture each read with no warning or error, 4 clocks
+   * - Netlist, scan shift
+     - pass
+     - 11 chains, 2,299 shift cycles, no mismatch
+   * - Netlist, LVS
+     - pass
+     - 132,546 instances found in the database, 265,092 supply pins checked, 757 ports
+
+``make -k handoff`` therefore ended with the target not made. In R6's netlist the port buffer
+of ``samp_ready`` also drives a gate inside the block (the input handshake reads its own ready),
+so the port net carries an internal pin and its wire that the comparison's 5 fF load leaves out.
+That is the likely cause of the ``samp_ready`` difference. The placement stage now moves such
+readers to the buffer's input, which no release run has confirmed yet.
+
+Each read-back was also seen to fail once on a bad input. The bad inputs were made by hand from
+R3's views and given to the same command as the make rule, with the file named in ``LEF_FILE``,
 ``LIBERTY_FILES``, ``LIBERTY_FILE``, ``SPEF_FILE``, ``SDC_FILE`` or ``NETLIST_FILE``, or as the
-argument of the GDS and scan shift scripts.
+argument of the GDS and scan shift scripts. The results below are therefore R3's, and these tests
+were not repeated on R6's views.
 
 .. list-table::
    :header-rows: 1
@@ -527,16 +601,28 @@ argument of the GDS and scan shift scripts.
      - One instance's ``VDD`` pin left open
      - ``FAIL supply pin _099224_/VDD is not on VDD``
 
-The SPEF check accepts a driver without parasitics only when it drives nothing. In R3 these are 89
-pins: the outputs of 17 dummy clock loads and 72 unused SRAM read data bits.
+The SPEF check accepts a driver without parasitics only when it drives nothing. In R6 these are 89
+drivers. The check reports only their count, so which pins they are was not traced on R6.
 
 Open items
 ----------
 
-- R3 is not signed off. Setup at SS misses on the pass-through ports (above). Hold misses on 4
-  endpoints in func and capture (-13.7 ps at FF) and on 28 in shift (-33.5 ps at FF). Clock pin
-  slew on the scan_clk net, which has no tree, reaches 437 ps at TT. The static drop is over 3% on
-  both rails, and dsp_clk insertion is over 350 ps at SS.
-- The sign-off's simulation of the final netlist fails its OCC test (ring word 1 is left as 0 at
-  1,798 ns), while the same test passes on the synthesized netlist. The cause is not found.
-- The figures here are R3's and will be taken again from the run that closes these items.
+R6 ended in SIGNOFF FAIL with 24 checks passed. These items stay open:
+
+- Hold in shift misses at SS on 3 of 35,511 endpoints, by up to 3.7 ps. They are ring node flops
+  (``u_ring_node.result_error`` and two result data flops) that take the ring port's response. Func
+  and capture meet setup and hold at every corner.
+- Slew at SS exceeds the 320 ps limit on 52 pins, by up to 33.9 ps (353.9 ps at
+  ``u_rx_passthrough.south_stage[226]``), and on 10 pins at TT and FF, up to 331.0 ps. At SS these
+  are the scan enable pins of 29 pass-through flops and of 17 flops in the correction and the
+  update engine, the data pins of 3 south-stage flops at the end of the wire from the north stage,
+  and the scan inputs of 3 south-stage flops.
+- The sign-off's clocks check failed only because the pending list still held a row for a miss
+  that R6 no longer has. Every item of the check passed.
+- The timing models miss the read-back tolerance on ``samp_ready`` at every corner (2.3 ps at SS),
+  most likely because the port net also feeds a gate inside the block (Read-back checks). Until a
+  release run confirms the fix, ``samp_ready`` should be timed at the chip with the netlist and
+  its SPEF.
+
+The ECO has since been changed for the hold and slew misses, and no release run has been made
+with that change (run record *Closure of run R3's misses*, section Release run R6).
