@@ -11,6 +11,7 @@ stage_dont_use 0
 # resizer's buffer_ports skips clocks and inputs under case analysis, so each buffer is put in by
 # insert_buffer. A port already served by a single buffer, such as scan_out, keeps it.
 set port_buffers 0
+set moved_readers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -32,7 +33,31 @@ foreach bterm [$block getBTerms] {
   insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
     -buffer_name port_buffer_$port_name -net_name port_net_$port_name
   incr port_buffers
+
+  # An output that the block also reads (samp_ready in the input handshake) left its readers on
+  # the port side of the new buffer, where they load the port and the timing model cannot see
+  # them. They move to the buffer's input.
+  if {[$bterm getIoType] == "OUTPUT"} {
+    set buffer NULL
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer == "NULL" || ![string match port_buffer_* [$buffer getName]]} {
+      error "output port [$bterm getName] is not driven by its port buffer"
+    }
+    set inside [[$buffer findITerm A] getNet]
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm getInst] != $buffer} {
+        $iterm disconnect
+        $iterm connect $inside
+        incr moved_readers
+      }
+    }
+  }
 }
+puts "output readers moved to the buffer input: $moved_readers"
 puts "port buffers inserted: $port_buffers"
 
 # REPAIR
