@@ -489,5 +489,7 @@ read-backs passed. The model read-back failed at every corner on one of 323 outp
 In the hand-off netlist the port buffer of ``samp_ready`` drives the port and also a NAND2 inside
 the block (the input handshake reads its own ready), so the output net carries an internal pin
 and its wire besides the 5 fF of the comparison. The model is optimistic by that load's delay.
-This reading of the netlist has not been confirmed by a run with the internal reader moved to the
-buffer's input, which is a change to the port buffering before placement.
+The placement stage (``flow/place.tcl``) now moves such readers to the buffer's input. Run on
+R6's globally placed database it moved one reader, that of ``samp_ready``, and placement ended
+with the same worst setup slack (18.5 ps). No later stage and no model read-back has run with it
+yet, so the cause is not confirmed.

@@ -66,7 +66,8 @@ a release run yet. The figures below name the run and commit that made them.
   SPEF and SDC read-backs pass. The Liberty model read-back fails at every corner on `samp_ready`
   alone, where the model is 2.3 ps (SS), 1.9 ps (TT) and 1.6 ps (FF) earlier than the flat timing,
   against 1.0 ps or 0.5%. The port's buffer also drives a gate inside the block, which the
-  comparison's 5 fF load leaves out; moving that reader to the buffer's input is still to do.
+  comparison's 5 fF load leaves out. The placement stage now moves that reader to the buffer's
+  input; only the placement stage has run with that change.
 - The supply grid leaves 0.45% of the supply under the 3% limit, at a 64x64 coefficient RAM.
 - About 152 duplicate flops remain in the RTL (lane start pipelines, equal twiddle bits, a few
   sign copies); synthesis keeps them.
