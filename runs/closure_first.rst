@@ -493,3 +493,29 @@ The placement stage (``flow/place.tcl``) now moves such readers to the buffer's 
 R6's globally placed database it moved one reader, that of ``samp_ready``, and placement ended
 with the same worst setup slack (18.5 ps). No later stage and no model read-back has run with it
 yet, so the cause is not confirmed.
+
+Run R7: the changed ECO on R6's route
+-------------------------------------
+
+R7 took R6's routed database (``route.odb``, copied into a build of its own) through the changed
+ECO with ``make -o build/iqpc_slice/route.odb eco final gds THREADS=8``, beside the hand-off and
+release runs. A first try stopped in the func session with EST-0104 (``inconsistent parasitics
+state``) in the setup repair, because the slew sizing then came before repair. With the sizing
+after repair, the sessions gave:
+
+.. code-block:: text
+
+   func: 80 pins within 10 ps of the slew limit, 19 drivers sized up, 0 pins left
+   after func: SS setup 10.8 hold 19.4; TT hold 11.4; FF hold 8.1 ps
+   func: 76 cells new, resized or moved, 93 nets to route again
+   capture: 2 cells new, resized or moved, 2 nets to route again
+   before shift: SS hold -17.2 tns -79.5; TT hold -4.2; FF hold 4.3 ps
+   after shift: SS hold 12.4; TT hold 15.0; FF hold 8.3 ps
+   shift: 34 cells new, resized or moved, 34 nets to route again
+   route: 1 clock nets found along the corridor, 1 given new guides (clknet_scan_clk_repeater4)
+
+Before the shift session, shift hold at SS was -17.2 ps, as on R4, where the corridor net still
+had its wires; R6's shift session had seen -8.2 ps with that net estimated without wire. The
+detailed route of the 125 nets without wires passed through 1,186 and 68 violations, then stopped
+with DRT-1231 on a pin of a net that had kept its wires, dropped that net and began again, as
+``flow/eco_route.tcl`` provides.
