@@ -519,3 +519,10 @@ had its wires; R6's shift session had seen -8.2 ps with that net estimated witho
 detailed route of the 125 nets without wires passed through 1,186 and 68 violations, then stopped
 with DRT-1231 on a pin of a net that had kept its wires, dropped that net and began again, as
 ``flow/eco_route.tcl`` provides.
+The second start passed through 1,240, 122 and 77 violations, and its fourth pass stood at 64
+when the session ended, about 70 minutes after the first start of the route (8 threads, beside
+other runs). R6's ECO route of 68 nets had taken two passes (62, 0). The resized scan enable
+leaves carry up to 24 loads each across the die, and their new routes cost more passes. R7's
+route, its final database and its sign-off checks (slack, electrical, parasitics, corners and
+routing, and ``make corridor-check``, all prepared to start on its end) did not finish, so
+neither change of the ECO has yet been through a detailed route and a sign-off.

@@ -57,7 +57,11 @@ a release run yet. The figures below name the run and commit that made them.
 
 ## Open items
 
-- Hold in shift and slew (above). Their fixes are in the ECO and await the next release run.
+- Hold in shift and slew (above). Their fixes are in the ECO. Run R7 took R6's route through the
+  changed ECO: the sessions sized 19 slew drivers, left no pin within 10 ps of the slew limit and
+  ended with shift hold at +12.4 ps at SS, but its detailed route of 125 nets had not converged
+  (64 violations in its fourth pass after one restart) when the session ended, so no sign-off
+  figure of the change exists yet.
 - The pending list of the release commit still named the clock insertion, clock, and corridor
   items that R6 closed. Those rows are gone now.
 - Hand-off views: `make handoff` in R6's clone wrote every view. Its first run stopped after 38
