@@ -156,3 +156,12 @@ without fill.
      - 0 beyond stock rules
      - 19,111
      - *Closure of run R3's misses*
+   * - R7
+     - the changed ECO on R6's route; its detailed route unfinished
+     - +10.8 (ECO session, func SS)
+     - 0.0
+     - shift SS +12.4 (ECO session, before routing)
+     - not reached
+     - 64 in the fourth pass
+     - not reached
+     - *Closure of run R3's misses*
