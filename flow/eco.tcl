@@ -158,8 +158,9 @@ close $channel
 # SLEW
 # The scan enable leaves that reach the pass-through stages at the die edge, and the wire between
 # the two stages, meet the 320 ps slew limit on estimates but not on their extraction (R6: up to
-# 354 ps at SS on 53 pins). The driver of each net with a pin within 10 ps of the limit is sized
-# up to at least twice its drive, a few rounds at most. This comes after repair, because the
+# 354 ps at SS on 53 pins). The driver of each net with a pin within 40 ps of the limit is sized
+# up to at least twice its drive, a few rounds at most. With a 10 ps margin, R8's sign-off read
+# 28 ps more than the session on the same pins (341 ps against 313 ps). This comes after repair, because the
 # resizer's own commands stop with EST-0104 once a cell has been replaced outside them.
 proc slew_violators {} {
   utl::teeStringBegin
@@ -199,7 +200,7 @@ proc stronger_master {master} {
   return $best
 }
 
-set_max_transition 310 [current_design]
+set_max_transition 280 [current_design]
 set slew_before [expr {[llength [slew_violators]] / 2}]
 set slew_sized 0
 for {set round 0} {$round < 3} {incr round} {
@@ -240,7 +241,7 @@ foreach {pin slew} $slew_after {
   set worst [expr {max($worst, $slew)}]
 }
 set channel [open $report a]
-puts $channel [format "%s: %d pins within 10 ps of the slew limit, %d drivers sized up, %d pins left, worst %.1f ps" \
+puts $channel [format "%s: %d pins within 40 ps of the slew limit, %d drivers sized up, %d pins left, worst %.1f ps" \
   $mode $slew_before $slew_sized [expr {[llength $slew_after] / 2}] $worst]
 close $channel
 

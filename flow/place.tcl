@@ -60,6 +60,84 @@ foreach bterm [$block getBTerms] {
 puts "output readers moved to the buffer input: $moved_readers"
 puts "port buffers inserted: $port_buffers"
 
+# SCAN ENABLE LEAVES
+# The scan stage groups the scan enable loads 24 at a time in chain order, before any placement.
+# After global placement in R8, 338 of 17,132 loads lay over 40 um from the middle of their leaf,
+# up to 307 um, and four south pass-through flops on a leaf near the north edge saw 385 ps of slew
+# at sign-off. Each such load moves to the leaf whose middle is nearest, and every leaf buffer
+# then goes to the middle of its loads. The scan enable is one signal, so any leaf may serve.
+proc leaf_middle {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle] [llength $xs]]
+}
+
+set leaf_limit [expr {round(40.0 * $dbu)}]
+set leaf_capacity 30
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_leaf_* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    dict set leaves $net [leaf_middle $net]
+  }
+}
+set moved_loads 0
+set farthest_before 0
+set farthest_after 0
+foreach net [dict keys $leaves] {
+  lassign [dict get $leaves $net] middle_x middle_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    set farthest_before [expr {max($farthest_before, $distance)}]
+    if {$distance <= $leaf_limit} {
+      continue
+    }
+    set best $net
+    set best_distance $distance
+    dict for {other middle} $leaves {
+      lassign $middle other_x other_y count
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_distance < $best_distance && $count < $leaf_capacity} {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if {$best != $net} {
+      $iterm disconnect
+      $iterm connect $best
+      lassign [dict get $leaves $best] other_x other_y count
+      dict set leaves $best [list $other_x $other_y [incr count]]
+      incr moved_loads
+    }
+  }
+}
+dict for {net middle} $leaves {
+  lassign [leaf_middle $net] middle_x middle_y
+  set buffer [[$net getFirstOutput] getInst]
+  $buffer setLocation $middle_x $middle_y
+  $buffer setPlacementStatus PLACED
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set farthest_after [expr {max($farthest_after, abs($x - $middle_x) + abs($y - $middle_y))}]
+    }
+  }
+}
+puts [format "scan enable loads moved to a nearer leaf: %d, farthest from its leaf middle %.1f um before, %.1f um after" \
+  $moved_loads [expr {double($farthest_before) / $dbu}] [expr {double($farthest_after) / $dbu}]]
+
 # REPAIR
 set tie_separation 5
 repair_tie_fanout -separation $tie_separation TIELOx1_ASAP7_75t_L/L

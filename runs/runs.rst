@@ -157,7 +157,7 @@ without fill.
      - 19,111
      - *Closure of run R3's misses*
    * - R7
-     - the changed ECO on R6's route; its detailed route unfinished
+     - the changed ECO on R6's route; its detailed route unfinished when the session ended, and its build ended with the machine
      - +10.8 (ECO session, func SS)
      - 0.0
      - shift SS +12.4 (ECO session, before routing)
