@@ -526,3 +526,131 @@ leaves carry up to 24 loads each across the die, and their new routes cost more 
 route, its final database and its sign-off checks (slack, electrical, parasitics, corners and
 routing, and ``make corridor-check``, all prepared to start on its end) did not finish, so
 neither change of the ECO has yet been through a detailed route and a sign-off.
+
+R7's build ended with the machine before its route finished.
+
+Release run R8
+--------------
+
+R8 is the second release run: ``make signoff THREADS=12 SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record``
+from a clean clone of commit 72f5058, which holds both ECO changes of R7 and the placement change
+that moves the internal reader of an output port to its buffer's input. The pending list of that
+commit was empty. The run started at 16:44:18 UTC.
+
+=====================================  ==========  ==========================================
+Stage database                         Written     Note
+=====================================  ==========  ==========================================
+``synth.v``                            16:47:39    synthesis 197.8 s
+``floorplan.odb``                      16:48:00    utilization 52.4%, as R6
+``pdn.odb``                            16:49:56
+``scan.odb``                           16:51:51
+``global_place.odb``                   17:04:12
+``place.odb``                          17:05:55    one output reader moved (``samp_ready``)
+``cts.odb``                            17:19:19
+``global_route.odb``                   17:25:24
+``repair.odb``                         17:43:54    SS setup after repair +1.9 ps (R6: +5.2)
+``route.odb``                          19:04:45    passes of 27,264, 2,475, 1,358, 16, 1, 1, 0
+``eco.odb``                            21:32:10    three sessions, then two route starts
+``final.odb``, ``final.gds``           21:32:57
+=====================================  ==========  ==========================================
+
+The detailed route took 67 minutes (peak 21.2 GB). The ECO's sessions, from ``eco.rpt``:
+
+.. code-block:: text
+
+   before func: SS setup -0.1 hold 4.0; TT hold 0.8; FF hold -1.2 tns -1.6 ps
+   func: 82 pins within 10 ps of the slew limit, 18 drivers sized up, 9 pins left, worst 313.3 ps
+   after func: SS setup 6.7 hold 19.7; TT hold 11.4; FF hold 8.0 ps
+   func: 74 cells new, resized or moved, 1 swapped in threshold, 89 nets to route again
+   capture: 2 cells new, resized or moved, 0 swapped in threshold, 2 nets to route again
+   before shift: SS hold -16.0 tns -80.9; TT hold -3.7; FF hold 4.8 ps
+   after shift: SS hold 8.5; TT hold 11.5; FF hold 8.2 ps
+   shift: 30 cells new, resized or moved, 0 swapped in threshold, 30 nets to route again
+   route: 1 clock nets found along the corridor, 1 given new guides (clknet_scan_clk_repeater4)
+
+The ECO route of 118 nets passed through 1,160, 92 and 28 violations, stopped with DRT-1231 on a
+flop's data pin (net ``_002057_``), dropped that net and began again. The second start passed
+through 1,164, 94, 30 and 2 violations and kept two V4 cut spacing markers through its last 60
+passes, one on ``scan_enable_leaf_374_net`` and one on ``net12995``, both inside the corridor. The
+ECO took 2 hours 27 minutes, most of it in the two route starts. Sign-off's routing and drc checks
+both passed on that layout (router violations 0 in the routing check's figures, no DRC marker
+beyond the stock blocks'), so the two router markers are not sign-off misses. A rip-up of the
+nets that such markers name, followed by one more route, was tried on a copy of ``eco.odb`` at 4
+threads and had not ended when this record was written. It is not part of the flow.
+
+``signoff run`` (``--record``, 8 jobs) ran beside the project's checks and ended in SIGNOFF FAIL
+at 22:25: 26 checks passed, electrical failed, and lock, frozen, antenna, rebuilt, levels, faults
+and record had nothing to judge. ``make clock-check``, ``congestion-check``, ``corridor-check``
+and ``dft-check`` all passed. ``make signoff`` ended at 22:25:07 with exit status 2, from the
+sign-off run alone.
+
+=====================================  ==============================  ==============================
+Figure                                 R6                              R8
+=====================================  ==============================  ==============================
+Setup at SS (func and capture)         +13.0 ps                        +9.7 ps
+Hold, func and capture                 +6.5 ps at FF                   +7.5 ps at FF
+Hold, shift                            -3.7 ps at SS, 3 endpoints      +12.2 ps at SS, +7.5 ps at FF
+dsp_clk insertion at SS, skew          289.6 ps, 46.1 ps               289.3 ps, 45.2 ps
+Port registers from the mean, SS       12.7 ps dsp_clk, 19.7 mon_clk   12.0 ps dsp_clk, 19.3 mon_clk
+Clock pin slew at TT                   44.9 ps                         47.4 ps
+Slew, any pin, at SS                   353.9 ps on 52 pins             385.5 ps on 15 pins
+Static IR drop, VDD / VSS              2.50% / 2.55%                   2.50% / 2.55%
+Power at TT                            155.1 mW                        155.1 mW
+Cell area without fill                 19,111 um2                      19,113 um2
+Wire length                            677,021 um                      676,867 um
+Corridor clock wire on M5              2.3 um (11 via landings)        2.2 um (8 stubs under 1 um)
+Sign-off                               FAIL, 24 passed, 2 open         FAIL, 26 passed, 1 failed
+=====================================  ==============================  ==============================
+
+Both of R6's misses in the ECO's aim changed as follows. Shift hold is met: the corridor net is
+routed again after all sessions, and the sessions timed it on its extracted wires. Slew is not.
+The 15 pins at SS fall into three groups:
+
+.. code-block:: text
+
+   u_rx_passthrough.south_stage[78]$_DFF_P_/SE    0.320000    0.385466   -0.065466 (VIOLATED)
+   u_rx_passthrough.south_stage[17]$_DFF_P_/SE    0.320000    0.340746   -0.020746 (VIOLATED)
+   u_rx_passthrough.south_stage[190]$_DFF_P_/D    0.320000    0.324240   -0.004240 (VIOLATED)
+
+- Four south pass-through flops (``south_stage[77]``, ``[78]``, ``[79]``, ``[88]``, at y = 5 um)
+  take their scan enable from ``scan_enable_leaf_311`` at (83, 163), whose other 20 loads lie
+  round it. The wire runs 160 um down the corridor, so the slew is that of the wire and barely
+  changes with the corner (385, 373 and 371 ps at SS, TT and FF). The scan stage groups the enable
+  loads 24 at a time in chain order, before any placement. On R8's placed database 338 of 17,132
+  loads lay over 40 um from the middle of their leaf, up to 307 um.
+- Ten scan enable pins at 338 to 341 ps, south pass-through flops and two flops of
+  ``u_correction.u_image_low``. Nine of them are the pins that the func session had left at 311
+  to 313 ps after its last sizing round, and sign-off reads 28 ps more on them.
+- One pass-through data pin at 324 ps, at the end of the wire between the two stages.
+
+Two changes follow, run so far only through placement on R8's globally placed database:
+
+- ``flow/place.tcl`` moves every scan enable load that lies over 40 um from the middle of its
+  leaf to the leaf whose middle is nearest (at most 30 loads a leaf), then puts each leaf buffer
+  at the middle of its loads. On R8's database it moved 337 loads, and after detailed placement
+  61 loads lie over 40 um from their leaf's middle, the farthest 55.6 um (before: 338 and 307 um).
+  The worst setup slack after placement stayed at 18.5 ps, the half-perimeter wire length fell
+  from 548,563 to 540,148 um, and the placement report marks 23 lines VIOLATED instead of 189.
+- ``flow/eco.tcl`` sizes the driver of each net with a pin within 40 ps of the slew limit instead
+  of 10 ps, to cover the 28 ps between the session's figure and sign-off's.
+
+``signoff run signoff/iqpc_slice.toml --release -j 10`` started on R8's result at 22:25 (see
+below for its end).
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff THREADS=3`` ran in the same clone beside the sign-off run, from 21:35:27, and ended
+after 3,102 s with every view written and every read-back passed: GDS, abstract, netlist, scan
+shift (11 chains, 2,299 shift cycles), SPEF and model at SS, TT and FF, and the SDC of each mode.
+The model read-back that R6 missed on ``samp_ready`` now passes at every corner:
+
+.. code-block:: text
+
+   MODEL SS samp_ready: latest arrival flat 442.8 ps, model 442.8 ps, difference +0.0 ps
+   MODEL SS: 323 ports compared, largest difference 1.1 ps, tolerance 1.0 ps or 0.5%
+   MODEL TT: 323 ports compared, largest difference 1.0 ps, tolerance 1.0 ps or 0.5%
+   MODEL FF: 323 ports compared, largest difference 1.0 ps, tolerance 1.0 ps or 0.5%
+
+The port's internal reader, which the placement stage now moves to the buffer's input, was the
+cause that R6's record named.

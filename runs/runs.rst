@@ -165,3 +165,12 @@ without fill.
      - 64 in the fourth pass
      - not reached
      - *Closure of run R3's misses*
+   * - R8
+     - release run: routed, ECO, GDS, sign-off (SIGNOFF FAIL on electrical alone) and hand-off views (every read-back passed)
+     - +9.7
+     - 0.0
+     - met in every mode and corner (FF +7.5, shift SS +12.2)
+     - 0
+     - 0 beyond stock rules; 2 router markers left by the ECO route
+     - 19,113
+     - *Closure of run R3's misses*

@@ -8,82 +8,74 @@ beat to the DAC interface at 1.5 samples per cycle. A slow update engine adapts 
 from a captured monitor-receiver block, and firmware reaches it over a register ring. The block is
 built flat as `iqpc_slice` on ASAP7 at 1.0 GHz with 13 SRAM macros.
 
-![Routed layout of release run R6](runs/release_layout.png)
+![Routed layout of release run R8](runs/release_layout.png)
 
-**Status: not signed off.** Release 1.0 was run as R6: `make signoff` from a clean clone of commit
-2e8d1c1, ECO included, in 3 hours 27 minutes (run record *Closure of run R3's misses*, section
-Release run R6). The layout is routed with no router marker, passes DRC beyond the stock rules, LVS,
-equivalence, the RTL comparison, the final-netlist simulation, IR drop, the clock checks and the
-project's clock, congestion, corridor and scan checks. Sign-off ended in SIGNOFF FAIL with two
-checks open and one failed:
+**Status: not signed off.** Release 1.0 was run as R8: `make signoff` from a clean clone of commit
+72f5058, ECO included, in 4 hours 49 minutes to the GDS and 53 minutes more for sign-off (run
+record *Closure of run R3's misses*, section Release run R8). Setup and hold are met in every mode
+and at every corner. The layout passes routing, DRC beyond the stock rules, LVS, equivalence, the
+RTL comparison, the final-netlist simulation, IR drop, the clock checks and the project's clock,
+congestion, corridor and scan checks. Sign-off ended in SIGNOFF FAIL with 26 checks passed and one
+failed:
 
-- slack: hold misses by 3.7 ps at SS in shift on three ring node endpoints;
-- electrical: 52 pins exceed the 320 ps slew limit at SS by up to 33.9 ps;
-- clocks: every item passed, but the pending list still held a row for it, which the check
-  rejects.
+- electrical: 15 pins exceed the 320 ps slew limit at SS by up to 65.5 ps, scan enable pins of
+  south pass-through flops for the most part (listed in `signoff/pending`).
 
-`signoff run signoff/iqpc_slice.toml --release` on R6's result then ran for 42 minutes and also
-ended in SIGNOFF FAIL: 25 checks passed, the record check among them (20 of 20 figures within 2%
-of `runs/signoff.csv`), and slack, electrical and clocks failed, since nothing may be open in a
-release. The ECO has been changed for the first two misses, and that change has not been through
-a release run yet. The figures below name the run and commit that made them.
+`make handoff` in the same clone wrote every view and every read-back passed, the Liberty model
+read-back included. The flow has since been changed for the slew miss, and that change has run
+only through placement. The figures below name the run and commit that made them.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 1.5 samples per cycle | 1.5 | R6 `signoff run`, bench `test=workload` |
-| Latency, input beat to output beat | at most 420 dsp_clk cycles | 333 | R6 `signoff run`, bench `test=workload` |
-| Setup at SS 0.63 V 100 C, 5% OCV, every mode | slack not negative | +13.0 ps (func and capture at SS) | R6 `signoff run`, commit 2e8d1c1 |
-| Hold at SS, TT and FF | slack not negative | -3.7 ps at SS in shift on 3 of 35,511 endpoints (missed); func and capture +6.5 ps at FF | R6 `signoff run` |
-| Uncertainty (30 ps dsp_clk, 35 ps mon_clk, 3% others, 10 ps hold) | as stated | set in `constraints/`; the sdc check passes (32 of 32 items) | R6 `signoff run` |
-| Skew and insertion per fast domain | at most 80 ps and 350 ps | dsp_clk insertion 289.6 / 237.4 / 211.9 ps at SS / TT / FF, skew 46.1 / 44.8 / 45.2 ps; mon_clk 202.4 ps at SS, skew 23.7 ps | R6 `make clock-check` on the extracted final database |
-| Port registers from the mean clock arrival | within 50 ps | dsp_clk 12.7 ps, mon_clk 19.7 ps at SS | R6 `signoff run`, clocks check |
-| Clock pin slew at TT | at most 60 ps | 44.9 ps | R6 `signoff run`, clocks check |
-| Slew at every pin | at most 320 ps | 353.9 ps at SS on 52 pins (missed) | R6 `signoff run`, electrical check |
-| SLVT share | at most 25% of cells | 0.7% (869 clock cells of 132,533) | R6 `make clock-check` |
-| Static IR drop per rail | at most 3% | 2.50% VDD, 2.55% VSS | R6 `signoff run`, ir check |
-| Power at TT on the sustained workload | no limit; given for integration | 155.1 mW, 87.8 mW of it in the SRAM views (estimates) | R6 `signoff run`, power check |
-| Routing on M2 to M7, DRC, LVS | clean | no router marker, open or short; DRC beyond stock rules and LVS pass | R6 `signoff run` |
-| Pass-through corridor | no overflow, clock across on M6 | no corridor map cell above 100%, mean 73.1% over all layers and 76.4% on M5; clock across on M6 only | R6 `make congestion-check` and `make corridor-check` |
-| dsp_clk scan chains | eight within 5% in length, one per other domain | eight of 2,042 to 2,043 flops; scan shift, OCC pulses and reset pass on the final netlist | R6 `make dft-check` |
-| Starting utilization and outline | 52%, about 1:1.3; die at most 39,228 um2 | 52.4%, core 169.884 x 220.860 um, die 174.204 x 225.180 um (39,227.3 um2) | R6 `floorplan.rpt` |
-| Size | planned 112,000 cells (first estimate 53,000 placed instances, before synthesis) | 112,543 cells after synthesis, 132,533 placed without fill | R6 `synth_stat.rpt`, `make clock-check` |
-| RTL against netlist registers | every register paired | rtl check passes (6 of 6 items) | R6 `signoff run` |
-| Final-netlist simulation | every run passes | 22 of 22 | R6 `signoff run`, gatesim check |
-| Coverage | 90% of lines and branches | 99.6% and 97.9% | R6 `signoff run` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | R6 `signoff run` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed, slack and electrical open, clocks failed on a stale pending row | R6 `signoff run` |
+| Throughput | at least 1.5 samples per cycle | 1.5 | R8 `signoff run`, bench `test=workload` |
+| Latency, input beat to output beat | at most 420 dsp_clk cycles | 333 | R8 `signoff run`, bench `test=workload` |
+| Setup at SS 0.63 V 100 C, 5% OCV, every mode | slack not negative | +9.7 ps (func and capture at SS) | R8 `signoff run`, commit 72f5058 |
+| Hold at SS, TT and FF | slack not negative | +7.5 ps at FF in every mode; shift +12.2 ps at SS | R8 `signoff run` |
+| Uncertainty (30 ps dsp_clk, 35 ps mon_clk, 3% others, 10 ps hold) | as stated | set in `constraints/`; the sdc check passes (32 of 32 items) | R8 `signoff run` |
+| Skew and insertion per fast domain | at most 80 ps and 350 ps | dsp_clk insertion 289.3 / 237.0 / 211.5 ps at SS / TT / FF, skew 45.2 / 43.9 / 44.4 ps; mon_clk 202.3 ps at SS, skew 23.6 ps | R8 `make clock-check` on the extracted final database |
+| Port registers from the mean clock arrival | within 50 ps | dsp_clk 12.0 ps, mon_clk 19.3 ps at SS | R8 `signoff run`, clocks check |
+| Clock pin slew at TT | at most 60 ps | 47.4 ps | R8 `signoff run`, clocks check |
+| Slew at every pin | at most 320 ps | 385.5 ps at SS on 15 pins (missed) | R8 `signoff run`, electrical check |
+| SLVT share | at most 25% of cells | 0.7% (869 clock cells of 132,544) | R8 `make clock-check` |
+| Static IR drop per rail | at most 3% | 2.50% VDD, 2.55% VSS | R8 `signoff run`, ir check |
+| Power at TT on the sustained workload | no limit; given for integration | 155.1 mW, 87.8 mW of it in the SRAM views (estimates) | R8 `signoff run`, power check |
+| Routing on M2 to M7, DRC, LVS | clean | routing check passes with no router violation, open or short; DRC beyond stock rules and LVS pass. The ECO route left two V4 cut spacing markers of its own in the corridor | R8 `signoff run`, `eco_route_drc.rpt` |
+| Pass-through corridor | no overflow, clock across on M6 | no corridor map cell above 100%, mean 73.1% over all layers and 76.4% on M5; clock across on M6 only | R8 `make congestion-check` and `make corridor-check` |
+| dsp_clk scan chains | eight within 5% in length, one per other domain | eight of 2,042 to 2,043 flops; scan shift, OCC pulses and reset pass on the final netlist | R8 `make dft-check` |
+| Starting utilization and outline | 52%, about 1:1.3; die at most 39,228 um2 | 52.4%, core 169.884 x 220.860 um, die 174.204 x 225.180 um (39,227.3 um2) | R8 `floorplan.rpt` |
+| Size | planned 112,000 cells (first estimate 53,000 placed instances, before synthesis) | 112,530 cells after synthesis, 132,544 placed without fill | R8 `signoff run`, `make clock-check` |
+| RTL against netlist registers | every register paired | rtl check passes (6 of 6 items) | R8 `signoff run` |
+| Final-netlist simulation | every run passes | 22 of 22 | R8 `signoff run`, gatesim check |
+| Coverage | 90% of lines and branches | 99.6% and 97.9% | R8 `signoff run` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | R8 `signoff run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, electrical failed | R8 `signoff run` |
 
 ## Open items
 
-- Hold in shift and slew (above). Their fixes are in the ECO. Run R7 took R6's route through the
-  changed ECO: the sessions sized 19 slew drivers, left no pin within 10 ps of the slew limit and
-  ended with shift hold at +12.4 ps at SS, but its detailed route of 125 nets had not converged
-  (64 violations in its fourth pass after one restart) when the session ended, so no sign-off
-  figure of the change exists yet.
-- The pending list of the release commit still named the clock insertion, clock, and corridor
-  items that R6 closed. Those rows are gone now.
-- Hand-off views: `make handoff` in R6's clone wrote every view. Its first run stopped after 38
-  minutes on a false match in the SDC flattening check, fixed in commit f467c81; the run from that
-  commit took 23.6 minutes and `make -k handoff` 2.4 more. The GDS, abstract, netlist, scan shift,
-  SPEF and SDC read-backs pass. The Liberty model read-back fails at every corner on `samp_ready`
-  alone, where the model is 2.3 ps (SS), 1.9 ps (TT) and 1.6 ps (FF) earlier than the flat timing,
-  against 1.0 ps or 0.5%. The port's buffer also drives a gate inside the block, which the
-  comparison's 5 fF load leaves out. The placement stage now moves that reader to the buffer's
-  input; only the placement stage has run with that change.
+- Slew (above). On R8's placed database the scan stage's enable leaves, grouped in chain order
+  before placement, had loads up to 307 um from their middle. The placement stage now regroups them by location
+  (farthest load 55.6 um from its leaf's middle on R8's database, setup unchanged), and the ECO
+  sizes drivers 40 ps under the limit instead of 10 ps. Neither change has been through a detailed
+  route and a sign-off run yet.
+- The ECO's detailed route in R8 took two starts (one DRT-1231 restart) and 2 hours 27 minutes
+  for the ECO in all, and left two V4 cut spacing markers that sign-off's routing and drc checks
+  do not count. Ripping up the nets that such markers name and routing once more has not been
+  tried to its end.
+- Hand-off views: `make handoff` in R8's clone took 3,102 s beside the sign-off run, wrote every
+  view and passed every read-back. The Liberty model agrees with the flat timing within 1.1 ps at
+  every corner, `samp_ready` included, which R6 missed before the placement stage moved that
+  port's internal reader to the buffer's input.
 - The supply grid leaves 0.45% of the supply under the 3% limit, at a 64x64 coefficient RAM.
 - About 152 duplicate flops remain in the RTL (lane start pipelines, equal twiddle bits, a few
   sign copies); synthesis keeps them.
 - Three mutants survive, each explained in *Verification*, section Coverage and mutants.
 - The RTL is frozen at commit 4ad0f5d (specification, section RTL freeze). The changes since then
   carry their reason in the run record *Closure of run R3's misses*.
-- CI time: the first CI run that stops after global placement (the landing of commit 7285c09) took
-  1,531 s, against an aim of 20 minutes. The test command now runs the bench checks beside the flow
-  and the two checks on the placed database side by side. On a clean clone of that change,
-  `make ci THREADS=3 SIGNOFF_THREADS=3` took 1,357 s beside the release run, which held 12 of the
-  15 cores. Its long parts were global placement (about 14.5 minutes), the early sign-off check
-  (478 s) and the mutants (757 s). The time of CI itself on a free machine has not been measured yet.
+- CI time: the CI run of the latest landing took 1,219 s, 19 s over the 20-minute aim. Its long
+  parts are global placement (about 14.5 minutes in a run of `make ci THREADS=3` beside a release
+  run), the early sign-off check (478 s there) and the mutants (757 s there), which run side by side.
 
 ## Using the repository
 
@@ -128,5 +120,5 @@ signed off.
 - `doc/integration.rst`: what chip integration needs, and the hand-off views
 - `doc/design_review.rst`: review findings and the test or run that covers each
 - `doc/verification.rst`: the bench and its runs
-- `runs/`: the run table and run records, and `runs/signoff.csv`, the figures of release run R6 as
+- `runs/`: the run table and run records, and `runs/signoff.csv`, the figures of release run R8 as
   `signoff run --record` wrote them (`make signoff SIGNOFF_FLAGS=--record`)
