@@ -3,12 +3,13 @@ Integration notes
 
 The slice is hardened flat as ``iqpc_slice`` and placed 24 times per polarization, 48 times on
 the die. These notes give what the chip needs to place, supply, clock, connect and test the
-slices. Every figure comes from run R6, the release run (run record *Closure of run R3's misses*,
-section Release run R6). The outline, the pins, the M7 supply straps and the scan chains are taken
-from its placed database, and the flow moves no pin or strap after placement. The other figures
-come from its sign-off report, from the project's clock and scan checks on its final database and
-from the hand-off build made in its clone. Only the bad-input tests of the read-backs are older
-(R3). A figure that rests on the SRAMs' typical-only views is marked as an estimate. R6 is not
+slices. The figures come from run R8, the release run (run record *Closure of run R3's misses*,
+section Release run R8). The outline, the pins and the M7 supply straps are taken from its
+hand-off abstract, which matches its floorplan, and the flow moves no pin or strap after
+placement. The other figures come from its sign-off report, from the project's clock and scan
+checks on its final database and from the hand-off build made in its clone. Only the bad-input
+tests of the read-backs (R3) and the few figures marked R6, which R8's reports do not give, are
+older. A figure that rests on the SRAMs' typical-only views is marked as an estimate. R8 is not
 signed off, and its misses are listed at the end. Times are in ps and capacitances in fF, as in
 the kit's libraries and in the constraints.
 
@@ -56,7 +57,7 @@ that folder is committed.
 
 Fill, decap and tap cells have no signal pin and are left out of both netlists, as in the
 netlists that the sign-off writes from the layout. The kit has one set of extraction rules, so the
-three SPEF files hold one extraction, made in a session that never writes the database back. R6's
+three SPEF files hold one extraction, made in a session that never writes the database back. R8's
 is identical to the sign-off's own apart from its date line.
 
 Each constraints file stands alone and sources no other file, so it reads without the project's
@@ -69,7 +70,7 @@ Outline and pins
 ----------------
 
 The die is 174.204 x 225.180 um and the core 169.884 x 220.860 um, 2.16 um inside the die on
-every side (R6). The outline is fixed in the floorplan and no longer follows the cell area.
+every side (R8). The outline is fixed in the floorplan and no longer follows the cell area.
 Pins are 0.4 um long, sit on the die edge and lie on the routing tracks of their layer. The routed
 design uses M1 to M7, and the abstract obstructs all of them over the whole outline, the
 pass-through corridor included, so the chip routes over the slice on M8 and M9 only.
@@ -81,7 +82,7 @@ pass-through corridor included, so the chip routes over the slice on M8 and M9 o
    * - Edge
      - Layer
      - Pins, in order from south to north or from west to east
-     - Centres of the pins (R6, um)
+     - Centres of the pins (R8, um)
    * - west
      - M4
      - ``samp_ready``, ``samp_valid``, ``samp_data[0]`` to ``[19]``, ``dsp_clk``,
@@ -126,7 +127,7 @@ M7 strap.
 Supplies
 --------
 
-The supply pins are the block's M7 straps, 14 for ``VDD`` and 14 for ``VSS`` (R6). Each is
+The supply pins are the block's M7 straps, 14 for ``VDD`` and 14 for ``VSS`` (R8). Each is
 0.544 um wide and runs from y 2.151 to 223.029 um. They stand in pairs, each ``VSS`` strap
 1.056 um west of its ``VDD`` strap, at a pitch of 10.8 um in a west group of seven pairs (x 2.9
 to 69.3 um) and an east group of seven (x 102.8 to 169.2 um), with the corridor between them. The
@@ -140,13 +141,13 @@ the chip grid. The sign-off measures the block's own share with the M7 pins as i
 0.7 V. What the block takes is no longer available to the chip grid down to the M7 pins.
 
 =======  ==========  ===========================  =============================
-Rail     Limit       Block's own drop (R6)        Left to the chip grid (R6)
+Rail     Limit       Block's own drop (R8)        Left to the chip grid (R8)
 =======  ==========  ===========================  =============================
 VDD      3% (21 mV)  2.50% (17.5 mV)              0.50% (3.5 mV)
 VSS      3% (21 mV)  2.55% (17.9 mV)              0.45% (3.1 mV)
 =======  ==========  ===========================  =============================
 
-R6's worst drop on ``VDD`` is at the bin buffer macro ``u_bin_buffer.u_x_high`` and on ``VSS`` at
+R8's worst drop on ``VDD`` is at the bin buffer macro ``u_bin_buffer.u_x_high`` and on ``VSS`` at
 the coefficient macro ``u_coefficient_store.u_c_low``, at x = 62.986 um and y = 62.016 and
 95.472 um. The figures are estimates. The sign-off charges each SRAM the power of its typical-only
 view with the workload's activity (5.5 mW for every macro but the capture memory at 5.0 mW and
@@ -156,7 +157,7 @@ and 1 mW for each 32x46.
 Power
 -----
 
-The slice takes 155.1 mW at TT (R6, sign-off power with the activity of the sustained workload
+The slice takes 155.1 mW at TT (R8, sign-off power with the activity of the sustained workload
 run). The figure is an estimate, because 87.8 mW of it is the SRAMs' power, charged as in
 Supplies. Sequential cells take 26.3 mW, combinational cells 27.5 mW and the clock network
 13.4 mW. Leakage is 1.8 mW of the total.
@@ -181,7 +182,7 @@ scan_clk   south, M5, x 15.756         10000   OCC program chain, every domain i
 =========  ==========================  ======  ==========================================
 
 The table below gives the clock arrival at the register clock pins, by corner, for balancing at
-the chip. The rows marked hand-off come from the arrival report of R6's hand-off build, on the
+the chip. The rows marked hand-off come from the arrival report of R8's hand-off build, on the
 extracted parasitics of the final database, and are the latencies that the timing models hold.
 The mean counts every register, as the port budgets do, and the leaves leave out the OCC's own
 control flops, which run on the raw clock. The rows marked clock-check are ``make clock-check`` on
@@ -192,54 +193,54 @@ difference has not been traced.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (R6)
+   * - Figure (R8)
      - SS
      - TT
      - FF
    * - dsp_clk mean arrival, hand-off
-     - 241.4
-     - 193.3
-     - 169.2
+     - 241.5
+     - 193.5
+     - 169.3
    * - dsp_clk leaves, earliest to latest, hand-off
-     - 225.0 to 266.6
-     - 178.4 to 218.8
-     - 154.7 to 195.6
+     - 225.5 to 266.3
+     - 178.9 to 218.5
+     - 155.1 to 195.3
    * - dsp_clk skew, hand-off
-     - 41.6
-     - 40.4
-     - 40.9
+     - 40.8
+     - 39.6
+     - 40.2
    * - mon_clk mean arrival, hand-off
-     - 165.8
+     - 165.9
      - 121.4
-     - 96.3
+     - 96.4
    * - mon_clk leaves, earliest to latest, hand-off
-     - 164.5 to 185.5
-     - 119.4 to 135.9
-     - 93.8 to 108.1
+     - 164.5 to 185.1
+     - 119.4 to 135.5
+     - 93.7 to 107.7
    * - ring_clk mean arrival and leaves, hand-off
-     - 156.2, 153.2 to 159.7
-     - 113.6, 110.6 to 116.8
-     - 89.6, 86.5 to 92.6
+     - 155.9, 152.8 to 159.3
+     - 113.3, 110.2 to 116.6
+     - 89.4, 86.2 to 92.4
    * - scan_clk in shift, mean arrival and leaves, hand-off
-     - 362.6, 59.7 to 442.6
-     - 283.3, 42.3 to 328.4
-     - 239.9, 32.4 to 264.9
+     - 362.1, 59.6 to 442.0
+     - 282.9, 42.3 to 327.9
+     - 239.4, 32.4 to 264.0
    * - dsp_clk insertion, min, mean and max, clock-check
-     - 243.6, 262.0, 289.6
-     - 192.6, 209.3, 237.4
-     - 166.6, 182.9, 211.9
+     - 244.2, 262.1, 289.3
+     - 193.1, 209.5, 237.0
+     - 167.1, 183.0, 211.5
    * - dsp_clk skew, clock-check
-     - 46.1
-     - 44.8
      - 45.2
+     - 43.9
+     - 44.4
    * - mon_clk insertion max and skew, clock-check
-     - 202.4, 23.7
-     - 148.3, 18.8
-     - 117.9, 16.4
+     - 202.3, 23.6
+     - 148.2, 18.7
+     - 117.7, 16.3
 
-The specification limits insertion to 350 ps and skew to 80 ps in each fast domain. R6 meets both
-at every corner, with 289.6 ps of dsp_clk insertion and 46.1 ps of skew at SS as the worst. Clock
-pin slew is at most 44.9 ps at TT in the sign-off, against its limit of 60 ps.
+The specification limits insertion to 350 ps and skew to 80 ps in each fast domain. R8 meets both
+at every corner, with 289.3 ps of dsp_clk insertion and 45.2 ps of skew at SS as the worst. Clock
+pin slew is at most 47.4 ps at TT in the sign-off, against its limit of 60 ps.
 
 Port budgets
 ------------
@@ -249,8 +250,8 @@ A 550 ps output budget on ``dac_data`` means that the data is valid at the pin 4
 mean arrival. Seen from the clock pin, every budget moves by the mean arrival of its clock at that
 corner (table above). Timing of a port path at the chip must therefore include the slice's clock
 latency, which the timing models and the netlist with its SPEF both carry. The registers on port
-paths are balanced to the mean. In R6 the sign-off finds them at most 13.2 ps from it for dsp_clk
-(12.7 ps at SS) and 19.7 ps for mon_clk.
+paths are balanced to the mean. In R8 the sign-off finds them at most 12.3 ps from it for dsp_clk
+(12.0 ps at SS) and 19.3 ps for mon_clk.
 
 .. list-table::
    :header-rows: 1
@@ -296,20 +297,20 @@ pins and ``slice_id`` have no budget. Each is bounded by one period of its domai
 
 The constraints files express the mean as a reference register. Every port delay is set with
 ``-reference_pin`` on the register whose arrival is nearest the mean at SS, TT and FF together,
-as the sign-off's helper picks it. In func mode these are, for R6:
+as the sign-off's helper picks it. In func mode these are, for R8:
 
-=========  ==============================================================  ====================
-Clock      Reference register                                              Arrival off the
-                                                                           mean (SS, TT, FF)
-=========  ==============================================================  ====================
-dsp_clk    ``u_fft_forward.bin_high[9]$_DFF_P_``                           -0.1, -0.1, +0.1
-mon_clk    ``u_capture_control.capture_write_data[26]$_DFF_P_``            +0.7, -0.1, -0.7
-ring_clk   ``u_ring_node.line_data[0][17]$_DFF_P_``                        0.0, 0.0, 0.0
-scan_clk   ``u_occ_program.program_bits[1]$_DFFE_PP_``                     +22.9, +17.5, +14.2
-=========  ==============================================================  ====================
+=========  =================================================================  ====================
+Clock      Reference register                                                 Arrival off the
+                                                                              mean (SS, TT, FF)
+=========  =================================================================  ====================
+dsp_clk    ``u_capture_control.u_done_synchronizer.toggle_previous$_DFF_P_``  -0.1, 0.0, +0.1
+mon_clk    ``u_capture_control.capture_write_data[26]$_DFF_P_``               +0.7, -0.1, -0.8
+ring_clk   ``u_ring_node.line_data[1][22]$_DFF_P_``                           0.0, 0.0, 0.0
+scan_clk   ``u_occ_program.program_bits[1]$_DFFE_PP_``                        +22.7, +17.3, +14.0
+=========  =================================================================  ====================
 
-scan_clk clocks only the four OCC program flops in func mode, and their arrivals spread from 59.7
-to 151.3 ps at SS, so no register lies near their mean. The shift and capture files name their
+scan_clk clocks only the four OCC program flops in func mode, and their arrivals spread from 59.6
+to 150.4 ps at SS, so no register lies near their mean. The shift and capture files name their
 own reference registers.
 
 Timing models
@@ -325,15 +326,15 @@ propagate its clocks into the slices. The chip should know how the models were m
 - No on-chip variation derate. The chip applies its own derates to the model like any other cell.
 - Output pins have 0 capacitance. ``write_timing_model`` gives each output pin the capacitance of
   the block's own port net, which its delay tables already hold, so a reader would count that net
-  twice. The hand-off script sets it to 0. What the net would add was not measured on R6.
+  twice. The hand-off script sets it to 0. What the net would add was not measured on R8.
 - ``VDD`` and ``VSS`` are power and ground pins at the corner's voltage. ``write_timing_model``
   writes them as plain inputs, and the hand-off script changes them.
 - Each output arc holds the latest arrival of each edge as one table over the output load, so the
   model's earliest arrival at an output lies close to its latest. Hold at the chip's capture
-  registers is therefore optimistic on the models, by up to 54.0 ps at SS, 38.9 ps at TT and
-  29.2 ps at FF on ``samp_ready`` and up to 25.1 ps at SS on the other outputs (R6, earliest
-  arrival on the model against flat timing under the read-back's conditions). Hold on these
-  paths should be signed off with the netlist and its SPEF.
+  registers is therefore optimistic on the models, by 64.6 ps at SS, 45.2 ps at TT and 34.8 ps
+  at FF on ``samp_ready`` and by 16.6 to 22.4 ps at SS on the five other ports that the
+  read-back reports (R8, earliest arrival on the model against flat timing under the read-back's
+  conditions). Hold on these paths should be signed off with the netlist and its SPEF.
 - Input setup and hold constraints are single values, with no index on the input slew.
 
 The read-back compares the latest arrival at each of the 323 timed output ports on the model with
@@ -346,35 +347,35 @@ each interface after the clock pin's edge, flat and on the model.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Output ports (R6)
+   * - Output ports (R8)
      - SS
      - TT
      - FF
    * - ``dac_valid``, ``dac_data``
-     - 381.1, 381.2
-     - 286.5, 286.5
-     - 236.7, 236.7
+     - 379.4, 379.4
+     - 285.5, 285.5
+     - 236.5, 236.5
    * - ``samp_ready``
-     - 426.6, 424.2
-     - 318.3, 316.5
-     - 259.1, 257.6
+     - 442.8, 442.8
+     - 329.7, 329.7
+     - 267.8, 267.8
    * - ``rx_out``
-     - 462.7, 462.7
-     - 341.9, 342.0
-     - 276.1, 276.1
+     - 462.5, 462.6
+     - 342.2, 342.2
+     - 276.6, 276.6
    * - ``ring_out_valid``, ``ring_out_data``
-     - 297.3, 297.3
-     - 209.9, 209.9
-     - 159.3, 159.3
+     - 294.7, 294.7
+     - 208.0, 208.0
+     - 158.0, 158.0
    * - Largest difference over all ports
-     - 2.3
-     - 1.9
-     - 1.6
+     - 1.1
+     - 1.0
+     - 1.0
 
-In R6 ``samp_ready`` is outside the tolerance at every corner, where it allows 2.1, 1.6 and 1.3 ps.
-Its arrival on the model is the earlier one, so the model is optimistic for setup at the chip by
-the difference (see Open items). Every other port is within its tolerance, the largest difference
-being 1.05 ps (``dac_data[30]`` at SS).
+In R8 every port is within its tolerance at every corner, and ``samp_ready`` differs by 0.0 ps.
+R6's models missed the tolerance on ``samp_ready`` alone, by 2.3 ps at SS, with the model
+earlier than flat timing and therefore optimistic for setup. The cause was an internal reader on
+the port net, which the placement stage now moves (see Read-back checks).
 
 No port path of the models passes through an SRAM (each model session traces the cones), so the
 models do not rest on the SRAMs' typical-only views. The SRAM clock pins are leaves of the tree,
@@ -394,7 +395,7 @@ Reset           Clock      After release
 ==============  =========  ==============================================================
 ``dsp_rst_n``   dsp_clk    The coefficient store writes its identity values to every word.
                            ``samp_ready`` rises after the fill, 68 dsp_clk cycles after the
-                           release in the netlist reset check of R6. Ring requests are
+                           release in the netlist reset check of R8. Ring requests are
                            answered ``NOT_READY`` until then.
 ``mon_rst_n``   mon_clk    Capture control is idle. A running update is aborted with
                            ``STATUS.CAPTURE_ABORTED``.
@@ -421,12 +422,12 @@ cycles (3.84 us) for the 24 slices of one polarization and 768 cycles for all 48
 Every slice on one ring needs its own value. The strap is read on ring_clk and must not change
 after power-up. Its paths are bounded by one ring period and have no hold check.
 
-Between two slices the ring is a register-to-register path on ring_clk. In R6 at SS an output
-arrives at most 297.3 ps after the clock pin's edge, and an input needs at most 624.2 ps of setup
-and at most -16.0 ps of hold against that edge (flat timing and the SS model). Nearly all of the
+Between two slices the ring is a register-to-register path on ring_clk. In R8 at SS an output
+arrives at most 294.7 ps after the clock pin's edge, and an input needs at most 624.1 ps of setup
+and at most -14.9 ps of hold against that edge (flat timing and the SS model). Nearly all of the
 10 ns period is therefore left to the wire and the skew between neighbours. The earliest output
-arrival is 250.1 ps at SS and 137.6 ps at FF (flat timing without derates, see Timing models),
-against a hold need of at most 8.0 ps at FF (FF model).
+arrival is 249.2 ps at SS and 137.4 ps at FF (flat timing without derates, see Timing models),
+against a hold need of at most 8.4 ps at FF (FF model).
 
 The ring word, the registers and the outcome of requests that meet are in *Ring map*.
 
@@ -440,12 +441,13 @@ equals ``rx_in`` of two cycles earlier in every state, a dsp_clk reset included.
 budget of 500 ps against the mean dsp_clk arrival. A column of k slices adds 2k cycles to the
 receiver's latency.
 
-In R6 both ends meet their budgets in func and capture. At SS the worst ``rx_in`` bit has 37.6 ps
-of setup slack into the north stage and the worst ``rx_out`` bit 235.3 ps against its output
-budget (sign-off timing with derates). The latest arrival at the ``rx_out`` bits ranges from
-349.5 to 462.7 ps after the clock pin's edge at SS (flat timing without derates), so the bits are
-not aligned with each other. Slew at the stages' scan enable pins and at the data pins of the south
-stage is still over its limit (see Open items).
+In R8 both ends meet their budgets in func and capture, as every path of the sign-off does. The
+ends' own slacks at SS were last given for R6, with 37.6 ps of setup slack for the worst
+``rx_in`` bit into the north stage and 235.3 ps for the worst ``rx_out`` bit against its output
+budget (sign-off timing with derates). In R8 the latest arrival at the ``rx_out`` bits ranges from
+349.7 to 462.5 ps after the clock pin's edge at SS (flat timing without derates), so the bits are
+not aligned with each other. Slew at scan enable pins of the south stage and at one of its data
+pins is still over its limit (see Open items).
 
 Test
 ----
@@ -466,10 +468,10 @@ Chain  Clock     Length     Note
 10     scan_clk  4          OCC pulse counts, see *OCC programming note*
 =====  ========  =========  ====================================================
 
-The lengths are R6's, from the stitcher's report and from a trace of each chain from
-``scan_in`` to ``scan_out`` in the placed database, which agree. Chain 10 is a shift register in
-the RTL and is not stitched. The eight dsp_clk chains differ by one flop. The scan flops have only
-an inverted output, so a chain inverts from ``scan_in`` to ``scan_out`` when it holds an odd
+The lengths are R8's, from the stitcher's report and from a trace of each chain from ``scan_in``
+to ``scan_out`` in the netlist of its final database, which agree. Chain 10 is a shift register
+in the RTL and is not stitched. The eight dsp_clk chains differ by one flop. The scan flops have
+only an inverted output, so a chain inverts from ``scan_in`` to ``scan_out`` when it holds an odd
 number of inversions in all.
 
 The modes are func, shift and capture. In shift every domain runs on scan_clk, and loading a
@@ -481,7 +483,7 @@ OCC control logic runs on them.
 
 ``make dft-check`` simulates the routed netlist: scan shift through every chain, OCC pulses per
 capture and none in shift, and no unknown control output after reset. ``make handoff`` repeats
-the scan shift on the hand-off netlist. Both pass on R6, with no mismatch in 2,299 shift cycles
+the scan shift on the hand-off netlist. Both pass on R8, with no mismatch in 2,299 shift cycles
 through the eleven chains and the programmed pulses in each of 8 captures. The sign-off's own
 simulation passes all 11 tests on both the synthesized and the final netlist, the OCC test
 included.
@@ -495,7 +497,7 @@ and nothing else that can be used.
 
 - Timing at SS and FF uses the typical view with a 10% derate instead of 5%, so every path into or
   out of a macro is an estimate at those corners. No port path passes a macro.
-- Their power in the R6 figures comes from the typical view and is an estimate, and so is the
+- Their power in the R8 figures comes from the typical view and is an estimate, and so is the
   static drop that rests on it.
 - They have no layout. The GDS holds them as empty cells, so DRC and LVS did not see their inside.
   The chip must merge the macros' layout once it exists.
@@ -506,12 +508,8 @@ and nothing else that can be used.
 Read-back checks
 ----------------
 
-R6's views were built and read back in R6's own clone. The first ``make handoff``, at commit
-2e8d1c1, stopped after 38 minutes at the capture constraints, because the flattening check matched
-the word "source" inside a register name. Commit f467c81 counts only a ``source`` command, and
-``make handoff`` was run again in the same clone. That run stopped when the SS model failed its
-read-back, and a third run with ``make -k handoff`` ran the remaining read-backs. The scan shift
-read-back ran in the first run, on the netlist that the later runs kept. Each read-back gave:
+R8's views were built and read back in R8's own clone, by one ``make handoff THREADS=3`` that ran
+beside the sign-off run and took 3,102 s. Each read-back gave:
 
 .. list-table::
    :header-rows: 1
@@ -519,10 +517,10 @@ read-back ran in the first run, on the netlist that the later runs kept. Each re
 
    * - Check
      - Result
-     - Figures (R6)
+     - Figures (R8)
    * - GDS
      - pass
-     - Top cell ``iqpc_slice``, 174.204 x 225.180 um, 288,627 components of 136 masters placed
+     - Top cell ``iqpc_slice``, 174.204 x 225.180 um, 288,637 components of 137 masters placed
        as in the DEF, the three SRAM masters as empty cells
    * - LEF
      - pass
@@ -533,13 +531,12 @@ read-back ran in the first run, on the netlist that the later runs kept. Each re
      - 755 pins at each of SS, TT and FF match the database terminals, with ``VDD`` and ``VSS``
        as supply pins
    * - Liberty timing
-     - fail
-     - 1 of 323 ports outside the tolerance at each corner, ``samp_ready``: model 424.2 ps
-       against flat 426.6 ps at SS (2.3 ps), 316.5 against 318.3 ps at TT (1.9 ps) and 257.6
-       against 259.1 ps at FF (1.6 ps)
+     - pass
+     - 323 ports within the tolerance at each corner, the largest difference 1.1 ps at SS and
+       1.0 ps at TT and FF, ``samp_ready`` at 442.8 ps on both at SS
    * - SPEF
      - pass
-     - 133,697 nets at each of SS, TT and FF, 89 drivers without parasitics and none of them
+     - 133,708 nets at each of SS, TT and FF, 89 drivers without parasitics and none of them
        with a load, none partially annotated
    * - SDC
      - pass
@@ -549,19 +546,21 @@ read-back ran in the first run, on the netlist that the later runs kept. Each re
      - 11 chains, 2,299 shift cycles, no mismatch
    * - Netlist, LVS
      - pass
-     - 132,546 instances found in the database, 265,092 supply pins checked, 757 ports
+     - 132,557 instances found in the database, 265,114 supply pins checked, 757 ports
 
-``make -k handoff`` therefore ended with the target not made. In R6's netlist the port buffer
-of ``samp_ready`` also drives a gate inside the block (the input handshake reads its own ready),
-so the port net carries an internal pin and its wire that the comparison's 5 fF load leaves out.
-That is the likely cause of the ``samp_ready`` difference. The placement stage now moves such
-readers to the buffer's input, which no release run has confirmed yet.
+``make handoff`` therefore ended with every view written and read back. R6's models had missed
+the tolerance on ``samp_ready`` at every corner (2.3 ps at SS, 1.9 ps at TT and 1.6 ps at FF).
+In R6's netlist the port buffer of ``samp_ready`` also drove a gate inside the block (the input
+handshake reads its own ready), so the port net carried an internal pin and its wire that the
+comparison's 5 fF load leaves out. The placement stage now moves such a reader to the buffer's
+input. In R8 it moved the one on ``samp_ready``, and the model and flat timing agree on that port
+at every corner.
 
 Each read-back was also seen to fail once on a bad input. The bad inputs were made by hand from
 R3's views and given to the same command as the make rule, with the file named in ``LEF_FILE``,
 ``LIBERTY_FILES``, ``LIBERTY_FILE``, ``SPEF_FILE``, ``SDC_FILE`` or ``NETLIST_FILE``, or as the
 argument of the GDS and scan shift scripts. The results below are therefore R3's, and these tests
-were not repeated on R6's views.
+were not repeated on R8's views.
 
 .. list-table::
    :header-rows: 1
@@ -601,28 +600,21 @@ were not repeated on R6's views.
      - One instance's ``VDD`` pin left open
      - ``FAIL supply pin _099224_/VDD is not on VDD``
 
-The SPEF check accepts a driver without parasitics only when it drives nothing. In R6 these are 89
-drivers. The check reports only their count, so which pins they are was not traced on R6.
+The SPEF check accepts a driver without parasitics only when it drives nothing. In R8 these are 89
+drivers. The check reports only their count, so which pins they are was not traced on R8.
 
 Open items
 ----------
 
-R6 ended in SIGNOFF FAIL with 24 checks passed. These items stay open:
+R8 ended in SIGNOFF FAIL with 26 checks passed and only the electrical check failed. Slack is met
+in every mode and corner, shift hold included (+12.2 ps at SS), and the timing models pass their
+read-back. One item stays open:
 
-- Hold in shift misses at SS on 3 of 35,511 endpoints, by up to 3.7 ps. They are ring node flops
-  (``u_ring_node.result_error`` and two result data flops) that take the ring port's response. Func
-  and capture meet setup and hold at every corner.
-- Slew at SS exceeds the 320 ps limit on 52 pins, by up to 33.9 ps (353.9 ps at
-  ``u_rx_passthrough.south_stage[226]``), and on 10 pins at TT and FF, up to 331.0 ps. At SS these
-  are the scan enable pins of 29 pass-through flops and of 17 flops in the correction and the
-  update engine, the data pins of 3 south-stage flops at the end of the wire from the north stage,
-  and the scan inputs of 3 south-stage flops.
-- The sign-off's clocks check failed only because the pending list still held a row for a miss
-  that R6 no longer has. Every item of the check passed.
-- The timing models miss the read-back tolerance on ``samp_ready`` at every corner (2.3 ps at SS),
-  most likely because the port net also feeds a gate inside the block (Read-back checks). Until a
-  release run confirms the fix, ``samp_ready`` should be timed at the chip with the netlist and
-  its SPEF.
+- Slew exceeds the 320 ps limit on 15 pins at SS, by up to 65.5 ps (385.5 ps at the scan enable
+  pin of ``u_rx_passthrough.south_stage[78]``), and on 14 pins at TT and FF, up to 372.6 ps.
+  Twelve of the pins at SS are scan enable pins of south pass-through flops, two are scan enable
+  pins in ``u_correction.u_image_low`` and one is a data pin of the south stage at the end of the
+  wire from the north stage.
 
-The ECO has since been changed for the hold and slew misses, and no release run has been made
-with that change (run record *Closure of run R3's misses*, section Release run R6).
+The placement stage and the ECO have since been changed for these pins, and no release run has
+been made with that change (run record *Closure of run R3's misses*, section Release run R8).
