@@ -296,8 +296,8 @@ pins and ``slice_id`` have no budget. Each is bounded by one period of its domai
 ``set_max_delay -ignore_clock_latency``, the strap by one ring period.
 
 The constraints files express the mean as a reference register. Every port delay is set with
-``-reference_pin`` on the register whose arrival is nearest the mean at SS, TT and FF together,
-as the sign-off's helper picks it. In func mode these are, for R8:
+``-reference_pin`` on the register whose arrival is nearest the mean at SS, TT and FF together.
+In func mode these are, for R8:
 
 =========  =================================================================  ====================
 Clock      Reference register                                                 Arrival off the
@@ -312,6 +312,11 @@ scan_clk   ``u_occ_program.program_bits[1]$_DFFE_PP_``                        +2
 scan_clk clocks only the four OCC program flops in func mode, and their arrivals spread from 59.6
 to 150.4 ps at SS, so no register lies near their mean. The shift and capture files name their
 own reference registers.
+
+Sign-off picks its reference registers in its own way. In R8 its timing at SS names other
+registers for dsp_clk (``u_correction.index_delay[2][1]``) and mon_clk
+(``u_mon_reset.reset_later_stages``) than these files do. The port budgets that the two choices
+give have not been compared.
 
 Timing models
 -------------
