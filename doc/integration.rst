@@ -313,10 +313,12 @@ scan_clk clocks only the four OCC program flops in func mode, and their arrivals
 to 150.4 ps at SS, so no register lies near their mean. The shift and capture files name their
 own reference registers.
 
-Sign-off picks its reference registers in its own way. In R8 its timing at SS names other
-registers for dsp_clk (``u_correction.index_delay[2][1]``) and mon_clk
-(``u_mon_reset.reset_later_stages``) than these files do. The port budgets that the two choices
-give have not been compared.
+The project's own constraints get their reference from the sign-off command's
+``at_mean_arrival``, which picks the register nearest the mean at each corner separately. In R8 at
+SS it names other registers for dsp_clk (``u_correction.index_delay[2][1]``) and mon_clk
+(``u_mon_reset.reset_later_stages``) than the hand-off files, which must read without the
+project's build and name one register for all three corners. The budgets of the two choices
+have not been compared.
 
 Timing models
 -------------
