@@ -574,9 +574,11 @@ through 1,164, 94, 30 and 2 violations and kept two V4 cut spacing markers throu
 passes, one on ``scan_enable_leaf_374_net`` and one on ``net12995``, both inside the corridor. The
 ECO took 2 hours 27 minutes, most of it in the two route starts. Sign-off's routing and drc checks
 both passed on that layout (router violations 0 in the routing check's figures, no DRC marker
-beyond the stock blocks'), so the two router markers are not sign-off misses. A rip-up of the
-nets that such markers name, followed by one more route, was tried on a copy of ``eco.odb`` at 4
-threads and had not ended when this record was written. It is not part of the flow.
+beyond the stock blocks'), so the two router markers are not sign-off misses. A version of
+``flow/eco_route.tcl`` that rips up the nets named by such markers and routes once more was run on
+a copy of ``eco.odb`` (4 threads, beside the sign-off run). Its first detailed route over the
+routed design, before any rip-up, ended after one pass with no violation and about 80 minutes,
+so the rip-up itself never ran. That version is not part of the flow.
 
 ``signoff run`` (``--record``, 8 jobs) ran beside the project's checks and ended in SIGNOFF FAIL
 at 22:25: 26 checks passed, electrical failed, and lock, frozen, antenna, rebuilt, levels, faults
@@ -634,8 +636,10 @@ Two changes follow, run so far only through placement on R8's globally placed da
 - ``flow/eco.tcl`` sizes the driver of each net with a pin within 40 ps of the slew limit instead
   of 10 ps, to cover the 28 ps between the session's figure and sign-off's.
 
-``signoff run signoff/iqpc_slice.toml --release -j 10`` started on R8's result at 22:25 (see
-below for its end).
+``signoff run signoff/iqpc_slice.toml --release -j 10`` followed on the same result, from 22:25:07
+to 23:13:01, and ended in SIGNOFF FAIL: 27 checks passed, record among them (20 of 20 figures
+within 2% of the file that the recording run had just written), and electrical failed with the
+same 15 pins.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -166,7 +166,7 @@ without fill.
      - not reached
      - *Closure of run R3's misses*
    * - R8
-     - release run: routed, ECO, GDS, sign-off (SIGNOFF FAIL on electrical alone) and hand-off views (every read-back passed)
+     - release run: routed, ECO, GDS, sign-off and --release run (both SIGNOFF FAIL on electrical alone) and hand-off views (every read-back passed)
      - +9.7
      - 0.0
      - met in every mode and corner (FF +7.5, shift SS +12.2)

@@ -21,7 +21,9 @@ failed:
 - electrical: 15 pins exceed the 320 ps slew limit at SS by up to 65.5 ps, scan enable pins of
   south pass-through flops for the most part (listed in `signoff/pending`).
 
-`make handoff` in the same clone wrote every view and every read-back passed, the Liberty model
+`signoff run signoff/iqpc_slice.toml --release` on R8's result then ran for 48 minutes and also
+ended in SIGNOFF FAIL: 27 checks passed, the record check among them (20 of 20 figures within 2%
+of `runs/signoff.csv`), and electrical failed. `make handoff` in the same clone wrote every view and every read-back passed, the Liberty model
 read-back included. The flow has since been changed for the slew miss, and that change has run
 only through placement. The figures below name the run and commit that made them.
 
@@ -61,8 +63,8 @@ only through placement. The figures below name the run and commit that made them
   route and a sign-off run yet.
 - The ECO's detailed route in R8 took two starts (one DRT-1231 restart) and 2 hours 27 minutes
   for the ECO in all, and left two V4 cut spacing markers that sign-off's routing and drc checks
-  do not count. Ripping up the nets that such markers name and routing once more has not been
-  tried to its end.
+  do not count. One more detailed route on a copy of R8's ECO database cleared both in one pass
+  (about 80 minutes at 4 threads); the flow does not do that yet.
 - Hand-off views: `make handoff` in R8's clone took 3,102 s beside the sign-off run, wrote every
   view and passed every read-back. The Liberty model agrees with the flat timing within 1.1 ps at
   every corner, `samp_ready` included, which R6 missed before the placement stage moved that
