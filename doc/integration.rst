@@ -509,7 +509,7 @@ and nothing else that can be used.
 - They have no layout. The GDS holds them as empty cells, so DRC and LVS did not see their inside.
   The chip must merge the macros' layout once it exists.
 - The kit's simulation models are unusable (the regfile models have the wrong ports, and the
-  fakeram model ORs its writes), so ``tb/macros`` holds our own, with the pins of the LEF and
+  fakeram model ORs its writes), so ``tb/macros`` holds the project's own, with the pins of the LEF and
   Liberty views. Chip simulation should use them.
 
 Read-back checks

@@ -100,7 +100,7 @@ Throughput and size
 -------------------
 
 A block carries 96 new samples and takes 64 cycles through each transform at two points per cycle,
-so the slice sustains 1.5 samples per cycle. We build the transforms with POINTS = 2. One point per
+so the slice sustains 1.5 samples per cycle. The transforms are built with POINTS = 2. One point per
 cycle would halve the rate to 0.75 samples per cycle, which is below the 1.5 samples per cycle that
 the specification requires of the slice, so POINTS = 1 is not a candidate whatever its cell count.
 The cell count by unit of the first synthesis of the whole RTL is recorded in the run table.

@@ -318,7 +318,7 @@ Coverage and mutants
 ``signoff run signoff/iqpc_slice.toml --only coverage,mutants`` gave 99.6% of lines (1,752 of 1,759)
 and 97.9% of branches (878 of 897) over all runs. It caught 28 of 30 mutants over all modules
 (93.3%) and 19 of 20 in control logic (95.0%), with 3 others in control logic proved equivalent.
-Three survivors remain. We looked at each one in the RTL and in scratch runs, and none of them
+Three survivors remain. Each was read in the RTL and run in scratch runs, and none of them
 changes what a port shows after the resets of power-up.
 
 .. list-table::

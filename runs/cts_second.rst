@@ -11,8 +11,8 @@ wires estimated as M5, so they are estimates. The SRAMs have only a typical-corn
 Cause
 -----
 
-In C1 the dsp_clk tree had seven buffer levels below its root. We read the clock paths of our
-own first tree level by level at SS:
+In C1 the dsp_clk tree had seven buffer levels below its root. The clock paths of the
+project's first tree were read level by level at SS:
 
 =====================================  ==========  ===============
 Step                                   Delay (ps)  Arrival (ps)
@@ -84,7 +84,7 @@ The dsp_clk insertion still misses its target, by 76 ps at SS. The mean came dow
 maximum by 36 ps. The latest sinks are the engine's registers, which arrive about 37 ps after the
 main tree because their gate sits on the root net, the earliest net that does not load the trunk.
 With clock wires estimated on M5 to M7 (M6 across, M5 and M7 up) instead of M5 alone, a tree of
-this shape read 14 ps less at the mean. We kept the M5 estimate, so the figures compare with C1.
+this shape read 14 ps less at the mean. The M5 estimate was kept, so the figures compare with C1.
 
 One further run gave the clock gate a branch of its own from a second BUFx24 beside the OCC
 multiplexer and kept its 1x RVT cell as the missing level. At SS it read 363 / 378 / 407 ps with

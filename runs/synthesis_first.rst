@@ -1,7 +1,7 @@
 First synthesis of the whole RTL
 ================================
 
-We synthesized the complete RTL at full size with ``flow/synth.tcl`` (Yosys with ``read_slang``, ASAP7
+The complete RTL was synthesized at full size with ``flow/synth.tcl`` (Yosys with ``read_slang``, ASAP7
 SS libraries, LVT flops, LVT and RVT logic, ABC mapped for a 1000 ps delay target). The flat netlist
 had 136,599 cells, 18,825 flops and 21,400 um2 of cell area, against the plan's estimate of about
 53,000 placed instances and 7,800 um2. Synthesis took 88 s.

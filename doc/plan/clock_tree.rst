@@ -169,13 +169,13 @@ Open items
   its wire, and about a third of the delay below the trunk driver was wire. A tree of three levels
   below the root, with leaves of about 108 registers, gave the same mean (376.9 ps against
   374.6 ps), because its longer and heavier nets took back what the missing level saved.
-- The engine's registers set the maximum. We tried a branch of its own for the clock gate from a
+- The engine's registers set the maximum. One attempt gave it a branch of its own for the clock gate from a
   second ``BUFx24`` beside the OCC multiplexer, with the 1x RVT gate as the missing level. It read
   363, 378 and 407 ps with 44.4 ps of skew at SS. At FF the RVT gate is relatively faster, an
   engine register became the earliest sink and skew rose to 71.8 ps with hold at -41.9 ps, so it
   was not kept.
 - With clock wires estimated on M5 to M7 instead of M5 alone, a tree of this shape read 14 ps less
-  at the mean. We kept the M5 estimate, so the figures compare with run C1.
+  at the mean. The M5 estimate was kept, so the figures compare with run C1.
 - Hold at FF fails by 16.4 ps after this stage, on three endpoints from the ``samp_valid`` input
   into the overlap buffer (-16.4, -12.1 and -10.9 ps). Repair at FF left +8.8 ps there, and the
   setup repair at SS that followed took back 25 ps on the same cone. A hold margin of 25 ps at FF

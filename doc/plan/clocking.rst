@@ -169,7 +169,7 @@ result for that case. The capture memory sets it to 0, because its ports run on 
 Synthesis reads the RTL with assertions ignored.
 
 The kit ships no usable simulation model for these macros (the regfile models have the wrong
-ports and the fakeram model ORs writes into the array), so ``tb/macros`` holds our own, with the
+ports and the fakeram model ORs writes into the array), so ``tb/macros`` holds the project's own, with the
 pins of the macros' LEF and Liberty views.
 
 Constraints
@@ -221,7 +221,7 @@ names must be kept.
 Checks
 ------
 
-We checked the primitives with standalone Verilator benches, which are not part of the repository,
+The primitives were checked with standalone Verilator benches, which are not part of the repository,
 and the constraints with OpenSTA and with the sign-off command on the flat synthesized netlist
 (136,554 cells) and on its floorplan with scan flops in place.
 

@@ -2,7 +2,7 @@ Test checks on the netlist
 ==========================
 
 Three scripts simulate the scan-inserted netlist in Icarus Verilog with the kit's cell models and
-our own macro models. The scan shift check moves a pattern through all eleven chains, the OCC
+the project's own macro models. The scan shift check moves a pattern through all eleven chains, the OCC
 check counts the capture pulses at both clock controllers, and the reset check shows that no
 control output is unknown after reset when the simulation starts from an all-X state. Each script
 runs from the repository root with one command and exits non-zero on a failure.

@@ -41,7 +41,7 @@ most 724, and each width above holds 1024 times 2^s. Every node therefore runs a
 0.707 of its range, apart from the rounding of a few twiddle products. The same argument holds for
 the inverse, where a saturated 16-bit bin has magnitude at most 46341.
 
-We drove the model with full-scale corners, clipped full-scale tones and, for the inverse, spectra
+The model was driven with full-scale corners, clipped full-scale tones and, for the inverse, spectra
 turned towards a single output sample with every bin at the 16-bit limit, and recorded the largest
 component at each node (``python3 model/transforms.py``).
 
@@ -74,8 +74,8 @@ inverse within 36 (4.0 rms) in units of y, where one DAC step is 64.
 Transform noise
 ---------------
 
-We measured the signal to quantization noise ratio of the bit-exact data path against the same
-overlap-save computed in floating point with the same Q2.14 coefficients
+The signal to quantization noise ratio of the bit-exact data path against the same
+overlap-save computed in floating point with the same Q2.14 coefficients was measured
 (``python3 model/slice_model.py``). The input is 4608 samples of band-limited complex noise
 (-0.3 to 0.4 of the sample rate) rounded to 10 bits with its largest component at the stated peak.
 The loaded coefficients have a gain of up to 1.69, so their input is 1.5 times lower to keep the
@@ -94,7 +94,7 @@ loaded        120    -16.69    45.79      44.64           32.97          33.28
 The ideal 8-bit column rounds the floating-point output to 8 bits, which is the best any data path
 can deliver. The transform noise before the output rounding is 11 to 15 dB below the 8-bit
 quantization noise, so the output SQNR is within 0.31 dB of the ideal in every case. The forward
-transform and the inverse contribute about equally, as the bins column shows. We see no case for
+transform and the inverse contribute about equally, as the bins column shows. Nothing here makes a case for
 a wider word anywhere in the chain.
 
 With identity coefficients the ideal output x / 4 falls exactly halfway between two 8-bit values for
@@ -129,7 +129,7 @@ Closed loop
 -----------
 
 ``model/impairment.py`` models the DAC and the monitor receiver. The 8-bit DAC samples are
-interpolated by a 129-tap Kaiser-windowed sinc (error below -74 dB in the band we use). Q has a
+interpolated by a 129-tap Kaiser-windowed sinc (error below -74 dB in the band in use). Q has a
 gain of 0.9 and lags I by a skew, and both may lag by a common delay. The monitor capture samples
 this signal at the DAC rate, 128 samples from a chosen start, scaled by 256 and rounded to 16 bits.
 Its image of a tone matches the closed form of a gain and skew error within 0.01 dB in the
@@ -146,7 +146,7 @@ DAC output at 512 samples plus an offset, and calls the engine model's update fo
 After each update it measures the image rejection with one-sided test multitones on bins 1 to 48
 and on bins -48 to -1. That figure is the power on the test bins over the power on their mirror
 bins, for the worse of the two sides. The gain column is the Q to I amplitude ratio of the whole
-chain for a tone on bin 1. We require at least 30 dB of image rejection from update 12 on at STEP 1,
+chain for a tone on bin 1. The script requires at least 30 dB of image rejection from update 12 on at STEP 1,
 and the script exits with an error otherwise. In the gain-only cases it also requires tap 16 of A
 or B to move by at least 0.02, and taps 0 of A and B to stay below 0.004.
 
@@ -167,17 +167,17 @@ gain only, offset 1.5     39.98       33.37        0.9934    2         1.0415   
 
 Before the first update the image rejection is 14.8 dB with the skew and 25.3 dB for the gain
 alone. The least-squares 32-tap widely linear corrector in floating point cancels the skewed
-impairment over the training band to better than 120 dB at every bin, so the limit we see is the
+impairment over the training band to better than 120 dB at every bin, so the limit seen is the
 8-bit DAC noise in the capture and not the filter length. The worst bins are the band edges at
 ±48. The taps 0 stayed below 0.0031 in every case.
 
-We also ran 100 updates at STEP 1 (``--updates 100``) with the skew at offset 0, and without it.
+100 updates were also run at STEP 1 (``--updates 100``) with the skew at offset 0, and without it.
 From update 20 on the image rejection stayed at 36 dB or more, but the delay estimate walked by 88
 register steps (0.17 samples) with the skew and by 62 without it, and the taps next to the main tap
 grew with it (0.11 at tap 15 in the gain-only case). A run of many updates therefore moves the common delay of the slice slowly.
 
 The loop gain per update grows with the square of the reference level and halves with each STEP.
-At our reference level the skewed cases first reach 30 dB at update 4 with STEP 0, 7 or 8 with
+At the model's reference level the skewed cases first reach 30 dB at update 4 with STEP 0, 7 or 8 with
 STEP 1, 15 or 16 with STEP 2 and 31 or 32 with STEP 3. With STEP 4, the reset value, they reach
 only 25.8 to 25.9 dB after 40 updates. A training signal at this level therefore needs STEP 1 or 2
 written before the first update.

@@ -83,7 +83,7 @@ rotation and twiddle units therefore produce exactly that width.
 Latency
 -------
 
-We count latency from the cycle in which the first word of a block is presented with its first
+Latency counts from the cycle in which the first word of a block is presented with its first
 flag to the cycle in which the unit raises its own first flag. These are the entries for the
 latency table of the specification.
 
