@@ -162,6 +162,10 @@ close $channel
 # up to at least twice its drive, a few rounds at most. With a 10 ps margin, R8's sign-off read
 # 28 ps more than the session on the same pins (341 ps against 313 ps). This comes after repair, because the
 # resizer's own commands stop with EST-0104 once a cell has been replaced outside them.
+# Flops are sized here too, though placement and repair keep them at x1 (flow/stage.tcl). In R9's
+# func session every pin left over the margin hung on a net that an x1 flop drives over 74 to 113
+# um: a pass-through north stage flop down the corridor to its repeater (322.9 ps), a twiddle
+# multiplier operand and a clock controller's done flag. Clock gates keep their sizes.
 proc slew_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators -digits 4
@@ -177,8 +181,7 @@ proc slew_violators {} {
 
 proc stronger_master {master} {
   if {![regexp {^([A-Za-z0-9]+)x(\d+)(f?)_ASAP7_75t_([A-Z]+)$} [$master getName] -> function drive - vt]
-      || $vt == "SL" || [string match SDFH* $function] || [string match DFF* $function]
-      || [string match ICG* $function]} {
+      || $vt == "SL" || [string match ICG* $function]} {
     return NULL
   }
   set best NULL
