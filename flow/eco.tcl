@@ -250,20 +250,36 @@ close $channel
 
 # PLACEMENT
 # Cells of an unchanged footprint are locked, so that legalisation moves only new and resized
-# cells.
+# cells. A resized cell that placement had fixed in place (a pass-through stage flop) may move too,
+# since its larger footprint overlaps its neighbour in the stage's block (R9: north_stage[25] at
+# x2 over north_stage[39]). Each gets its fixed status back afterwards.
 set locked {}
+set released {}
 foreach instance [$block getInsts] {
   set name [$instance getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] == [footprint $instance]
-      && [$instance getPlacementStatus] == "PLACED"} {
+  if {![dict exists $before $name]} {
+    continue
+  }
+  set resized [expr {[lindex [dict get $before $name] 0] != [footprint $instance]}]
+  if {!$resized && [$instance getPlacementStatus] == "PLACED"} {
     $instance setPlacementStatus LOCKED
     lappend locked $instance
+  } elseif {$resized && [$instance getPlacementStatus] in {FIRM FIXED}} {
+    lappend released $instance [$instance getPlacementStatus]
+    $instance setPlacementStatus PLACED
   }
 }
 detailed_placement
 foreach instance $locked {
   $instance setPlacementStatus PLACED
 }
+foreach {instance status} $released {
+  $instance setPlacementStatus $status
+}
+set channel [open $report a]
+puts $channel [format "%s: %d resized cells released from their fixed place for legalisation%s" $mode \
+  [expr {[llength $released] / 2}] [join [lmap {instance status} $released {format " %s" [$instance getName]}] ,]]
+close $channel
 check_placement -verbose
 
 # WIRES
