@@ -80,7 +80,7 @@ only through placement. The figures below name the run and commit that made them
   run of `make ci THREADS=3` beside a release run) and the mutants (757 s there), which run side by
   side. Global placement alone took 12.7 minutes at 3 threads on R8's scan database, 10.8 of them
   in its one timing-driven repair, and 7.8 of those in the resizer's buffer removal and
-  rebuffering pass, which ran on one core. The Nesterov iterations took about one minute.
+  rebuffering pass. The Nesterov iterations took about one minute.
 
 ## Using the repository
 
