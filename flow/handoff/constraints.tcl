@@ -108,5 +108,27 @@ foreach clock [lsort [dict keys $references]] {
   }
   puts $channel $line
   puts $line
+  # The project's own constraints take the register nearest the mean at each corner alone, where
+  # this file names one register for all three. A port budget counts from its reference
+  # register's arrival, so the two choices' budgets differ by the two registers' arrivals.
+  set line [format "REFERENCE %s %s:" $mode $clock]
+  foreach corner $library_corners {
+    set mean [dict get $means $corner]
+    set nearest {}
+    set nearest_offset {}
+    dict for {pin corners} $pins {
+      set offset [expr {[dict get $corners $corner] - $mean}]
+      if {$nearest == {} || abs($offset) < abs($nearest_offset)} {
+        set nearest $pin
+        set nearest_offset $offset
+      }
+    }
+    set file_offset [expr {[dict get $reference $corner] - $mean}]
+    append line [format " %s nearest %s %+.1f, this file's %+.1f, budgets differ by %+.1f ps;" $corner \
+      [sta::get_full_name $nearest] [expr {1e12 * $nearest_offset}] [expr {1e12 * $file_offset}] \
+      [expr {1e12 * ($file_offset - $nearest_offset)}]]
+  }
+  puts $channel $line
+  puts $line
 }
 close $channel
