@@ -317,8 +317,12 @@ The project's own constraints get their reference from the sign-off command's
 ``at_mean_arrival``, which picks the register nearest the mean at each corner separately. In R8 at
 SS it names other registers for dsp_clk (``u_correction.index_delay[2][1]``) and mon_clk
 (``u_mon_reset.reset_later_stages``) than the hand-off files, which must read without the
-project's build and name one register for all three corners. The budgets of the two choices
-have not been compared.
+project's build and name one register for all three corners. The hand-off build reports, for
+each clock and corner, the register nearest the mean at that corner alone and how far the budgets
+counted from it differ from this file's (``REFERENCE`` lines in the arrival report). On R8's final
+database, rerun by ``flow/handoff/constraints.tcl`` in func mode, it names the same registers as
+sign-off, and the budgets differ by at most 0.9 ps (mon_clk at SS; dsp_clk 0.1 ps, ring_clk and
+scan_clk 0.0 ps).
 
 Timing models
 -------------
