@@ -4,16 +4,16 @@ iqpc_slice,bench_latency_cycles,333
 iqpc_slice,bench_samples_per_cycle,1.5
 iqpc_slice,bench_steady_end_ns,3121
 iqpc_slice,bench_steady_start_ns,369
-iqpc_slice,cell_area_um2,19113.1
+iqpc_slice,cell_area_um2,19106.3
 iqpc_slice,core_area_um2,37520.6
 iqpc_slice,die_area_um2,39227.3
 iqpc_slice,excepted_endpoints,750
 iqpc_slice,exceptions,36
-iqpc_slice,hold_slack_ns,0.007476
+iqpc_slice,hold_slack_ns,0.006775
 iqpc_slice,max_delays_ns,12.25
 iqpc_slice,period_ns,1
-iqpc_slice,power_mw,155.123
-iqpc_slice,setup_slack_ns,0.009745
+iqpc_slice,power_mw,155.089
+iqpc_slice,setup_slack_ns,0.005999
 iqpc_slice,synth_cells,112530
 iqpc_slice,timed_endpoints,107494
-iqpc_slice,wire_length_um,676867
+iqpc_slice,wire_length_um,667237
