@@ -174,3 +174,12 @@ without fill.
      - 0 beyond stock rules; 2 router markers left by the ECO route
      - 19,113
      - *Closure of run R3's misses*
+   * - R9
+     - release run: routed, ECO (started three times on one routed database, the last two at later commits of flow/eco.tcl), GDS, sign-off (SIGNOFF PASS) and hand-off views (every read-back passed)
+     - +6.0
+     - 0.0
+     - met in every mode and corner (FF +6.8, shift SS +10.8)
+     - 0
+     - 0 beyond stock rules; no router marker left by the ECO route
+     - 19,106
+     - *Closure of run R3's misses*
