@@ -8,67 +8,67 @@ beat to the DAC interface at 1.5 samples per cycle. A slow update engine adapts 
 from a captured monitor-receiver block, and firmware reaches it over a register ring. The block is
 built flat as `iqpc_slice` on ASAP7 at 1.0 GHz with 13 SRAM macros.
 
-![Routed layout of release run R8](runs/release_layout.png)
+![Routed layout of release run R9](runs/release_layout.png)
 
-**Status: not signed off.** Release 1.0 was run as R8: `make signoff` from a clean clone of commit
-72f5058, ECO included, in 4 hours 49 minutes to the GDS and 53 minutes more for sign-off (run
-record *Closure of run R3's misses*, section Release run R8). Setup and hold are met in every mode
-and at every corner. The layout passes routing, DRC beyond the stock rules, LVS, equivalence, the
-RTL comparison, the final-netlist simulation, IR drop, the clock checks and the project's clock,
-congestion, corridor and scan checks. Sign-off ended in SIGNOFF FAIL with 26 checks passed and one
-failed:
+**Status: SIGNOFF PASS in release run R9, at commit 12f668f.** `make signoff` ran from a clean
+clone of commit d7011de, ECO included, and ended in SIGNOFF PASS with all 27 applicable checks
+passed and `make clock-check`, `congestion-check`, `corridor-check` and `dft-check` passing (run
+record *Closure of run R3's misses*, section Release run R9). Setup and hold are met in every mode
+and at every corner, every pin meets the slew limit, and the layout passes routing, DRC beyond the
+stock rules, LVS, equivalence, the RTL comparison, the final-netlist simulation and IR drop.
+`make handoff` in the same clone wrote every view and every read-back passed.
 
-- electrical: 15 pins exceed the 320 ps slew limit at SS by up to 65.5 ps, scan enable pins of
-  south pass-through flops for the most part (listed in `signoff/pending`).
-
-`signoff run signoff/iqpc_slice.toml --release` on R8's result then ran for 48 minutes and also
-ended in SIGNOFF FAIL: 27 checks passed, the record check among them (20 of 20 figures within 2%
-of `runs/signoff.csv`), and electrical failed. `make handoff` in the same clone wrote every view and every read-back passed, the Liberty model
-read-back included. The flow has since been changed for the slew miss, and that change has run
-only through placement. The figures below name the run and commit that made them.
+R9 is not one run of one commit: its ECO stopped on slew and then on legalisation and was
+started again twice on the same routed database, the second time at commit 7e16780 (two changes
+to `flow/eco.tcl`). Sign-off and hand-off ran at 12f668f, which differs from 7e16780 only in a
+hand-off report line and documents. Make rebuilt only the ECO and what follows it, since the
+inputs of every earlier stage were unchanged in content. A `make signoff` from a clean clone of
+the release commit, which the release asks for, has not been run yet; R8 and R9 gave byte-identical
+netlists and databases through global placement from two clean clones. The figures below name the
+run and commit that made them.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 1.5 samples per cycle | 1.5 | R8 `signoff run`, bench `test=workload` |
-| Latency, input beat to output beat | at most 420 dsp_clk cycles | 333 | R8 `signoff run`, bench `test=workload` |
-| Setup at SS 0.63 V 100 C, 5% OCV, every mode | slack not negative | +9.7 ps (func and capture at SS) | R8 `signoff run`, commit 72f5058 |
-| Hold at SS, TT and FF | slack not negative | +7.5 ps at FF in every mode; shift +12.2 ps at SS | R8 `signoff run` |
-| Uncertainty (30 ps dsp_clk, 35 ps mon_clk, 3% others, 10 ps hold) | as stated | set in `constraints/`; the sdc check passes (32 of 32 items) | R8 `signoff run` |
-| Skew and insertion per fast domain | at most 80 ps and 350 ps | dsp_clk insertion 289.3 / 237.0 / 211.5 ps at SS / TT / FF, skew 45.2 / 43.9 / 44.4 ps; mon_clk 202.3 ps at SS, skew 23.6 ps | R8 `make clock-check` on the extracted final database |
-| Port registers from the mean clock arrival | within 50 ps | dsp_clk 12.0 ps, mon_clk 19.3 ps at SS | R8 `signoff run`, clocks check |
-| Clock pin slew at TT | at most 60 ps | 47.4 ps | R8 `signoff run`, clocks check |
-| Slew at every pin | at most 320 ps | 385.5 ps at SS on 15 pins (missed) | R8 `signoff run`, electrical check |
-| SLVT share | at most 25% of cells | 0.7% (869 clock cells of 132,544) | R8 `make clock-check` |
-| Static IR drop per rail | at most 3% | 2.50% VDD, 2.55% VSS | R8 `signoff run`, ir check |
-| Power at TT on the sustained workload | no limit; given for integration | 155.1 mW, 87.8 mW of it in the SRAM views (estimates) | R8 `signoff run`, power check |
-| Routing on M2 to M7, DRC, LVS | clean | routing check passes with no router violation, open or short; DRC beyond stock rules and LVS pass. The ECO route left two V4 cut spacing markers of its own in the corridor | R8 `signoff run`, `eco_route_drc.rpt` |
-| Pass-through corridor | no overflow, clock across on M6 | no corridor map cell above 100%, mean 73.1% over all layers and 76.4% on M5; clock across on M6 only | R8 `make congestion-check` and `make corridor-check` |
-| dsp_clk scan chains | eight within 5% in length, one per other domain | eight of 2,042 to 2,043 flops; scan shift, OCC pulses and reset pass on the final netlist | R8 `make dft-check` |
-| Starting utilization and outline | 52%, about 1:1.3; die at most 39,228 um2 | 52.4%, core 169.884 x 220.860 um, die 174.204 x 225.180 um (39,227.3 um2) | R8 `floorplan.rpt` |
-| Size | planned 112,000 cells (first estimate 53,000 placed instances, before synthesis) | 112,530 cells after synthesis, 132,544 placed without fill | R8 `signoff run`, `make clock-check` |
-| RTL against netlist registers | every register paired | rtl check passes (6 of 6 items) | R8 `signoff run` |
-| Final-netlist simulation | every run passes | 22 of 22 | R8 `signoff run`, gatesim check |
-| Coverage | 90% of lines and branches | 99.6% and 97.9% | R8 `signoff run` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | R8 `signoff run` |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed, electrical failed | R8 `signoff run` |
+| Throughput | at least 1.5 samples per cycle | 1.5 | R9 `signoff run`, bench `test=workload` |
+| Latency, input beat to output beat | at most 420 dsp_clk cycles | 333 | R9 `signoff run`, bench `test=workload` |
+| Setup at SS 0.63 V 100 C, 5% OCV, every mode | slack not negative | +6.0 ps (func and capture at SS) | R9 `signoff run`, commit 12f668f |
+| Hold at SS, TT and FF | slack not negative | +6.8 ps at FF in every mode; shift +10.8 ps at SS | R9 `signoff run` |
+| Uncertainty (30 ps dsp_clk, 35 ps mon_clk, 3% others, 10 ps hold) | as stated | set in `constraints/`; the sdc check passes (32 of 32 items) | R9 `signoff run` |
+| Skew and insertion per fast domain | at most 80 ps and 350 ps | dsp_clk insertion 289.5 / 237.2 / 211.6 ps at SS / TT / FF, skew 44.5 / 43.1 / 43.5 ps; mon_clk 201.7 ps at SS, skew 23.3 ps | R9 `make clock-check` on the extracted final database |
+| Port registers from the mean clock arrival | within 50 ps | dsp_clk 12.0 ps, mon_clk 19.2 ps at SS | R9 `signoff run`, clocks check |
+| Clock pin slew at TT | at most 60 ps | 44.7 ps | R9 `signoff run`, clocks check |
+| Slew at every pin | at most 320 ps | 290 ps at SS (`place13366/A`), no pin over | R9 `signoff run`, electrical check |
+| SLVT share | at most 25% of cells | 0.7% (869 clock cells of 132,502) | R9 `make clock-check` |
+| Static IR drop per rail | at most 3% | 2.50% VDD, 2.55% VSS | R9 `signoff run`, ir check |
+| Power at TT on the sustained workload | no limit; given for integration | 155.1 mW, 87.8 mW of it in the SRAM views (estimates) | R9 `signoff run`, power check |
+| Routing on M2 to M7, DRC, LVS | clean | routing check passes with no router violation, open or short; DRC beyond stock rules and LVS pass; the ECO route left no marker | R9 `signoff run`, `eco_route_drc.rpt` |
+| Pass-through corridor | no overflow, clock across on M6 | no corridor map cell above 100%, mean 72.0% over all layers and 76.1% on M5; clock across on M6 only | R9 `make congestion-check` and `make corridor-check` |
+| dsp_clk scan chains | eight within 5% in length, one per other domain | eight of 2,042 to 2,043 flops; scan shift, OCC pulses and reset pass on the final netlist | R9 `make dft-check` |
+| Starting utilization and outline | 52%, about 1:1.3; die at most 39,228 um2 | 52.4%, core 169.884 x 220.860 um, die 174.204 x 225.180 um (39,227.3 um2) | R9 `floorplan.rpt` |
+| Size | planned 112,000 cells (first estimate 53,000 placed instances, before synthesis) | 112,530 cells after synthesis, 132,502 placed without fill | R9 `signoff run`, `make clock-check` |
+| RTL against netlist registers | every register paired | rtl check passes (6 of 6 items) | R9 `signoff run` |
+| Final-netlist simulation | every run passes | 22 of 22 | R9 `signoff run`, gatesim check |
+| Coverage | 90% of lines and branches | 99.6% and 97.9% | R9 `signoff run` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | R9 `signoff run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed | R9 `signoff run`, commit 12f668f |
 
 ## Open items
 
-- Slew (above). On R8's placed database the scan stage's enable leaves, grouped in chain order
-  before placement, had loads up to 307 um from their middle. The placement stage now regroups them by location
-  (farthest load 55.6 um from its leaf's middle on R8's database, setup unchanged), and the ECO
-  sizes drivers 40 ps under the limit instead of 10 ps. Neither change has been through a detailed
-  route and a sign-off run yet.
-- The ECO's detailed route in R8 took two starts (one DRT-1231 restart) and 2 hours 27 minutes
-  for the ECO in all, and left two V4 cut spacing markers that sign-off's routing and drc checks
-  do not count. One more detailed route on a copy of R8's ECO database cleared both in one pass
-  (about 80 minutes at 4 threads); the flow does not do that yet.
-- Hand-off views: `make handoff` in R8's clone took 3,102 s beside the sign-off run, wrote every
+- A `make signoff` from a clean clone of the release commit, ECO included, in one run. R9 ran its
+  stages through detailed routing at d7011de and its ECO, sign-off and hand-off at later commits
+  on the same clone (status above). Expect about 3 hours 10 minutes to the GDS and 53 minutes of
+  sign-off at 12 threads.
+- ECO route convergence: R9's ECO route converged in one start with no marker left, but R8's
+  restarted once on DRT-1231 and kept two V4 cut spacing markers, which sign-off's routing and drc
+  checks did not count. The flow has no rip-up of the nets that such markers name.
+- The ECO now upsizes flops that drive long nets; placement and repair keep every flop at x1 for
+  their run time (flow/stage.tcl), so such nets reach the ECO with slews near the limit (four nets
+  over 74 to 113 um in R9, up to 322.9 ps before the ECO).
+- Hand-off views: `make handoff` in R9's clone took 2,736 s beside the sign-off run, wrote every
   view and passed every read-back. The Liberty model agrees with the flat timing within 1.1 ps at
-  every corner, `samp_ready` included, which R6 missed before the placement stage moved that
-  port's internal reader to the buffer's input.
+  every corner.
 - The supply grid leaves 0.45% of the supply under the 3% limit, at a 64x64 coefficient RAM.
 - About 152 duplicate flops remain in the RTL (lane start pipelines, equal twiddle bits, a few
   sign copies); synthesis keeps them.
@@ -125,5 +125,5 @@ signed off.
 - `doc/integration.rst`: what chip integration needs, and the hand-off views
 - `doc/design_review.rst`: review findings and the test or run that covers each
 - `doc/verification.rst`: the bench and its runs
-- `runs/`: the run table and run records, and `runs/signoff.csv`, the figures of release run R8 as
+- `runs/`: the run table and run records, and `runs/signoff.csv`, the figures of release run R9 as
   `signoff run --record` wrote them (`make signoff SIGNOFF_FLAGS=--record`)
