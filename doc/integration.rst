@@ -3,14 +3,14 @@ Integration notes
 
 The slice is hardened flat as ``iqpc_slice`` and placed 24 times per polarization, 48 times on
 the die. These notes give what the chip needs to place, supply, clock, connect and test the
-slices. The figures come from run R8, the release run (run record *Closure of run R3's misses*,
-section Release run R8). The outline, the pins and the M7 supply straps are taken from its
+slices. The figures come from run R9, the release run (run record *Closure of run R3's misses*,
+section Release run R9). The outline, the pins and the M7 supply straps are taken from its
 hand-off abstract, which matches its floorplan, and the flow moves no pin or strap after
 placement. The other figures come from its sign-off report, from the project's clock and scan
 checks on its final database and from the hand-off build made in its clone. Only the bad-input
-tests of the read-backs (R3) and the few figures marked R6, which R8's reports do not give, are
-older. A figure that rests on the SRAMs' typical-only views is marked as an estimate. R8 is not
-signed off, and its misses are listed at the end. Times are in ps and capacitances in fF, as in
+tests of the read-backs (R3) and the few figures marked R6, which R9's reports do not give, are
+older. A figure that rests on the SRAMs' typical-only views is marked as an estimate. R9 ended in
+SIGNOFF PASS; what stays open is listed at the end. Times are in ps and capacitances in fF, as in
 the kit's libraries and in the constraints.
 
 Views
@@ -57,7 +57,7 @@ that folder is committed.
 
 Fill, decap and tap cells have no signal pin and are left out of both netlists, as in the
 netlists that the sign-off writes from the layout. The kit has one set of extraction rules, so the
-three SPEF files hold one extraction, made in a session that never writes the database back. R8's
+three SPEF files hold one extraction, made in a session that never writes the database back. R9's
 is identical to the sign-off's own apart from its date line.
 
 Each constraints file stands alone and sources no other file, so it reads without the project's
@@ -70,7 +70,7 @@ Outline and pins
 ----------------
 
 The die is 174.204 x 225.180 um and the core 169.884 x 220.860 um, 2.16 um inside the die on
-every side (R8). The outline is fixed in the floorplan and no longer follows the cell area.
+every side (R9). The outline is fixed in the floorplan and no longer follows the cell area.
 Pins are 0.4 um long, sit on the die edge and lie on the routing tracks of their layer. The routed
 design uses M1 to M7, and the abstract obstructs all of them over the whole outline, the
 pass-through corridor included, so the chip routes over the slice on M8 and M9 only.
@@ -82,7 +82,7 @@ pass-through corridor included, so the chip routes over the slice on M8 and M9 o
    * - Edge
      - Layer
      - Pins, in order from south to north or from west to east
-     - Centres of the pins (R8, um)
+     - Centres of the pins (R9, um)
    * - west
      - M4
      - ``samp_ready``, ``samp_valid``, ``samp_data[0]`` to ``[19]``, ``dsp_clk``,
@@ -127,7 +127,7 @@ M7 strap.
 Supplies
 --------
 
-The supply pins are the block's M7 straps, 14 for ``VDD`` and 14 for ``VSS`` (R8). Each is
+The supply pins are the block's M7 straps, 14 for ``VDD`` and 14 for ``VSS`` (R9). Each is
 0.544 um wide and runs from y 2.151 to 223.029 um. They stand in pairs, each ``VSS`` strap
 1.056 um west of its ``VDD`` strap, at a pitch of 10.8 um in a west group of seven pairs (x 2.9
 to 69.3 um) and an east group of seven (x 102.8 to 169.2 um), with the corridor between them. The
@@ -141,13 +141,13 @@ the chip grid. The sign-off measures the block's own share with the M7 pins as i
 0.7 V. What the block takes is no longer available to the chip grid down to the M7 pins.
 
 =======  ==========  ===========================  =============================
-Rail     Limit       Block's own drop (R8)        Left to the chip grid (R8)
+Rail     Limit       Block's own drop (R9)        Left to the chip grid (R9)
 =======  ==========  ===========================  =============================
 VDD      3% (21 mV)  2.50% (17.5 mV)              0.50% (3.5 mV)
 VSS      3% (21 mV)  2.55% (17.9 mV)              0.45% (3.1 mV)
 =======  ==========  ===========================  =============================
 
-R8's worst drop on ``VDD`` is at the bin buffer macro ``u_bin_buffer.u_x_high`` and on ``VSS`` at
+R9's worst drop on ``VDD`` is at the bin buffer macro ``u_bin_buffer.u_x_high`` and on ``VSS`` at
 the coefficient macro ``u_coefficient_store.u_c_low``, at x = 62.986 um and y = 62.016 and
 95.472 um. The figures are estimates. The sign-off charges each SRAM the power of its typical-only
 view with the workload's activity (5.5 mW for every macro but the capture memory at 5.0 mW and
@@ -157,7 +157,7 @@ and 1 mW for each 32x46.
 Power
 -----
 
-The slice takes 155.1 mW at TT (R8, sign-off power with the activity of the sustained workload
+The slice takes 155.1 mW at TT (R9, sign-off power with the activity of the sustained workload
 run). The figure is an estimate, because 87.8 mW of it is the SRAMs' power, charged as in
 Supplies. Sequential cells take 26.3 mW, combinational cells 27.5 mW and the clock network
 13.4 mW. Leakage is 1.8 mW of the total.
@@ -182,7 +182,7 @@ scan_clk   south, M5, x 15.756         10000   OCC program chain, every domain i
 =========  ==========================  ======  ==========================================
 
 The table below gives the clock arrival at the register clock pins, by corner, for balancing at
-the chip. The rows marked hand-off come from the arrival report of R8's hand-off build, on the
+the chip. The rows marked hand-off come from the arrival report of R9's hand-off build, on the
 extracted parasitics of the final database, and are the latencies that the timing models hold.
 The mean counts every register, as the port budgets do, and the leaves leave out the OCC's own
 control flops, which run on the raw clock. The rows marked clock-check are ``make clock-check`` on
@@ -193,54 +193,54 @@ difference has not been traced.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (R8)
+   * - Figure (R9)
      - SS
      - TT
      - FF
    * - dsp_clk mean arrival, hand-off
-     - 241.5
-     - 193.5
-     - 169.3
+     - 242.2
+     - 194.3
+     - 170.2
    * - dsp_clk leaves, earliest to latest, hand-off
-     - 225.5 to 266.3
-     - 178.9 to 218.5
-     - 155.1 to 195.3
+     - 226.2 to 266.5
+     - 179.7 to 218.7
+     - 156.0 to 195.4
    * - dsp_clk skew, hand-off
-     - 40.8
-     - 39.6
-     - 40.2
+     - 40.3
+     - 39.0
+     - 39.4
    * - mon_clk mean arrival, hand-off
-     - 165.9
-     - 121.4
-     - 96.4
+     - 165.4
+     - 120.9
+     - 95.9
    * - mon_clk leaves, earliest to latest, hand-off
-     - 164.5 to 185.1
-     - 119.4 to 135.5
-     - 93.7 to 107.7
+     - 164.2 to 184.6
+     - 119.0 to 135.0
+     - 93.4 to 107.2
    * - ring_clk mean arrival and leaves, hand-off
-     - 155.9, 152.8 to 159.3
-     - 113.3, 110.2 to 116.6
-     - 89.4, 86.2 to 92.4
+     - 156.4, 153.2 to 160.0
+     - 113.7, 110.5 to 117.1
+     - 89.7, 86.4 to 92.9
    * - scan_clk in shift, mean arrival and leaves, hand-off
-     - 362.1, 59.6 to 442.0
-     - 282.9, 42.3 to 327.9
-     - 239.4, 32.4 to 264.0
+     - 362.6, 59.6 to 441.3
+     - 283.6, 42.3 to 327.5
+     - 240.2, 32.4 to 264.1
    * - dsp_clk insertion, min, mean and max, clock-check
-     - 244.2, 262.1, 289.3
-     - 193.1, 209.5, 237.0
-     - 167.1, 183.0, 211.5
+     - 245.0, 262.9, 289.5
+     - 194.0, 210.4, 237.2
+     - 168.1, 184.0, 211.6
    * - dsp_clk skew, clock-check
-     - 45.2
-     - 43.9
-     - 44.4
+     - 44.5
+     - 43.1
+     - 43.5
    * - mon_clk insertion max and skew, clock-check
-     - 202.3, 23.6
-     - 148.2, 18.7
-     - 117.7, 16.3
+     - 201.7, 23.3
+     - 147.7, 18.5
+     - 117.2, 16.2
 
-The specification limits insertion to 350 ps and skew to 80 ps in each fast domain. R8 meets both
-at every corner, with 289.3 ps of dsp_clk insertion and 45.2 ps of skew at SS as the worst. Clock
-pin slew is at most 47.4 ps at TT in the sign-off, against its limit of 60 ps.
+The specification limits insertion to 350 ps and skew to 80 ps in each fast domain. R9 meets both
+at every corner, with 289.5 ps of dsp_clk insertion and 44.5 ps of skew at SS as the worst. Clock
+pin slew is at most 44.7 ps at TT in the sign-off, against its limit of 60 ps.
 
 Port budgets
 ------------
@@ -250,8 +250,8 @@ A 550 ps output budget on ``dac_data`` means that the data is valid at the pin 4
 mean arrival. Seen from the clock pin, every budget moves by the mean arrival of its clock at that
 corner (table above). Timing of a port path at the chip must therefore include the slice's clock
 latency, which the timing models and the netlist with its SPEF both carry. The registers on port
-paths are balanced to the mean. In R8 the sign-off finds them at most 12.3 ps from it for dsp_clk
-(12.0 ps at SS) and 19.3 ps for mon_clk.
+paths are balanced to the mean. In R9 the sign-off finds them at most 12.5 ps from it for dsp_clk
+(12.0 ps at SS) and 19.2 ps for mon_clk.
 
 .. list-table::
    :header-rows: 1
@@ -297,32 +297,33 @@ pins and ``slice_id`` have no budget. Each is bounded by one period of its domai
 
 The constraints files express the mean as a reference register. Every port delay is set with
 ``-reference_pin`` on the register whose arrival is nearest the mean at SS, TT and FF together.
-In func mode these are, for R8:
+In func mode these are, for R9:
 
 =========  =================================================================  ====================
 Clock      Reference register                                                 Arrival off the
                                                                               mean (SS, TT, FF)
 =========  =================================================================  ====================
-dsp_clk    ``u_capture_control.u_done_synchronizer.toggle_previous$_DFF_P_``  -0.1, 0.0, +0.1
-mon_clk    ``u_capture_control.capture_write_data[26]$_DFF_P_``               +0.7, -0.1, -0.8
-ring_clk   ``u_ring_node.line_data[1][22]$_DFF_P_``                           0.0, 0.0, 0.0
-scan_clk   ``u_occ_program.program_bits[1]$_DFFE_PP_``                        +22.7, +17.3, +14.0
+dsp_clk    ``u_ring_target.capture_delay[4]$_SDFFE_PN0N_``                    0.0, 0.0, 0.0
+mon_clk    ``u_capture_control.capture_write_data[39]$_DFF_P_``               +0.9, 0.0, -0.7
+ring_clk   ``u_ring_node.line_data[10][3]$_DFF_P_``                           0.0, 0.0, 0.0
+scan_clk   ``u_occ_program.program_bits[1]$_DFFE_PP_``                        +22.6, +17.3, +14.0
 =========  =================================================================  ====================
 
 scan_clk clocks only the four OCC program flops in func mode, and their arrivals spread from 59.6
-to 150.4 ps at SS, so no register lies near their mean. The shift and capture files name their
+to 150.2 ps at SS, so no register lies near their mean. The shift and capture files name their
 own reference registers.
 
 The project's own constraints get their reference from the sign-off command's
-``at_mean_arrival``, which picks the register nearest the mean at each corner separately. In R8 at
-SS it names other registers for dsp_clk (``u_correction.index_delay[2][1]``) and mon_clk
-(``u_mon_reset.reset_later_stages``) than the hand-off files, which must read without the
-project's build and name one register for all three corners. The hand-off build reports, for
-each clock and corner, the register nearest the mean at that corner alone and how far the budgets
-counted from it differ from this file's (``REFERENCE`` lines in the arrival report). On R8's final
-database, rerun by ``flow/handoff/constraints.tcl`` in func mode, it names the same registers as
-sign-off, and the budgets differ by at most 0.9 ps (mon_clk at SS; dsp_clk 0.1 ps, ring_clk and
-scan_clk 0.0 ps).
+``at_mean_arrival``, which picks the register nearest the mean at each corner separately. In R9 at
+SS it names other registers for dsp_clk (``u_correction.u_direct_high.g_tree[0].held_row[96]``),
+mon_clk (``u_capture_control.capture_write_data[56]``) and ring_clk
+(``u_ring_node.line_data[13][6]``) than the hand-off files, which must read without the project's
+build and name one register for all three corners. The hand-off build reports, for each clock and
+corner, the register nearest the mean at that corner alone and how far the budgets counted from
+it differ from this file's (``REFERENCE`` lines in the arrival report). In R9's func mode these
+are the registers that sign-off's constraints took at every corner, and the budgets differ by at
+most 1.2 ps (mon_clk at SS, 0.8 ps at FF; dsp_clk, ring_clk and scan_clk 0.0 ps). On R8's final
+database the same report gave at most 0.9 ps.
 
 Timing models
 -------------
@@ -337,14 +338,14 @@ propagate its clocks into the slices. The chip should know how the models were m
 - No on-chip variation derate. The chip applies its own derates to the model like any other cell.
 - Output pins have 0 capacitance. ``write_timing_model`` gives each output pin the capacitance of
   the block's own port net, which its delay tables already hold, so a reader would count that net
-  twice. The hand-off script sets it to 0. What the net would add was not measured on R8.
+  twice. The hand-off script sets it to 0. What the net would add was not measured on R9.
 - ``VDD`` and ``VSS`` are power and ground pins at the corner's voltage. ``write_timing_model``
   writes them as plain inputs, and the hand-off script changes them.
 - Each output arc holds the latest arrival of each edge as one table over the output load, so the
   model's earliest arrival at an output lies close to its latest. Hold at the chip's capture
-  registers is therefore optimistic on the models, by 64.6 ps at SS, 45.2 ps at TT and 34.8 ps
-  at FF on ``samp_ready`` and by 16.6 to 22.4 ps at SS on the five other ports that the
-  read-back reports (R8, earliest arrival on the model against flat timing under the read-back's
+  registers is therefore optimistic on the models, by 64.0 ps at SS, 44.6 ps at TT and 33.9 ps
+  at FF on ``samp_ready`` and by 16.7 to 22.6 ps at SS on the five other ports that the
+  read-back reports (R9, earliest arrival on the model against flat timing under the read-back's
   conditions). Hold on these paths should be signed off with the netlist and its SPEF.
 - Input setup and hold constraints are single values, with no index on the input slew.
 
@@ -358,32 +359,32 @@ each interface after the clock pin's edge, flat and on the model.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Output ports (R8)
+   * - Output ports (R9)
      - SS
      - TT
      - FF
    * - ``dac_valid``, ``dac_data``
-     - 379.4, 379.4
-     - 285.5, 285.5
-     - 236.5, 236.5
+     - 373.2, 373.2
+     - 282.9, 282.9
+     - 235.1, 235.1
    * - ``samp_ready``
-     - 442.8, 442.8
-     - 329.7, 329.7
-     - 267.8, 267.8
+     - 440.0, 440.0
+     - 328.5, 328.5
+     - 267.2, 267.2
    * - ``rx_out``
-     - 462.5, 462.6
-     - 342.2, 342.2
-     - 276.6, 276.6
+     - 470.0, 470.0
+     - 347.3, 347.4
+     - 280.1, 280.1
    * - ``ring_out_valid``, ``ring_out_data``
-     - 294.7, 294.7
-     - 208.0, 208.0
-     - 158.0, 158.0
+     - 295.7, 295.8
+     - 208.9, 208.9
+     - 158.7, 158.7
    * - Largest difference over all ports
      - 1.1
      - 1.0
      - 1.0
 
-In R8 every port is within its tolerance at every corner, and ``samp_ready`` differs by 0.0 ps.
+In R9 every port is within its tolerance at every corner, and ``samp_ready`` differs by 0.0 ps.
 R6's models missed the tolerance on ``samp_ready`` alone, by 2.3 ps at SS, with the model
 earlier than flat timing and therefore optimistic for setup. The cause was an internal reader on
 the port net, which the placement stage now moves (see Read-back checks).
@@ -406,7 +407,7 @@ Reset           Clock      After release
 ==============  =========  ==============================================================
 ``dsp_rst_n``   dsp_clk    The coefficient store writes its identity values to every word.
                            ``samp_ready`` rises after the fill, 68 dsp_clk cycles after the
-                           release in the netlist reset check of R8. Ring requests are
+                           release in the netlist reset check of R9. Ring requests are
                            answered ``NOT_READY`` until then.
 ``mon_rst_n``   mon_clk    Capture control is idle. A running update is aborted with
                            ``STATUS.CAPTURE_ABORTED``.
@@ -433,12 +434,12 @@ cycles (3.84 us) for the 24 slices of one polarization and 768 cycles for all 48
 Every slice on one ring needs its own value. The strap is read on ring_clk and must not change
 after power-up. Its paths are bounded by one ring period and have no hold check.
 
-Between two slices the ring is a register-to-register path on ring_clk. In R8 at SS an output
-arrives at most 294.7 ps after the clock pin's edge, and an input needs at most 624.1 ps of setup
-and at most -14.9 ps of hold against that edge (flat timing and the SS model). Nearly all of the
+Between two slices the ring is a register-to-register path on ring_clk. In R9 at SS an output
+arrives at most 295.7 ps after the clock pin's edge, and an input needs at most 619.1 ps of setup
+and at most -16.9 ps of hold against that edge (flat timing and the SS model). Nearly all of the
 10 ns period is therefore left to the wire and the skew between neighbours. The earliest output
-arrival is 249.2 ps at SS and 137.4 ps at FF (flat timing without derates, see Timing models),
-against a hold need of at most 8.4 ps at FF (FF model).
+arrival is 250.2 ps at SS and 137.7 ps at FF (flat timing without derates, see Timing models),
+against a hold need of at most 6.9 ps at FF (FF model).
 
 The ring word, the registers and the outcome of requests that meet are in *Ring map*.
 
@@ -452,13 +453,12 @@ equals ``rx_in`` of two cycles earlier in every state, a dsp_clk reset included.
 budget of 500 ps against the mean dsp_clk arrival. A column of k slices adds 2k cycles to the
 receiver's latency.
 
-In R8 both ends meet their budgets in func and capture, as every path of the sign-off does. The
+In R9 both ends meet their budgets in func and capture, as every path of the sign-off does. The
 ends' own slacks at SS were last given for R6, with 37.6 ps of setup slack for the worst
 ``rx_in`` bit into the north stage and 235.3 ps for the worst ``rx_out`` bit against its output
-budget (sign-off timing with derates). In R8 the latest arrival at the ``rx_out`` bits ranges from
-349.7 to 462.5 ps after the clock pin's edge at SS (flat timing without derates), so the bits are
-not aligned with each other. Slew at scan enable pins of the south stage and at one of its data
-pins is still over its limit (see Open items).
+budget (sign-off timing with derates). In R9 the latest arrival at the ``rx_out`` bits ranges from
+351.4 to 470.0 ps after the clock pin's edge at SS (flat timing without derates), so the bits are
+not aligned with each other. Every pin of both stages meets the slew limit.
 
 Test
 ----
@@ -479,7 +479,7 @@ Chain  Clock     Length     Note
 10     scan_clk  4          OCC pulse counts, see *OCC programming note*
 =====  ========  =========  ====================================================
 
-The lengths are R8's, from the stitcher's report and from a trace of each chain from ``scan_in``
+The lengths are R9's, from the stitcher's report and from a trace of each chain from ``scan_in``
 to ``scan_out`` in the netlist of its final database, which agree. Chain 10 is a shift register
 in the RTL and is not stitched. The eight dsp_clk chains differ by one flop. The scan flops have
 only an inverted output, so a chain inverts from ``scan_in`` to ``scan_out`` when it holds an odd
@@ -494,7 +494,7 @@ OCC control logic runs on them.
 
 ``make dft-check`` simulates the routed netlist: scan shift through every chain, OCC pulses per
 capture and none in shift, and no unknown control output after reset. ``make handoff`` repeats
-the scan shift on the hand-off netlist. Both pass on R8, with no mismatch in 2,299 shift cycles
+the scan shift on the hand-off netlist. Both pass on R9, with no mismatch in 2,299 shift cycles
 through the eleven chains and the programmed pulses in each of 8 captures. The sign-off's own
 simulation passes all 11 tests on both the synthesized and the final netlist, the OCC test
 included.
@@ -508,7 +508,7 @@ and nothing else that can be used.
 
 - Timing at SS and FF uses the typical view with a 10% derate instead of 5%, so every path into or
   out of a macro is an estimate at those corners. No port path passes a macro.
-- Their power in the R8 figures comes from the typical view and is an estimate, and so is the
+- Their power in the R9 figures comes from the typical view and is an estimate, and so is the
   static drop that rests on it.
 - They have no layout. The GDS holds them as empty cells, so DRC and LVS did not see their inside.
   The chip must merge the macros' layout once it exists.
@@ -519,8 +519,8 @@ and nothing else that can be used.
 Read-back checks
 ----------------
 
-R8's views were built and read back in R8's own clone, by one ``make handoff THREADS=3`` that ran
-beside the sign-off run and took 3,102 s. Each read-back gave:
+R9's views were built and read back in R9's own clone, by one ``make handoff THREADS=3`` that ran
+beside the sign-off run and took 2,736 s. Each read-back gave:
 
 .. list-table::
    :header-rows: 1
@@ -528,10 +528,10 @@ beside the sign-off run and took 3,102 s. Each read-back gave:
 
    * - Check
      - Result
-     - Figures (R8)
+     - Figures (R9)
    * - GDS
      - pass
-     - Top cell ``iqpc_slice``, 174.204 x 225.180 um, 288,637 components of 137 masters placed
+     - Top cell ``iqpc_slice``, 174.204 x 225.180 um, 288,295 components of 144 masters placed
        as in the DEF, the three SRAM masters as empty cells
    * - LEF
      - pass
@@ -544,10 +544,10 @@ beside the sign-off run and took 3,102 s. Each read-back gave:
    * - Liberty timing
      - pass
      - 323 ports within the tolerance at each corner, the largest difference 1.1 ps at SS and
-       1.0 ps at TT and FF, ``samp_ready`` at 442.8 ps on both at SS
+       1.0 ps at TT and FF, ``samp_ready`` at 440.0 ps on both at SS
    * - SPEF
      - pass
-     - 133,708 nets at each of SS, TT and FF, 89 drivers without parasitics and none of them
+     - 133,666 nets at each of SS, TT and FF, 89 drivers without parasitics and none of them
        with a load, none partially annotated
    * - SDC
      - pass
@@ -557,21 +557,21 @@ beside the sign-off run and took 3,102 s. Each read-back gave:
      - 11 chains, 2,299 shift cycles, no mismatch
    * - Netlist, LVS
      - pass
-     - 132,557 instances found in the database, 265,114 supply pins checked, 757 ports
+     - 132,515 instances found in the database, 265,030 supply pins checked, 757 ports
 
 ``make handoff`` therefore ended with every view written and read back. R6's models had missed
 the tolerance on ``samp_ready`` at every corner (2.3 ps at SS, 1.9 ps at TT and 1.6 ps at FF).
 In R6's netlist the port buffer of ``samp_ready`` also drove a gate inside the block (the input
 handshake reads its own ready), so the port net carried an internal pin and its wire that the
 comparison's 5 fF load leaves out. The placement stage now moves such a reader to the buffer's
-input. In R8 it moved the one on ``samp_ready``, and the model and flat timing agree on that port
+input. In R8 and R9 it moved the one on ``samp_ready``, and the model and flat timing agree on that port
 at every corner.
 
 Each read-back was also seen to fail once on a bad input. The bad inputs were made by hand from
 R3's views and given to the same command as the make rule, with the file named in ``LEF_FILE``,
 ``LIBERTY_FILES``, ``LIBERTY_FILE``, ``SPEF_FILE``, ``SDC_FILE`` or ``NETLIST_FILE``, or as the
 argument of the GDS and scan shift scripts. The results below are therefore R3's, and these tests
-were not repeated on R8's views.
+were not repeated on R9's views.
 
 .. list-table::
    :header-rows: 1
@@ -611,21 +611,20 @@ were not repeated on R8's views.
      - One instance's ``VDD`` pin left open
      - ``FAIL supply pin _099224_/VDD is not on VDD``
 
-The SPEF check accepts a driver without parasitics only when it drives nothing. In R8 these are 89
-drivers. The check reports only their count, so which pins they are was not traced on R8.
+The SPEF check accepts a driver without parasitics only when it drives nothing. In R9 these are 89
+drivers. The check reports only their count, so which pins they are was not traced on R9.
 
 Open items
 ----------
 
-R8 ended in SIGNOFF FAIL with 26 checks passed and only the electrical check failed. Slack is met
-in every mode and corner, shift hold included (+12.2 ps at SS), and the timing models pass their
-read-back. One item stays open:
+R9 ended in SIGNOFF PASS with all 27 applicable checks passed. Slack is met in every mode and
+corner (setup +6.0 ps at SS, hold +6.8 ps at FF, shift hold +10.8 ps at SS), every pin meets the
+slew limit (worst 290 ps at SS), and the timing models pass their read-back. Open for
+integration:
 
-- Slew exceeds the 320 ps limit on 15 pins at SS, by up to 65.5 ps (385.5 ps at the scan enable
-  pin of ``u_rx_passthrough.south_stage[78]``), and on 14 pins at TT and FF, up to 372.6 ps.
-  Twelve of the pins at SS are scan enable pins of south pass-through flops, two are scan enable
-  pins in ``u_correction.u_image_low`` and one is a data pin of the south stage at the end of the
-  wire from the north stage.
-
-The placement stage and the ECO have since been changed for these pins, and no release run has
-been made with that change (run record *Closure of run R3's misses*, section Release run R8).
+- R9 ran its stages through detailed routing at commit d7011de and its ECO, sign-off and hand-off
+  at later commits in the same clone (run record *Closure of run R3's misses*, section Release run
+  R9). A run of the release commit from a clean clone in one pass has not been made.
+- The SRAM figures are estimates (SRAM views).
+- Hold at the chip on the models is optimistic at the outputs (Timing models); sign hold off with
+  the netlist and its SPEF.
