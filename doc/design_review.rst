@@ -7,7 +7,7 @@ and mode changes (L) and budgets (B). The second round (S) worked five further c
 update engine, the ring and the bin buffer. Every case below held for the plan as written. The
 table gives the fix and the test or run that covers it now. Bench runs are named by their plusargs
 in ``design.json`` and are described in *Verification*. Every bench run named below, those of
-the second round included, also passes on the final netlist of release run R8, which is the
+the second round included, also passes on the final netlist of release run R9, which is the
 sign-off's ``gatesim`` check (22 of 22 items over the synthesized and the final netlist, from three
 random initial states and from all ones).
 
@@ -85,7 +85,7 @@ random initial states and from all ones).
      - ``scripts/occ_pulses/run.py`` (exact pulses per capture for counts 1 to 4, none in shift)
        and ``scripts/scan_shift/run.py`` (every chain shifts at its length, the OCC flops on none of
        the stitched chains), first on the placed netlist of run P5. ``make dft-check`` runs both on
-       the final netlist of release run R8, and both pass there: eleven chains shift at their
+       the final netlist of release run R9, and both pass there: eleven chains shift at their
        stitched lengths (2,042 or 2,043 flops on dsp_clk, 185 on mon_clk, 609 on ring_clk and the
        four program flops on scan_clk), and eight captures give exactly their programmed pulses.
    * - B1
@@ -93,10 +93,11 @@ random initial states and from all ones).
        far leaves of a mid-west tree.
      - serious
      - The tree balances the edge registers to the mean. Output launch flops use LVT.
-     - ``make clock-check`` on the extraction of release run R8's final database: the 602 dsp_clk
-       port registers arrive between -10.9 and +13.3 ps (SS), -10.0 and +13.0 ps (TT) and -9.8
-       and +13.5 ps (FF) from the mean, and the 65 mon_clk ones between -6.5 and +15.7, -6.0 and
-       +11.6, and -5.9 and +9.4 ps. The pass-through stages are placed at their pins by
+     - ``make clock-check`` on the extraction of release run R9's final database: the 602 dsp_clk
+       port registers arrive between -11.1 and +13.4 ps (SS), -10.3 and +13.3 ps (TT) and -10.1
+       and +13.9 ps (FF) from the mean, and the 65 mon_clk ones between -6.1 and +15.7, -5.6 and
+       +11.6, and -5.6 and +9.4 ps. Sign-off's clocks check gives 12.0 ps for dsp_clk and 19.2 ps
+       for mon_clk at SS and passes. The pass-through stages are placed at their pins by
        ``flow/passthrough.tcl``. On the routed run R1, ``signoff``'s port skew items gave 44.0,
        32.4 and 26.4 ps for dsp_clk and passed.
    * - B2
@@ -104,13 +105,13 @@ random initial states and from all ones).
      - serious
      - The corridor spans the whole centre region, M7 straps are sparse over it and the clock
        crosses it on M6.
-     - ``make congestion-check`` on the repaired global route of release run R8: no overflow on
-       any layer and no map cell of the corridor above 100%. Mean usage in the corridor is 73.1%
-       over all layers (57.5% outside) and 76.4% on M5 (40.6% outside), above R3's 64.2% and 68.9%
+     - ``make congestion-check`` on the repaired global route of release run R9: no overflow on
+       any layer and no map cell of the corridor above 100%. Mean usage in the corridor is 72.0%
+       over all layers (57.4% outside) and 76.1% on M5 (40.4% outside), above R3's 64.2% and 68.9%
        because the bus now runs the whole height between the two pass-through stages.
-       ``make corridor-check`` on R8's routed database passes: the clock crosses on M6 (160.2 um)
-       and reaches the pass-through stages on M2 to M4, and on M5 only 8 stubs under 1 um remain
-       (2.2 um in all). R3 had 538 um of clock along the corridor on M5 and 12 um on M7.
+       ``make corridor-check`` on R9's routed database passes: the clock crosses on M6 (162.9 um)
+       and reaches the pass-through stages on M2 to M4, and on M5 only 10 stubs under 1 um remain
+       (2.8 um in all). R3 had 538 um of clock along the corridor on M5 and 12 um on M7.
    * - B3
      - Fifteen complex multipliers at the widest word lengths give 63,000 to 79,000 instances.
      - serious
@@ -118,7 +119,7 @@ random initial states and from all ones).
        follows from it. The outline is then fixed at the RTL freeze.
      - The first synthesis record in ``runs/``: 112,033 cells at POINTS = 2, mostly the fifteen
        multipliers, so the specification corrects the planned size to 112,000 cells. Release run
-       R8's synthesis gives 112,530 cells, which sign-off's ``size`` check holds to 1.5 times the
+       R9's synthesis gives 112,530 cells, which sign-off's ``size`` check holds to 1.5 times the
        planned size, and the floorplan keeps the frozen die of 39,228 um2 (52.4% starting
        utilization).
    * - S1
