@@ -10,16 +10,17 @@ built flat as `iqpc_slice` on ASAP7 at 1.0 GHz with 13 SRAM macros.
 
 ![Routed layout of release run R9](runs/release_layout.png)
 
-**Status: SIGNOFF PASS in release run R9, at commit 12f668f.** `make signoff` ran from a clean
-clone of commit d7011de, ECO included, and ended in SIGNOFF PASS with all 27 applicable checks
+**Status: SIGNOFF PASS in release run R9.** Release 1.0 is commit 12f668f, as R9 built and
+signed it off. `make signoff` ran from a clean clone of commit d7011de, ECO included, and ended in SIGNOFF PASS with all 27 applicable checks
 passed and `make clock-check`, `congestion-check`, `corridor-check` and `dft-check` passing (run
 record *Closure of run R3's misses*, section Release run R9). Setup and hold are met in every mode
 and at every corner, every pin meets the slew limit, and the layout passes routing, DRC beyond the
 stock rules, LVS, equivalence, the RTL comparison, the final-netlist simulation and IR drop.
 `make handoff` in the same clone wrote every view and every read-back passed.
 
-R9 is not one run of one commit: its ECO stopped on slew and then on legalisation and was
-started again twice on the same routed database, the second time at commit 7e16780 (two changes
+R9 is not one run of one commit: its ECO was stopped once after its first session left a pin
+over the slew limit, stopped once more on a legalisation error, and started again each time on the
+same routed database, the second time at commit 7e16780 (two changes
 to `flow/eco.tcl`). Sign-off and hand-off ran at 12f668f, which differs from 7e16780 only in a
 hand-off report line and documents. Make rebuilt only the ECO and what follows it, since the
 inputs of every earlier stage were unchanged in content. A `make signoff` from a clean clone of
