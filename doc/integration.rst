@@ -617,7 +617,8 @@ drivers. The check reports only their count, so which pins they are was not trac
 Open items
 ----------
 
-R9 ended in SIGNOFF PASS with all 27 applicable checks passed. Slack is met in every mode and
+R9 ended in SIGNOFF PASS with all 27 applicable checks passed, and the ``--release`` run on its
+result in SIGNOFF PASS with 28. Slack is met in every mode and
 corner (setup +6.0 ps at SS, hold +6.8 ps at FF, shift hold +10.8 ps at SS), every pin meets the
 slew limit (worst 290 ps at SS), and the timing models pass their read-back. Open for
 integration:

@@ -175,7 +175,7 @@ without fill.
      - 19,113
      - *Closure of run R3's misses*
    * - R9
-     - release run: routed, ECO (started three times on one routed database, the last two at later commits of flow/eco.tcl), GDS, sign-off (SIGNOFF PASS) and hand-off views (every read-back passed)
+     - release run: routed, ECO (started three times on one routed database, the last two at later commits of flow/eco.tcl), GDS, sign-off and --release run (both SIGNOFF PASS) and hand-off views (every read-back passed)
      - +6.0
      - 0.0
      - met in every mode and corner (FF +6.8, shift SS +10.8)

@@ -16,6 +16,8 @@ passed and `make clock-check`, `congestion-check`, `corridor-check` and `dft-che
 record *Closure of run R3's misses*, section Release run R9). Setup and hold are met in every mode
 and at every corner, every pin meets the slew limit, and the layout passes routing, DRC beyond the
 stock rules, LVS, equivalence, the RTL comparison, the final-netlist simulation and IR drop.
+`signoff run signoff/iqpc_slice.toml --release` on R9's result then ended in SIGNOFF PASS with 28
+checks passed, the record check among them (20 of 20 figures within 2% of `runs/signoff.csv`).
 `make handoff` in the same clone wrote every view and every read-back passed.
 
 R9 is not one run of one commit: its ECO was stopped once after its first session left a pin
