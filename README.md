@@ -55,7 +55,7 @@ run and commit that made them.
 | Final-netlist simulation | every run passes | 22 of 22 | R9 `signoff run`, gatesim check |
 | Coverage | 90% of lines and branches | 99.6% and 97.9% | R9 `signoff run` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | R9 `signoff run` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed | R9 `signoff run`, commit 12f668f |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed; `--release`: SIGNOFF PASS, 28 passed | R9 `signoff run` and `signoff run --release`, commit 12f668f |
 
 ## Open items
 
