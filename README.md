@@ -78,8 +78,8 @@ run and commit that made them.
 - Three mutants survive, each explained in *Verification*, section Coverage and mutants.
 - The RTL is frozen at commit 4ad0f5d (specification, section RTL freeze). The changes since then
   carry their reason in the run record *Closure of run R3's misses*.
-- CI time: the CI run of the latest landing took 1,560 s, 360 s over the 20-minute aim (the one
-  before it 1,219 s). Its long parts are global placement, the early sign-off check (478 s in a
+- CI time: the CI run of the latest landing took 1,337 s, 137 s over the 20-minute aim (the two
+  before it 1,560 s and 1,219 s). Its long parts are global placement, the early sign-off check (478 s in a
   run of `make ci THREADS=3` beside a release run) and the mutants (757 s there), which run side by
   side. Global placement alone took 12.7 minutes at 3 threads on R8's scan database, 10.8 of them
   in its one timing-driven repair, and 7.8 of those in the resizer's buffer removal and
