@@ -183,3 +183,12 @@ without fill.
      - 0 beyond stock rules; no router marker left by the ECO route
      - 19,106
      - *Closure of run R3's misses*
+   * - R10
+     - release run of release 1.0 (commit 12153a1): one make signoff from a clean clone, ECO included, then --release (both SIGNOFF PASS) and hand-off views (every read-back passed); databases byte for byte R9's
+     - +6.0
+     - 0.0
+     - met in every mode and corner (FF +6.8, shift SS +10.8)
+     - 0
+     - 0 beyond stock rules; no router marker left by the ECO route
+     - 19,106
+     - *Closure of run R3's misses*

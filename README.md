@@ -8,27 +8,22 @@ beat to the DAC interface at 1.5 samples per cycle. A slow update engine adapts 
 from a captured monitor-receiver block, and firmware reaches it over a register ring. The block is
 built flat as `iqpc_slice` on ASAP7 at 1.0 GHz with 13 SRAM macros.
 
-![Routed layout of release run R9](runs/release_layout.png)
+![Routed layout of release run R10](runs/release_layout.png)
 
-**Status: SIGNOFF PASS in release run R9.** Release 1.0 is commit 12f668f, as R9 built and
-signed it off. `make signoff` ran from a clean clone of commit d7011de, ECO included, and ended in SIGNOFF PASS with all 27 applicable checks
-passed and `make clock-check`, `congestion-check`, `corridor-check` and `dft-check` passing (run
-record *Closure of run R3's misses*, section Release run R9). Setup and hold are met in every mode
-and at every corner, every pin meets the slew limit, and the layout passes routing, DRC beyond the
-stock rules, LVS, equivalence, the RTL comparison, the final-netlist simulation and IR drop.
-`signoff run signoff/iqpc_slice.toml --release` on R9's result then ended in SIGNOFF PASS with 28
-checks passed, the record check among them (20 of 20 figures within 2% of `runs/signoff.csv`).
-`make handoff` in the same clone wrote every view and every read-back passed.
+**Status: SIGNOFF PASS in release run R10.** Release 1.0 is commit 12153a1. R10 ran
+`make signoff THREADS=12 SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record` once from a clean clone of
+that commit, ECO included, from 05:29:28 to 10:03:44 UTC, and ended in SIGNOFF PASS with all 27
+applicable checks passed and `make clock-check`, `congestion-check`, `corridor-check` and
+`dft-check` passing (run record *Closure of run R3's misses*, section Release run R10).
+`signoff run signoff/iqpc_slice.toml --release -j 10` on its result then ended in SIGNOFF PASS
+with 28 checks passed, the record check among them (20 of 20 figures). `make handoff THREADS=3` in
+the same clone took 3,613 s and every read-back passed.
 
-R9 is not one run of one commit: its ECO was stopped once after its first session left a pin
-over the slew limit, stopped once more on a legalisation error, and started again each time on the
-same routed database, the second time at commit 7e16780 (two changes
-to `flow/eco.tcl`). Sign-off and hand-off ran at 12f668f, which differs from 7e16780 only in a
-hand-off report line and documents. Make rebuilt only the ECO and what follows it, since the
-inputs of every earlier stage were unchanged in content. A `make signoff` from a clean clone of
-the release commit, which the release asks for, has not been run yet; R8 and R9 gave byte-identical
-netlists and databases through global placement from two clean clones. The figures below name the
-run and commit that made them.
+R10's databases from `synth.v` to `final.odb` are byte for byte those of R9 (an earlier release
+run whose ECO was started three times on one clone), and its GDS differs from R9's only in the
+time stamps of the library and structure headers. Every figure of sign-off's report equals R9's
+but the RTL simulation's run time, so the figures below, which name R9 where they were first
+measured, hold for R10 as well.
 
 ## Targets and results
 
@@ -55,14 +50,10 @@ run and commit that made them.
 | Final-netlist simulation | every run passes | 22 of 22 | R9 `signoff run`, gatesim check |
 | Coverage | 90% of lines and branches | 99.6% and 97.9% | R9 `signoff run` |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | R9 `signoff run` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed; `--release`: SIGNOFF PASS, 28 passed | R9 `signoff run` and `signoff run --release`, commit 12f668f |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed; `--release`: SIGNOFF PASS, 28 passed | R10 `signoff run` and `signoff run --release`, commit 12153a1 (R9 the same at 12f668f) |
 
 ## Open items
 
-- A `make signoff` from a clean clone of the release commit, ECO included, in one run. R9 ran its
-  stages through detailed routing at d7011de and its ECO, sign-off and hand-off at later commits
-  on the same clone (status above). Expect about 3 hours 10 minutes to the GDS and 53 minutes of
-  sign-off at 12 threads.
 - ECO route convergence: R9's ECO route converged in one start with no marker left, but R8's
   restarted once on DRT-1231 and kept two V4 cut spacing markers, which sign-off's routing and drc
   checks did not count. The flow has no rip-up of the nets that such markers name.
