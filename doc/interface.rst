@@ -160,6 +160,11 @@ input delayed by 16 samples and divided by four with rounding (10-bit input to 8
 The latency from a sample's input beat to the output beat that carries it is at most 420 dsp_clk
 cycles at sustained input. The latency table in the specification (section Latency) books each stage.
 
+Each component is rounded as sat8((y + 32) >>> 6) from its 23-bit value y. From release 1.1 on, the
+slice counts every component that this saturates in a beat that it sends, and firmware reads the
+count in ``DAC_CLIPS`` (ring map). A full-scale clipped value and an exact full-scale value look
+alike at the port, so only the count tells them apart.
+
 Monitor capture
 ---------------
 

@@ -188,3 +188,5 @@ down further.
 .. include:: plan/clock_tree.rst
 
 .. include:: plan/dft_checks.rst
+
+.. include:: plan/release_1_1.rst

@@ -38,7 +38,7 @@ Code    Error            Cause
                          ``STATUS.BUSY`` is 1.
 3       ``BUSY``         Another access to this slice was outstanding, or after a ring reset
                          the dsp_clk side was still serving an access from before it.
-4       ``BAD_ADDRESS``  Address 0x0F or above.
+4       ``BAD_ADDRESS``  Address 0x10 or above (0x0F or above in release 1.0).
 5       ``TIMEOUT``      No response from the dsp_clk domain within the node latency. The
                          latency covers the slowest access, so this code is never expected.
 ======  ===============  =====================================================================
@@ -76,6 +76,8 @@ Address  Name                Access  Reset     Fields
 0x0D     ``REF_Q``           RW      none      quadrature part of reference bin ``REF_INDEX``
 0x0E     ``DELAY_ESTIMATE``  RO      0x0000    last capture delay estimate, signed, in units of
                                                1/512 sample
+0x0F     ``DAC_CLIPS``       RC      0x0000    components saturated at the DAC since the last
+                                               read, stops at 0xFFFF (release 1.1)
 =======  ==================  ======  ========  ====================================================
 
 ``STATUS`` bits 3:0 show the engine and the coefficient store as they are, except that ``BUSY``
@@ -87,6 +89,24 @@ registers before the identity fill has finished is answered ``NOT_READY``.
 
 Every write to ``CONTROL`` loads ``FREEZE`` from bit 1. A write that sets ``START`` or
 ``CLEAR_ERRORS`` must therefore carry the ``FREEZE`` value that is to stay.
+
+``DAC_CLIPS`` counts the output components that the rounding stage saturates, in beats that leave
+on ``dac_data`` with ``dac_valid`` high. A beat carries four components, so the count grows by 0 to 4
+a cycle, and it stops at 0xFFFF. The overlap positions of a block are never sent and never counted.
+A read returns the count and restarts it from the clips that reach the register in the cycle of the
+read, so no clip is lost between a read and the next. RC marks this read-and-restart access. A write
+changes nothing, as for every read-only register. ``CONTROL`` has no bit for the count, because every
+``CONTROL`` write also loads ``FREEZE``. A read that is answered ``NOT_READY`` or ``BUSY`` is not
+executed and restarts nothing. ``DAC_CLIPS`` exists from release 1.1 on; release 1.0 answers 0x0F
+with ``BAD_ADDRESS``, which lets firmware tell the two apart.
+
+The count lags the port by a fixed three dsp_clk cycles. A read that the register map takes in
+dsp_clk cycle r returns the clips of every beat sent in cycles r - 3 and earlier that the previous
+read did not return, and the beats of cycles r - 2 and r - 1 go to the next read. The register map
+takes a request 5 to 7 dsp_clk cycles after the ring_clk edge at which the request enters the node
+(*Register ring bridge*, section Latency budget). A beat sent up to 2 dsp_clk cycles after that
+edge is therefore always in the count of that read, unless an earlier read returned it, and a beat
+sent 5 or more cycles after the edge never is.
 
 The coefficient fields address bin ``COEF_INDEX`` in the coefficient store. Bins 0 to 63 are word k
 of C-low, bin 64 is word 0 of C-high and bin 128 - k is word k of C-high. A field write is a masked
@@ -183,6 +203,14 @@ Requests that meet
        dsp_clk side before that access has finished is answered ``BUSY``.
    * - ring_clk reset alone, after any number of requests
      - No request reaches the registers.
+   * - ring_clk reset while a read of ``DAC_CLIPS`` is outstanding
+     - The read is taken on the dsp_clk side and restarts the count, and its response is dropped,
+       so the count that it returned is lost. Firmware that must not lose clips reads again only
+       after the node has left its reset.
+   * - ``DAC_CLIPS`` read in a cycle in which a clipped beat reaches the register
+     - The read returns the count before that beat, and the count restarts from that beat's clips.
+   * - ``DAC_CLIPS`` at 0xFFFF while clipped beats go on arriving
+     - The count stays at 0xFFFF until it is read.
 
 This map was compared with the RTL at commit 9af2e89 (``ring_node``, ``ring_port``,
 ``ring_target``, ``coefficient_store``, ``update_engine`` and ``capture_control``) and with what the
