@@ -50,7 +50,7 @@ $(LIBRARY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # STAGES
-.PHONY: all synth floorplan pdn scan global-place place cts global-route repair route eco final gds signoff signoff-run ci-function ci-placement corridor-check check clock-check congestion-check early model-check function-check dft-check ci clean
+.PHONY: all synth floorplan pdn scan global-place place cts global-route repair route eco final gds signoff signoff-run ci-function ci-placement ci-early ci-floorplan corridor-check check clock-check congestion-check early model-check function-check dft-check ci clean
 
 all: place
 
@@ -236,6 +236,7 @@ $(OUT)/final.gds: $(OUT)/final.odb $(OUT)/klayout.lyt
 
 # HAND-OFF
 include flow/handoff.mk
+include eco/dac_clips/eco.mk
 
 # CHECKS
 # CI stops after global placement, so the floorplan, scan and early checks read that database
@@ -272,8 +273,10 @@ clock-check: $(CLOCK_ODB) scripts/clock_report.tcl flow/eco_extract.tcl
 # figures. Any map cell of the corridor above 100% fails.
 CORRIDOR_HALF_WIDTH := 15.0
 
-congestion-check: $(OUT)/repair.odb flow/congestion_map.tcl flow/congestion_image.py
-	CONGESTION_ODB=$(OUT)/repair.odb QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(THREADS) \
+CONGESTION_ODB ?= $(OUT)/repair.odb
+
+congestion-check: $(CONGESTION_ODB) flow/congestion_map.tcl flow/congestion_image.py
+	CONGESTION_ODB=$(CONGESTION_ODB) QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(THREADS) \
 	  -exit -log $(OUT)/logs/congestion_map.log flow/congestion_map.tcl
 	@failed=0; \
 	for layer in all M5 M7; do \
@@ -358,19 +361,27 @@ signoff-run: $(OUT)/final.gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(DESIGN)
 
 # CONTINUOUS INTEGRATION
-# The model checks rewrite the committed vectors that the bench reads, so the bench checks follow
-# them. Beside both, the flow takes the design through global placement, and the floorplan and
-# scan check and the early sign-off checks then read that database side by side.
+# The model checks rewrite the committed vectors that the bench reads, so the bench checks of both
+# releases follow them. Beside these, the flow takes the design through global placement. The
+# early sign-off checks read the scan database, which the first placement by wire length has
+# placed, while global placement runs, and the floorplan and scan check reads its result.
 ci:
 	$(call run_steps,,ci-function ci-placement,ci)
 
 ci-function:
-	@$(MAKE) --no-print-directory model-check && $(MAKE) --no-print-directory function-check
+	@$(MAKE) --no-print-directory model-check && \
+	  $(MAKE) --no-print-directory -j 2 --output-sync=target function-check dac-clips-function
 
 ci-placement:
+	@$(MAKE) --no-print-directory scan && \
+	  $(MAKE) --no-print-directory -j 2 --output-sync=target ci-early ci-floorplan
+
+ci-early:
+	@$(MAKE) --no-print-directory early CHECK_ODB=$(OUT)/scan.odb
+
+ci-floorplan:
 	@$(MAKE) --no-print-directory global-place && \
-	  $(MAKE) --no-print-directory -j 2 --output-sync=target check early \
-	    CHECK_ODB=$(OUT)/global_place.odb CHECK_LEGAL=0
+	  $(MAKE) --no-print-directory check CHECK_ODB=$(OUT)/global_place.odb CHECK_LEGAL=0
 
 clean:
 	rm -rf $(OUT)
