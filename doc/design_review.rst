@@ -1,15 +1,22 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had only the requirements and the plan, and who
-worked concrete cases through it. The first round looked at ordinary operation (O), limits, errors
-and mode changes (L) and budgets (B). The second round (S) worked five further cases through the
-update engine, the ring and the bin buffer. Every case below held for the plan as written. The
-table gives the fix and the test or run that covers it now. Bench runs are named by their plusargs
-in ``design.json`` and are described in *Verification*. Every bench run named below, those of
-the second round included, also passes on the final netlist of release run R9, which is the
-sign-off's ``gatesim`` check (22 of 22 items over the synthesized and the final netlist, from three
-random initial states and from all ones).
+The plan was reviewed in two rounds, with only the requirements and the plan as input, by working
+concrete cases through it. The first round looked at ordinary operation (O), limits, errors and mode
+changes (L) and budgets (B). The second round (S) worked five further cases through the update
+engine, the ring and the bin buffer. Every case held for the plan as written. The first table gives
+the fix and the test or run that covers it now. Bench runs are named by their plusargs in
+``design.json`` and are described in *Verification*. Every bench run named in the first table, those
+of the second round included, also passes on the final netlist of release run R10, the release run
+of release 1.0, in the sign-off's ``gatesim`` check (22 of 22 items over the synthesized and the
+final netlist, from three random initial states and from all ones). R10's databases are byte for
+byte those of the earlier release run R9, so figures in the first table that R10's run record gives
+only as a passed check are R9's and hold for R10.
+
+The release 1.1 change, the ``DAC_CLIPS`` register added as a functional ECO on release 1.0's routed
+database, was reviewed in the same way in a third round (E), with the requirements, the plan and
+release 1.0's specification as input. Each case was checked against release 1.0's RTL, and the plan
+was changed as the second table (section Release 1.1 change) states.
 
 .. list-table::
    :header-rows: 1
@@ -85,19 +92,21 @@ random initial states and from all ones).
      - ``scripts/occ_pulses/run.py`` (exact pulses per capture for counts 1 to 4, none in shift)
        and ``scripts/scan_shift/run.py`` (every chain shifts at its length, the OCC flops on none of
        the stitched chains), first on the placed netlist of run P5. ``make dft-check`` runs both on
-       the final netlist of release run R9, and both pass there: eleven chains shift at their
-       stitched lengths (2,042 or 2,043 flops on dsp_clk, 185 on mon_clk, 609 on ring_clk and the
-       four program flops on scan_clk), and eight captures give exactly their programmed pulses.
+       the final netlist of release run R10, and both pass there. On R9's final netlist, which is
+       the same, eleven chains shift at their stitched lengths (2,042 or 2,043 flops on dsp_clk,
+       185 on mon_clk, 609 on ring_clk and the four program flops on scan_clk), and eight captures
+       give exactly their programmed pulses.
    * - B1
      - Port registers must arrive within 50 ps of the mean clock arrival, and edge registers are the
        far leaves of a mid-west tree.
      - serious
      - The tree balances the edge registers to the mean. Output launch flops use LVT.
-     - ``make clock-check`` on the extraction of release run R9's final database: the 602 dsp_clk
-       port registers arrive between -11.1 and +13.4 ps (SS), -10.3 and +13.3 ps (TT) and -10.1
-       and +13.9 ps (FF) from the mean, and the 65 mon_clk ones between -6.1 and +15.7, -5.6 and
-       +11.6, and -5.6 and +9.4 ps. Sign-off's clocks check gives 12.0 ps for dsp_clk and 19.2 ps
-       for mon_clk at SS and passes. The pass-through stages are placed at their pins by
+     - ``make clock-check`` on the extraction of the final database passes in release run R10.
+       On R9's extraction of the same database the 602 dsp_clk port registers arrive between
+       -11.1 and +13.4 ps (SS), -10.3 and +13.3 ps (TT) and -10.1 and +13.9 ps (FF) from the mean,
+       and the 65 mon_clk ones between -6.1 and +15.7, -5.6 and +11.6, and -5.6 and +9.4 ps.
+       R10's sign-off clocks check gives 12.0 ps for dsp_clk and 19.2 ps for mon_clk at SS and
+       passes. The pass-through stages are placed at their pins by
        ``flow/passthrough.tcl``. On the routed run R1, ``signoff``'s port skew items gave 44.0,
        32.4 and 26.4 ps for dsp_clk and passed.
    * - B2
@@ -105,13 +114,14 @@ random initial states and from all ones).
      - serious
      - The corridor spans the whole centre region, M7 straps are sparse over it and the clock
        crosses it on M6.
-     - ``make congestion-check`` on the repaired global route of release run R9: no overflow on
-       any layer and no map cell of the corridor above 100%. Mean usage in the corridor is 72.0%
-       over all layers (57.4% outside) and 76.1% on M5 (40.4% outside), above R3's 64.2% and 68.9%
-       because the bus now runs the whole height between the two pass-through stages.
-       ``make corridor-check`` on R9's routed database passes: the clock crosses on M6 (162.9 um)
-       and reaches the pass-through stages on M2 to M4, and on M5 only 10 stubs under 1 um remain
-       (2.8 um in all). R3 had 538 um of clock along the corridor on M5 and 12 um on M7.
+     - ``make congestion-check`` and ``make corridor-check`` pass in release run R10. On R9's
+       repaired global route, which is the same, no layer overflows and no map cell of the
+       corridor is above 100%. Mean usage in the corridor is 72.0% over all layers (57.4% outside)
+       and 76.1% on M5 (40.4% outside), above R3's 64.2% and 68.9% because the bus now runs the
+       whole height between the two pass-through stages. On R9's routed database the clock
+       crosses on M6 (162.9 um) and reaches the pass-through stages on M2 to M4, and on M5 only
+       10 stubs under 1 um remain (2.8 um in all). R3 had 538 um of clock along the corridor on
+       M5 and 12 um on M7.
    * - B3
      - Fifteen complex multipliers at the widest word lengths give 63,000 to 79,000 instances.
      - serious
@@ -119,9 +129,9 @@ random initial states and from all ones).
        follows from it. The outline is then fixed at the RTL freeze.
      - The first synthesis record in ``runs/``: 112,033 cells at POINTS = 2, mostly the fifteen
        multipliers, so the specification corrects the planned size to 112,000 cells. Release run
-       R9's synthesis gives 112,530 cells, which sign-off's ``size`` check holds to 1.5 times the
-       planned size, and the floorplan keeps the frozen die of 39,228 um2 (52.4% starting
-       utilization).
+       R10's synthesis gives 112,530 cells, which sign-off's ``size`` check holds to 1.5 times the
+       planned size. Its floorplan, which is R9's byte for byte, keeps the frozen die of
+       39,228 um2 at 52.4% starting utilization.
    * - S1
      - The LMS gradient is centred on tap 0 while the filter's main tap is tap 16, so a gain error
        grows a pre-echo at tap 0.
@@ -155,3 +165,57 @@ random initial states and from all ones).
      - serious
      - The coefficient store never writes a word in the cycle in which the correction reads it.
      - Bench run ``test=ring`` with input at full rate, with the wrapper assertion on.
+
+Release 1.1 change
+------------------
+
+In release 1.1 ``DAC_CLIPS`` (ring address 0x0F) counts the components that the rounding stage
+saturates in beats sent to the DAC. The change is a functional ECO on release 1.0's final routed
+database (specification, section Release 1.1: DAC clip counter). The bench runs below are those of
+the patched design, listed in ``eco/dac_clips/design.json`` and run by ``signoff run
+signoff/iqpc_slice_dac_clips.toml``. The checks named for E2 and E3 run on the ECO's own databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 32 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A clear bit in ``CONTROL``. Every ``CONTROL`` write also loads ``FREEZE``, so a clear
+       written while the engine is frozen in pass A releases it. Pass B then runs and writes B
+       coefficients that firmware meant to hold back.
+     - serious
+     - ``CONTROL`` gets no new bit. ``DAC_CLIPS`` is cleared by its own read (E4).
+     - Bench run ``test=freeze`` of the patched design: the engine is frozen in pass A and
+       ``DAC_CLIPS`` is then read. ``FROZEN`` must stay set and pass B must not start.
+   * - E2
+     - New flops copied by name are clocked from the OCC output net, which in release 1.0's
+       database drives only the trunk buffer. Their clock then arrives more than 200 ps before
+       that of the tree's registers, and skew rises from 44.5 ps to over 80 ps. If the net name
+       has gone, the flops are left without a clock.
+     - serious
+     - Each new flop is connected to the nearest dsp_clk leaf net of the release tree. Changed
+       leaf nets are routed under the clock wiring rule.
+     - ``make dac-clips-signoff``: its clock check (skew and insertion on the ECO's extracted
+       database) and its corridor check, and the clocks check of the ECO's sign-off.
+   * - E3
+     - The release database is filled, so new cells cannot be legalized until the fill is
+       removed, and the frozen placement check then counts the removed fill as removed cells.
+     - minor
+     - Fill is removed first and placed again after the route. It is listed under ``except`` of
+       the ``[frozen]`` table with its reason.
+     - The frozen check of the ECO's sign-off.
+   * - E4
+     - A read followed by a separate clear, which comes at least 16 ring_clk cycles later, loses
+       up to 480 clips at full rate. A count that is never cleared saturates after 21.8 us of
+       full clipping.
+     - minor
+     - The count is cleared on read. A read returns the count and restarts it from the clips of
+       the cycle in which the read is taken. A read whose response is lost loses its count, and
+       the specification states this.
+     - Bench run ``test=clips``: back-to-back reads at full clipping against the model,
+       saturation at 0xFFFF, and a read in the first cycle after each reset.

@@ -3,15 +3,24 @@ Integration notes
 
 The slice is hardened flat as ``iqpc_slice`` and placed 24 times per polarization, 48 times on
 the die. These notes give what the chip needs to place, supply, clock, connect and test the
-slices. The figures come from run R9, the release run (run record *Closure of run R3's misses*,
-section Release run R9). The outline, the pins and the M7 supply straps are taken from its
-hand-off abstract, which matches its floorplan, and the flow moves no pin or strap after
-placement. The other figures come from its sign-off report, from the project's clock and scan
-checks on its final database and from the hand-off build made in its clone. Only the bad-input
-tests of the read-backs (R3) and the few figures marked R6, which R9's reports do not give, are
-older. A figure that rests on the SRAMs' typical-only views is marked as an estimate. R9 ended in
-SIGNOFF PASS; what stays open is listed at the end. Times are in ps and capacitances in fF, as in
-the kit's libraries and in the constraints.
+slices. The figures come from run R10, the release run of release 1.0 (run record *Closure of run
+R3's misses*, section Release run R10). R10 built commit 12153a1 once from a clean clone, ECO
+included, ran the sign-off on the result and built the hand-off views in the same clone. It ended
+in SIGNOFF PASS, and what stays open is listed at the end.
+
+R10's databases, from the synthesized netlist to the final database, are byte for byte those of the
+earlier release run R9, and its GDS differs from R9's only in time stamps. Its sign-off report gives
+R9's figures throughout, apart from the run time of the RTL simulation. Its hand-off build ran the
+same scripts as R9's, because commit 12153a1 differs from R9's last commit (12f668f) only in
+documents. Where R10's record gives a check's result but not its figures, the figures are marked R9.
+They come from R9's hand-off files and arrival report, from its clock, congestion, corridor and
+netlist checks and from the detail of its sign-off reports, and they hold for R10 because the
+databases are the same. The outline, the pins and the M7 supply straps are taken from the hand-off
+abstract, which matches the floorplan, and the flow moves no pin or strap after placement. Only the
+bad-input tests of the read-backs (R3) and the few figures marked R6, which the reports of the
+release runs do not give, are older. A figure that rests on the SRAMs' typical-only views is marked
+as an estimate. Times are in ps and capacitances in fF, as in the kit's libraries and in the
+constraints.
 
 Views
 -----
@@ -58,7 +67,7 @@ that folder is committed.
 Fill, decap and tap cells have no signal pin and are left out of both netlists, as in the
 netlists that the sign-off writes from the layout. The kit has one set of extraction rules, so the
 three SPEF files hold one extraction, made in a session that never writes the database back. R9's
-is identical to the sign-off's own apart from its date line.
+was compared with the sign-off's own and differed from it only in its date line.
 
 Each constraints file stands alone and sources no other file, so it reads without the project's
 build and without the sign-off installation. It is its mode file from ``constraints/`` with the
@@ -70,7 +79,7 @@ Outline and pins
 ----------------
 
 The die is 174.204 x 225.180 um and the core 169.884 x 220.860 um, 2.16 um inside the die on
-every side (R9). The outline is fixed in the floorplan and no longer follows the cell area.
+every side (R10). The outline is fixed in the floorplan and no longer follows the cell area.
 Pins are 0.4 um long, sit on the die edge and lie on the routing tracks of their layer. The routed
 design uses M1 to M7, and the abstract obstructs all of them over the whole outline, the
 pass-through corridor included, so the chip routes over the slice on M8 and M9 only.
@@ -141,7 +150,7 @@ the chip grid. The sign-off measures the block's own share with the M7 pins as i
 0.7 V. What the block takes is no longer available to the chip grid down to the M7 pins.
 
 =======  ==========  ===========================  =============================
-Rail     Limit       Block's own drop (R9)        Left to the chip grid (R9)
+Rail     Limit       Block's own drop (R10)       Left to the chip grid (R10)
 =======  ==========  ===========================  =============================
 VDD      3% (21 mV)  2.50% (17.5 mV)              0.50% (3.5 mV)
 VSS      3% (21 mV)  2.55% (17.9 mV)              0.45% (3.1 mV)
@@ -157,7 +166,7 @@ and 1 mW for each 32x46.
 Power
 -----
 
-The slice takes 155.1 mW at TT (R9, sign-off power with the activity of the sustained workload
+The slice takes 155.1 mW at TT (R10, sign-off power with the activity of the sustained workload
 run). The figure is an estimate, because 87.8 mW of it is the SRAMs' power, charged as in
 Supplies. Sequential cells take 26.3 mW, combinational cells 27.5 mW and the clock network
 13.4 mW. Leakage is 1.8 mW of the total.
@@ -185,9 +194,9 @@ The table below gives the clock arrival at the register clock pins, by corner, f
 the chip. The rows marked hand-off come from the arrival report of R9's hand-off build, on the
 extracted parasitics of the final database, and are the latencies that the timing models hold.
 The mean counts every register, as the port budgets do, and the leaves leave out the OCC's own
-control flops, which run on the raw clock. The rows marked clock-check are ``make clock-check`` on
-an extraction of the same database. They read 8 to 23 ps later than the hand-off rows, and that
-difference has not been traced.
+control flops, which run on the raw clock. The rows marked clock-check are R9's ``make
+clock-check`` on an extraction of the same database, a check that R10 also passed. They read 8 to
+23 ps later than the hand-off rows, and that difference has not been traced.
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +247,10 @@ difference has not been traced.
      - 147.7, 18.5
      - 117.2, 16.2
 
-The specification limits insertion to 350 ps and skew to 80 ps in each fast domain. R9 meets both
-at every corner, with 289.5 ps of dsp_clk insertion and 44.5 ps of skew at SS as the worst. Clock
-pin slew is at most 44.7 ps at TT in the sign-off, against its limit of 60 ps.
+The specification limits insertion to 350 ps and skew to 80 ps in each fast domain. Both are met
+at every corner, and R10's clock check passed. The worst case is 289.5 ps of dsp_clk insertion and
+44.5 ps of skew at SS (R9). Clock pin slew is at most 44.7 ps at TT in R10's sign-off, against its
+limit of 60 ps.
 
 Port budgets
 ------------
@@ -250,7 +260,7 @@ A 550 ps output budget on ``dac_data`` means that the data is valid at the pin 4
 mean arrival. Seen from the clock pin, every budget moves by the mean arrival of its clock at that
 corner (table above). Timing of a port path at the chip must therefore include the slice's clock
 latency, which the timing models and the netlist with its SPEF both carry. The registers on port
-paths are balanced to the mean. In R9 the sign-off finds them at most 12.5 ps from it for dsp_clk
+paths are balanced to the mean. In R10 the sign-off finds them at most 12.5 ps from it for dsp_clk
 (12.0 ps at SS) and 19.2 ps for mon_clk.
 
 .. list-table::
@@ -297,7 +307,7 @@ pins and ``slice_id`` have no budget. Each is bounded by one period of its domai
 
 The constraints files express the mean as a reference register. Every port delay is set with
 ``-reference_pin`` on the register whose arrival is nearest the mean at SS, TT and FF together.
-In func mode these are, for R9:
+In func mode these are, in R9's hand-off files:
 
 =========  =================================================================  ====================
 Clock      Reference register                                                 Arrival off the
@@ -338,7 +348,7 @@ propagate its clocks into the slices. The chip should know how the models were m
 - No on-chip variation derate. The chip applies its own derates to the model like any other cell.
 - Output pins have 0 capacitance. ``write_timing_model`` gives each output pin the capacitance of
   the block's own port net, which its delay tables already hold, so a reader would count that net
-  twice. The hand-off script sets it to 0. What the net would add was not measured on R9.
+  twice. The hand-off script sets it to 0. What the net would add was not measured.
 - ``VDD`` and ``VSS`` are power and ground pins at the corner's voltage. ``write_timing_model``
   writes them as plain inputs, and the hand-off script changes them.
 - Each output arc holds the latest arrival of each edge as one table over the output load, so the
@@ -384,7 +394,8 @@ each interface after the clock pin's edge, flat and on the model.
      - 1.0
      - 1.0
 
-In R9 every port is within its tolerance at every corner, and ``samp_ready`` differs by 0.0 ps.
+In R10 every port is within its tolerance at every corner, and the largest differences are those
+of the last row, as in R9. In R9 ``samp_ready`` differs by 0.0 ps.
 R6's models missed the tolerance on ``samp_ready`` alone, by 2.3 ps at SS, with the model
 earlier than flat timing and therefore optimistic for setup. The cause was an internal reader on
 the port net, which the placement stage now moves (see Read-back checks).
@@ -453,7 +464,7 @@ equals ``rx_in`` of two cycles earlier in every state, a dsp_clk reset included.
 budget of 500 ps against the mean dsp_clk arrival. A column of k slices adds 2k cycles to the
 receiver's latency.
 
-In R9 both ends meet their budgets in func and capture, as every path of the sign-off does. The
+In R10 both ends meet their budgets in func and capture, as every path of the sign-off does. The
 ends' own slacks at SS were last given for R6, with 37.6 ps of setup slack for the worst
 ``rx_in`` bit into the north stage and 235.3 ps for the worst ``rx_out`` bit against its output
 budget (sign-off timing with derates). In R9 the latest arrival at the ``rx_out`` bits ranges from
@@ -494,10 +505,10 @@ OCC control logic runs on them.
 
 ``make dft-check`` simulates the routed netlist: scan shift through every chain, OCC pulses per
 capture and none in shift, and no unknown control output after reset. ``make handoff`` repeats
-the scan shift on the hand-off netlist. Both pass on R9, with no mismatch in 2,299 shift cycles
-through the eleven chains and the programmed pulses in each of 8 captures. The sign-off's own
-simulation passes all 11 tests on both the synthesized and the final netlist, the OCC test
-included.
+the scan shift on the hand-off netlist. Both pass on R10, and the hand-off shift runs 2,299 shift
+cycles through the eleven chains with no mismatch. In R9, on the same netlist, ``make dft-check``
+gave the programmed pulses in each of 8 captures. In R10 the sign-off's own simulation passes all
+11 tests on both the synthesized and the final netlist, the OCC test included.
 
 SRAM views
 ----------
@@ -508,7 +519,7 @@ and nothing else that can be used.
 
 - Timing at SS and FF uses the typical view with a 10% derate instead of 5%, so every path into or
   out of a macro is an estimate at those corners. No port path passes a macro.
-- Their power in the R9 figures comes from the typical view and is an estimate, and so is the
+- Their power in the R10 figures comes from the typical view and is an estimate, and so is the
   static drop that rests on it.
 - They have no layout. The GDS holds them as empty cells, so DRC and LVS did not see their inside.
   The chip must merge the macros' layout once it exists.
@@ -519,15 +530,18 @@ and nothing else that can be used.
 Read-back checks
 ----------------
 
-R9's views were built and read back in R9's own clone, by one ``make handoff THREADS=3`` that ran
-beside the sign-off run and took 2,736 s. Each read-back gave:
+R10's views were built and read back in R10's own clone, by one ``make handoff THREADS=3`` that
+started two minutes after the GDS was written, ran beside the sign-off run and took 3,613 s. Every
+read-back passed. R10's record gives the scan shift cycles and the model differences, which equal
+R9's, and the other figures below are those of R9's hand-off build (2,736 s), made with the same
+scripts from the same databases.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 10 72
 
    * - Check
-     - Result
+     - Result (R10)
      - Figures (R9)
    * - GDS
      - pass
@@ -564,14 +578,14 @@ the tolerance on ``samp_ready`` at every corner (2.3 ps at SS, 1.9 ps at TT and 
 In R6's netlist the port buffer of ``samp_ready`` also drove a gate inside the block (the input
 handshake reads its own ready), so the port net carried an internal pin and its wire that the
 comparison's 5 fF load leaves out. The placement stage now moves such a reader to the buffer's
-input. In R8 and R9 it moved the one on ``samp_ready``, and the model and flat timing agree on that port
-at every corner.
+input. In R8 and R9 it moved the one on ``samp_ready``, and the model and flat timing agree on
+that port at every corner. R10's placement is R9's byte for byte.
 
 Each read-back was also seen to fail once on a bad input. The bad inputs were made by hand from
 R3's views and given to the same command as the make rule, with the file named in ``LEF_FILE``,
 ``LIBERTY_FILES``, ``LIBERTY_FILE``, ``SPEF_FILE``, ``SDC_FILE`` or ``NETLIST_FILE``, or as the
 argument of the GDS and scan shift scripts. The results below are therefore R3's, and these tests
-were not repeated on R9's views.
+were not repeated on the views of R9 or R10.
 
 .. list-table::
    :header-rows: 1
@@ -612,20 +626,16 @@ were not repeated on R9's views.
      - ``FAIL supply pin _099224_/VDD is not on VDD``
 
 The SPEF check accepts a driver without parasitics only when it drives nothing. In R9 these are 89
-drivers. The check reports only their count, so which pins they are was not traced on R9.
+drivers. The check reports only their count, so which pins they are was not traced.
 
 Open items
 ----------
 
-R9 ended in SIGNOFF PASS with all 27 applicable checks passed, and the ``--release`` run on its
-result in SIGNOFF PASS with 28. Slack is met in every mode and
-corner (setup +6.0 ps at SS, hold +6.8 ps at FF, shift hold +10.8 ps at SS), every pin meets the
-slew limit (worst 290 ps at SS), and the timing models pass their read-back. Open for
-integration:
+R10 ended in SIGNOFF PASS with all 27 applicable checks passed, and the ``--release`` run on its
+result in SIGNOFF PASS with 28. Slack is met in every mode and corner (setup +6.0 ps at SS, hold
++6.8 ps at FF, shift hold +10.8 ps at SS), every pin meets the slew limit (worst 290 ps at SS),
+and the timing models pass their read-back. Open for integration:
 
-- R9 ran its stages through detailed routing at commit d7011de and its ECO, sign-off and hand-off
-  at later commits in the same clone (run record *Closure of run R3's misses*, section Release run
-  R9). A run of the release commit from a clean clone in one pass has not been made.
 - The SRAM figures are estimates (SRAM views).
 - Hold at the chip on the models is optimistic at the outputs (Timing models); sign hold off with
   the netlist and its SPEF.
