@@ -102,11 +102,13 @@ with ``BAD_ADDRESS``, which lets firmware tell the two apart.
 
 The count lags the port by a fixed three dsp_clk cycles. A read that the register map takes in
 dsp_clk cycle r returns the clips of every beat sent in cycles r - 3 and earlier that the previous
-read did not return, and the beats of cycles r - 2 and r - 1 go to the next read. The register map
-takes a request 5 to 7 dsp_clk cycles after the ring_clk edge at which the request enters the node
-(*Register ring bridge*, section Latency budget). A beat sent up to 2 dsp_clk cycles after that
-edge is therefore always in the count of that read, unless an earlier read returned it, and a beat
-sent 5 or more cycles after the edge never is.
+read did not return, and the beats of cycles r - 2 and r - 1 go to the next read. Counting dsp_clk
+rising edges from the ring_clk edge at which the request enters the node, the register map takes
+the read in the cycle that starts at the fifth edge, or at the sixth when the first synchronizer
+stage resolves late (*Register ring bridge*, section Latency budget). A beat sent in a cycle that
+starts at the second edge or earlier is therefore always in the count of that read, unless an
+earlier read returned it, and a beat sent in a cycle that starts at the fourth edge or later never
+is.
 
 The coefficient fields address bin ``COEF_INDEX`` in the coefficient store. Bins 0 to 63 are word k
 of C-low, bin 64 is word 0 of C-high and bin 128 - k is word k of C-high. A field write is a masked
@@ -218,3 +220,10 @@ ring, resets, freeze, update and capture runs of the testbench drive and check. 
 ``signoff run signoff/iqpc_slice.toml --only bench`` passed on that RTL (17 items). Three rows rest on the RTL alone,
 because no run reaches them: a clear in the cycle of a new error, a reference read during an engine
 access to the scratch memory, and the ring-first rule of the coefficient port arbiter.
+
+The ``DAC_CLIPS`` register, its lag and its rows above were compared with release 1.1's patched RTL
+and with the patched bench, whose runs read the count against the model in the workload, loaded,
+ring, freeze and clips runs. Every item of ``signoff run signoff/iqpc_slice_dac_clips.toml --only
+bench`` passed (18 items). The bench cannot tell a lag of two cycles from three at the ports,
+because the ring crossing's own uncertainty covers one cycle, so the lag rests on the RTL and on a
+probe of the register map's request cycle that is not part of the bench.

@@ -417,3 +417,211 @@ the outcome of an update change, so the ``ring_target`` assertion checks that cy
 inside the pass B sweep are not run, to keep all runs within 40 seconds. Convergence over repeated
 updates on a skewed DAC is not run. No run meets a mon_clk reset with a capture done event in flight
 and then checks a further update bit-exact.
+
+Release 1.1
+-----------
+
+Release 1.1 adds ``DAC_CLIPS`` at ring address 0x0F. The bench changes for it are kept in
+``eco/dac_clips/tb.patch``, which ``make dac-clips-source`` applies together with the RTL patch to a
+copy of the checkout, so release 1.0's bench and its runs stay as they were.
+
+The model gives the clips of every output beat, that is the number of components that
+sat8((y + 32) >>> 6) saturates, in ``slice_model.run_clips``. ``model/generate_cases.py`` writes them
+beside the vectors of each case as ``workload_clips.hex``, ``loaded_clips.hex`` and
+``clipping_clips.hex``, one count per output beat, followed by the counts of the two zero blocks that
+the bench plays between repeated copies of a case. The first of those blocks still carries the last
+samples of the case. The same generator writes the clipping case (``clipping_input.hex``,
+``clipping_output.hex``, ``clipping_coefficients.hex``). Its coefficients are the reset values with
+A of bin 0 raised to 0x7FFF, a gain just below 2, and its input is the constant sample (300, -300).
+Every beat after its first block then clips on all four components, positive on I and negative on
+Q, which is three clips per cycle at the full input rate. The generator checks that longer streams
+of the same input repeat the last block exactly, so the bench extends the case with copies of that
+block.
+
+Clip checker
+~~~~~~~~~~~~
+
+The DAC checker adds up the model's clips of every beat that it sees since the last dsp_clk reset.
+A beat with no count from the model counts as 0 to 4, so the sum is a range, but every run that
+reads ``DAC_CLIPS`` plays only beats with a count. The bench takes the lag rule of the ring map as
+a window. A read entering the node at ring_clk edge E returns the clips of the beats launched up to
+a cut that lies after the second dsp_clk rising edge after E and before the fifth. The bench keeps
+the range of clips that reads have already returned and narrows it with each read. A clip that is
+lost or counted twice therefore shows at the latest once the traffic stops, when the window closes
+and the reads must add up to the model's total. A read of 0xFFFF is accepted only where the count
+can have reached it. A read lost to a ring reset moves the range to its cut without a value.
+
+Clips run
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Phase
+     - Drives
+     - Checks
+   * - Gain above one
+     - A of bin 0 written over the ring with the input idle
+     - The field reads back, and ``DAC_CLIPS`` reads 0
+   * - Back-to-back reads
+     - The clipping stream at full rate, 20 reads of ``DAC_CLIPS`` entering 16 ring cycles apart
+     - Each read inside its window (448 to 512 clips each after the first)
+   * - Writes
+     - 0x0000 and 0xFFFF written to ``DAC_CLIPS`` at full clipping
+     - ``RESPONSE_OK`` with the written value, and the next read shows that nothing was restarted
+   * - Ring reset
+     - ``ring_rst_n`` for 5 cycles at full clipping, then a read entering in every ring cycle from 12
+       cycles after the release
+     - Reads pass unchanged while the node holds its reset, the first executed one returns every
+       clip since the read before the reset, and the next 15 are ``BUSY``
+   * - Total
+     - The stream ends at a block boundary
+     - The reads add up to the model's 15,136 clips
+   * - Lost read
+     - One copy of the case (352 clips), a read of ``DAC_CLIPS`` and ``ring_rst_n`` two cycles after
+       it entered
+     - The read leaves unchanged and the next read returns 0
+   * - Saturation
+     - The clipping stream until the model's count since the last read passes 71,535, about 2,000
+       cycles after the count reaches 0xFFFF
+     - 0xFFFF, then the clips after that read
+   * - dsp_clk reset
+     - ``dsp_rst_n`` for 25 ns at full clipping with the input stopped, a read entering in every ring
+       cycle from 5 cycles after the reset began
+     - ``NOT_READY`` until the node sees the end of the identity fill, 0x0000 from the first executed
+       read, ``BUSY`` for the next 15, and bin 0 back at its reset value
+
+The other runs check the count too.
+
+* workload reads ``DAC_CLIPS`` after the stream and expects the model's 1,149 clips, all of them
+  positive.
+* loaded reads it after the coefficient load (0), after every eighth bin of the read-back and after
+  the stream. The reads add up to the model's 45,639 clips of 33 copies, positive and negative.
+* ring reads it, writes 0xFFFF and 0x0000 to it and reads it again in both register passes. The
+  ``BAD_ADDRESS`` cases use 0x10 and 0x1F where release 1.0 used 0x0F and 0x10.
+* freeze covers finding E1. After the freeze in the pass A sweep it reads ``DAC_CLIPS``, then
+  ``STATUS`` reads exactly ``READY`` and ``FROZEN`` both before and after the coefficient read-back,
+  so ``UPDATE_COUNT`` stays 0 and no pass B starts. A of every bin is the model's pass A value and
+  B of every fourth bin still holds its starting value. Pass B of this case rewrites B in every bin.
+
+Finding E4 is covered by the back-to-back reads, the saturation phase and the first read after each
+reset of the clips run.
+
+Release 1.1 results
+~~~~~~~~~~~~~~~~~~~
+
+Measured by ``make dac-clips-function SIGNOFF_THREADS=3``, which runs ``signoff run
+signoff/iqpc_slice_dac_clips.toml --only lock,design,bench,coverage,mutants -j 3`` on the patched
+copy. Every check passed. The 12 runs took 28.8 seconds together (``rtl_simulation_s``) while
+other builds kept the machine's load average between 4 and 12. Release 1.0's own check,
+``make function-check SIGNOFF_THREADS=3`` on the unpatched checkout, passed just before under a
+load of about 13 and gave 31.1 seconds for its 11 runs, so the figure follows the load. An earlier
+run of the release 1.1 check, which read B of every bin in the freeze run, gave 35.5 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Run
+     - dsp_clk cycles
+     - Seconds
+     - Result
+   * - workload
+     - 3,958
+     - 0.06
+     - pass
+   * - stalls
+     - 5,869
+     - 0.13
+     - pass
+   * - stalls, seed 7
+     - 7,131
+     - 0.19
+     - pass
+   * - loaded
+     - 234,208
+     - 3.44
+     - pass
+   * - ring
+     - 99,448
+     - 1.60
+     - pass
+   * - update
+     - 353,006
+     - 5.43
+     - pass
+   * - capture
+     - 464,358
+     - 8.70
+     - pass
+   * - freeze
+     - 387,458
+     - 6.63
+     - pass
+   * - resets
+     - 179,018
+     - 2.47
+     - pass
+   * - passthrough
+     - 5,142
+     - 0.11
+     - pass
+   * - occ
+     - 5,573
+     - 0.08
+     - pass
+   * - clips
+     - 36,058
+     - 0.51
+     - pass
+
+Coverage reached 99.6% of lines (1,787 of 1,794) and 97.9% of branches (891 of 910). The mutants
+check caught 28 of 30 over all modules (93.3%) and 19 of 20 in control logic (95.0%), with 3 others
+in control logic proved equivalent. The three survivors are those of release 1.0, explained under
+Coverage and mutants above. One drawn mutant sits in the new logic, bit 2 of the beat's clip count
+stuck at 1 on its way into the first transit stage, and the workload run catches it.
+
+In a scratch copy of ``ring_target`` that printed the cycle of each ``DAC_CLIPS`` read, every read of
+the clips run was taken in the dsp_clk cycle that begins at the fifth rising edge after its ring_clk
+entry edge, 4.2 ns after that edge with this bench's clock offsets. Every read returned the low end
+of its window, that is the beats launched up to the second rising edge after the entry edge.
+
+Each new check was also run once against a fault in a scratch copy of the RTL or a changed vector
+file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad input
+     - Failing run and first message
+   * - A read restarts the count from 0, dropping the clips that arrive in its cycle
+     - clips: back-to-back read 1 reads 01fc, the model gives 512 to 520. ring: the second pass
+       reads one clip short
+   * - A read leaves the count as it is
+     - clips: back-to-back read 1 reads 05d0
+   * - The count wraps instead of stopping at 0xFFFF
+     - clips: the read after the count reached 0xFFFF reads 17d0
+   * - A write restarts the count like a read
+     - clips: the read after two writes reads 0210. ring: the read after two writes reads 004f
+   * - One more transit stage, a lag of four cycles
+     - clips: back-to-back read 0 reads 03cc, the model gives 976 to 984
+   * - No reset of the count
+     - clips: the first read executed after the dsp_clk reset reads 0800
+   * - Clips counted in the overlap positions
+     - clips, workload and loaded: the first read after clipped beats differs
+   * - Negative clips not counted
+     - clips and loaded: the first read after clipped beats differs. workload has no negative clip
+       and passes
+   * - A ``DAC_CLIPS`` read clears ``FREEZE``
+     - freeze: ``STATUS`` reads 0001 after the read, expected 0005
+   * - One clip count in ``workload_clips.hex`` raised by 1
+     - workload: reads 047d, the model gives 1150. ring fails too
+   * - One beat of the last block of ``clipping_clips.hex`` lowered by 1
+     - clips: back-to-back read 2 reads 01c0, the model gives 438 to 446
+
+One transit stage less, a lag of two cycles, passes every run. The read window cannot tell it
+from a lag of three, because where a read cuts the stream depends on the request crossing, whose
+first synchronizer stage can resolve a cycle late. No run covers a metastable crossing, and the
+gate-level runs of release 1.1 have not been made yet.

@@ -137,6 +137,13 @@ def run_beats(input_words, coefficients=None):
     return pack_dac(run_samples(samples, coefficients))
 
 
+def run_clips(samples, coefficients=None):
+    # components that the DAC rounding saturates, per output beat
+    _, detail = run_samples(samples, coefficients, detail=True)
+    clipped = transforms.dac_clipped(detail["time"])
+    return clipped.reshape(-1, 2 * SAMPLES_PER_BEAT).sum(axis=1)
+
+
 def run_reference(samples, coefficients=None):
     # floating-point overlap-save with the same coefficients, in output steps
     if coefficients is None:

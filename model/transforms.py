@@ -291,6 +291,12 @@ def dac(samples):
     return saturate((samples + 32) >> 6, OUTPUT_BITS)
 
 
+def dac_clipped(samples):
+    rounded = (numpy.asarray(samples, dtype=numpy.int64) + 32) >> 6
+    half = 1 << (OUTPUT_BITS - 1)
+    return (rounded < -half) | (rounded > half - 1)
+
+
 # FLOATING-POINT REFERENCES
 
 def to_complex(values):
