@@ -52,8 +52,8 @@ $(DAC_CLIPS_STAMPS)/functional.md5: $(DAC_CLIPS_SCRIPTS) flow/stage.tcl flow/lib
 $(DAC_CLIPS)/route.odb: $(OUT)/final.odb $(DAC_CLIPS)/synth.v $(DAC_CLIPS_STAMPS)/functional.md5
 	@mkdir -p $(DAC_CLIPS)/logs
 	@rm -f $(DAC_CLIPS)/eco.odb $(DAC_CLIPS)/final.odb $(DAC_CLIPS)/final.gds
-	$(PYTHON) eco/dac_clips/cones.py $(DAC_CLIPS)/synth.v eco/dac_clips/registers.txt $(DAC_CLIPS)/cones.json
-	ECO_START=$(OUT)/final.odb ECO_CONES=$(DAC_CLIPS)/cones.json ECO_OUTPUT=$@ OUT=$(DAC_CLIPS) \
+	$(PYTHON) eco/dac_clips/cone.py $(DAC_CLIPS)/synth.v eco/dac_clips/registers.txt $(DAC_CLIPS)/cone.json
+	ECO_INPUT=$(OUT)/final.odb ECO_CONE=$(DAC_CLIPS)/cone.json ECO_OUTPUT=$@ OUT=$(DAC_CLIPS) \
 	  $(OPENROAD) -log $(DAC_CLIPS)/logs/functional.log eco/dac_clips/functional.tcl
 
 $(DAC_CLIPS)/final.gds: $(DAC_CLIPS)/route.odb | $(LIBRARIES)
