@@ -35,7 +35,8 @@ dac-clips-function: $(DAC_CLIPS_SOURCE)/applied
 
 # FUNCTIONAL ECO
 # The cones of the new and changed registers come from the patched netlist and go into release
-# 1.0's final database. The stage writes its routed result as route.odb of its own folder, so that
+# 1.0's final database, and release 1.0's ECO route stage routes the nets that changed. The stage
+# writes its routed result as route.odb of its own folder, so that
 # release 1.0's timing ECO, final and GDS rules run on it unchanged. Every make of that folder
 # treats route.odb as given (-o), since its own rule there would rebuild it from a floorplan.
 DAC_CLIPS_STAMPS := $(DAC_CLIPS)/stamps
@@ -53,8 +54,13 @@ $(DAC_CLIPS)/route.odb: $(OUT)/final.odb $(DAC_CLIPS)/synth.v $(DAC_CLIPS_STAMPS
 	@mkdir -p $(DAC_CLIPS)/logs
 	@rm -f $(DAC_CLIPS)/eco.odb $(DAC_CLIPS)/final.odb $(DAC_CLIPS)/final.gds
 	$(PYTHON) eco/dac_clips/cone.py $(DAC_CLIPS)/synth.v eco/dac_clips/registers.txt $(DAC_CLIPS)/cone.json
-	ECO_INPUT=$(OUT)/final.odb ECO_CONE=$(DAC_CLIPS)/cone.json ECO_OUTPUT=$@ OUT=$(DAC_CLIPS) \
-	  $(OPENROAD) -log $(DAC_CLIPS)/logs/functional.log eco/dac_clips/functional.tcl
+	ECO_INPUT=$(OUT)/final.odb ECO_CONE=$(DAC_CLIPS)/cone.json ECO_OUTPUT=$(DAC_CLIPS)/functional.odb \
+	  OUT=$(DAC_CLIPS) $(OPENROAD) -log $(DAC_CLIPS)/logs/functional.log eco/dac_clips/functional.tcl
+	@mkdir -p $(DAC_CLIPS)/functional_route
+	ECO_INPUT=$(DAC_CLIPS)/functional.odb OUT=$(DAC_CLIPS)/functional_route \
+	  $(OPENROAD) -log $(DAC_CLIPS)/logs/functional_route.log flow/eco_route.tcl
+	mv $(DAC_CLIPS)/functional_route/eco.odb $@
+	@cat $(DAC_CLIPS)/functional.rpt $(DAC_CLIPS)/functional_route/eco.rpt
 
 $(DAC_CLIPS)/final.gds: $(DAC_CLIPS)/route.odb | $(LIBRARIES)
 	$(DAC_CLIPS_MAKE) gds
