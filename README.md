@@ -82,12 +82,14 @@ The test command, which CI runs, is
 
     make ci
 
-It runs two jobs side by side. One runs the model checks and then `signoff run
-signoff/iqpc_slice.toml --only lock,design,bench,coverage,mutants`, since the model checks rewrite
-the vectors that the bench reads. The other runs the flow from synthesis through global placement
-and then, side by side, the floorplan and scan check and `signoff run --early` on the globally
-placed database. Cells are not legalized there, so that floorplan check states that it leaves the
-macro keep-outs out.
+It runs two jobs side by side. One runs the model checks and then, side by side, `signoff run
+signoff/iqpc_slice.toml --only lock,design,bench,coverage,mutants` on release 1.0 and the same
+checks of `signoff/iqpc_slice_dac_clips.toml` on the patched design of release 1.1, since the model
+checks rewrite the vectors that the benches read. The other runs the flow from synthesis through
+the scan stage, then `signoff run --early` on the scan database (placed by wire length, chains
+stitched) beside global placement, and the floorplan and scan check on the globally placed
+database. Cells are not legalized there, so that floorplan check states that it leaves the macro
+keep-outs out.
 
 | Target | What it builds |
 |---|---|
@@ -102,7 +104,9 @@ macro keep-outs out.
 | `make congestion-check` | global route usage maps over the pass-through corridor |
 | `make corridor-check` | routed clock wire on each layer inside the pass-through corridor, which must keep off M5 and M7 |
 | `make dft-check` | scan shift, clock controller pulses and four-state reset on the final netlist (about 35 minutes) |
-| `make handoff` | the views for chip integration in `build/iqpc_slice/handoff/`, each read back (`doc/integration.rst`) |
+| `make handoff` | the views for chip integration in `build/iqpc_slice/handoff/` and, for release 1.1, in `build/dac_clips/handoff/`, each read back (`doc/integration.rst`) |
+| `make dac-clips` | release 1.1: release 1.0's stages, then the patched netlist, the functional ECO on release 1.0's `final.odb`, release 1.0's timing ECO on the result, and `build/dac_clips/final.gds` |
+| `make dac-clips-signoff` | release 1.1: `signoff run signoff/iqpc_slice_dac_clips.toml` and the clock, congestion, corridor and netlist checks on the ECO's databases, side by side |
 | `make ci` | the test command above |
 
 Required tools: Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
