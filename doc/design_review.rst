@@ -206,8 +206,9 @@ signoff/iqpc_slice_dac_clips.toml``. The checks named for E2 and E3 run on the E
      - The release database is filled, so new cells cannot be legalized until the fill is
        removed, and the frozen placement check then counts the removed fill as removed cells.
      - minor
-     - Fill is removed first and placed again after the route. It is listed under ``except`` of
-       the ``[frozen]`` table with its reason.
+     - Fill is removed first and placed again by the route. The frozen check leaves fill out of
+       its placement comparison (an ``except`` entry for it matched no change in run D1), so the
+       ``[frozen]`` table lists only the gates swept from the replaced cones, with their reason.
      - The frozen check of the ECO's sign-off.
    * - E4
      - A read followed by a separate clear, which comes at least 16 ring_clk cycles later, loses

@@ -6,6 +6,11 @@ DAC_CLIPS_SOURCE := $(DAC_CLIPS)/source
 DAC_CLIPS_PATCHES := $(sort $(wildcard eco/dac_clips/*.patch))
 DAC_CLIPS_COPIED := rtl tb flow constraints scripts model tests eco Makefile design.json
 
+# The makes of the ECO's own folder read this file too, with OUT set to that folder. The rules
+# below belong to the make of the checkout alone, since in those makes they would name the
+# folder's own targets again.
+ifneq ($(OUT),$(DAC_CLIPS))
+
 .PHONY: dac-clips-source dac-clips-synth
 
 dac-clips-source: $(DAC_CLIPS_SOURCE)/applied
@@ -91,3 +96,5 @@ handoff: dac-clips-handoff
 
 dac-clips-handoff: $(DAC_CLIPS)/final.gds
 	$(DAC_CLIPS_MAKE) handoff
+
+endif
