@@ -80,14 +80,16 @@ DAC_CLIPS_SIGNOFF_STEPS := dac-clips-signoff-run dac-clips-clock-check dac-clips
 dac-clips-signoff: $(DAC_CLIPS)/final.gds
 	$(call run_steps,,$(DAC_CLIPS_SIGNOFF_STEPS),dac_clips_signoff)
 
-dac-clips-signoff-run: $(DAC_CLIPS)/final.gds
+# The steps run side by side once the GDS stands, so none of them names the stages again: each
+# would check the patched copy and its stamps at the same time as the others.
+dac-clips-signoff-run:
 	signoff run signoff/$(DESIGN)_dac_clips.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/dac_clips
 
-dac-clips-clock-check dac-clips-corridor-check dac-clips-dft-check: $(DAC_CLIPS)/final.gds
+dac-clips-clock-check dac-clips-corridor-check dac-clips-dft-check:
 	$(DAC_CLIPS_MAKE) $(patsubst dac-clips-%,%,$@)
 
 # The map reads the ECO's final placement, globally routed afresh with the routing stages' settings.
-dac-clips-congestion-check: $(DAC_CLIPS)/final.gds
+dac-clips-congestion-check:
 	$(DAC_CLIPS_MAKE) congestion-check CONGESTION_ODB=$(DAC_CLIPS)/final.odb
 
 # HAND-OFF
