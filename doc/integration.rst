@@ -628,6 +628,25 @@ were not repeated on the views of R9 or R10.
 The SPEF check accepts a driver without parasitics only when it drives nothing. In R9 these are 89
 drivers. The check reports only their count, so which pins they are was not traced.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the register ``DAC_CLIPS`` at ring address 0x0F (ring map). It is made as a
+functional ECO on release 1.0's final database, so for integration:
+
+- Nothing changes at the pins. The outline, pin shapes and pin order, the supply straps and the
+  placement of every standing cell are release 1.0's. The frozen check of the ECO's sign-off
+  compares them with release 1.0's final database.
+- Firmware gains one read-only register whose read restarts its count. Address 0x0F answers
+  ``BAD_ADDRESS`` in release 1.0, so firmware can tell the releases apart by one read.
+- The netlist, GDS, SPEF and timing models are new, because 566 cells were added, 312 removed and
+  about 1,600 nets rerouted. ``make dac-clips-handoff`` (part of ``make handoff``) writes them to
+  ``build/dac_clips/handoff/`` with the same read-backs as release 1.0's views. The constraints
+  files are written again too, because their reference registers are picked on the new database.
+- The scan chains keep their ends and order. Chains 3 to 6 of dsp_clk grow by 16, 3, 4 and 2
+  flops (2,042 to 2,059 flops per chain, within 0.83% of each other), so the tester's chain
+  lengths change.
+
 Open items
 ----------
 
