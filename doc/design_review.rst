@@ -201,7 +201,11 @@ signoff/iqpc_slice_dac_clips.toml``. The checks named for E2 and E3 run on the E
      - Each new flop is connected to the nearest dsp_clk leaf net of the release tree. Changed
        leaf nets are routed under the clock wiring rule.
      - ``make dac-clips-signoff``: its clock check (skew and insertion on the ECO's extracted
-       database) and its corridor check, and the clocks check of the ECO's sign-off.
+       database) and its corridor check, and the clocks check of the ECO's sign-off. In run D1
+       the 25 new flops sit on level-9 leaves 1.3 to 20.2 um from the leaf buffer, and the clock
+       check passes with dsp_clk skew 48.9 / 47.1 / 47.3 ps and insertion at most 294.0 / 241.2
+       / 215.4 ps at SS / TT / FF. The corridor check fails on one leaf that runs 3.4 um on M5
+       along the corridor (open, see the pending list).
    * - E3
      - The release database is filled, so new cells cannot be legalized until the fill is
        removed, and the frozen placement check then counts the removed fill as removed cells.
