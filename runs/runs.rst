@@ -192,3 +192,21 @@ without fill.
      - 0 beyond stock rules; no router marker left by the ECO route
      - 19,106
      - *Closure of run R3's misses*
+   * - R11
+     - release 1.0 rebuilt for release 1.1: one make signoff from a clean clone of ddf85c8 with the locked limits beside it, SIGNOFF PASS (28 passed, lock judged), runs/signoff.csv rewritten unchanged
+     - +6.0
+     - 0.0
+     - met in every mode and corner (FF +6.8, shift SS +10.8)
+     - 0
+     - 0 beyond stock rules
+     - 19,106
+     - *Release 1.1: DAC clip counter ECO*
+   * - D1
+     - release 1.1: functional ECO and timing ECO on R11's final.odb, then the ECO's sign-off (sign-off failed frozen on two cells that the timing ECO sized up and moved; corridor check failed on one 3.4 um M5 clock piece; equiv, rtl, gatesim, slack, electrical, ir, drc and lvs passed)
+     - +9.8
+     - 0.0
+     - met in every mode and corner (FF +8.0, shift SS +11.0)
+     - 0
+     - 0 beyond stock rules; both ECO routes ended with 0 violations
+     - not read
+     - *Release 1.1: DAC clip counter ECO*

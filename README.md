@@ -19,6 +19,18 @@ applicable checks passed and `make clock-check`, `congestion-check`, `corridor-c
 with 28 checks passed, the record check among them (20 of 20 figures). `make handoff THREADS=3` in
 the same clone took 3,613 s and every read-back passed.
 
+**Release 1.1 (DAC clip counter): not signed off.** Release 1.1 adds the register `DAC_CLIPS` (ring
+address 0x0F), which counts the output components that the DAC rounding saturates, as a functional
+ECO on release 1.0's final database (specification, section Release 1.1: DAC clip counter).
+Release 1.0's RTL, scripts and `make signoff` are unchanged. Run R11 rebuilt release 1.0 with
+`make signoff THREADS=12 SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of commit
+ddf85c8 with the locked limits beside it (18:57 to 23:32 UTC): SIGNOFF PASS with 28 checks passed,
+the lock check among them, `runs/signoff.csv` rewritten unchanged, and the clock, congestion,
+corridor and netlist checks passing. In the same clone, pulled forward to the release 1.1 commits,
+which change none of release 1.0's sources, `make dac-clips THREADS=10` (ECO run D1) and
+`make dac-clips-signoff` ran on release 1.0's `final.odb` (run record *Release 1.1: DAC clip
+counter ECO*).
+
 R10's databases from `synth.v` to `final.odb` are byte for byte those of R9 (an earlier release
 run whose ECO was started three times on one clone), and its GDS differs from R9's only in the
 time stamps of the library and structure headers. Every figure of sign-off's report equals R9's
@@ -52,6 +64,22 @@ measured, hold for R10 as well.
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% and 95.0% | R9 `signoff run` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 passed; `--release`: SIGNOFF PASS, 28 passed | R10 `signoff run` and `signoff run --release`, commit 12153a1 (R9 the same at 12f668f) |
 
+## Release 1.1 results
+
+The rows that release 1.1 adds. Every target of release 1.0 applies to release 1.1 as well.
+
+| Target | Requirement | Measured | Source |
+|---|---|---|---|
+| Function of the patched design | every run passes, coverage 90%, mutants as for release 1.0 | 12 of 12 runs (new run `test=clips`); 99.6% of lines and 97.9% of branches; mutants 28 of 30 and 19 of 20 | `make dac-clips-function` |
+| ECO size | at most 600 cells added; nets rerouted at most 1,500 unless the first run shows why more | 566 added (554 by the functional stage, 12 by the timing ECO), 312 removed; 1,595 nets rerouted after the functional stage alone (1,072 changed and 523 neighbours that the router ripped up), so the bound was raised to 2,000 | R11 `signoff run signoff/iqpc_slice_dac_clips.toml`, frozen check |
+| Frozen against release 1.0 | ports, pins, pin order, outline and placement kept | ports, pins, pin order and outline kept; placement failed on two start cells that the timing ECO sized up and moved (0.05 um and one row), which were not yet excepted; both are listed now, not yet rerun | same |
+| Setup and hold, every mode at SS, TT and FF | slack not negative | setup +9.8 ps at SS (func and capture), hold +8.0 ps at FF, shift hold +11.0 ps at SS; slack check 54 of 54 | same |
+| Skew and insertion | at most 80 ps and 350 ps | dsp_clk insertion at most 294.0 / 241.2 / 215.4 ps at SS / TT / FF, skew 48.9 / 47.1 / 47.3 ps; mon_clk 201.7 ps, skew 23.3 ps at SS | R11 `make dac-clips-signoff`, clock check |
+| Pass-through corridor | no overflow, clock across on M6 | no corridor map cell above 100%, mean 70.0% over all layers and 74.2% on M5; one 3.4 um M5 piece of a clock leaf along the corridor, so the corridor check fails (pending) | R11 `make dac-clips-signoff`, congestion and corridor checks |
+| dsp_clk scan chains | eight within 5% | 2,042 to 2,059 flops (0.83%); scan shift, OCC pulses and reset pass on the ECO's final netlist | functional stage report; R11 `make dac-clips-signoff`, netlist checks |
+| Sign-off | SIGNOFF PASS | not reached: frozen failed (two moved cells, above); equiv, rtl, lvs, drc, gatesim (24 of 24), bench (18 of 18), coverage, mutants, slack, electrical, ir and power passed | R11 `signoff run signoff/iqpc_slice_dac_clips.toml` |
+| Hand-off views | each read back | `make dac-clips-handoff` had written the netlist, SPEF, func SDC and SS Liberty and passed the scan shift read-back when this was written; the rest did not finish | R11 `make dac-clips-handoff` |
+
 ## Open items
 
 - ECO route convergence: R9's ECO route converged in one start with no marker left, but R8's
@@ -63,18 +91,31 @@ measured, hold for R10 as well.
 - Hand-off views: `make handoff` in R9's clone took 2,736 s beside the sign-off run, wrote every
   view and passed every read-back. The Liberty model agrees with the flat timing within 1.1 ps at
   every corner.
+- Release 1.1's corridor miss: one dsp_clk leaf that the ECO gave to five new flops at the
+  corridor's east edge runs 3.4 um along the corridor on M5 (signoff/pending). The fix (new flops
+  kept out of the band, each on the leaf of its nearest register) has not been run.
+- Release run R11 built release 1.0's stages from a clean clone of ddf85c8 and ran the ECO and its
+  sign-off in the same clone after pulling the release 1.1 commits, which change none of release
+  1.0's sources (make's content stamps rebuilt nothing). A single run from a clean clone of the
+  release 1.1 commit has not been made.
+- The ECO's make rules lay the patched copy anew whenever the patches, the RTL, the bench, the
+  Makefile or `eco/dac_clips/eco.mk` change, and every make of the ECO checks that copy's stamps.
+  Two such makes at once can race on a stamp (run record, section Make's stamps), so run one make
+  of the ECO at a time.
+- The bench cannot tell the count's three-cycle lag from two at the ports (Verification,
+  section Release 1.1).
 - The supply grid leaves 0.45% of the supply under the 3% limit, at a 64x64 coefficient RAM.
 - About 152 duplicate flops remain in the RTL (lane start pipelines, equal twiddle bits, a few
   sign copies); synthesis keeps them.
 - Three mutants survive, each explained in *Verification*, section Coverage and mutants.
 - The RTL is frozen at commit 4ad0f5d (specification, section RTL freeze). The changes since then
   carry their reason in the run record *Closure of run R3's misses*.
-- CI time: the CI run of the latest landing took 1,337 s, 137 s over the 20-minute aim (the two
-  before it 1,560 s and 1,219 s). Its long parts are global placement, the early sign-off check (478 s in a
-  run of `make ci THREADS=3` beside a release run) and the mutants (757 s there), which run side by
-  side. Global placement alone took 12.7 minutes at 3 threads on R8's scan database, 10.8 of them
-  in its one timing-driven repair, and 7.8 of those in the resizer's buffer removal and
-  rebuffering pass. The Nesterov iterations took about one minute.
+- CI time: the CI run of the latest landing of release 1.0 took 1,337 s, 137 s over the 20-minute
+  aim. Release 1.1's CI runs the patched design's function checks beside release 1.0's, and moves
+  the early sign-off check (478 s then) from after global placement to beside it, on the scan
+  database. One `make ci` of commit a3a0fef from a clean clone with `CI=true` passed in 2,330 s,
+  but it ran at the lowest priority beside the ECO route and release 1.0's sign-off, so CI's time
+  on an idle machine has not been measured since the change.
 
 ## Using the repository
 
