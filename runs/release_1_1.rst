@@ -141,3 +141,14 @@ commit f000a5c, with ``make dac-clips-handoff THREADS=2`` at the lowest priority
   Both are start cells that the timing ECO's func session sized up (``_127798_`` from INVx1 to
   INVx2, ``place13367`` from BUFx3 to BUFx6f, the buffer behind ``rx_out[217]``'s south stage),
   and its legalisation moved them. The frozen table now lists them too (commit c80eee6).
+- By 02:09 every other check of the ECO's sign-off that had ended had passed: lock, size,
+  structure, placement, grid, design, bench (18 of 18), equiv (6 of 6, the final netlist against
+  the patched netlist), coverage, mutants, crossings, lvs, rtl, gatesim (24 of 24), drc, macros,
+  power, parasitics, electrical, slack (54 of 54), corners and ir. Setup is +9.8 ps at SS in func
+  and capture, hold +8.0 ps at FF and shift hold +11.0 ps at SS.
+- The project's netlist checks (``make dft-check``) passed on the ECO's final database: scan
+  shift through the eleven chains at their new lengths, OCC pulses and the four-state reset.
+
+The frozen failure and the corridor failure are the two misses of D1. The frozen table now names
+the two moved cells, and the corridor miss stands in the pending list with its cause and fix. A
+second ECO run with new flops kept out of the corridor band, and its sign-off, were not started.
