@@ -1,6 +1,7 @@
 # SESSION
-# Release 1.0's routed database, the cones that eco/dac_clips/cone.py extracted from the patched
-# netlist, and a database out with the new logic placed, stitched and routed.
+# Release 1.0's routed database and the cones that eco/dac_clips/cone.py extracted from the
+# patched netlist. The database written holds the new logic placed and stitched, and the changed
+# nets with new guides but no wires.
 package require json
 
 source flow/stage.tcl
@@ -38,6 +39,14 @@ foreach instance [$block getInsts] {
 remove_fillers
 set fill_removed [expr {$cells_before - [llength [$block getInsts]]}]
 report_line "fill cells removed: $fill_removed"
+
+# CORRIDOR
+# The pass-through bus takes M5 and M7 in the middle 30 um of the die, and clock wires may only
+# cross it on M6 (make corridor-check).
+set die [$block getDieArea]
+set die_centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set corridor_low [expr {$die_centre - round(15.0 * $dbu)}]
+set corridor_high [expr {$die_centre + round(15.0 * $dbu)}]
 
 # Each net whose pins change loses its wires and is routed again.
 global_route -start_incremental
@@ -542,6 +551,24 @@ foreach instance $added {
     dict set position $instance [mean $placed]
   }
 }
+# New flops stand clear of the pass-through corridor, the middle 30 um of the die, on its nearer
+# side and 3 um out, which covers the largest move in legalisation. A flop in the corridor pulled
+# its clock leaf along it, and the router ran that leaf on M5, one of the bus layers, where clock
+# wires may only cross on M6 (make corridor-check).
+set flop_margin [expr {round(3.0 * $dbu)}]
+foreach entry $new_flops {
+  set instance [lindex $entry 0]
+  lassign [dict get $position $instance] x y
+  if {$x > $corridor_low - $flop_margin && $x < $corridor_high + $flop_margin} {
+    if {$x < $die_centre} {
+      set x [expr {$corridor_low - $flop_margin}]
+    } else {
+      set x [expr {$corridor_high + $flop_margin}]
+    }
+    dict set position $instance [list $x $y]
+  }
+}
+
 foreach instance $added {
   lassign [dict get $position $instance] x y
   set master [$instance getMaster]
@@ -607,13 +634,23 @@ report_time placement
 # CLOCK
 # A new flop takes the nearest leaf of the dsp_clk tree, a net below the clock controller's output
 # that clocks registers. The net named after the RTL clock is that output itself, ahead of the
-# trunk and the tree.
+# trunk and the tree. Nearest means the leaf with a register beside the new flop, so that its
+# wire grows least. A leaf with its buffer or a register in the corridor is passed over, since
+# the whole leaf is routed again and may then run along the corridor.
+proc in_corridor {point} {
+  set x [lindex $point 0]
+  return [expr {$x >= $::corridor_low && $x <= $::corridor_high}]
+}
+
 set clock_root [[[$block findInst u_occ_dsp.u_clock_mux.u_mux] findITerm Y] getNet]
 set leaves {}
+set leaf_pins {}
+set corridor_leaves 0
 set queue [list $clock_root]
 while {[llength $queue] > 0} {
   set queue [lassign $queue net]
-  set registers 0
+  set registers {}
+  set crossing [in_corridor [centre [[net_driver $net] getInst]]]
   foreach iterm [$net getITerms] {
     set instance [$iterm getInst]
     if {[$iterm isOutputSignal]} {
@@ -622,11 +659,18 @@ while {[llength $queue] > 0} {
     if {[string match BUF* [[$instance getMaster] getName]]} {
       lappend queue [[$instance findITerm Y] getNet]
     } elseif {[is_flop $instance] && [[$iterm getMTerm] getName] == "CLK"} {
-      incr registers
+      lappend registers $net [centre $instance]
+      set crossing [expr {$crossing || [in_corridor [centre $instance]]}]
     }
   }
-  if {$registers > 0} {
-    lappend leaves $net [centre [[net_driver $net] getInst]]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  lappend leaves $net [centre [[net_driver $net] getInst]]
+  if {$crossing} {
+    incr corridor_leaves
+  } else {
+    lappend leaf_pins {*}$registers
   }
 }
 
@@ -638,18 +682,30 @@ foreach net [$block getNets] {
   }
 }
 
+# A leaf takes at most eight new flops, so that no leaf buffer sees its load grow by more than
+# eight clock pins and their wire.
 set leaf_lines {}
+set joined [dict create]
 foreach entry $new_flops {
   set instance [lindex $entry 0]
-  lassign [nearest_net $leaves [centre $instance]] leaf gap
+  set open_pins {}
+  foreach {net place} $leaf_pins {
+    if {![dict exists $joined $net] || [dict get $joined $net] < 8} {
+      lappend open_pins $net $place
+    }
+  }
+  lassign [nearest_net $open_pins [centre $instance]] leaf gap
+  dict incr joined $leaf
   if {$tree_rules > 0 && [$leaf getNonDefaultRule] == "NULL"} {
     error "clock leaf [$leaf getName] has no wiring rule"
   }
+  lappend leaf_lines [format "  %s on %s, %s um from its nearest register and %s um from its buffer" \
+    [$instance getName] [$leaf getName] [microns $gap] \
+    [microns [distance [centre $instance] [centre [[net_driver $leaf] getInst]]]]]
   [$instance findITerm CLK] connect $leaf
   touch $leaf
-  lappend leaf_lines [format "  %s on %s, %s um from its buffer" [$instance getName] [$leaf getName] [microns $gap]]
 }
-report_line "clock: [expr {[llength $leaves] / 2}] dsp_clk leaf nets, $tree_rules clock nets with a wiring rule"
+report_line "clock: [expr {[llength $leaves] / 2}] dsp_clk leaf nets, $corridor_leaves of them in the corridor, $tree_rules clock nets with a wiring rule"
 foreach line $leaf_lines {
   report_line $line
 }
@@ -799,6 +855,29 @@ report_line "nets routed again: $rerouted"
 
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file $out/functional_congestion.rpt
 report_time global_route
+
+# CLOCK GUIDES IN THE CORRIDOR
+# The detailed route follows the guides, so a clock guide along the corridor on M5 or M7 stops
+# the stage here rather than at the corridor check after the routes.
+set along 0
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net == "NULL" || [$net getSigType] != "CLOCK"} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[[$guide getLayer] getName] in {M5 M7} && [$box xMax] > $corridor_low && [$box xMin] < $corridor_high
+        && [$box dy] > [$box dx]} {
+      report_line "  clock guide along the corridor: $name [[$guide getLayer] getName] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]"
+      incr along
+    }
+  }
+}
+report_line "clock guides along the corridor on M5 or M7: $along"
+if {$along > 0} {
+  error "$along clock guides run along the corridor on M5 or M7"
+}
 
 report_line [format "cells: %d added, %d removed, %d fill removed, %d in the database without fill" \
   [llength $added] [llength $removed] $fill_removed [llength [$block getInsts]]]
