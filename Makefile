@@ -368,9 +368,12 @@ signoff-run: $(OUT)/final.gds
 ci:
 	$(call run_steps,,ci-function ci-placement,ci)
 
+# The flow is the longer job, and synthesis and the stages up to scan run mostly on one thread. The
+# function checks run at a lower priority, so that their two dozen simulation jobs take the cores
+# that the flow leaves idle rather than slow its single-threaded steps.
 ci-function:
-	@$(MAKE) --no-print-directory model-check && \
-	  $(MAKE) --no-print-directory -j 2 --output-sync=target function-check dac-clips-function
+	@nice -n 10 $(MAKE) --no-print-directory model-check && \
+	  nice -n 10 $(MAKE) --no-print-directory -j 2 --output-sync=target function-check dac-clips-function
 
 ci-placement:
 	@$(MAKE) --no-print-directory scan && \

@@ -113,9 +113,12 @@ The rows that release 1.1 adds. Every target of release 1.0 applies to release 1
 - CI time: the CI run of the latest landing of release 1.0 took 1,337 s, 137 s over the 20-minute
   aim. Release 1.1's CI runs the patched design's function checks beside release 1.0's, and moves
   the early sign-off check (478 s then) from after global placement to beside it, on the scan
-  database. One `make ci` of commit a3a0fef from a clean clone with `CI=true` passed in 2,330 s,
-  but it ran at the lowest priority beside the ECO route and release 1.0's sign-off, so CI's time
-  on an idle machine has not been measured since the change.
+  database. CI's run of commit 30f114f, the first with both, took 1,318 s, still 118 s over the
+  aim. CI reports only its total, so the longer of its two jobs is inferred: on an idle machine
+  synthesis took 176 s and global placement 709 s (run R11), about 1,150 s for the flow's job,
+  while in a `make ci` beside other runs synthesis took 1,111 s. The function checks now run at a
+  lower priority than the flow (`nice`), so that their simulations no longer slow its
+  single-threaded steps. No CI run has measured that change yet.
 
 ## Using the repository
 
