@@ -28,17 +28,17 @@ top_supply_layer = "M7"
 # FROZEN
 # Release 1.0's final database is the start. The excepted cells are the gates of the replaced cones
 # of response_data and response_error, which the functional stage swept once they drove nothing
-# (the removed lines of build/dac_clips/functional_cells.txt in run D1, which a rebuild repeats).
-# The first two are start cells that the timing ECO sized up (INVx1 to INVx2, BUFx3 to BUFx6f)
-# and moved by 0.05 um and by one row, as D1's frozen check named them.
+# (the removed lines of build/dac_clips/functional_cells.txt, the same in runs D1 and D2).
+# place13367, the first, is a start cell that the timing ECO sized up from BUFx3 to BUFx6f and
+# legalisation moved by one row, in run D2 as in D1.
 # The check leaves fill out of the placement comparison, so fill, which the stage removed first and
 # the route put back, needs no entry.
 [frozen]
 start = "build/iqpc_slice/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "gates of the replaced fan-in cones of the changed registers, swept once they drove nothing, and two cells that the timing ECO's func session sized up and legalisation then moved"
+reason = "gates of the replaced fan-in cones of the changed registers, swept once they drove nothing, and one cell that the timing ECO's func session sized up and legalisation then moved"
 except = [
-  "_127798_", "place13367",
+  "place13367",
   "_129807_", "_129821_", "_129826_", "_129829_", "_129830_", "_129831_", "_129833_", "_129837_",
   "_129841_", "_129843_", "_129845_", "_129846_", "_129847_", "_129848_", "_129851_", "_129855_",
   "_129856_", "_129857_", "_129858_", "_129859_", "_129860_", "_129861_", "_129862_", "_129863_",
