@@ -86,10 +86,12 @@ gds: $(OUT)/final.gds
 # then reruns only the stages whose inputs changed in content.
 STAMPS := $(OUT)/stamps
 
+# Makes that run side by side check the same stamps, so each writes its checksum to a file of its
+# own (the shell's process number) before it compares.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ cat $^; echo "$(1)"; } | md5sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { cat $^; echo "$(1)"; } | md5sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(STAMPS)/synth.md5: $(RTL) flow/synth.tcl
