@@ -149,6 +149,102 @@ commit f000a5c, with ``make dac-clips-handoff THREADS=2`` at the lowest priority
 - The project's netlist checks (``make dft-check``) passed on the ECO's final database: scan
   shift through the eleven chains at their new lengths, OCC pulses and the four-state reset.
 
-The frozen failure and the corridor failure are the two misses of D1. The frozen table now names
-the two moved cells, and the corridor miss stands in the pending list with its cause and fix. A
-second ECO run with new flops kept out of the corridor band, and its sign-off, were not started.
+The sign-off run was stopped at 02:25 with the routing check passed (6 of 6 items, 4,354 s) and
+the clocks, sdc, constrained, exceptions, goals and record checks still running. Those checks and
+frozen ran again later on D1's databases with ``signoff run signoff/iqpc_slice_dac_clips.toml
+--only frozen,clocks,sdc,constrained,exceptions,goals -j 3`` at commit 30f114f: frozen (with the
+two moved cells excepted), clocks (27 of 27 items), sdc (32 of 32), constrained (26 of 26) and
+exceptions (3 of 3) passed. goals stopped with an error, because ``--only`` had left out the
+checks that measure two of its figures (``bench_samples_per_cycle``, ``die_area_um2``).
+
+The frozen failure and the corridor failure are the two misses of D1. The frozen table names the
+moved cells now, and run D2 below keeps new flops and their clock leaves out of the corridor.
+
+ECO run D2
+----------
+
+D2 is the second start of the ECO, with the functional stage changed against D1's corridor miss
+(commit c7071a7). It ran as ``make dac-clips THREADS=10`` from 03:08 in a fresh clone of that
+commit, with release 1.0's build folder copied from R11's clone. Make's content stamps took
+release 1.0's databases and the patched netlist as built, and the netlist came out byte for byte
+D1's. Two changes to the stage:
+
+- A new flop that centroid placement puts inside the corridor band, or within 3 um of it, goes to
+  the band's nearer edge and 3 um out, so that legalisation cannot bring it back.
+- A new flop takes the leaf of its nearest register, counting only leaves whose buffer and
+  registers all lie outside the band, and a leaf takes at most eight new flops. A leaf with a pin
+  in the corridor is routed again as a whole and may then run along it.
+
+The stage also reads back the guides of the clock nets that it changed and stops on any guide
+along the corridor on M5 or M7. That check was seen to fail in a trial of the stage on R11's
+database, before the limit of eight per leaf was set: with at most six, ``dac_clips[9]`` went to a
+leaf 42 um away and the global route gave that leaf 12 um of M5 at x = 73.0 um. The same trial
+with the leaves in the corridor allowed gave seven such guides.
+
+Functional stage
+~~~~~~~~~~~~~~~~
+
+The cone, the swept gates and the chain order are D1's. The report differs in placement, clock
+and chains:
+
+.. code-block:: text
+
+   placement: 554 cells placed, largest move in legalisation 5.7 um, 0 standing cells moved
+   clock: 570 dsp_clk leaf nets, 153 of them in the corridor, 929 clock nets with a wiring rule
+   dsp_clk chains after: 2042 2042 2055 2043 2048 2046 2044 2043, spread 0.63%
+   nets routed again: 1071
+   clock guides along the corridor on M5 or M7: 0
+
+The 25 new flops went to six leaves: eight on ``clknet_dsp_clk011110010_level9``, five on
+``clknet_dsp_clk0111100110_level9``, six on ``clknet_dsp_clk1110000010_level9`` and six on three
+leaves at the DAC stage. Each lies 0.6 to 16.0 um from its nearest register on the leaf. Thirteen
+of the counter's flops sit at the corridor's west edge, where most registers belong to corridor
+leaves, and lie 21 to 38 um from their leaf buffer (D1: at most 20.2 um).
+
+.. figure:: release_1_1_eco_cells.png
+   :width: 60%
+
+   Run D2's final database with the 554 cells of the functional stage drawn over the standing
+   ones: logic in red, the 25 new flops in black, the corridor hatched in yellow, macros in blue.
+   Made by ``openroad -python -no_init -exit scripts/eco_cells_image.py build/dac_clips/final.odb
+   build/dac_clips/functional_cells.txt runs/release_1_1_eco_cells.png``.
+
+The counter's flops sit at the corridor's west edge, north of the macro columns, and the transit
+stages run diagonally from the DAC stage on the east edge. A second group of new logic stands in
+the corridor between the macro columns. Logic cells may stand there; only clock wires are kept
+off M5 and M7.
+
+The functional route took 59 minutes (03:12 to 04:11), with 4,490, 677, 616, 70, 2, 2 and 0
+violations. The corridor script, run by hand on the routed database before the timing ECO, passed:
+no clock wire along the corridor on M5 or M7, 2.8 um of stubs under 1 um on M5 (D1: one 3.4 um
+piece along it).
+
+Timing ECO
+~~~~~~~~~~
+
+.. code-block:: text
+
+   before func: SS setup -20.5 tns -50.4 hold -0.3 tns -0.3 ps; TT setup 168.0 tns 0.0 hold -15.8 tns -104.4 ps; FF setup 253.9 tns 0.0 hold -26.1 tns -203.5 ps; cells 138303
+   func: 5 pins within 40 ps of the slew limit, 3 drivers sized up, 0 pins left, worst 0.0 ps
+   after func: SS setup 4.6 tns 0.0 hold 19.9 tns 0.0 ps; TT setup 167.9 tns 0.0 hold 12.7 tns 0.0 ps; FF setup 253.8 tns 0.0 hold 8.0 tns 0.0 ps; cells 138316
+   func: 29 cells new, resized or moved, 10 swapped in threshold, 36 nets to route again
+   after capture: SS setup 5.1 tns 0.0 hold 19.9 tns 0.0 ps; ... cells 138316
+   after shift: SS setup 553.8 tns 0.0 hold 11.8 tns 0.0 ps; TT setup 654.3 tns 0.0 hold 13.5 tns 0.0 ps; FF setup 708.4 tns 0.0 hold 8.0 tns 0.0 ps; cells 138316
+   route: 0 clock nets found along the corridor, 0 given new guides
+
+Capture and shift changed nothing, and the func session added 13 cells, so the ECO adds 567. A
+comparison of the timing ECO's database with release 1.0's (instance name, cell, place and
+orientation, fill left out) found 312 cells removed, 567 added and 11 start cells changed in
+place: ten swapped in threshold voltage or sized up where they stand, and ``place13367`` sized up
+from BUFx3 to BUFx6f and moved by one row, as in D1. ``_127798_``, which D1 moved, keeps its
+place in D2, so the frozen table now lists ``place13367`` and the 312 swept gates (commit
+5cf62b5).
+
+The timing ECO's detailed route stopped at its start on ``DRT-1231`` for the scan enable pin of
+``dac_clips[5]``, a pin that the functional stage had joined to ``scan_enable_leaf_234_net``.
+Release 1.0's ECO route stage handles that stop as designed: it destroyed that net's wires, logged
+``route again: net scan_enable_leaf_234_net`` and routed again, with 114 and then 0 violations.
+The stage's route found no clock net along the corridor. ``make dac-clips`` took about 9,700 s in all
+(03:08 to 05:50): 3 minutes for the patched copy's module report, 59 minutes of functional route,
+24 minutes of timing ECO and 74 minutes of ECO route, two detailed routes included, beside release
+1.0's own detailed route in the release clone.

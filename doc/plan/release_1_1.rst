@@ -51,13 +51,19 @@ patched netlist proves.
 - Fill is removed first, because new cells cannot be legalized into a filled row.
 - New flops are scan flops. Each joins the dsp_clk chain of its nearest neighbour, and the eight
   dsp_clk chains stay within 5% of each other.
-- Each new flop's clock pin joins the nearest dsp_clk leaf net of the release tree. The net that
-  carries the RTL clock's name is the clock controller's output, ahead of the trunk and the tree
-  levels, and a flop there would run well over 200 ps early.
+- Each new flop's clock pin joins a dsp_clk leaf net of the release tree, the leaf of the nearest
+  register among the leaves that have no pin in the pass-through corridor, with at most eight new
+  flops on one leaf. The net that carries the RTL clock's name is the clock controller's output,
+  ahead of the trunk and the tree levels, and a flop there would run well over 200 ps early.
+- New flops stand at least 3 um clear of the corridor, which keeps their leaves off the bus
+  layers M5 and M7 there. The stage stops if the global route still gives a changed clock net a
+  guide along the corridor on M5 or M7.
 - New cells are placed with every unchanged cell locked, and only the changed nets are routed
   again, leaf nets under the clock wiring rule.
 - Release 1.0's timing ECO then repairs setup and hold in every mode at SS, TT and FF on
   extracted wires, fills and routes, and the GDS follows.
 
 The ECO has its own sign-off configuration with the locked limits, a ``[frozen]`` table against
-release 1.0's final database and goals of at most 600 added cells and 1,500 rerouted nets.
+release 1.0's final database and goals of at most 600 added cells and 1,500 rerouted nets. The
+second goal became 2,000 once run D1 showed that the detailed router reroutes about 500 standing
+neighbours of the changed nets.
