@@ -287,7 +287,18 @@
      end
      else begin
        dsp_reset_cycles = 0;
-@@ -405,6 +571,19 @@
+@@ -396,7 +562,9 @@
+       report_error($sformatf("samp_ready is high %0d cycles after dsp_rst_n rose", dsp_release_cycles));
+     end
+ 
+-    if (dsp_reset_cycles >= 4) begin
++    // The OCC opens its gate on the first dsp_clk edge after power-up, so during a reset held from
++    // power-up the logic may see one edge fewer, as a netlist run from a random start showed.
++    if (dsp_reset_cycles >= (dsp_reset_cycles == dsp_cycle ? 5 : 4)) begin
+       if (samp_ready !== 1'b0) begin
+         report_error("samp_ready is high while dsp_rst_n is low");
+       end
+@@ -405,6 +573,19 @@
        end
      end
  
@@ -307,7 +318,7 @@
      // DAC BEATS
      if (output_check) begin
        if (dac_valid === 1'b1) begin
-@@ -511,6 +690,15 @@
+@@ -511,6 +692,15 @@
      end
    end
  
@@ -323,7 +334,7 @@
    task automatic stream_restart();
      in_count = 0;
      out_count = 0;
-@@ -550,6 +738,8 @@
+@@ -550,6 +740,8 @@
    logic [32:0] ring_result_word [256];
    bit ring_result_ready [256];
    int ring_entry_cycle [256];
@@ -332,7 +343,7 @@
    int ring_next_tag;
    logic [32:0] ring_queue_word [$];
    int ring_queue_kind [$];
-@@ -642,6 +832,7 @@
+@@ -642,6 +834,7 @@
        ring_expect_kind[slot] = RING_PASS;
        ring_expect_tag[slot] = -1;
      end
@@ -340,7 +351,7 @@
  
      ring_sent_word[slot] = word;
      ring_sent_cycle[slot] = ring_cycle;
-@@ -650,6 +841,15 @@
+@@ -650,6 +843,15 @@
      ring_cycle = ring_cycle + 1;
    end
  
@@ -356,7 +367,7 @@
    // queue a word and wait until its slot comes back
    task automatic ring_transfer(input logic [32:0] word, input int kind, output logic [32:0] seen);
      int tag;
-@@ -850,6 +1050,161 @@
+@@ -850,6 +1052,161 @@
      end
    endtask
  
@@ -518,7 +529,7 @@
    // CAPTURE DRIVER
    logic [63:0] capture_queue [$];
    int capture_gap_percent;
-@@ -1018,6 +1373,8 @@
+@@ -1018,6 +1375,8 @@
      if (latency_worst == 0) begin
        report_error("no latency was measured");
      end
@@ -527,7 +538,7 @@
    endtask
  
    // TEST: STALLS
-@@ -1056,6 +1413,8 @@
+@@ -1056,6 +1415,8 @@
    endtask
  
    task automatic test_loaded();
@@ -536,7 +547,7 @@
      scan_clock_enable = 1'b1;
      ring_background = 1'b1;
      capture_garbage = 1'b1;
-@@ -1075,17 +1434,22 @@
+@@ -1075,17 +1436,22 @@
  
      zero_feed = 1'b0;
      wait_dsp(10);
@@ -560,7 +571,7 @@
    endtask
  
    // TEST: RING
-@@ -1181,6 +1545,7 @@
+@@ -1181,6 +1547,7 @@
  
    task automatic ring_register_pass(input bit flowing);
      logic [15:0] estimate;
@@ -568,7 +579,7 @@
      logic [15:0] values [4];
      logic [63:0] pattern;
      int bin_list [8];
-@@ -1196,6 +1561,10 @@
+@@ -1196,6 +1563,10 @@
      ring_read(REGISTER_DELAY_ESTIMATE, estimate);
      ring_write(REGISTER_DELAY_ESTIMATE, ~estimate);
      ring_read_expect(REGISTER_DELAY_ESTIMATE, estimate);
@@ -579,7 +590,7 @@
  
      // DEFAULTS
      phase("defaults");
-@@ -1327,7 +1696,7 @@
+@@ -1327,7 +1698,7 @@
  
      // BAD ADDRESSES
      phase("bad addresses");
@@ -588,7 +599,7 @@
      foreach (values[index]) begin
        ring_expect_error(1'b0, values[index][7:0], 16'd0, ERROR_BAD_ADDRESS);
        ring_expect_error(1'b1, values[index][7:0], 16'hA5A5, ERROR_BAD_ADDRESS);
-@@ -1958,32 +2327,40 @@
+@@ -1958,32 +2329,40 @@
      end
    endtask
  
@@ -638,7 +649,7 @@
      int start_entry;
      int last_without;
      int polls;
-@@ -2042,7 +2419,12 @@
+@@ -2042,7 +2421,12 @@
      ring_write_at(REGISTER_CONTROL, CONTROL_FREEZE, start_entry + last_without - FREEZE_LEAD);
      engine_wait_idle(status);
      check_equal("STATUS after a freeze in the pass A sweep", 64'(status), 64'(STATUS_READY | STATUS_FROZEN));
@@ -652,7 +663,7 @@
      ring_write(REGISTER_CONTROL, 16'd0);
  
      // FREEZE BEFORE THE PASS A SWEEP
-@@ -2061,6 +2443,131 @@
+@@ -2061,6 +2445,131 @@
      ring_read_expect(REGISTER_STATUS, STATUS_READY);
    endtask
  
@@ -784,7 +795,7 @@
    // TEST: OCC
    // The receive pass-through registers sit on the dsp_clk controller's output, so rx_out moves
    // once per clock pulse that reaches them. rx_in carries a tag per capture and the cycle number,
-@@ -2200,6 +2707,8 @@
+@@ -2200,6 +2709,8 @@
  
      stream_length = 0;
      stream_tail_zero = 1'b1;
@@ -793,7 +804,7 @@
      stream_refill = 1'b0;
      stream_refill_source = 0;
      player_mode = PLAYER_OFF;
-@@ -2213,6 +2722,11 @@
+@@ -2213,6 +2724,11 @@
      dac_run = 0;
      latency_check = 1'b0;
      latency_worst = 0;
@@ -805,7 +816,7 @@
      dsp_reset_cycles = 0;
      dsp_release_cycles = 0;
      rx_check = 1'b1;
-@@ -2232,8 +2746,10 @@
+@@ -2232,8 +2748,10 @@
        ring_sent_word[slot] = 33'd0;
        ring_sent_cycle[slot] = 0;
      end
@@ -816,7 +827,7 @@
      end
  
      capture_gap_percent = 0;
-@@ -2275,6 +2791,7 @@
+@@ -2275,6 +2793,7 @@
        "capture": test_capture();
        "freeze": test_freeze();
        "occ": test_occ();
@@ -824,7 +835,7 @@
        default: report_error($sformatf("unknown test %s", test_name));
      endcase
    endtask
-@@ -2313,6 +2830,7 @@
+@@ -2313,6 +2832,7 @@
        "update": watchdog_ns = 800000.0;
        "capture": watchdog_ns = 1000000.0;
        "freeze": watchdog_ns = 1200000.0;
