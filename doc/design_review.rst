@@ -202,18 +202,22 @@ signoff/iqpc_slice_dac_clips.toml``. The checks named for E2 and E3 run on the E
        leaf nets are routed under the clock wiring rule.
      - ``make dac-clips-signoff``: its clock check (skew and insertion on the ECO's extracted
        database) and its corridor check, and the clocks check of the ECO's sign-off. In run D1
-       the 25 new flops sit on level-9 leaves 1.3 to 20.2 um from the leaf buffer, and the clock
-       check passes with dsp_clk skew 48.9 / 47.1 / 47.3 ps and insertion at most 294.0 / 241.2
-       / 215.4 ps at SS / TT / FF. The corridor check fails on one leaf that runs 3.4 um on M5
-       along the corridor (open, see the pending list).
+       the 25 new flops sat on the leaves with the nearest buffer, and the corridor check failed
+       on one leaf that ran 3.4 um on M5 along the corridor to flops placed at its edge. Run D2
+       keeps new flops 3 um clear of the corridor and takes the leaf of the nearest register
+       among leaves with no pin in the corridor, at most eight new flops a leaf. Its corridor
+       check passes, and its clock check passes with dsp_clk skew 45.0 / 43.5 / 43.9 ps and
+       insertion at most 290.1 / 237.7 / 212.0 ps at SS / TT / FF (release 1.0: 44.5 / 43.1 /
+       43.5 ps and 289.5 / 237.2 / 211.6 ps).
    * - E3
      - The release database is filled, so new cells cannot be legalized until the fill is
        removed, and the frozen placement check then counts the removed fill as removed cells.
      - minor
      - Fill is removed first and placed again by the route. The frozen check leaves fill out of
        its placement comparison (an ``except`` entry for it matched no change in run D1), so the
-       ``[frozen]`` table lists only the gates swept from the replaced cones, with their reason.
-     - The frozen check of the ECO's sign-off.
+       ``[frozen]`` table lists only the gates swept from the replaced cones and the one start
+       cell that the timing ECO sized up and moved, with their reason.
+     - The frozen check of the ECO's sign-off, which passes in run D2 (6 of 6 items).
    * - E4
      - A read followed by a separate clear, which comes at least 16 ring_clk cycles later, loses
        up to 480 clips at full rate. A count that is never cleared saturates after 21.8 us of

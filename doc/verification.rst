@@ -618,6 +618,24 @@ file.
      - freeze: ``STATUS`` reads 0001 after the read, expected 0005
    * - One clip count in ``workload_clips.hex`` raised by 1
      - workload: reads 047d, the model gives 1150. ring fails too
+
+Power-up reset
+~~~~~~~~~~~~~~
+
+The bench checks that ``samp_ready`` and ``dac_valid`` are low from the fourth dsp_clk cycle of a
+reset. From a random start the OCC's gate register and the clock gate's latch can both be 0, so the
+first dsp_clk edge after power-up does not reach the logic and the reset acts one edge later. Run
+D2's final netlist failed 12 of sign-off's 24 netlist runs on this, from random starts 2 and 3:
+``ERROR at 3.000 ns: dac_valid is high while dsp_rst_n is low``. A scratch build of that netlist
+simulation that printed the OCC's states showed the gate register at 0 until the edge at 0.5 ns,
+the first pulse held back, and ``dac_valid`` low from the edge at 3.5 ns. Release 1.1's bench
+therefore starts both checks one cycle later in a reset held from power-up, and keeps four cycles
+for every later reset. The same scratch build with the changed bench passed workload, clips and
+resets from starts 2 and 3.
+
+Release 1.0's bench keeps the four-cycle check, because release 1.0 is frozen. Its netlist runs
+passed in R10 from the random starts drawn there, but another netlist, or other starts, can fail
+them in the same way.
    * - One beat of the last block of ``clipping_clips.hex`` lowered by 1
      - clips: back-to-back read 2 reads 01c0, the model gives 438 to 446
 

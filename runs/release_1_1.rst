@@ -248,3 +248,84 @@ The stage's route found no clock net along the corridor. ``make dac-clips`` took
 (03:08 to 05:50): 3 minutes for the patched copy's module report, 59 minutes of functional route,
 24 minutes of timing ECO and 74 minutes of ECO route, two detailed routes included, beside release
 1.0's own detailed route in the release clone.
+
+Sign-off of D2
+~~~~~~~~~~~~~~
+
+``make dac-clips-signoff THREADS=3 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record`` started at 06:03 at
+commit 5cf62b5, with release 1.0's hand-off make on the ECO's folder (``make OUT=build/dac_clips ...
+handoff THREADS=2``, the recipe of ``make dac-clips-handoff``) at nice 10 beside it from 06:06.
+
+- The project's clock check passed: dsp_clk insertion at most 290.1 / 237.7 / 212.0 ps and skew
+  45.0 / 43.5 / 43.9 ps at SS / TT / FF (D1: 294.0 / 241.2 / 215.4 and 48.9 / 47.1 / 47.3 ps),
+  port registers within -11.2 to +13.3 ps of the mean at SS, mon_clk unchanged (201.7 ps, skew
+  23.3 ps at SS), SLVT 869 of 132,757 cells (0.7%).
+- The corridor, congestion and dft steps stopped at once on ``mv: cannot stat
+  'build/dac_clips/stamps/eco.md5.new'``. The four steps are makes of the ECO's folder started
+  together, each found that folder's stamps older than the fresh clone's flow scripts, and each
+  wrote the same temporary checksum file. No stamp changed and nothing was rebuilt. Each make
+  now writes a file of its own (commit 67c60c9), and the three steps ran again one after another
+  from 06:05: the corridor check passed (no clock wire along the corridor on M5 or M7, 2.8 um of
+  stubs under 1 um on M5, 162.9 um across on M6), the congestion check passed (no corridor map
+  cell above 100%, mean 70.0% over all layers, 74.1% on M5, 41.7% on M7), and ``make dft-check``
+  passed (scan shift through the 11 chains, 2,311 shift cycles, OCC pulses, four-state reset).
+- Sign-off's gatesim check failed: 12 of 24 items, every final-netlist run from random starts 2
+  and 3, each with ``ERROR at 3.000 ns: dac_valid is high while dsp_rst_n is low``, and every run
+  on the synthesized netlist passed. Nothing else had failed by 07:02, when the run was stopped:
+  lock, size, structure, placement, bench (18 of 18), design, equiv (6 of 6), coverage, frozen (6
+  of 6, with 313 changes excepted), lvs, rtl, grid, mutants, drc, crossings, power, macros,
+  electrical (19 of 19), parasitics, slack (54 of 54) and corners passed.
+
+The netlist runs start every register at a random value. A scratch build of the failing run that
+printed the OCC's states showed ``u_occ_dsp.gate_open`` at 0 until the first dsp_clk edge (0.5
+ns), the first pulse held back by the clock gate, the reset synchronizer taking the next two
+pulses, and ``dac_valid`` low from the edge at 3.5 ns, after the bench's check at 3.0 ns. The
+cells that drive ``dac_valid``'s register, four levels back, are D1's but for the threshold
+voltage of three of them, and the netlist runs have no delays. D1's netlist passed from the same
+seeds, which fall on other registers of a different netlist. The bench judged ``dac_valid`` one cycle before the reset could
+act, so release 1.1's bench now starts that check, and the ``samp_ready`` check beside it, one
+cycle later in a reset held from power-up (commit 55fb1c3, Verification, section Power-up reset).
+The same scratch build with the changed bench passed workload, clips and resets from starts 2 and
+3.
+
+The sign-off ran again from 07:05 at commit 55fb1c3, after ``make dac-clips-source`` had laid the
+patched copy anew with the changed bench: ``make dac-clips-signoff-run SIGNOFF_THREADS=12
+SIGNOFF_FLAGS=--record``. The project's checks above read only the databases, which did not
+change, so they were not run again.
+
+The second run ended at 08:30 in ``SIGNOFF PASS iqpc_slice_dac_clips: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record``. gatesim passed 24 of 24, bench 18 of 18, equiv 6 of 6,
+frozen 6 of 6 and goals 4 of 4, and slack 54 of 54 with setup +4.8 ps at SS in func and capture
+(the ``samp_valid`` input path to ``u_overlap_buffer.ready_flop``), hold +8.0 ps at FF in every
+mode and shift hold +11.8 ps at SS. The frozen figures are 567 cells added, 312 removed, 11
+resized, 1 moved and 1,673 nets rerouted (D1: 566, 312, 9, 2 and 1,620), within the goals of 600
+and 2,000. Mutants caught 93.3%. The recording wrote 18 figures of ``iqpc_slice_dac_clips`` to
+``runs/signoff.csv``, which the record check compares from the next run on. ``--release`` was not
+run on D2.
+
+The hand-off make on D2's databases ran from 06:06 to 07:09 at nice 10 (3,667 s of steps, the
+scan shift read-back 1,424 s of it) and every read-back passed: GDS, LEF (757 terminals), both
+netlists, SPEF at SS, TT and FF, the three mode SDCs and the Liberty models, whose port arrivals
+are within 1.1 ps of the flat timing at SS and 1.0 ps at TT and FF. It ran before the bench change,
+which no view depends on.
+
+Release run R12
+---------------
+
+R12 is the release run of release 1.1: ``run.sh`` in a clean clone of commit c7071a7 with an empty
+build folder and the locked limits beside the clone, started at 03:09 at nice 19 beside D2. It
+runs ``make gds THREADS=12``, then ``make signoff THREADS=12 SIGNOFF_THREADS=8
+SIGNOFF_FLAGS=--record`` and, five minutes later, ``make dac-clips-signoff THREADS=10
+SIGNOFF_THREADS=8`` beside it. Release 1.0's stages wrote ``scan.odb`` at 03:15,
+``global_place.odb`` at 03:27, ``cts.odb`` at 03:43, ``repair.odb`` at 04:09, ``route.odb`` at 06:03
+(its detailed route beside D2's two) and the timing ECO's last database at 06:38. ``synth.v`` and
+every database from ``floorplan.odb`` to ``route.odb`` are byte for byte R11's.
+
+Release 1.0's ECO route and final stage ended at 08:01, and ``eco.odb``, ``final.odb`` and
+``final.def`` are byte for byte R11's too, so R12 rebuilt release 1.0's database exactly from the
+release 1.1 commit. Its ``make signoff`` and ``make dac-clips-signoff`` then started at 08:01 and
+08:06 at nice 19, and neither had ended when this record was written. R12's commit also holds the
+bench of D2's first sign-off, whose power-up check fails on this ECO netlist from two random
+starts, so R12's ECO sign-off must be run again at a later commit. Make's content stamps keep
+release 1.0's databases and the ECO's for such a run, since the later commits change only the
+bench, the Makefile and documents.

@@ -210,3 +210,21 @@ without fill.
      - 0 beyond stock rules; both ECO routes ended with 0 violations
      - not read
      - *Release 1.1: DAC clip counter ECO*
+   * - D2
+     - release 1.1: functional ECO with new flops clear of the corridor and their leaves outside it, then the timing ECO, on R11's final.odb in a fresh clone; sign-off SIGNOFF PASS (29 passed, 1,673 nets rerouted) after a bench fix for the power-up reset check; clock, corridor, congestion and netlist checks passed; hand-off views all read back
+     - +4.8
+     - 0.0
+     - met in every mode and corner (FF +8.0, shift SS +11.8)
+     - 0
+     - 0 beyond stock rules; both ECO routes ended with 0 violations
+     - not read
+     - *Release 1.1: DAC clip counter ECO*
+   * - R12
+     - release run of release 1.1 from a clean clone of c7071a7 and an empty build folder: release 1.0's databases from synth.v to final.odb byte for byte R11's (08:01); its two sign-offs had not ended when recorded
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - *Release 1.1: DAC clip counter ECO*

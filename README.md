@@ -19,17 +19,19 @@ applicable checks passed and `make clock-check`, `congestion-check`, `corridor-c
 with 28 checks passed, the record check among them (20 of 20 figures). `make handoff THREADS=3` in
 the same clone took 3,613 s and every read-back passed.
 
-**Release 1.1 (DAC clip counter): not signed off.** Release 1.1 adds the register `DAC_CLIPS` (ring
+**Release 1.1 (DAC clip counter): SIGNOFF PASS in ECO run D2; its single-clone release run R12 has not ended.** Release 1.1 adds the register `DAC_CLIPS` (ring
 address 0x0F), which counts the output components that the DAC rounding saturates, as a functional
 ECO on release 1.0's final database (specification, section Release 1.1: DAC clip counter).
 Release 1.0's RTL, scripts and `make signoff` are unchanged. Run R11 rebuilt release 1.0 with
 `make signoff THREADS=12 SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of commit
-ddf85c8 with the locked limits beside it (18:57 to 23:32 UTC): SIGNOFF PASS with 28 checks passed,
-the lock check among them, `runs/signoff.csv` rewritten unchanged, and the clock, congestion,
-corridor and netlist checks passing. In the same clone, pulled forward to the release 1.1 commits,
-which change none of release 1.0's sources, `make dac-clips THREADS=10` (ECO run D1) and
-`make dac-clips-signoff` ran on release 1.0's `final.odb` (run record *Release 1.1: DAC clip
-counter ECO*).
+ddf85c8 with the locked limits beside it: SIGNOFF PASS with 28 checks passed, the lock check among
+them, and `runs/signoff.csv` rewritten unchanged. ECO run D1 on that database missed the corridor
+rule by one 3.4 um clock wire. ECO run D2 (`make dac-clips THREADS=10`, about 9,700 s, commit
+c7071a7) keeps new flops and their clock leaves out of the corridor. Its clock, corridor,
+congestion and netlist checks pass, every hand-off view reads back, and its sign-off at commit
+55fb1c3 ended in SIGNOFF PASS with 29 checks passed, lock and frozen among them. Release run R12, from a clean clone of c7071a7 and an empty build folder,
+rebuilt release 1.0's `final.odb` byte for byte, but its two sign-offs had not ended (run record
+*Release 1.1: DAC clip counter ECO*).
 
 R10's databases from `synth.v` to `final.odb` are byte for byte those of R9 (an earlier release
 run whose ECO was started three times on one clone), and its GDS differs from R9's only in the
@@ -70,15 +72,15 @@ The rows that release 1.1 adds. Every target of release 1.0 applies to release 1
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Function of the patched design | every run passes, coverage 90%, mutants as for release 1.0 | 12 of 12 runs (new run `test=clips`); 99.6% of lines and 97.9% of branches; mutants 28 of 30 and 19 of 20 | `make dac-clips-function` |
-| ECO size | at most 600 cells added; nets rerouted at most 1,500 unless the first run shows why more | 566 added (554 by the functional stage, 12 by the timing ECO), 312 removed; 1,595 nets rerouted after the functional stage alone (1,072 changed and 523 neighbours that the router ripped up), so the bound was raised to 2,000 | R11 `signoff run signoff/iqpc_slice_dac_clips.toml`, frozen check |
-| Frozen against release 1.0 | ports, pins, pin order, outline and placement kept | ports, pins, pin order and outline kept; placement failed on two start cells that the timing ECO sized up and moved (0.05 um and one row), which were not yet excepted; both are listed now, not yet rerun | same |
-| Setup and hold, every mode at SS, TT and FF | slack not negative | setup +9.8 ps at SS (func and capture), hold +8.0 ps at FF, shift hold +11.0 ps at SS; slack check 54 of 54 | same |
-| Skew and insertion | at most 80 ps and 350 ps | dsp_clk insertion at most 294.0 / 241.2 / 215.4 ps at SS / TT / FF, skew 48.9 / 47.1 / 47.3 ps; mon_clk 201.7 ps, skew 23.3 ps at SS | R11 `make dac-clips-signoff`, clock check |
-| Pass-through corridor | no overflow, clock across on M6 | no corridor map cell above 100%, mean 70.0% over all layers and 74.2% on M5; one 3.4 um M5 piece of a clock leaf along the corridor, so the corridor check fails (pending) | R11 `make dac-clips-signoff`, congestion and corridor checks |
-| dsp_clk scan chains | eight within 5% | 2,042 to 2,059 flops (0.83%); scan shift, OCC pulses and reset pass on the ECO's final netlist | functional stage report; R11 `make dac-clips-signoff`, netlist checks |
-| Sign-off | SIGNOFF PASS | not reached: frozen failed (two moved cells, above); equiv, rtl, lvs, drc, gatesim (24 of 24), bench (18 of 18), coverage, mutants, slack, electrical, ir and power passed | R11 `signoff run signoff/iqpc_slice_dac_clips.toml` |
-| Hand-off views | each read back | `make dac-clips-handoff` had written the netlist, SPEF, func SDC and SS Liberty and passed the scan shift read-back when this was written; the rest did not finish | R11 `make dac-clips-handoff` |
+| Function of the patched design | every run passes, coverage 90%, mutants as for release 1.0 | 12 of 12 runs (new run `test=clips`); coverage and mutants pass | D2 `signoff run signoff/iqpc_slice_dac_clips.toml`, commit 55fb1c3 |
+| ECO size | at most 600 cells added; nets rerouted at most 1,500 unless the first run shows why more | 567 added (554 by the functional stage, 13 by the timing ECO), 312 removed, one start cell moved; 1,673 nets rerouted. D1's functional stage alone rerouted 1,595 (1,072 changed and 523 neighbours that the router ripped up), so the bound is 2,000 | same, frozen check and goals |
+| Frozen against release 1.0 | ports, pins, pin order, outline and placement kept | frozen passes (6 of 6 items), with the 312 swept gates and `place13367` (sized up and moved one row by the timing ECO) excepted | same |
+| Setup and hold, every mode at SS, TT and FF | slack not negative | setup +4.8 ps at SS (func and capture, `samp_valid` input path), hold +8.0 ps at FF, shift hold +11.8 ps at SS; slack check 54 of 54 | same |
+| Skew and insertion | at most 80 ps and 350 ps | dsp_clk insertion at most 290.1 / 237.7 / 212.0 ps at SS / TT / FF, skew 45.0 / 43.5 / 43.9 ps; mon_clk 201.7 ps, skew 23.3 ps at SS | D2 `make dac-clips-signoff`, clock check |
+| Pass-through corridor | no overflow, clock across on M6 | no corridor map cell above 100%, mean 70.0% over all layers and 74.1% on M5; no clock wire along the corridor on M5 or M7 | D2 congestion and corridor checks |
+| dsp_clk scan chains | eight within 5% | 2,042 to 2,055 flops (0.63%); scan shift, OCC pulses and reset pass on the ECO's final netlist | D2 functional stage report and `make dft-check` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock, frozen, goals, gatesim 24 of 24, equiv, lvs, drc, slack, ir, routing among them); 18 figures recorded in `runs/signoff.csv`; `--release` not run | D2 `signoff run`, commit 55fb1c3 |
+| Hand-off views | each read back | every view written and read back; models within 1.1 ps of flat timing | D2 hand-off make (`make dac-clips-handoff`'s recipe) |
 
 ## Open items
 
@@ -91,17 +93,23 @@ The rows that release 1.1 adds. Every target of release 1.0 applies to release 1
 - Hand-off views: `make handoff` in R9's clone took 2,736 s beside the sign-off run, wrote every
   view and passed every read-back. The Liberty model agrees with the flat timing within 1.1 ps at
   every corner.
-- Release 1.1's corridor miss: one dsp_clk leaf that the ECO gave to five new flops at the
-  corridor's east edge runs 3.4 um along the corridor on M5 (signoff/pending). The fix (new flops
-  kept out of the band, each on the leaf of its nearest register) has not been run.
 - Release run R11 built release 1.0's stages from a clean clone of ddf85c8 and ran the ECO and its
   sign-off in the same clone after pulling the release 1.1 commits, which change none of release
-  1.0's sources (make's content stamps rebuilt nothing). A single run from a clean clone of the
-  release 1.1 commit has not been made.
+  1.0's sources (make's content stamps rebuilt nothing). ECO run D2 ran in a fresh clone of
+  c7071a7 over a copy of R11's release 1.0 build folder. A single run from a clean clone of one
+  release 1.1 commit, release 1.0's stages included, is release run R12, started from an empty
+  build folder at c7071a7; it rebuilt release 1.0's `final.odb` byte for byte R11's, and its two
+  sign-offs had not ended when this was written. Its commit holds the bench before the power-up
+  fix, so its ECO sign-off must be run again at a later commit
+  (run record *Release 1.1: DAC clip counter ECO*, section Release run R12).
 - The ECO's make rules lay the patched copy anew whenever the patches, the RTL, the bench, the
-  Makefile or `eco/dac_clips/eco.mk` change, and every make of the ECO checks that copy's stamps.
-  Two such makes at once can race on a stamp (run record, section Make's stamps), so run one make
-  of the ECO at a time.
+  Makefile or `eco/dac_clips/eco.mk` change. A make that lays it anew removes it under any other
+  make that reads it, so run one make of the ECO at a time. Makes side by side no longer race on a
+  content stamp (each writes its checksum to a file of its own).
+- Release 1.0's bench checks `samp_ready` and `dac_valid` from the fourth cycle of the power-up
+  reset, one cycle before the reset can act when the OCC's gate starts closed. Its netlist runs
+  passed from R10's random starts, but other starts can fail them; release 1.1's bench waits one
+  cycle more there (Verification, section Power-up reset).
 - The bench cannot tell the count's three-cycle lag from two at the ports (Verification,
   section Release 1.1).
 - The supply grid leaves 0.45% of the supply under the 3% limit, at a 64x64 coefficient RAM.
