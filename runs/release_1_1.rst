@@ -324,8 +324,63 @@ every database from ``floorplan.odb`` to ``route.odb`` are byte for byte R11's.
 Release 1.0's ECO route and final stage ended at 08:01, and ``eco.odb``, ``final.odb`` and
 ``final.def`` are byte for byte R11's too, so R12 rebuilt release 1.0's database exactly from the
 release 1.1 commit. Its ``make signoff`` and ``make dac-clips-signoff`` then started at 08:01 and
-08:06 at nice 19, and neither had ended when this record was written. R12's commit also holds the
-bench of D2's first sign-off, whose power-up check fails on this ECO netlist from two random
-starts, so R12's ECO sign-off must be run again at a later commit. Make's content stamps keep
-release 1.0's databases and the ECO's for such a run, since the later commits change only the
-bench, the Makefile and documents.
+08:06 at nice 19 and were cut, unfinished, when every run on the machine was stopped at about
+08:31; by then the ECO had synthesized the patched RTL and was routing its functional stage.
+
+Second part, at commit 16681df
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clone and its build folder were kept. At 08:55 the clone was moved forward to commit 16681df,
+which holds the bench of D2's second sign-off; the commits since c7071a7 change none of release
+1.0's sources, flow scripts or constraints, nor the ECO's scripts, and change the bench patch, the
+Makefile, the sign-off configuration and documents. ``run2.sh`` then ran ``make signoff THREADS=2
+SIGNOFF_THREADS=5 SIGNOFF_FLAGS=--release`` at nice 5 beside ``make dac-clips THREADS=10``, and
+after the latter ``make dac-clips-signoff THREADS=10 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release``.
+Make's content stamps rebuilt none of release 1.0's stages (``make -n signoff`` named only the
+sign-off steps). The patched netlist of the first part was kept, its stamp being unchanged in
+content, and the ECO was built from its functional stage on.
+
+=====================================  ==========  ==========================================
+Step                                   Ended       Note
+=====================================  ==========  ==========================================
+(start of the second part)             08:55:22
+ECO functional stage                   08:56       ``functional.odb`` byte for byte D2's
+ECO functional route                   10:11       4,490 violations to 0 in seven passes; ``route.odb`` byte for byte D2's
+ECO timing sessions                    10:39       the same lines as D2's (SS setup -20.5 to +4.6 ps, FF hold -26.1 to +8.0 ps, 13 cells added)
+Release 1.0 ``make signoff``           10:37:46    SIGNOFF PASS with ``--release``, 29 passed; clock, congestion, corridor and dft checks pass
+ECO route                              11:51       DRT-1231 on ``dac_clips[5]``'s SE pin, ``scan_enable_leaf_234_net`` routed again, 0 violations
+ECO ``final.odb``, ``final.gds``       11:52:40    ``eco.odb``, ``final.odb`` and ``final.def`` byte for byte D2's
+ECO ``make dac-clips-signoff``         13:14:39    SIGNOFF PASS with ``--release``, 30 passed; clock, congestion, corridor and dft checks pass
+=====================================  ==========  ==========================================
+
+Release 1.0's sign-off with the release bars (``signoff run signoff/iqpc_slice.toml --release -j
+5``, 6,144 s beside the ECO build) ended in SIGNOFF PASS with 29 checks passed: lock (2 of 2 items,
+judged against the locked limits beside the clone), the record check (20 of 20 figures equal to
+the recorded ones: setup slack 6.0 ps, hold 6.8 ps, 112,530 cells after synthesis, 155.09 mW) and
+goals among them; frozen, antenna, rebuilt, levels and faults had nothing to judge. The project's
+clock, congestion, corridor and dft checks passed (scan shift over 11 chains in 2,299 cycles, OCC
+pulses in 8 captures, reset four-state check).
+
+The ECO's GDS has as many records as D2's, and differs from it only in the time stamps of one
+BGNLIB and 169 BGNSTR records (a record-by-record comparison with a throw-away script, not kept
+in the repository).
+
+The ECO's sign-off with the release bars (``signoff run signoff/iqpc_slice_dac_clips.toml --release
+-j 12``, 11:52:40 to 13:14:39, with the project's checks beside it) ended in SIGNOFF PASS with 30
+checks passed; antenna, rebuilt, levels and faults had nothing to judge. The lock check passed
+(1 of 1 item), frozen passed (6 of 6 items, against release 1.0's ``final.odb``), goals passed (4
+of 4: 567 cells added, 1,673 nets rerouted), and the record check found all 20 figures equal to
+those that D2's sign-off recorded. The final-netlist simulation passed 24 of 24 runs, and the
+patched design's bench 18 of 18 items, coverage (99.6% of lines, 97.9% of branches) and mutants
+(93.3%, control 95.0%) passed. Setup slack is +4.8 ps at SS in func and capture, hold +8.0 ps at
+FF, shift hold +11.8 ps at SS; IR drop 2.55%; drc and lvs passed with 0 violations. The project's
+checks on the ECO's databases passed: clock check (dsp_clk insertion at most 290.1 / 237.7 /
+212.0 ps at SS / TT / FF, skew 45.0 / 43.5 / 43.9 ps, SLVT 869 of 132,757 cells, 0.7%), congestion
+(no corridor map cell above 100%, mean 70.0% over all layers, 74.1% on M5, 41.7% on M7), corridor
+(clock across the corridor on M6 only) and dft check (scan shift over 11 chains in 2,311 cycles,
+OCC pulses in 8 captures, reset four-state check). Every figure equals D2's.
+
+R12 thus ends release 1.1: from one clone, release 1.0's sign-off and the ECO's sign-off both end
+in SIGNOFF PASS under the release bars at commit 16681df, with the locked limits judged. Its first
+part ran at c7071a7 and built release 1.0's stages; the second part rebuilt none of them, since
+their inputs are the same in content at both commits, and built the whole ECO at 16681df.

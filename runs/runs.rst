@@ -220,11 +220,11 @@ without fill.
      - not read
      - *Release 1.1: DAC clip counter ECO*
    * - R12
-     - release run of release 1.1 from a clean clone of c7071a7 and an empty build folder: release 1.0's databases from synth.v to final.odb byte for byte R11's (08:01); its two sign-offs had not ended when recorded
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not read
+     - release run of release 1.1 from one clean clone: release 1.0's stages from an empty build folder at c7071a7 (databases byte for byte R11's), then at 16681df release 1.0's sign-off and the whole ECO and its sign-off, both with the release bars: SIGNOFF PASS, 29 and 30 passed, lock judged, record 20 of 20 each; ECO databases byte for byte D2's; clock, congestion, corridor and dft checks pass for both
+     - +4.8
+     - 0.0
+     - met in every mode and corner (FF +8.0, shift SS +11.8)
+     - 0
+     - 0 beyond stock rules; both ECO routes ended with 0 violations
+     - 19,136 (ECO's cells)
      - *Release 1.1: DAC clip counter ECO*

@@ -19,19 +19,22 @@ applicable checks passed and `make clock-check`, `congestion-check`, `corridor-c
 with 28 checks passed, the record check among them (20 of 20 figures). `make handoff THREADS=3` in
 the same clone took 3,613 s and every read-back passed.
 
-**Release 1.1 (DAC clip counter): SIGNOFF PASS in ECO run D2; its single-clone release run R12 has not ended.** Release 1.1 adds the register `DAC_CLIPS` (ring
-address 0x0F), which counts the output components that the DAC rounding saturates, as a functional
-ECO on release 1.0's final database (specification, section Release 1.1: DAC clip counter).
-Release 1.0's RTL, scripts and `make signoff` are unchanged. Run R11 rebuilt release 1.0 with
-`make signoff THREADS=12 SIGNOFF_THREADS=8 SIGNOFF_FLAGS=--record` from a clean clone of commit
-ddf85c8 with the locked limits beside it: SIGNOFF PASS with 28 checks passed, the lock check among
-them, and `runs/signoff.csv` rewritten unchanged. ECO run D1 on that database missed the corridor
-rule by one 3.4 um clock wire. ECO run D2 (`make dac-clips THREADS=10`, about 9,700 s, commit
-c7071a7) keeps new flops and their clock leaves out of the corridor. Its clock, corridor,
-congestion and netlist checks pass, every hand-off view reads back, and its sign-off at commit
-55fb1c3 ended in SIGNOFF PASS with 29 checks passed, lock and frozen among them. Release run R12, from a clean clone of c7071a7 and an empty build folder,
-rebuilt release 1.0's `final.odb` byte for byte, but its two sign-offs had not ended (run record
-*Release 1.1: DAC clip counter ECO*).
+**Release 1.1 (DAC clip counter): SIGNOFF PASS in release run R12, commit 16681df.** Release 1.1
+adds the register `DAC_CLIPS` (ring address 0x0F), which counts the output components that the DAC
+rounding saturates, as a functional ECO on release 1.0's final database (specification, section
+Release 1.1: DAC clip counter). Release 1.0's RTL, scripts and `make signoff` are unchanged. In
+one clean clone with the locked limits beside it, R12 built release 1.0 from an empty build folder
+(`make gds THREADS=12`, at commit c7071a7; every database from `synth.v` to `final.odb` byte for
+byte that of the earlier rebuild R11), then at commit 16681df, whose changes since c7071a7 touch
+none of release 1.0's inputs, ran `make signoff THREADS=2 SIGNOFF_THREADS=5
+SIGNOFF_FLAGS=--release` beside `make dac-clips THREADS=10` (10,638 s), and after it `make
+dac-clips-signoff THREADS=10 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--release` (4,919 s). Release 1.0's
+sign-off ended in SIGNOFF PASS with 29 checks passed, and the ECO's in SIGNOFF PASS with 30 passed;
+in both the lock check was judged and passed, the record check found every figure equal to the
+recorded one, and the clock, congestion, corridor and dft checks passed. The ECO's databases are
+byte for byte those of ECO run D2, whose corridor fix they carry (D1 missed the corridor rule by
+one 3.4 um clock wire), and its GDS differs from D2's only in time stamps (run record *Release
+1.1: DAC clip counter ECO*, section Release run R12).
 
 R10's databases from `synth.v` to `final.odb` are byte for byte those of R9 (an earlier release
 run whose ECO was started three times on one clone), and its GDS differs from R9's only in the
@@ -68,7 +71,9 @@ measured, hold for R10 as well.
 
 ## Release 1.1 results
 
-The rows that release 1.1 adds. Every target of release 1.0 applies to release 1.1 as well.
+The rows that release 1.1 adds. Every target of release 1.0 applies to release 1.1 as well. The
+rows name ECO run D2, where each figure was first measured; release run R12 rebuilt D2's databases
+byte for byte, and every figure of its sign-off and of the project's checks equals D2's.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -79,7 +84,7 @@ The rows that release 1.1 adds. Every target of release 1.0 applies to release 1
 | Skew and insertion | at most 80 ps and 350 ps | dsp_clk insertion at most 290.1 / 237.7 / 212.0 ps at SS / TT / FF, skew 45.0 / 43.5 / 43.9 ps; mon_clk 201.7 ps, skew 23.3 ps at SS | D2 `make dac-clips-signoff`, clock check |
 | Pass-through corridor | no overflow, clock across on M6 | no corridor map cell above 100%, mean 70.0% over all layers and 74.1% on M5; no clock wire along the corridor on M5 or M7 | D2 congestion and corridor checks |
 | dsp_clk scan chains | eight within 5% | 2,042 to 2,055 flops (0.63%); scan shift, OCC pulses and reset pass on the ECO's final netlist | D2 functional stage report and `make dft-check` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (lock, frozen, goals, gatesim 24 of 24, equiv, lvs, drc, slack, ir, routing among them); 18 figures recorded in `runs/signoff.csv`; `--release` not run | D2 `signoff run`, commit 55fb1c3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 passed (lock, frozen, goals, record 20 of 20, gatesim 24 of 24, equiv, lvs, drc, slack, ir, routing among them); release 1.0's sign-off in the same clone SIGNOFF PASS with `--release`, 29 passed | R12 `make signoff` and `make dac-clips-signoff`, commit 16681df (D2's `signoff run --record` the same at 55fb1c3) |
 | Hand-off views | each read back | every view written and read back; models within 1.1 ps of flat timing | D2 hand-off make (`make dac-clips-handoff`'s recipe) |
 
 ## Open items
@@ -93,15 +98,12 @@ The rows that release 1.1 adds. Every target of release 1.0 applies to release 1
 - Hand-off views: `make handoff` in R9's clone took 2,736 s beside the sign-off run, wrote every
   view and passed every read-back. The Liberty model agrees with the flat timing within 1.1 ps at
   every corner.
-- Release run R11 built release 1.0's stages from a clean clone of ddf85c8 and ran the ECO and its
-  sign-off in the same clone after pulling the release 1.1 commits, which change none of release
-  1.0's sources (make's content stamps rebuilt nothing). ECO run D2 ran in a fresh clone of
-  c7071a7 over a copy of R11's release 1.0 build folder. A single run from a clean clone of one
-  release 1.1 commit, release 1.0's stages included, is release run R12, started from an empty
-  build folder at c7071a7; it rebuilt release 1.0's `final.odb` byte for byte R11's, and its two
-  sign-offs had not ended when this was written. Its commit holds the bench before the power-up
-  fix, so its ECO sign-off must be run again at a later commit
-  (run record *Release 1.1: DAC clip counter ECO*, section Release run R12).
+- Release run R12 did not run from one commit end to end: its release 1.0 stages were built at
+  commit c7071a7, and the clone was moved to 16681df, which holds the corrected power-up check of
+  release 1.1's bench, before its sign-offs and the ECO ran. The commits between change none of
+  release 1.0's inputs, and make's content stamps rebuilt none of its stages. From an empty build
+  folder the whole release takes about 5 h (release 1.0's stages, beside another run), 3 h (the ECO) and 1.4 h (its
+  sign-off) in a row (run record *Release 1.1: DAC clip counter ECO*, section Release run R12).
 - The ECO's make rules lay the patched copy anew whenever the patches, the RTL, the bench, the
   Makefile or `eco/dac_clips/eco.mk` change. A make that lays it anew removes it under any other
   make that reads it, so run one make of the ECO at a time. Makes side by side no longer race on a
