@@ -208,7 +208,8 @@ signoff/iqpc_slice_dac_clips.toml``. The checks named for E2 and E3 run on the E
        among leaves with no pin in the corridor, at most eight new flops a leaf. Its corridor
        check passes, and its clock check passes with dsp_clk skew 45.0 / 43.5 / 43.9 ps and
        insertion at most 290.1 / 237.7 / 212.0 ps at SS / TT / FF (release 1.0: 44.5 / 43.1 /
-       43.5 ps and 289.5 / 237.2 / 211.6 ps).
+       43.5 ps and 289.5 / 237.2 / 211.6 ps). Release run R12 rebuilt D2's databases byte for
+       byte and its clock and corridor checks passed with the same figures.
    * - E3
      - The release database is filled, so new cells cannot be legalized until the fill is
        removed, and the frozen placement check then counts the removed fill as removed cells.
@@ -217,7 +218,8 @@ signoff/iqpc_slice_dac_clips.toml``. The checks named for E2 and E3 run on the E
        its placement comparison (an ``except`` entry for it matched no change in run D1), so the
        ``[frozen]`` table lists only the gates swept from the replaced cones and the one start
        cell that the timing ECO sized up and moved, with their reason.
-     - The frozen check of the ECO's sign-off, which passes in run D2 (6 of 6 items).
+     - The frozen check of the ECO's sign-off, which passes in run D2 and in release run R12 (6 of
+       6 items each).
    * - E4
      - A read followed by a separate clear, which comes at least 16 ring_clk cycles later, loses
        up to 480 clips at full rate. A count that is never cleared saturates after 21.8 us of

@@ -640,7 +640,7 @@ functional ECO on release 1.0's final database, so for integration:
 - Firmware gains one read-only register whose read restarts its count. Address 0x0F answers
   ``BAD_ADDRESS`` in release 1.0, so firmware can tell the releases apart by one read.
 - The netlist, GDS, SPEF and timing models are new, because 567 cells were added, 312 removed and
-  1,673 nets rerouted (run D2). ``make dac-clips-handoff`` (part of ``make handoff``) writes them to
+  1,673 nets rerouted (run D2; release run R12 rebuilt the same databases byte for byte). ``make dac-clips-handoff`` (part of ``make handoff``) writes them to
   ``build/dac_clips/handoff/`` with the same read-backs as release 1.0's views. The constraints
   files are written again too, because their reference registers are picked on the new database.
 - The scan chains keep their ends and order. Chains 2, 4, 5 and 6 of dsp_clk grow by 13, 6, 4
