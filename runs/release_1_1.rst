@@ -378,7 +378,8 @@ checks on the ECO's databases passed: clock check (dsp_clk insertion at most 290
 212.0 ps at SS / TT / FF, skew 45.0 / 43.5 / 43.9 ps, SLVT 869 of 132,757 cells, 0.7%), congestion
 (no corridor map cell above 100%, mean 70.0% over all layers, 74.1% on M5, 41.7% on M7), corridor
 (clock across the corridor on M6 only) and dft check (scan shift over 11 chains in 2,311 cycles,
-OCC pulses in 8 captures, reset four-state check). Every figure equals D2's.
+OCC pulses in 8 captures, reset four-state check). Every figure equals D2's. The check lines of
+both sign-offs stand in ``runs/release_1_1_r12_signoff.txt``.
 
 R12 thus ends release 1.1: from one clone, release 1.0's sign-off and the ECO's sign-off both end
 in SIGNOFF PASS under the release bars at commit 16681df, with the locked limits judged. Its first
