@@ -377,14 +377,13 @@ ci-function:
 	@nice -n 10 $(MAKE) --no-print-directory model-check && \
 	  nice -n 10 $(MAKE) --no-print-directory -j 2 --output-sync=target function-check dac-clips-function
 
-# Global placement is the flow job's longest step and runs on many threads, so the flow job gets
-# all but one core; the number is pinned, so that CI repeats exactly. The early sign-off checks
-# beside it run at the function checks' priority and take what global placement leaves.
-CI_THREADS := 14
+# The early sign-off checks beside global placement run at the function checks' priority and take
+# what global placement leaves. More threads did not shorten global placement (README, open item
+# on CI time).
 
 ci-placement:
-	@$(MAKE) --no-print-directory scan THREADS=$(CI_THREADS) && \
-	  $(MAKE) --no-print-directory -j 2 --output-sync=target ci-early ci-floorplan THREADS=$(CI_THREADS)
+	@$(MAKE) --no-print-directory scan && \
+	  $(MAKE) --no-print-directory -j 2 --output-sync=target ci-early ci-floorplan
 
 ci-early:
 	@nice -n 10 $(MAKE) --no-print-directory early CHECK_ODB=$(OUT)/scan.odb

@@ -122,13 +122,17 @@ byte for byte, and every figure of its sign-off and of the project's checks equa
   carry their reason in the run record *Closure of run R3's misses*.
 - CI time: the CI run of the latest landing of release 1.0 took 1,337 s, 137 s over the 20-minute
   aim. Release 1.1's CI runs the patched design's function checks beside release 1.0's, and moves
-  the early sign-off check (478 s then) from after global placement to beside it, on the scan
-  database. CI's run of commit 30f114f, the first with both, took 1,318 s, still 118 s over the
-  aim. CI reports only its total, so the longer of its two jobs is inferred: on an idle machine
-  synthesis took 176 s and global placement 709 s (run R11), about 1,150 s for the flow's job,
-  while in a `make ci` beside other runs synthesis took 1,111 s. The function checks now run at a
-  lower priority than the flow (`nice`), so that their simulations no longer slow its
-  single-threaded steps. No CI run has measured that change yet.
+  the early sign-off check from after global placement to beside it, on the scan database. CI's
+  runs took 1,318 s at commit 30f114f and 1,262 s at commit 16681df, the first with the function
+  checks at a lower priority (`nice`) than the flow. CI reports only its total. A `make ci` of
+  commit 8e53521 in a clean clone on an otherwise idle machine (CI's commands, empty HOME) took
+  1,237 s: the function job ended after 492 s, and the flow job is the whole critical path, with
+  synthesis 214 s, floorplan 24 s, power grid 145 s, scan 151 s and global placement with the
+  floorplan check about 770 s. That commit gave the flow 14 threads in place of 8; global
+  placement on 8 threads alone on the machine then took 662 s and wrote the same database, so the
+  extra threads bought nothing and were taken back. The early sign-off checks now run at the
+  function checks' priority beside global placement (unmeasured in CI). The flow's stages are
+  release 1.0's and stay unchanged, so the aim stays open, 62 s over at 16681df.
 
 ## Using the repository
 
