@@ -130,8 +130,13 @@ byte for byte, and every figure of its sign-off and of the project's checks equa
   synthesis 214 s, floorplan 24 s, power grid 145 s, scan 151 s and global placement with the
   floorplan check about 770 s. That commit gave the flow 14 threads in place of 8; global
   placement on 8 threads alone on the machine then took 662 s and wrote the same database, so the
-  extra threads bought nothing and were taken back. The early sign-off checks now run at the
-  function checks' priority beside global placement (unmeasured in CI). The flow's stages are
+  extra threads bought nothing and were taken back. A second such `make ci`, of a trial change on
+  commit 067ca5b (not committed) that gave the function checks 12 jobs in place of 24, with the
+  flow on 8 threads, took 1,215 s:
+  synthesis 220 s, power grid 152 s, scan 132 s, global placement with the check 685 s, the
+  function job 623 s. Fewer function jobs thus did not speed the single-threaded stages, and
+  were taken back. The early sign-off checks now run at the function checks' priority beside
+  global placement (not measured apart). The flow's stages are
   release 1.0's and stay unchanged, so the aim stays open, 62 s over at 16681df.
 
 ## Using the repository
