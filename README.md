@@ -135,7 +135,7 @@ byte for byte, and every figure of its sign-off and of the project's checks equa
   flow on 8 threads, took 1,215 s:
   synthesis 220 s, power grid 152 s, scan 132 s, global placement with the check 685 s, the
   function job 623 s. Fewer function jobs thus did not speed the single-threaded stages, and
-  were taken back. The early sign-off checks now run at the function checks' priority beside
+  that change is not kept. The early sign-off checks now run at the function checks' priority beside
   global placement (not measured apart). The flow's stages are
   release 1.0's and stay unchanged, so the aim stays open, 62 s over at 16681df.
 
