@@ -238,7 +238,6 @@ $(OUT)/final.gds: $(OUT)/final.odb $(OUT)/klayout.lyt
 
 # HAND-OFF
 include flow/handoff.mk
-include eco/dac_clips/eco.mk
 
 # CHECKS
 # CI stops after global placement, so the floorplan, scan and early checks read that database
@@ -363,8 +362,8 @@ signoff-run: $(OUT)/final.gds
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(DESIGN)
 
 # CONTINUOUS INTEGRATION
-# The model checks rewrite the committed vectors that the bench reads, so the bench checks of both
-# releases follow them. Beside these, the flow takes the design through global placement. The
+# The model checks rewrite the committed vectors that the bench reads, so the bench checks follow
+# them. Beside these, the flow takes the design through global placement. The
 # early sign-off checks read the scan database, which the first placement by wire length has
 # placed, while global placement runs, and the floorplan and scan check reads its result.
 ci:
@@ -375,7 +374,7 @@ ci:
 # that the flow leaves idle rather than slow its single-threaded steps.
 ci-function:
 	@nice -n 10 $(MAKE) --no-print-directory model-check && \
-	  nice -n 10 $(MAKE) --no-print-directory -j 2 --output-sync=target function-check dac-clips-function
+	  nice -n 10 $(MAKE) --no-print-directory function-check
 
 # The early sign-off checks beside global placement run at the function checks' priority and take
 # what global placement leaves. More threads did not shorten global placement (README, open item

@@ -101,7 +101,8 @@
       "+test=freeze",
       "+test=resets",
       "+test=passthrough",
-      "+test=occ"
+      "+test=occ",
+      "+test=clips"
     ]
   },
   "spec": "doc/plan.rst",

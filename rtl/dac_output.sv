@@ -9,7 +9,8 @@ module dac_output (
   input  logic [91:0] time_data,
 
   output logic        dac_valid,
-  output logic [31:0] dac_data
+  output logic [31:0] dac_data,
+  output logic [2:0]  clip_count      // components saturated in the beat on dac_data
 );
 
   // Positions 0 to 15 of each block are the overlap and are never sent.
@@ -30,6 +31,13 @@ module dac_output (
     end
   endfunction
 
+  // A component clips when its upper bits after the rounding add are not all equal.
+  function automatic logic clipped(input logic [22:0] sample);
+    logic [23:0] rounded;
+    rounded = {sample[22], sample} + 24'd32;
+    clipped = !(rounded[23:13] == 11'h000 || rounded[23:13] == 11'h7ff);
+  endfunction
+
   // OUTPUT REGISTERS
 
   logic keep;
@@ -40,12 +48,16 @@ module dac_output (
     if (rst) begin
       dac_valid <= 1'b0;
       dac_data <= 32'd0;
+      clip_count <= 3'd0;
     end else begin
       dac_valid <= keep;
       dac_data <= {round_saturate(time_data[91:69]),
                    round_saturate(time_data[68:46]),
                    round_saturate(time_data[45:23]),
                    round_saturate(time_data[22:0])};
+      clip_count <= keep ? 3'(clipped(time_data[91:69])) + 3'(clipped(time_data[68:46]))
+                           + 3'(clipped(time_data[45:23])) + 3'(clipped(time_data[22:0]))
+                         : 3'd0;
     end
   end
 

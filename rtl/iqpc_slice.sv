@@ -284,6 +284,8 @@ module iqpc_slice (
     .time_data  (time_data)
   );
 
+  logic [2:0]  dac_clip_count;
+
   dac_output u_dac_output (
     .clk        (dsp_core_clk),
     .rst        (dsp_rst),
@@ -292,7 +294,8 @@ module iqpc_slice (
     .time_index (time_index),
     .time_data  (time_data),
     .dac_valid  (dac_valid),
-    .dac_data   (dac_data)
+    .dac_data   (dac_data),
+    .clip_count (dac_clip_count)
   );
 
   // REGISTER RING
@@ -432,7 +435,8 @@ module iqpc_slice (
     .coef_write_mask_high        (coef_write_mask_high),
     .coef_done                   (coef_done),
     .coef_read_data_low          (coef_read_data_low),
-    .coef_read_data_high         (coef_read_data_high)
+    .coef_read_data_high         (coef_read_data_high),
+    .dac_clip_count              (dac_clip_count)
   );
 
   // UPDATE ENGINE AND CAPTURE

@@ -47,7 +47,8 @@ module ring_target (
   output logic [63:0] coef_write_mask_high,
   input  logic        coef_done,
   input  logic [63:0] coef_read_data_low,
-  input  logic [63:0] coef_read_data_high
+  input  logic [63:0] coef_read_data_high,
+  input  logic [2:0]  dac_clip_count
 );
 
   // ADDRESSES
@@ -64,6 +65,7 @@ module ring_target (
   localparam logic [7:0] ADDRESS_REF_I = 8'h0C;
   localparam logic [7:0] ADDRESS_REF_Q = 8'h0D;
   localparam logic [7:0] ADDRESS_DELAY_ESTIMATE = 8'h0E;
+  localparam logic [7:0] ADDRESS_DAC_CLIPS = 8'h0F;
 
   localparam logic [15:0] IDENTIFIER = 16'h1C01;
 
@@ -85,7 +87,7 @@ module ring_target (
 
   assign is_coef_field = (request_address >= ADDRESS_COEF_A_I) && (request_address <= ADDRESS_COEF_B_Q);
   assign is_ref_field = (request_address == ADDRESS_REF_I) || (request_address == ADDRESS_REF_Q);
-  assign is_register = (request_address <= ADDRESS_DELAY_ESTIMATE) && !is_coef_field && !is_ref_field;
+  assign is_register = (request_address <= ADDRESS_DAC_CLIPS) && !is_coef_field && !is_ref_field;
 
   // A coefficient field access must finish within one store access, so it is refused, read or
   // write, while the engine may hold the port. An engine access followed by the ring's would
@@ -200,6 +202,37 @@ module ring_target (
     end
   end
 
+  // DAC CLIP COUNT
+  // Two stages carry the count from the DAC stage at the east edge to the register map. A read
+  // restarts the count from the clips that arrive in its own cycle, so none is lost to the clear.
+  logic [2:0]  clip_transit_east;
+  logic [2:0]  clip_transit_north;
+  logic [15:0] dac_clips;
+  logic [16:0] dac_clips_sum;
+  logic        dac_clips_read;
+
+  assign dac_clips_read = register_access && !request_write && (request_address == ADDRESS_DAC_CLIPS);
+  assign dac_clips_sum = {1'b0, dac_clips} + 17'(clip_transit_north);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clip_transit_east <= 3'd0;
+      clip_transit_north <= 3'd0;
+      dac_clips <= 16'd0;
+    end else begin
+      clip_transit_east <= dac_clip_count;
+      clip_transit_north <= clip_transit_east;
+
+      if (dac_clips_read) begin
+        dac_clips <= 16'(clip_transit_north);
+      end else if (dac_clips_sum[16]) begin
+        dac_clips <= 16'hFFFF;
+      end else begin
+        dac_clips <= dac_clips_sum[15:0];
+      end
+    end
+  end
+
   // STATUS WORD
   // The engine is idle in the cycle of its outcome pulse, and the flags and the count take the
   // pulse one cycle later. BUSY is held in that cycle so that no read sees it fall before them.
@@ -243,6 +276,7 @@ module ring_target (
       ADDRESS_COEF_INDEX: register_value = {9'd0, coef_bin};
       ADDRESS_REF_INDEX: register_value = {9'd0, ref_bin};
       ADDRESS_DELAY_ESTIMATE: register_value = delay_estimate;
+      ADDRESS_DAC_CLIPS: register_value = dac_clips;
       default: register_value = 16'd0;
     endcase
   end
