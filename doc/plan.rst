@@ -190,3 +190,5 @@ down further.
 .. include:: plan/dft_checks.rst
 
 .. include:: plan/release_1_1.rst
+
+.. include:: plan/release_2_0.rst

@@ -643,3 +643,121 @@ One transit stage less, a lag of two cycles, passes every run. The read window c
 from a lag of three, because where a read cuts the stream depends on the request crossing, whose
 first synchronizer stage can resolve a cycle late. No run covers a metastable crossing, and the
 gate-level runs of release 1.1 have not been made yet.
+
+Release 2.0: reset with closed clock gates
+------------------------------------------
+
+Release 2.0 puts register groups that are idle in the steady stream behind clock gates of their own
+(specification, section Unit clock gates). The logic resets synchronously, so a reset reaches a
+gated flop only if the domain's synchronized reset opens the gate. Release 1.1's bench stays as it
+is, so the tests for this are in a bench file of their own, ``iqpc_slice_gates_tb`` in
+``tb/iqpc_slice_gates_tb.sv``, which the sign-off runs beside it as an extra bench for coverage and
+mutants. It drives the slice only at its ports, with the clock offsets, ring driver and DAC checker
+of the main bench, and writes no file.
+
+Every run first moves the state of a domain away from its reset values through normal traffic and
+then leaves the slice idle, so that the gates of that domain close. The reset pin of that domain
+alone is then held low for exactly three cycles of its clock, the minimum in *IQPC slice
+interface* (section Resets), while the other clocks run and their resets stay high. The expected
+values come from the ring map, from the reset table of the interface and from the model's vectors
+(``workload_*`` and ``engine_offset0_*`` in ``tests/cases``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - State before the reset, and the reset
+     - Checks
+   * - ``dsp_reset``
+     - Ten workload blocks and 20 beats of an eleventh, which stay in the overlap buffer. The
+       offset0 update to its end, with a refused reference write during it. Writes to every
+       writable register, a reference bin and a coefficient word. After 30 idle ring cycles
+       dsp_rst_n is low between two ring_clk edges, and DAC_CLIPS reads enter in 24 consecutive
+       ring cycles from the first one after the reset. The input offers a beat from the first
+       cycle after the reset. A second reset follows with ``FREEZE`` set.
+     - The first read is answered ``NOT_READY`` and the first executed one returns 0.
+       ``samp_ready`` is low for 64 cycles after the release. Every register reads its reset
+       value, with ``DELAY_ESTIMATE`` and ``UPDATE_COUNT`` at 0 and ``STATUS`` at 0x0001, and the
+       reference bins keep their values. Coefficients read the identity fill. Eight workload blocks
+       after the reset give the model's output and its 358 clips. ``rx_out`` follows ``rx_in`` and
+       ring words of other slices pass throughout.
+   * - ``mon_reset``
+     - Updates abandoned by ``FREEZE`` after 37 and after 64 capture beats, which leave capture
+       control idle. Register writes. With the workload flowing and a ring read in flight,
+       mon_rst_n is low while monitor beats are offered from reset entry to 16 cycles after it.
+       A second reset comes while an update waits for its capture.
+     - After the first reset nothing is aborted, and every register, reference bin and coefficient
+       keeps its value. After the second ``STATUS`` reads ``CAPTURE_ABORTED`` once ``BUSY`` falls.
+       The DAC output matches the model throughout, and one ``DAC_CLIPS`` read at the end returns
+       all 1,149 clips of the stream.
+   * - ``ring_reset``
+     - Register writes and ``FREEZE``, then a ``DAC_CLIPS`` read as the last executed request while
+       clipped blocks flow. The ring carries no valid word for 40 cycles. A ``STEP`` write enters
+       in the last ring cycle of the reset and another in the first cycle after it, followed by
+       ``STEP`` reads in every cycle. A second reset comes while a ``CAPTURE_DELAY`` write is in
+       the node.
+     - Both writes and every read entering within 16 cycles of the release pass unchanged. The
+       first executed read enters by the 20th cycle and returns the written value, and each holds
+       off the next 15 as ``BUSY``. Registers keep their values. The write caught by the second
+       reset leaves unchanged and takes effect. The reads of ``DAC_CLIPS`` add up to the model's
+       total, so no read was replayed.
+   * - ``mon_capture``
+     - The offset0 reference bins. An update abandoned after its 64 capture beats, and one whose
+       capture a dsp_clk reset drops after 37 beats, which leaves capture control idle with its
+       write position part way. The monitor then idles for 200 cycles, and mon_rst_n is low with
+       beats offered from reset entry to 16 cycles after it.
+     - The next update takes the offset0 capture and must end as from power-up: ``UPDATE_COUNT``
+       1, ``DELAY_ESTIMATE`` 0x0010 and the coefficients of 34 bins as in
+       ``engine_offset0_after_b.hex``. A capture stored rotated changes the delay estimate and the
+       coefficients.
+
+On the RTL of this release the four runs take 8 to 11 s of wall time together. They pass on RTL
+with the unit gates of ``ring_target``, ``ring_port`` and ``capture_control`` and on the RTL before
+them. In a sign-off run of lock, design, bench, coverage and mutants every check passed, and the
+four runs passed on the unmutated design. Every mutant drawn in that run was caught first by a run
+of the main bench.
+
+Each run was seen to fail on a scratch copy of the RTL with a fault. The copies were built with
+Verilator outside the sign-off, and the real RTL was not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - Failing run and first message
+   * - Reset term removed from the ``ring_target`` gate enable
+     - dsp_reset: register 03 reads 02a5, expected 0000. ``CAPTURE_MODE``, ``STEP``, ``COEF_INDEX``
+       and ``REF_INDEX`` also keep their values, and after the second reset ``CONTROL`` keeps
+       ``FREEZE``
+   * - Reset term removed from the update engine's gate enable
+     - dsp_reset: register 0e reads 0010, expected 0000
+   * - Overlap buffer write address behind a gate opened only by its write enable
+     - dsp_reset: DAC beat 8 is fc13011d, expected 0a0cff0f, and 288 more errors
+   * - Capture write position restarted only by the mon_clk reset, as in the case of review
+       finding P1, and the reset term removed from the capture gate enable
+     - mon_capture: register 0e reads 9410, expected 0010, and 31 of the 34 bins differ
+   * - Ring node hold-off counter behind a gate opened only while it counts
+     - ring_reset: the read entering 3 cycles after the reset is executed and answered
+       ``TIMEOUT``, and the next ones ``BUSY``
+   * - Update engine ignores a mon_clk reset while it waits for its capture
+     - mon_reset: ``STATUS`` stays 0003 after the reset
+
+Three faults pass every run, and we found no port where they show. The capture write position of
+the previous fault with the reset term kept passes, which shows that the run detects the missing
+reset term. The reset term removed from the ``capture_control`` gate alone passes, because every
+capture request restarts the capture state and position. The reset term removed from the
+``ring_port`` gate alone passes too, because every accepted request clears its service count and
+the gate is open while a request is served.
+
+A few points are not fixed by the specification, and the bench takes the reading stated here. A
+request that meets both an open access and a dsp_clk domain that is not ready may be answered
+``BUSY`` or ``NOT_READY``, and the bench accepts either. Whether a mon_clk reset aborts an update
+that has not yet asked for its capture is read differently in *IQPC slice interface* (a running
+update) and in the specification's section Update engine (an update awaiting its capture), so the
+bench resets mon_clk only with the engine idle or waiting for its capture. The bench expects the
+reference memory, which has no reset, to keep its bins through a dsp_clk reset, as the main bench
+does. The capture after the mon_clk reset starts about 3 us after it, when the engine asks for it,
+because nothing else starts a capture. The gates stay closed until then. The extra bench is not
+part of the sign-off's netlist simulation, so these runs have not been made on a netlist.

@@ -165,7 +165,8 @@ module bin_buffer (
     .read_clk(clk),
     .read_enable(x_read_valid),
     .read_address(x_read_address),
-    .read_data(x_low_word)
+    .read_data(x_low_word),
+    .test_enable(1'b0)
   );
 
   sram_1r1w_64x64 u_x_high (
@@ -177,7 +178,8 @@ module bin_buffer (
     .read_clk(clk),
     .read_enable(x_read_valid),
     .read_address(x_read_address),
-    .read_data(x_high_word)
+    .read_data(x_high_word),
+    .test_enable(1'b0)
   );
 
   // Y WRITES
@@ -282,7 +284,8 @@ module bin_buffer (
     .read_clk(clk),
     .read_enable(y_read_valid),
     .read_address(y_read_address),
-    .read_data(y_low_word)
+    .read_data(y_low_word),
+    .test_enable(1'b0)
   );
 
   sram_1r1w_64x64 u_y_high (
@@ -294,7 +297,8 @@ module bin_buffer (
     .read_clk(clk),
     .read_enable(y_read_valid),
     .read_address(y_read_address),
-    .read_data(y_high_word)
+    .read_data(y_high_word),
+    .test_enable(1'b0)
   );
 
   // INVERSE OUTPUT

@@ -4,6 +4,7 @@ module capture_control (
   input  logic        dsp_rst,
   input  logic        mon_clk,
   input  logic        mon_rst,
+  input  logic        test_enable,
 
   // DSP SIDE
   input  logic        capture_request,
@@ -88,12 +89,36 @@ module capture_control (
     .q(dsp_in_reset)
   );
 
+  // CLOCK GATE
+  // The monitor input and capture sequence registers run on the gated clock, which is open from a
+  // request to the end of its capture. The request event and the synchronized reset enter the
+  // enable directly, so the edge that registers them passes. The reset term is needed because the
+  // registers reset synchronously. The two pulses keep the gate open for the edge that clears them.
+  state_t state;
+  logic   gated_clk;
+  logic   gate_enable;
+
+  assign gate_enable = mon_rst
+                    || request_event
+                    || (state != IDLE)
+                    || done_pulse
+                    || capture_write_enable;
+
+  clock_gate u_clock_gate (
+    .clk(mon_clk),
+    .enable(gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk)
+  );
+
   // MONITOR INPUT REGISTERS
+  // The beat is read only in STORE, which a cycle of DELAY always precedes with the gate open, so
+  // these registers need no edge while the capture is idle.
 
   logic        beat_valid;
   logic [63:0] beat_data;
 
-  always_ff @(posedge mon_clk) begin
+  always_ff @(posedge gated_clk) begin
     beat_data <= cap_data;
 
     if (mon_rst) begin
@@ -107,7 +132,6 @@ module capture_control (
   // The request fields are dsp_clk registers that settle before the request toggle crosses, so
   // they are sampled directly when the event arrives.
 
-  state_t     state;
   logic       sequence_held;
   logic [9:0] delay_remaining;
   logic [6:0] beat_count;
@@ -115,7 +139,7 @@ module capture_control (
 
   assign capture_write_mask = {64{1'b1}};
 
-  always_ff @(posedge mon_clk) begin
+  always_ff @(posedge gated_clk) begin
     done_pulse <= 1'b0;
     capture_write_enable <= 1'b0;
     capture_write_data <= beat_data;
@@ -124,6 +148,7 @@ module capture_control (
     if (mon_rst) begin
       state <= IDLE;
       beat_count <= 7'd0;
+      capture_write_address <= 6'd0;
       done_sequence <= 1'b0;
     end else if (dsp_in_reset) begin
       state <= IDLE;

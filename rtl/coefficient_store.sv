@@ -19,7 +19,9 @@ module coefficient_store (
   input  logic [63:0] coef_write_mask_high,
   output logic        coef_done,
   output logic [63:0] coef_read_data_low,
-  output logic [63:0] coef_read_data_high
+  output logic [63:0] coef_read_data_high,
+
+  input  logic        test_enable
 );
 
   // IDENTITY VALUES
@@ -104,7 +106,9 @@ module coefficient_store (
   assign write_mask_low = fill_active ? {64{1'b1}} : coef_write_mask_low;
   assign write_mask_high = fill_active ? {64{1'b1}} : coef_write_mask_high;
 
-  sram_1r1w_64x64 u_c_low (
+  sram_1r1w_64x64 #(
+    .GATE_WRITE_CLOCK(1'b1)
+  ) u_c_low (
     .write_clk(clk),
     .write_enable(write_enable),
     .write_address(write_address),
@@ -113,10 +117,13 @@ module coefficient_store (
     .read_clk(clk),
     .read_enable(read_enable),
     .read_address(read_address),
-    .read_data(coef_low)
+    .read_data(coef_low),
+    .test_enable(test_enable)
   );
 
-  sram_1r1w_64x64 u_c_high (
+  sram_1r1w_64x64 #(
+    .GATE_WRITE_CLOCK(1'b1)
+  ) u_c_high (
     .write_clk(clk),
     .write_enable(write_enable),
     .write_address(write_address),
@@ -125,7 +132,8 @@ module coefficient_store (
     .read_clk(clk),
     .read_enable(read_enable),
     .read_address(read_address),
-    .read_data(coef_high)
+    .read_data(coef_high),
+    .test_enable(test_enable)
   );
 
   // Read data is valid in the cycle of coef_done and is the macro output itself.

@@ -1,10 +1,12 @@
 // Pipelined complex multiplier with exact products.
 module complex_multiplier #(
   parameter int A_WIDTH = 17,
-  parameter int B_WIDTH = 16
+  parameter int B_WIDTH = 16,
+  parameter int A_INPUT_WIDTH = A_WIDTH,  // a at the port, sign extended after its register
+  parameter bit B_HELD = 1'b0             // b comes from a register that other multipliers share
 ) (
   input  logic                           clk,
-  input  logic [2*A_WIDTH-1:0]           a,       // {Q, I}
+  input  logic [2*A_INPUT_WIDTH-1:0]     a,       // {Q, I}
   input  logic [2*B_WIDTH-1:0]           b,       // {Q, I}
   output logic [2*(A_WIDTH+B_WIDTH)-1:0] product  // {Q, I}
 );
@@ -57,16 +59,29 @@ module complex_multiplier #(
 
   // INPUT REGISTERS
 
-  logic [A_WIDTH-1:0] a_real;
-  logic [A_WIDTH-1:0] a_imag;
-  logic [B_WIDTH-1:0] b_real;
-  logic [B_WIDTH-1:0] b_imag;
+  logic [A_INPUT_WIDTH-1:0] a_real;
+  logic [A_INPUT_WIDTH-1:0] a_imag;
+  logic [A_WIDTH-1:0]       a_real_extended;
+  logic [A_WIDTH-1:0]       a_imag_extended;
+  logic [B_WIDTH-1:0]       b_real;
+  logic [B_WIDTH-1:0]       b_imag;
 
   always_ff @(posedge clk) begin
-    a_real <= a[A_WIDTH-1:0];
-    a_imag <= a[2*A_WIDTH-1:A_WIDTH];
-    b_real <= b[B_WIDTH-1:0];
-    b_imag <= b[2*B_WIDTH-1:B_WIDTH];
+    a_real <= a[A_INPUT_WIDTH-1:0];
+    a_imag <= a[2*A_INPUT_WIDTH-1:A_INPUT_WIDTH];
+  end
+
+  assign a_real_extended = A_WIDTH'($signed(a_real));
+  assign a_imag_extended = A_WIDTH'($signed(a_imag));
+
+  if (B_HELD) begin : g_b_held
+    assign b_real = b[B_WIDTH-1:0];
+    assign b_imag = b[2*B_WIDTH-1:B_WIDTH];
+  end else begin : g_b_register
+    always_ff @(posedge clk) begin
+      b_real <= b[B_WIDTH-1:0];
+      b_imag <= b[2*B_WIDTH-1:B_WIDTH];
+    end
   end
 
   // OPERAND ROLES
@@ -77,11 +92,11 @@ module complex_multiplier #(
   if (RECODE_A) begin : g_recode_a
     assign selected[0] = b_real;
     assign selected[1] = b_imag;
-    assign recoded[0] = a_real;
-    assign recoded[1] = a_imag;
+    assign recoded[0] = a_real_extended;
+    assign recoded[1] = a_imag_extended;
   end else begin : g_recode_b
-    assign selected[0] = a_real;
-    assign selected[1] = a_imag;
+    assign selected[0] = a_real_extended;
+    assign selected[1] = a_imag_extended;
     assign recoded[0] = b_real;
     assign recoded[1] = b_imag;
   end

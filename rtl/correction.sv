@@ -28,17 +28,14 @@ module correction (
   // OPERANDS
   // B conj(Xm) equals -j times B (Xm_Q + j Xm_I), so the image multiplier takes the mirror bin
   // with swapped components and its product is rotated in the sum stage. This keeps a negation
-  // off the SRAM read path. Bins enter as 17 bits so that every product is exact.
+  // off the SRAM read path. Bins are held as 16 bits and widened to 17 after the multiplier's
+  // input register, so that every product is exact without a register for the sign copy.
 
-  logic [33:0] bin_low_operand;
-  logic [33:0] swapped_low_operand;
-  logic [33:0] bin_high_operand;
-  logic [33:0] swapped_high_operand;
+  logic [31:0] swapped_low;
+  logic [31:0] swapped_high;
 
-  assign bin_low_operand = {{bin_low[31]}, bin_low[31:16], {bin_low[15]}, bin_low[15:0]};
-  assign swapped_low_operand = {{mirror_low[15]}, mirror_low[15:0], {mirror_low[31]}, mirror_low[31:16]};
-  assign bin_high_operand = {{bin_high[31]}, bin_high[31:16], {bin_high[15]}, bin_high[15:0]};
-  assign swapped_high_operand = {{mirror_high[15]}, mirror_high[15:0], {mirror_high[31]}, mirror_high[31:16]};
+  assign swapped_low = {mirror_low[15:0], mirror_low[31:16]};
+  assign swapped_high = {mirror_high[15:0], mirror_high[31:16]};
 
   // MULTIPLIERS
 
@@ -49,40 +46,44 @@ module correction (
 
   complex_multiplier #(
     .A_WIDTH(17),
-    .B_WIDTH(16)
+    .B_WIDTH(16),
+    .A_INPUT_WIDTH(16)
   ) u_direct_low (
     .clk(clk),
-    .a(bin_low_operand),
+    .a(bin_low),
     .b(coef_low[31:0]),
     .product(direct_low_product)
   );
 
   complex_multiplier #(
     .A_WIDTH(17),
-    .B_WIDTH(16)
+    .B_WIDTH(16),
+    .A_INPUT_WIDTH(16)
   ) u_image_low (
     .clk(clk),
-    .a(swapped_low_operand),
+    .a(swapped_low),
     .b(coef_low[63:32]),
     .product(image_low_product)
   );
 
   complex_multiplier #(
     .A_WIDTH(17),
-    .B_WIDTH(16)
+    .B_WIDTH(16),
+    .A_INPUT_WIDTH(16)
   ) u_direct_high (
     .clk(clk),
-    .a(bin_high_operand),
+    .a(bin_high),
     .b(coef_high[31:0]),
     .product(direct_high_product)
   );
 
   complex_multiplier #(
     .A_WIDTH(17),
-    .B_WIDTH(16)
+    .B_WIDTH(16),
+    .A_INPUT_WIDTH(16)
   ) u_image_high (
     .clk(clk),
-    .a(swapped_high_operand),
+    .a(swapped_high),
     .b(coef_high[63:32]),
     .product(image_high_product)
   );

@@ -26,43 +26,30 @@ module fft_forward (
   end
 
   // LANES
+  // The two lanes share one control: position counts, start pipelines, twiddle registers and
+  // delay memory addresses.
 
   logic        even_start;
-  logic [33:0] even_bin;           // E[k]
-  logic [33:0] odd_bin;            // O[k]
-  logic [4:0]  even_write_address;
-  logic [45:0] even_write_data;
-  logic [4:0]  even_read_address;
-  logic [45:0] even_read_data;
-  logic [4:0]  odd_write_address;
-  logic [45:0] odd_write_data;
-  logic [4:0]  odd_read_address;
-  logic [45:0] odd_read_data;
+  logic [33:0] even_bin;             // E[k]
+  logic [33:0] odd_bin;              // O[k]
+  logic [4:0]  delay_write_address;
+  logic [91:0] delay_write_data;     // [45:0] lane 0, [91:46] lane 1
+  logic [4:0]  delay_read_address;
+  logic [91:0] delay_read_data;
 
-  fft_forward_lane u_lane0 (
+  fft_forward_lane #(
+    .LANES (2)
+  ) u_lanes (
     .clk                 (clk),
     .rst                 (rst),
     .start_in            (block_start),
-    .data_in             (samples[19:0]),
+    .data_in             (samples),
     .start_out           (even_start),
-    .data_out            (even_bin),
-    .delay_write_address (even_write_address),
-    .delay_write_data    (even_write_data),
-    .delay_read_address  (even_read_address),
-    .delay_read_data     (even_read_data)
-  );
-
-  fft_forward_lane u_lane1 (
-    .clk                 (clk),
-    .rst                 (rst),
-    .start_in            (block_start),
-    .data_in             (samples[39:20]),
-    .start_out           (),
-    .data_out            (odd_bin),
-    .delay_write_address (odd_write_address),
-    .delay_write_data    (odd_write_data),
-    .delay_read_address  (odd_read_address),
-    .delay_read_data     (odd_read_data)
+    .data_out            ({odd_bin, even_bin}),
+    .delay_write_address (delay_write_address),
+    .delay_write_data    (delay_write_data),
+    .delay_read_address  (delay_read_address),
+    .delay_read_data     (delay_read_data)
   );
 
   // DELAY MEMORIES
@@ -70,25 +57,25 @@ module fft_forward (
   sram_1r1w_32x46 u_lane0_delay (
     .write_clk     (clk),
     .write_enable  (1'b1),
-    .write_address (even_write_address),
-    .write_data    (even_write_data),
+    .write_address (delay_write_address),
+    .write_data    (delay_write_data[45:0]),
     .write_mask    ({46{1'b1}}),
     .read_clk      (clk),
     .read_enable   (1'b1),
-    .read_address  (even_read_address),
-    .read_data     (even_read_data)
+    .read_address  (delay_read_address),
+    .read_data     (delay_read_data[45:0])
   );
 
   sram_1r1w_32x46 u_lane1_delay (
     .write_clk     (clk),
     .write_enable  (1'b1),
-    .write_address (odd_write_address),
-    .write_data    (odd_write_data),
+    .write_address (delay_write_address),
+    .write_data    (delay_write_data[91:46]),
     .write_mask    ({46{1'b1}}),
     .read_clk      (clk),
     .read_enable   (1'b1),
-    .read_address  (odd_read_address),
-    .read_data     (odd_read_data)
+    .read_address  (delay_read_address),
+    .read_data     (delay_read_data[91:46])
   );
 
   // RADIX-2 TWIDDLE
@@ -115,13 +102,22 @@ module fft_forward (
     .twiddle (radix_twiddle)
   );
 
+  // The negated sine of a forward twiddle lies between -16384 and 0, so bit 31 of the twiddle
+  // register repeats bit 30 and is not held.
+  logic [30:0] radix_twiddle_held;
+
+  always_ff @(posedge clk) begin
+    radix_twiddle_held <= radix_twiddle[30:0];
+  end
+
   complex_multiplier #(
     .A_WIDTH (17),
-    .B_WIDTH (16)
+    .B_WIDTH (16),
+    .B_HELD  (1'b1)
   ) u_radix_multiplier (
     .clk     (clk),
     .a       (odd_bin),
-    .b       (radix_twiddle),
+    .b       ({radix_twiddle_held[30], radix_twiddle_held}),
     .product (odd_product)
   );
 

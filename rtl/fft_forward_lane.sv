@@ -1,27 +1,30 @@
-// Radix-2^2 single-path delay feedback lane of the 64-point forward transform.
-module fft_forward_lane (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        start_in,             // one cycle ahead of sample 0
-  input  logic [19:0] data_in,              // {Q, I} 10 bits each, natural order
-  output logic        start_out,            // one cycle ahead of bin position 0
-  output logic [33:0] data_out,             // {Q, I} 17 bits each, bit-reversed order
-  output logic [4:0]  delay_write_address,
-  output logic [45:0] delay_write_data,
-  output logic [4:0]  delay_read_address,
-  input  logic [45:0] delay_read_data
+// Radix-2^2 single-path delay feedback lanes of the 64-point forward transform on one control.
+module fft_forward_lane #(
+  parameter int LANES = 1
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                start_in,             // one cycle ahead of sample 0
+  input  logic [LANES*20-1:0] data_in,              // {Q, I} 10 bits each, natural order
+  output logic                start_out,            // one cycle ahead of bin position 0
+  output logic [LANES*34-1:0] data_out,             // {Q, I} 17 bits each, bit-reversed order
+  output logic [4:0]          delay_write_address,  // shared by the lanes' delay memories
+  output logic [LANES*46-1:0] delay_write_data,
+  output logic [4:0]          delay_read_address,
+  input  logic [LANES*46-1:0] delay_read_data
 );
 
   // STAGE 1, SPAN 32
 
-  logic        start_butterfly_1;
-  logic [21:0] data_butterfly_1;
-  logic        start_stage_1;
-  logic [23:0] data_stage_1;
+  logic                start_butterfly_1;
+  logic [LANES*22-1:0] data_butterfly_1;
+  logic                start_stage_1;
+  logic [LANES*24-1:0] data_stage_1;
 
   fft_memory_butterfly #(
     .INPUT_WIDTH  (10),
-    .OUTPUT_WIDTH (11)
+    .OUTPUT_WIDTH (11),
+    .LANES        (LANES)
   ) u_butterfly_1 (
     .clk           (clk),
     .rst           (rst),
@@ -39,7 +42,8 @@ module fft_forward_lane (
     .INPUT_WIDTH  (11),
     .OUTPUT_WIDTH (12),
     .POSITION_BIT (5),
-    .INVERSE      (1'b0)
+    .INVERSE      (1'b0),
+    .LANES        (LANES)
   ) u_rotate_1 (
     .clk       (clk),
     .rst       (rst),
@@ -51,16 +55,17 @@ module fft_forward_lane (
 
   // STAGE 2, SPAN 16
 
-  logic        start_butterfly_2;
-  logic [25:0] data_butterfly_2;
-  logic        start_stage_2;
-  logic [25:0] data_stage_2;
+  logic                start_butterfly_2;
+  logic [LANES*26-1:0] data_butterfly_2;
+  logic                start_stage_2;
+  logic [LANES*26-1:0] data_stage_2;
 
   fft_butterfly #(
     .INPUT_WIDTH     (12),
     .OUTPUT_WIDTH    (13),
     .SPAN            (16),
-    .OUTPUT_REGISTER (1'b0)
+    .OUTPUT_REGISTER (1'b0),
+    .LANES           (LANES)
   ) u_butterfly_2 (
     .clk       (clk),
     .rst       (rst),
@@ -74,7 +79,8 @@ module fft_forward_lane (
     .INPUT_WIDTH  (13),
     .OUTPUT_WIDTH (13),
     .TABLE_POINTS (64),
-    .INVERSE      (1'b0)
+    .INVERSE      (1'b0),
+    .LANES        (LANES)
   ) u_twiddle_2 (
     .clk       (clk),
     .rst       (rst),
@@ -86,15 +92,16 @@ module fft_forward_lane (
 
   // STAGE 3, SPAN 8
 
-  logic        start_butterfly_3;
-  logic [27:0] data_butterfly_3;
-  logic        start_stage_3;
-  logic [27:0] data_stage_3;
+  logic                start_butterfly_3;
+  logic [LANES*28-1:0] data_butterfly_3;
+  logic                start_stage_3;
+  logic [LANES*28-1:0] data_stage_3;
 
   fft_butterfly #(
     .INPUT_WIDTH  (13),
     .OUTPUT_WIDTH (14),
-    .SPAN         (8)
+    .SPAN         (8),
+    .LANES        (LANES)
   ) u_butterfly_3 (
     .clk       (clk),
     .rst       (rst),
@@ -108,7 +115,8 @@ module fft_forward_lane (
     .INPUT_WIDTH  (14),
     .OUTPUT_WIDTH (14),
     .POSITION_BIT (3),
-    .INVERSE      (1'b0)
+    .INVERSE      (1'b0),
+    .LANES        (LANES)
   ) u_rotate_3 (
     .clk       (clk),
     .rst       (rst),
@@ -120,16 +128,17 @@ module fft_forward_lane (
 
   // STAGE 4, SPAN 4
 
-  logic        start_butterfly_4;
-  logic [29:0] data_butterfly_4;
-  logic        start_stage_4;
-  logic [29:0] data_stage_4;
+  logic                start_butterfly_4;
+  logic [LANES*30-1:0] data_butterfly_4;
+  logic                start_stage_4;
+  logic [LANES*30-1:0] data_stage_4;
 
   fft_butterfly #(
     .INPUT_WIDTH     (14),
     .OUTPUT_WIDTH    (15),
     .SPAN            (4),
-    .OUTPUT_REGISTER (1'b0)
+    .OUTPUT_REGISTER (1'b0),
+    .LANES           (LANES)
   ) u_butterfly_4 (
     .clk       (clk),
     .rst       (rst),
@@ -143,7 +152,8 @@ module fft_forward_lane (
     .INPUT_WIDTH  (15),
     .OUTPUT_WIDTH (15),
     .TABLE_POINTS (16),
-    .INVERSE      (1'b0)
+    .INVERSE      (1'b0),
+    .LANES        (LANES)
   ) u_twiddle_4 (
     .clk       (clk),
     .rst       (rst),
@@ -155,15 +165,16 @@ module fft_forward_lane (
 
   // STAGE 5, SPAN 2
 
-  logic        start_butterfly_5;
-  logic [31:0] data_butterfly_5;
-  logic        start_stage_5;
-  logic [31:0] data_stage_5;
+  logic                start_butterfly_5;
+  logic [LANES*32-1:0] data_butterfly_5;
+  logic                start_stage_5;
+  logic [LANES*32-1:0] data_stage_5;
 
   fft_butterfly #(
     .INPUT_WIDTH  (15),
     .OUTPUT_WIDTH (16),
-    .SPAN         (2)
+    .SPAN         (2),
+    .LANES        (LANES)
   ) u_butterfly_5 (
     .clk       (clk),
     .rst       (rst),
@@ -177,7 +188,8 @@ module fft_forward_lane (
     .INPUT_WIDTH  (16),
     .OUTPUT_WIDTH (16),
     .POSITION_BIT (1),
-    .INVERSE      (1'b0)
+    .INVERSE      (1'b0),
+    .LANES        (LANES)
   ) u_rotate_5 (
     .clk       (clk),
     .rst       (rst),
@@ -192,7 +204,8 @@ module fft_forward_lane (
   fft_butterfly #(
     .INPUT_WIDTH  (16),
     .OUTPUT_WIDTH (17),
-    .SPAN         (1)
+    .SPAN         (1),
+    .LANES        (LANES)
   ) u_butterfly_6 (
     .clk       (clk),
     .rst       (rst),

@@ -113,41 +113,28 @@ module fft_inverse (
   assign lane_start = split_start_pipe[SPLIT_LATENCY-1];
 
   // LANES
+  // The two lanes share one control: position counts, start pipelines, twiddle registers and
+  // delay memory addresses.
 
   logic        output_start;
-  logic [4:0]  even_write_address;
-  logic [45:0] even_write_data;
-  logic [4:0]  even_read_address;
-  logic [45:0] even_read_data;
-  logic [4:0]  odd_write_address;
-  logic [45:0] odd_write_data;
-  logic [4:0]  odd_read_address;
-  logic [45:0] odd_read_data;
+  logic [4:0]  delay_write_address;
+  logic [91:0] delay_write_data;     // [45:0] lane 0, [91:46] lane 1
+  logic [4:0]  delay_read_address;
+  logic [91:0] delay_read_data;
 
-  fft_inverse_lane u_lane0 (
+  fft_inverse_lane #(
+    .LANES (2)
+  ) u_lanes (
     .clk                 (clk),
     .rst                 (rst),
     .start_in            (lane_start),
-    .data_in             (sum_extended),
+    .data_in             ({rotated_imag, rotated_real, sum_extended}),
     .start_out           (output_start),
-    .data_out            (time_data[45:0]),
-    .delay_write_address (even_write_address),
-    .delay_write_data    (even_write_data),
-    .delay_read_address  (even_read_address),
-    .delay_read_data     (even_read_data)
-  );
-
-  fft_inverse_lane u_lane1 (
-    .clk                 (clk),
-    .rst                 (rst),
-    .start_in            (lane_start),
-    .data_in             ({rotated_imag, rotated_real}),
-    .start_out           (),
-    .data_out            (time_data[91:46]),
-    .delay_write_address (odd_write_address),
-    .delay_write_data    (odd_write_data),
-    .delay_read_address  (odd_read_address),
-    .delay_read_data     (odd_read_data)
+    .data_out            (time_data),
+    .delay_write_address (delay_write_address),
+    .delay_write_data    (delay_write_data),
+    .delay_read_address  (delay_read_address),
+    .delay_read_data     (delay_read_data)
   );
 
   // DELAY MEMORIES
@@ -155,25 +142,25 @@ module fft_inverse (
   sram_1r1w_32x46 u_lane0_delay (
     .write_clk     (clk),
     .write_enable  (1'b1),
-    .write_address (even_write_address),
-    .write_data    (even_write_data),
+    .write_address (delay_write_address),
+    .write_data    (delay_write_data[45:0]),
     .write_mask    ({46{1'b1}}),
     .read_clk      (clk),
     .read_enable   (1'b1),
-    .read_address  (even_read_address),
-    .read_data     (even_read_data)
+    .read_address  (delay_read_address),
+    .read_data     (delay_read_data[45:0])
   );
 
   sram_1r1w_32x46 u_lane1_delay (
     .write_clk     (clk),
     .write_enable  (1'b1),
-    .write_address (odd_write_address),
-    .write_data    (odd_write_data),
+    .write_address (delay_write_address),
+    .write_data    (delay_write_data[91:46]),
     .write_mask    ({46{1'b1}}),
     .read_clk      (clk),
     .read_enable   (1'b1),
-    .read_address  (odd_read_address),
-    .read_data     (odd_read_data)
+    .read_address  (delay_read_address),
+    .read_data     (delay_read_data[91:46])
   );
 
   // OUTPUT FRAMING

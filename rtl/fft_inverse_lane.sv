@@ -1,26 +1,29 @@
-// Radix-2^2 single-path delay feedback lane of the 64-point inverse transform.
-module fft_inverse_lane (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        start_in,             // one cycle ahead of position 0
-  input  logic [33:0] data_in,              // {Q, I} 17 bits each, bit-reversed order
-  output logic        start_out,            // one cycle ahead of sample 0
-  output logic [45:0] data_out,             // {Q, I} 23 bits each, natural order
-  output logic [4:0]  delay_write_address,
-  output logic [45:0] delay_write_data,
-  output logic [4:0]  delay_read_address,
-  input  logic [45:0] delay_read_data
+// Radix-2^2 single-path delay feedback lanes of the 64-point inverse transform on one control.
+module fft_inverse_lane #(
+  parameter int LANES = 1
+) (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                start_in,             // one cycle ahead of position 0
+  input  logic [LANES*34-1:0] data_in,              // {Q, I} 17 bits each, bit-reversed order
+  output logic                start_out,            // one cycle ahead of sample 0
+  output logic [LANES*46-1:0] data_out,             // {Q, I} 23 bits each, natural order
+  output logic [4:0]          delay_write_address,  // shared by the lanes' delay memories
+  output logic [LANES*46-1:0] delay_write_data,
+  output logic [4:0]          delay_read_address,
+  input  logic [LANES*46-1:0] delay_read_data
 );
 
   // STAGE 6, SPAN 1
 
-  logic        start_butterfly_6;
-  logic [35:0] data_butterfly_6;
+  logic                start_butterfly_6;
+  logic [LANES*36-1:0] data_butterfly_6;
 
   fft_butterfly #(
     .INPUT_WIDTH  (17),
     .OUTPUT_WIDTH (18),
-    .SPAN         (1)
+    .SPAN         (1),
+    .LANES        (LANES)
   ) u_butterfly_6 (
     .clk       (clk),
     .rst       (rst),
@@ -32,16 +35,17 @@ module fft_inverse_lane (
 
   // STAGE 5, SPAN 2
 
-  logic        start_twiddle_5;
-  logic [37:0] data_twiddle_5;
-  logic        start_butterfly_5;
-  logic [37:0] data_butterfly_5;
+  logic                start_twiddle_5;
+  logic [LANES*38-1:0] data_twiddle_5;
+  logic                start_butterfly_5;
+  logic [LANES*38-1:0] data_butterfly_5;
 
   fft_rotate #(
     .INPUT_WIDTH  (18),
     .OUTPUT_WIDTH (19),
     .POSITION_BIT (1),
-    .INVERSE      (1'b1)
+    .INVERSE      (1'b1),
+    .LANES        (LANES)
   ) u_rotate_5 (
     .clk       (clk),
     .rst       (rst),
@@ -55,7 +59,8 @@ module fft_inverse_lane (
     .INPUT_WIDTH     (19),
     .OUTPUT_WIDTH    (19),
     .SPAN            (2),
-    .OUTPUT_REGISTER (1'b0)
+    .OUTPUT_REGISTER (1'b0),
+    .LANES           (LANES)
   ) u_butterfly_5 (
     .clk       (clk),
     .rst       (rst),
@@ -67,16 +72,17 @@ module fft_inverse_lane (
 
   // STAGE 4, SPAN 4
 
-  logic        start_twiddle_4;
-  logic [39:0] data_twiddle_4;
-  logic        start_butterfly_4;
-  logic [39:0] data_butterfly_4;
+  logic                start_twiddle_4;
+  logic [LANES*40-1:0] data_twiddle_4;
+  logic                start_butterfly_4;
+  logic [LANES*40-1:0] data_butterfly_4;
 
   fft_twiddle_multiply #(
     .INPUT_WIDTH  (19),
     .OUTPUT_WIDTH (20),
     .TABLE_POINTS (16),
-    .INVERSE      (1'b1)
+    .INVERSE      (1'b1),
+    .LANES        (LANES)
   ) u_twiddle_4 (
     .clk       (clk),
     .rst       (rst),
@@ -89,7 +95,8 @@ module fft_inverse_lane (
   fft_butterfly #(
     .INPUT_WIDTH  (20),
     .OUTPUT_WIDTH (20),
-    .SPAN         (4)
+    .SPAN         (4),
+    .LANES        (LANES)
   ) u_butterfly_4 (
     .clk       (clk),
     .rst       (rst),
@@ -101,16 +108,17 @@ module fft_inverse_lane (
 
   // STAGE 3, SPAN 8
 
-  logic        start_twiddle_3;
-  logic [41:0] data_twiddle_3;
-  logic        start_butterfly_3;
-  logic [41:0] data_butterfly_3;
+  logic                start_twiddle_3;
+  logic [LANES*42-1:0] data_twiddle_3;
+  logic                start_butterfly_3;
+  logic [LANES*42-1:0] data_butterfly_3;
 
   fft_rotate #(
     .INPUT_WIDTH  (20),
     .OUTPUT_WIDTH (21),
     .POSITION_BIT (3),
-    .INVERSE      (1'b1)
+    .INVERSE      (1'b1),
+    .LANES        (LANES)
   ) u_rotate_3 (
     .clk       (clk),
     .rst       (rst),
@@ -124,7 +132,8 @@ module fft_inverse_lane (
     .INPUT_WIDTH     (21),
     .OUTPUT_WIDTH    (21),
     .SPAN            (8),
-    .OUTPUT_REGISTER (1'b0)
+    .OUTPUT_REGISTER (1'b0),
+    .LANES           (LANES)
   ) u_butterfly_3 (
     .clk       (clk),
     .rst       (rst),
@@ -136,16 +145,17 @@ module fft_inverse_lane (
 
   // STAGE 2, SPAN 16
 
-  logic        start_twiddle_2;
-  logic [43:0] data_twiddle_2;
-  logic        start_butterfly_2;
-  logic [43:0] data_butterfly_2;
+  logic                start_twiddle_2;
+  logic [LANES*44-1:0] data_twiddle_2;
+  logic                start_butterfly_2;
+  logic [LANES*44-1:0] data_butterfly_2;
 
   fft_twiddle_multiply #(
     .INPUT_WIDTH  (21),
     .OUTPUT_WIDTH (22),
     .TABLE_POINTS (64),
-    .INVERSE      (1'b1)
+    .INVERSE      (1'b1),
+    .LANES        (LANES)
   ) u_twiddle_2 (
     .clk       (clk),
     .rst       (rst),
@@ -158,7 +168,8 @@ module fft_inverse_lane (
   fft_butterfly #(
     .INPUT_WIDTH  (22),
     .OUTPUT_WIDTH (22),
-    .SPAN         (16)
+    .SPAN         (16),
+    .LANES        (LANES)
   ) u_butterfly_2 (
     .clk       (clk),
     .rst       (rst),
@@ -170,14 +181,15 @@ module fft_inverse_lane (
 
   // STAGE 1, SPAN 32
 
-  logic        start_twiddle_1;
-  logic [45:0] data_twiddle_1;
+  logic                start_twiddle_1;
+  logic [LANES*46-1:0] data_twiddle_1;
 
   fft_rotate #(
     .INPUT_WIDTH  (22),
     .OUTPUT_WIDTH (23),
     .POSITION_BIT (5),
-    .INVERSE      (1'b1)
+    .INVERSE      (1'b1),
+    .LANES        (LANES)
   ) u_rotate_1 (
     .clk       (clk),
     .rst       (rst),
@@ -189,7 +201,8 @@ module fft_inverse_lane (
 
   fft_memory_butterfly #(
     .INPUT_WIDTH  (23),
-    .OUTPUT_WIDTH (23)
+    .OUTPUT_WIDTH (23),
+    .LANES        (LANES)
   ) u_butterfly_1 (
     .clk           (clk),
     .rst           (rst),

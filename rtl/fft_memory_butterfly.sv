@@ -1,18 +1,19 @@
 // Radix-2 single-path delay feedback butterfly of span 32 on a delay memory.
 module fft_memory_butterfly #(
   parameter int INPUT_WIDTH = 10,
-  parameter int OUTPUT_WIDTH = 11
+  parameter int OUTPUT_WIDTH = 11,
+  parameter int LANES = 1  // lanes on one position count
 ) (
-  input  logic                      clk,
-  input  logic                      rst,
-  input  logic                      start_in,       // one cycle ahead of position 0
-  input  logic [2*INPUT_WIDTH-1:0]  data_in,        // {Q, I}
-  output logic                      start_out,      // one cycle ahead of position 0
-  output logic [2*OUTPUT_WIDTH-1:0] data_out,       // {Q, I}
-  output logic [4:0]                write_address,
-  output logic [45:0]               write_data,     // [22:0] I, [45:23] Q
-  output logic [4:0]                read_address,
-  input  logic [45:0]               read_data
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            start_in,       // one cycle ahead of position 0
+  input  logic [LANES*2*INPUT_WIDTH-1:0]  data_in,        // {Q, I} for each lane, lane 0 lowest
+  output logic                            start_out,      // one cycle ahead of position 0
+  output logic [LANES*2*OUTPUT_WIDTH-1:0] data_out,       // {Q, I} for each lane, lane 0 lowest
+  output logic [4:0]                      write_address,  // one address for every lane's memory
+  output logic [LANES*46-1:0]             write_data,     // [22:0] I, [45:23] Q for each lane
+  output logic [4:0]                      read_address,
+  input  logic [LANES*46-1:0]             read_data
 );
 
   localparam int SPAN = 32;
@@ -66,46 +67,53 @@ module fft_memory_butterfly #(
   assign write_address = pointer;
   assign read_address = pointer + READ_AHEAD;
 
-  // BUTTERFLY
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
 
-  logic signed [OUTPUT_WIDTH-1:0] input_real;
-  logic signed [OUTPUT_WIDTH-1:0] input_imag;
-  logic signed [OUTPUT_WIDTH-1:0] delayed_real;
-  logic signed [OUTPUT_WIDTH-1:0] delayed_imag;
-  logic signed [OUTPUT_WIDTH-1:0] sum_real;
-  logic signed [OUTPUT_WIDTH-1:0] sum_imag;
-  logic signed [OUTPUT_WIDTH-1:0] difference_real;
-  logic signed [OUTPUT_WIDTH-1:0] difference_imag;
+    // BUTTERFLY
 
-  always_ff @(posedge clk) begin
-    delayed_real <= read_data[OUTPUT_WIDTH-1:0];
-    delayed_imag <= read_data[23+OUTPUT_WIDTH-1:23];
-  end
+    logic signed [OUTPUT_WIDTH-1:0] input_real;
+    logic signed [OUTPUT_WIDTH-1:0] input_imag;
+    logic signed [OUTPUT_WIDTH-1:0] delayed_real;
+    logic signed [OUTPUT_WIDTH-1:0] delayed_imag;
+    logic signed [OUTPUT_WIDTH-1:0] sum_real;
+    logic signed [OUTPUT_WIDTH-1:0] sum_imag;
+    logic signed [OUTPUT_WIDTH-1:0] difference_real;
+    logic signed [OUTPUT_WIDTH-1:0] difference_imag;
 
-  assign input_real = OUTPUT_WIDTH'($signed(data_in[INPUT_WIDTH-1:0]));
-  assign input_imag = OUTPUT_WIDTH'($signed(data_in[2*INPUT_WIDTH-1:INPUT_WIDTH]));
+    always_ff @(posedge clk) begin
+      delayed_real <= read_data[46*lane +: OUTPUT_WIDTH];
+      delayed_imag <= read_data[46*lane+23 +: OUTPUT_WIDTH];
+    end
 
-  assign sum_real = delayed_real + input_real;
-  assign sum_imag = delayed_imag + input_imag;
-  assign difference_real = delayed_real - input_real;
-  assign difference_imag = delayed_imag - input_imag;
+    assign input_real = OUTPUT_WIDTH'($signed(data_in[2*INPUT_WIDTH*lane +: INPUT_WIDTH]));
+    assign input_imag = OUTPUT_WIDTH'($signed(data_in[2*INPUT_WIDTH*lane+INPUT_WIDTH +: INPUT_WIDTH]));
 
-  // MEMORY WRITE
+    assign sum_real = delayed_real + input_real;
+    assign sum_imag = delayed_imag + input_imag;
+    assign difference_real = delayed_real - input_real;
+    assign difference_imag = delayed_imag - input_imag;
 
-  logic [OUTPUT_WIDTH-1:0] stored_real;
-  logic [OUTPUT_WIDTH-1:0] stored_imag;
+    // MEMORY WRITE
 
-  always_ff @(posedge clk) begin
-    stored_real <= second_half ? difference_real : input_real;
-    stored_imag <= second_half ? difference_imag : input_imag;
-  end
+    logic [OUTPUT_WIDTH-1:0] stored_real;
+    logic [OUTPUT_WIDTH-1:0] stored_imag;
 
-  assign write_data = {23'(stored_imag), 23'(stored_real)};
+    always_ff @(posedge clk) begin
+      stored_real <= second_half ? difference_real : input_real;
+      stored_imag <= second_half ? difference_imag : input_imag;
+    end
 
-  // OUTPUT
+    assign write_data[46*lane +: 46] = {23'(stored_imag), 23'(stored_real)};
 
-  always_ff @(posedge clk) begin
-    data_out <= second_half ? {sum_imag, sum_real} : {delayed_imag, delayed_real};
+    // OUTPUT
+
+    logic [2*OUTPUT_WIDTH-1:0] result_held;
+
+    always_ff @(posedge clk) begin
+      result_held <= second_half ? {sum_imag, sum_real} : {delayed_imag, delayed_real};
+    end
+
+    assign data_out[2*OUTPUT_WIDTH*lane +: 2*OUTPUT_WIDTH] = result_held;
   end
 
 endmodule

@@ -3,14 +3,15 @@ module fft_rotate #(
   parameter int INPUT_WIDTH = 11,
   parameter int OUTPUT_WIDTH = 12,
   parameter int POSITION_BIT = 5,  // upper bit of the selecting pair
-  parameter bit INVERSE = 1'b0     // 0: -j, 1: +j
+  parameter bit INVERSE = 1'b0,    // 0: -j, 1: +j
+  parameter int LANES = 1          // lanes on one position count
 ) (
-  input  logic                      clk,
-  input  logic                      rst,
-  input  logic                      start_in,   // one cycle ahead of position 0
-  input  logic [2*INPUT_WIDTH-1:0]  data_in,    // {Q, I}
-  output logic                      start_out,  // one cycle ahead of position 0
-  output logic [2*OUTPUT_WIDTH-1:0] data_out    // {Q, I}
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            start_in,   // one cycle ahead of position 0
+  input  logic [LANES*2*INPUT_WIDTH-1:0]  data_in,    // {Q, I} for each lane, lane 0 lowest
+  output logic                            start_out,  // one cycle ahead of position 0
+  output logic [LANES*2*OUTPUT_WIDTH-1:0] data_out    // {Q, I} for each lane, lane 0 lowest
 );
 
   // POSITION
@@ -37,23 +38,37 @@ module fft_rotate #(
   end
 
   // ROTATION
+  // -j maps (I, Q) to (Q, -I), +j maps it to (-Q, I). The component that is only moved keeps the
+  // input width in its register and is sign extended after it, so that no flop holds a sign copy.
 
-  logic signed [OUTPUT_WIDTH-1:0] input_real;
-  logic signed [OUTPUT_WIDTH-1:0] input_imag;
-  logic signed [OUTPUT_WIDTH-1:0] negated_real;
-  logic signed [OUTPUT_WIDTH-1:0] negated_imag;
-  logic [2*OUTPUT_WIDTH-1:0]      rotated;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic signed [INPUT_WIDTH-1:0]  input_real;
+    logic signed [INPUT_WIDTH-1:0]  input_imag;
+    logic signed [OUTPUT_WIDTH-1:0] negated_real;
+    logic signed [OUTPUT_WIDTH-1:0] negated_imag;
+    logic signed [INPUT_WIDTH-1:0]  moved;    // real part forward, imaginary part inverse
+    logic signed [OUTPUT_WIDTH-1:0] negated;  // imaginary part forward, real part inverse
 
-  assign input_real = OUTPUT_WIDTH'($signed(data_in[INPUT_WIDTH-1:0]));
-  assign input_imag = OUTPUT_WIDTH'($signed(data_in[2*INPUT_WIDTH-1:INPUT_WIDTH]));
-  assign negated_real = -input_real;
-  assign negated_imag = -input_imag;
+    assign input_real = data_in[2*INPUT_WIDTH*lane +: INPUT_WIDTH];
+    assign input_imag = data_in[2*INPUT_WIDTH*lane+INPUT_WIDTH +: INPUT_WIDTH];
+    assign negated_real = -OUTPUT_WIDTH'(input_real);
+    assign negated_imag = -OUTPUT_WIDTH'(input_imag);
 
-  // -j maps (I, Q) to (Q, -I), +j maps it to (-Q, I)
-  assign rotated = INVERSE ? {input_real, negated_imag} : {negated_real, input_imag};
+    if (INVERSE) begin : g_inverse
+      always_ff @(posedge clk) begin
+        moved <= rotate ? input_real : input_imag;
+        negated <= rotate ? negated_imag : OUTPUT_WIDTH'(input_real);
+      end
 
-  always_ff @(posedge clk) begin
-    data_out <= rotate ? rotated : {input_imag, input_real};
+      assign data_out[2*OUTPUT_WIDTH*lane +: 2*OUTPUT_WIDTH] = {OUTPUT_WIDTH'(moved), negated};
+    end else begin : g_forward
+      always_ff @(posedge clk) begin
+        moved <= rotate ? input_imag : input_real;
+        negated <= rotate ? negated_real : OUTPUT_WIDTH'(input_imag);
+      end
+
+      assign data_out[2*OUTPUT_WIDTH*lane +: 2*OUTPUT_WIDTH] = {negated, OUTPUT_WIDTH'(moved)};
+    end
   end
 
 endmodule

@@ -118,7 +118,8 @@ module iqpc_slice (
     .block_valid   (block_valid),
     .block_first   (block_first),
     .block_data    (block_data),
-    .launch        (launch)
+    .launch        (launch),
+    .test_enable   (scan_en)
   );
 
   // FORWARD TRANSFORM
@@ -261,7 +262,8 @@ module iqpc_slice (
     .coef_write_mask_high (coef_write_mask_high),
     .coef_done            (coef_done),
     .coef_read_data_low   (coef_read_data_low),
-    .coef_read_data_high  (coef_read_data_high)
+    .coef_read_data_high  (coef_read_data_high),
+    .test_enable          (scan_en)
   );
 
   // INVERSE TRANSFORM AND DAC
@@ -348,6 +350,7 @@ module iqpc_slice (
     .bridge_ready             (bridge_ready),
     .dsp_clk                  (dsp_core_clk),
     .dsp_rst                  (dsp_rst),
+    .test_enable              (scan_en),
     .fill_done                (fill_done),
     .request_valid            (request_valid),
     .request_write            (request_write),
@@ -390,6 +393,7 @@ module iqpc_slice (
   ring_target u_ring_target (
     .clk                         (dsp_core_clk),
     .rst                         (dsp_rst),
+    .test_enable                 (scan_en),
     .request_valid               (request_valid),
     .request_write               (request_write),
     .request_address             (request_address),
@@ -504,6 +508,7 @@ module iqpc_slice (
     .dsp_rst                  (dsp_rst),
     .mon_clk                  (mon_core_clk),
     .mon_rst                  (mon_rst),
+    .test_enable              (scan_en),
     .capture_request          (capture_request),
     .capture_sequence         (capture_sequence),
     .capture_delay_held       (capture_delay_held),
@@ -521,7 +526,9 @@ module iqpc_slice (
   );
 
   sram_1r1w_64x64 #(
-    .SAME_CLOCK (1'b0)
+    .SAME_CLOCK       (1'b0),
+    .GATE_WRITE_CLOCK (1'b1),
+    .GATE_READ_CLOCK  (1'b1)
   ) u_capture_memory (
     .write_clk     (mon_core_clk),
     .write_enable  (capture_write_enable),
@@ -531,7 +538,8 @@ module iqpc_slice (
     .read_clk      (dsp_core_clk),
     .read_enable   (capture_read_enable),
     .read_address  (capture_read_address),
-    .read_data     (capture_read_data)
+    .read_data     (capture_read_data),
+    .test_enable   (scan_en)
   );
 
 endmodule

@@ -11,7 +11,9 @@ module overlap_buffer (
   output logic        block_valid,
   output logic        block_first,
   output logic [39:0] block_data,
-  output logic        launch
+  output logic        launch,
+
+  input  logic        test_enable
 );
 
   // Beat b of the input stream is stored at address b mod 64. Block n reads the 64 beats
@@ -140,7 +142,9 @@ module overlap_buffer (
 
   logic [63:0] read_data;
 
-  sram_1r1w_64x64 u_ram (
+  sram_1r1w_64x64 #(
+    .GATE_WRITE_CLOCK(1'b1)
+  ) u_ram (
     .write_clk(clk),
     .write_enable(write_valid),
     .write_address(write_address),
@@ -149,7 +153,8 @@ module overlap_buffer (
     .read_clk(clk),
     .read_enable(issue && !zero_word),
     .read_address(issue_address),
-    .read_data(read_data)
+    .read_data(read_data),
+    .test_enable(test_enable)
   );
 
   // OUTPUT

@@ -12,6 +12,7 @@ module ring_port (
   output logic        bridge_ready,
   input  logic        dsp_clk,
   input  logic        dsp_rst,
+  input  logic        test_enable,
   input  logic        fill_done,
   output logic        request_valid,
   output logic        request_write,
@@ -63,8 +64,26 @@ module ring_port (
 
   assign accept = request_arrived && ready && !busy;
 
+  // CLOCK GATE
+  // The request and response fields and the service count change only in the cycle in which a
+  // request arrives and while one is served, so they run on a gated clock. The reset term is
+  // needed because the count resets synchronously. Readiness, the busy flag and both event pulses
+  // stay on dsp_clk, because a request can arrive in any cycle and a pulse must fall at the next
+  // edge.
+  logic gated_clk;
+  logic gate_enable;
+
+  assign gate_enable = dsp_rst || request_arrived || busy;
+
+  clock_gate u_clock_gate (
+    .clk(dsp_clk),
+    .enable(gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk)
+  );
+
   // The ring word is held from before its event, so it is stable when the event arrives.
-  always_ff @(posedge dsp_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (accept) begin
       request_write <= bridge_request_write;
       request_address <= bridge_request_address;
@@ -79,21 +98,24 @@ module ring_port (
     if (dsp_rst) begin
       request_valid <= 1'b0;
       busy <= 1'b0;
-      service_count <= 7'd0;
     end else begin
       request_valid <= accept;
-
-      if (accept) begin
-        service_count <= 7'd0;
-      end else if (busy && !overdue) begin
-        service_count <= service_count + 7'd1;
-      end
 
       if (accept) begin
         busy <= 1'b1;
       end else if (response_valid) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (dsp_rst) begin
+      service_count <= 7'd0;
+    end else if (accept) begin
+      service_count <= 7'd0;
+    end else if (busy && !overdue) begin
+      service_count <= service_count + 7'd1;
     end
   end
 
@@ -115,7 +137,7 @@ module ring_port (
   end
 
   // Held until the next response, with no reset, so a dsp reset never changes a word in flight.
-  always_ff @(posedge dsp_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (send_not_ready) begin
       bridge_response_error <= 1'b1;
       bridge_response_data <= ERROR_NOT_READY;

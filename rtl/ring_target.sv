@@ -2,6 +2,7 @@
 module ring_target (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        request_valid,
   input  logic        request_write,
   input  logic [7:0]  request_address,
@@ -101,6 +102,30 @@ module ring_target (
   assign register_access = request_valid && is_register;
   assign bad_access = request_valid && !is_coef_field && !is_ref_field && !is_register;
 
+  // CLOCK GATE
+  // The configuration, request field, coefficient port, reference and response data registers
+  // run on the gated clock. They load only in the cycle of a ring request, while the coefficient
+  // port is requested or held, and when the reference memory answers. The reset term is needed
+  // because the registers reset synchronously. Engine control, status, the clip count, the
+  // arbiter and the reference sequencer stay on clk, because their inputs can change in any cycle.
+  logic   gated_clk;
+  logic   gate_enable;
+  logic   ring_pending;
+
+  assign gate_enable = rst
+                    || request_valid
+                    || ring_pending
+                    || coef_request
+                    || engine_coef_request
+                    || ref_done;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(gated_clk)
+  );
+
   // CONFIGURATION REGISTERS
   logic       freeze;
   logic [9:0] capture_delay_register;
@@ -112,7 +137,7 @@ module ring_target (
 
   assign register_write = register_access && request_write;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       freeze <= 1'b0;
       capture_delay_register <= 10'd0;
@@ -293,7 +318,6 @@ module ring_target (
 
   owner_t owner;
   logic   ring_owns;
-  logic   ring_pending;
 
   assign ring_owns = (owner == OWNER_RING);
   assign engine_owns = (owner == OWNER_ENGINE);
@@ -339,7 +363,7 @@ module ring_target (
   logic [15:0] ring_coef_data;
   logic [3:0]  ring_coef_fields;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (coef_claim) begin
       ring_coef_write <= request_write;
       ring_coef_high <= coef_bin[6];
@@ -356,7 +380,9 @@ module ring_target (
   // they come from registers here. They follow the ring from its claim to its done and the engine
   // otherwise. Each requester holds its values until done, so the registers hold too. A write word
   // repeats its low half and a mask covers whole 16-bit fields, from the ring and the engine alike,
-  // so only one half and one mask bit per field are registered.
+  // so only one half and one mask bit per field are registered. The store reads them only while
+  // coef_request is high. The gate opens in the cycle before it rises, for the pending ring claim
+  // or the engine's request, so the registers are loaded at the edge that raises it.
   logic        ring_selected;
   logic [31:0] write_half_low;
   logic [31:0] write_half_high;
@@ -373,7 +399,7 @@ module ring_target (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (ring_selected) begin
       coef_write <= ring_coef_write;
       coef_index <= ring_coef_index;
@@ -433,7 +459,7 @@ module ring_target (
 
   assign ref_read_field = ref_read_data[{ref_field, 4'd0} +: 16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (ref_start) begin
       ref_access_write <= request_write;
       ref_field <= {ref_bin[0], request_address == ADDRESS_REF_Q};
@@ -442,7 +468,7 @@ module ring_target (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (ref_state == REF_READ && ref_done) begin
       ref_write_data <= ref_merged;
     end
@@ -499,7 +525,7 @@ module ring_target (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (request_valid) begin
       if (bad_access) begin
         response_error <= 1'b1;

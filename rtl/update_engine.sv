@@ -347,9 +347,9 @@ module update_engine (
 
   logic               product_conjugate;
   shift_t             product_shift;
-  logic signed [33:0] product_real;
+  logic signed [32:0] product_real;  // no conjugate, so no sign copy
   logic signed [33:0] product_imag;
-  logic signed [33:0] term_real;
+  logic signed [32:0] term_real;
   logic signed [33:0] term_imag;
   logic signed [33:0] floor_real_next;
   logic signed [33:0] floor_imag_next;
@@ -370,7 +370,7 @@ module update_engine (
   logic [16:0]        rounded17_real;
   logic [16:0]        rounded17_imag;
 
-  assign product_real = {product[32], product[32:0]};
+  assign product_real = product[32:0];
   assign product_imag = {product[65], product[65:33]};
 
   always_comb begin
@@ -512,7 +512,7 @@ module update_engine (
   logic [33:0] difference;
   logic [31:0] result_low;
   logic [31:0] result_high;
-  logic [1:0]  capture_stage;
+  logic        capture_stage;   // capture_read_enable one cycle later
   logic        apply_pass_b;
   logic        mask_pass_b;
 
@@ -763,7 +763,7 @@ module update_engine (
     engine_aborted <= 1'b0;
     engine_timeout <= 1'b0;
     update_done <= 1'b0;
-    capture_stage <= {capture_stage[0], 1'b0};
+    capture_stage <= capture_read_enable;
 
     if (rst) begin
       state <= IDLE;
@@ -772,7 +772,7 @@ module update_engine (
       capture_delay_held <= 10'd0;
       capture_wait_marker_held <= 1'b0;
       capture_read_address <= 6'd0;
-      capture_stage <= 2'd0;
+      capture_stage <= 1'b0;
       engine_coef_request <= 1'b0;
       engine_coef_write <= 1'b0;
       engine_coef_index <= 6'd0;
@@ -979,12 +979,12 @@ module update_engine (
         LOAD_READ: begin
           capture_read_enable <= 1'b1;
           capture_read_address <= count[5:0];
-          capture_stage <= 2'b01;
+          capture_stage <= 1'b0;
           state <= LOAD_WAIT;
         end
 
         LOAD_WAIT: begin
-          if (capture_stage[1]) begin
+          if (capture_stage) begin
             state <= LOAD_WRITE;
           end
         end

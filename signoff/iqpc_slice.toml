@@ -25,3 +25,15 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 
 [routing]
 top_supply_layer = "M7"
+
+# RELEASE 2.0
+# Power on the sustained workload at TT, lowered from release 1.1's 154.2 mW.
+[[goal]]
+figure = "power_mw"
+max = 143
+
+# Reset of each domain alone with its clock gates closed, and the first capture after a mon_clk reset
+[[extra_bench]]
+top = "iqpc_slice_gates_tb"
+files = ["tb/iqpc_slice_gates_tb.sv"]
+plusargs = ["+test=dsp_reset", "+test=mon_reset", "+test=ring_reset", "+test=mon_capture"]

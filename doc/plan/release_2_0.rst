@@ -1,0 +1,137 @@
+Release 2.0: power
+==================
+
+Release 2.0 is a new full build of the slice. Its RTL carries release 1.1's function, with the
+``DAC_CLIPS`` register merged in, and it keeps the pins, the pin order, the outline and every
+target of release 1.0. Its own target is the power on the sustained workload at TT, which must
+fall from release 1.1's 154.2 mW to at most 143 mW. With 48 slices on the die the difference is
+more than 0.5 W. The workload is that of the bench's ``test=workload`` run, and the bench does not
+change, so no power is bought with lighter traffic.
+
+Where the power goes
+--------------------
+
+Release 1.1's sign-off (release run R12, on the database of ECO run D2) splits the 154.2 mW as
+below. Leakage is contained in the four groups. The breakdown by unit and by macro port is in the
+run record *Power of release 1.1*.
+
+===============================================  =========
+Kind                                             mW at TT
+===============================================  =========
+Macros, views and the per-macro figures          87.8
+Sequential cells                                 26.1
+Combinational cells                              26.9
+Clock network                                    13.5
+Total                                            154.2
+Of which leakage                                 1.8
+===============================================  =========
+
+The SRAM views charge their clock energy on every rise and fall of a macro clock pin, whatever
+the enables do, so a 64x64 port clocked at 1 GHz draws about 2.7 mW and one on mon_clk about
+2.15 mW. In the steady stream both capture memory ports are idle, the coefficient write ports are
+idle (the coefficients change only in the identity fill, an apply sweep or a ring write), and the
+overlap buffer's write port is idle one cycle in four. The bin buffer ports, the delay RAMs, the
+coefficient read ports and the overlap read port are used in every cycle of a block.
+
+Port clock gates
+----------------
+
+``sram_1r1w_64x64`` has two parameters, ``GATE_WRITE_CLOCK`` and ``GATE_READ_CLOCK``. A gated port
+takes its clock through a ``clock_gate`` whose enable is the port's own enable, the signal that
+the macro samples at the same edge, and whose test enable is ``scan_en``. The macro then sees an
+edge only in a cycle in which it acts on that port, so the function is unchanged. In shift every
+edge passes.
+
+===========================  ============  ===========  ==========================
+Memory                       Port          Clock        Enable
+===========================  ============  ===========  ==========================
+Capture                      write         mon_clk      ``capture_write_enable``
+Capture                      read          dsp_clk      ``capture_read_enable``
+Coefficients, C-low          write         dsp_clk      ``write_enable``
+Coefficients, C-high         write         dsp_clk      ``write_enable``
+Overlap buffer               write         dsp_clk      ``write_valid``
+===========================  ============  ===========  ==========================
+
+Ports used in every cycle of a block stay ungated, because a gate there only adds its own delay
+and power. The scratch memory is already behind the engine's gate.
+
+The gate is a cell of the register tree and stands next to the macro's clock pin, where an
+ungated pin has its own leaf buffer. The clock tree balances the gated pin with the registers that
+launch into and capture from the macro. The gate's enable must arrive before the gate's clock,
+which is earlier than the macro's own clock by the gate's delay, so the enable paths are timed as
+clock gating checks at the full rate in ``func`` and ``capture``.
+
+.. include:: unit_clock_gates.rst
+
+Cell power recovery
+-------------------
+
+After timing closure the flow recovers cell power on paths with slack. ``repair_timing
+-recover_power`` downsizes cells, and cells whose slack allows it move from LVT to RVT. Setup and
+hold must still be met at SS, TT and FF in every mode afterwards, and the SLVT share stays at most
+25%.
+
+Duplicate flops
+---------------
+
+Synthesis keeps every RTL register as a flop of its own, so that the netlist's registers pair with
+the RTL's. Registers that always equal another one are therefore merged in the RTL itself. The run
+record *Duplicate flops* lists them.
+
+Spare cells
+-----------
+
+Release 2.0 is the base for later metal-only ECOs, so it carries spare cells. They are placed by
+``flow/spares.tcl``, which the global placement stage runs once the pass-through stages stand.
+The core is divided into a grid of 7 columns and 9 rows, 24.3 um by 24.5 um. A grid point inside
+a macro keep-out (the 2 um halo or the pin strip) or in the pass-through's stage rows (the 30 um
+corridor from each edge to the inner end of its stage block) gets no cluster. Every other point
+gets a cluster within 6 um, clear of the ten rows along each core edge where the port buffers
+stand. Eight points fall in keep-outs, so the set has 55 clusters, none farther than 1.1 um from
+its grid point. A cluster is named after its grid point, for example ``spare_4_1_nand2_0``, and
+holds the cells below in two rows.
+
+===================  ======  =========  ==============
+Cell                 Count   Inputs     Area (um2)
+===================  ======  =========  ==============
+INVx1                3       low        0.1312
+BUFx2                1       low        0.0729
+BUFx4                1       low        0.1021
+NAND2xp5             3       low        0.1750
+NOR2xp33             3       high       0.1750
+AOI22xp5             2       low        0.1750
+OAI22xp5             2       high       0.1750
+TIELOx1, TIEHIx1     1 each  -          0.0875
+Cluster              17                 1.0935
+===================  ======  =========  ==============
+
+The set is 55 x 1.0935 = 60.1 um2, 0.36% of the 16,588 um2 of cells and 0.16 points of
+utilization. The starting utilization with the set counted is 51.4% (section Size of the
+floorplan). Every cell is RVT. An unused spare costs only leakage, and at TT the set leaks 45 nW
+in RVT against 405 nW in LVT. Each input is tied where the cell leaks least, NAND2 and AOI22 low,
+NOR2 and OAI22 high, to a tie cell of the cluster's own. Outputs are open.
+
+The set holds no flop. A scan flop with its clock tied low is an unclocked register to the
+timer, and ``check_setup -no_clock`` reports it even with case analysis on its clock pin. The
+placement stage stops on any ``check_setup`` finding, and the sign-off's constrained check
+requires a clean ``check_setup``. An ECO that needs a new register therefore changes the base
+layers.
+
+The cells are placed fixed and carry the database's do-not-touch flag, as do their tie nets, so
+repair, tie fanout repair (which serves only the LVT tie cells), legalization, fill and the ECO
+leave them as they are. The floorplan check holds them to this: every free grid point has a
+complete cluster within 6 um, each cell is fixed and flagged, outside the keep-outs and the edge
+rows, with its inputs on the cluster's tie cells and its outputs open. The sign-off's structure
+check needs no allowance for the set. Run on release run R12's final database with the set added,
+it passed all six items with 0 unlisted constant outputs, unread inputs and undriven nets.
+
+Tests
+-----
+
+Every run of release 1.1's bench passes on the RTL and on the final netlist. A bench file of its
+own, beside the locked bench, resets each domain alone while the unit gates of that domain are
+closed and checks that every flop behind each gate reaches its reset value, as seen at the ports,
+and that a capture in the first cycles after a mon_clk reset alone stores the block unrotated. The
+clock controller check of the netlist keeps its exact pulse count at the two OCC outputs, and
+checks each new gate against its own enable in capture and for passing every pulse in shift.
+Skew, insertion delay and port register arrival are measured with the gated branches included.
