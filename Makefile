@@ -106,7 +106,7 @@ $(STAMPS)/pdn.md5: flow/pdn.tcl
 $(STAMPS)/scan.md5: flow/scan_stitch.tcl
 	$(call write_stamp,)
 
-$(STAMPS)/global_place.md5: flow/global_place.tcl flow/passthrough.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
+$(STAMPS)/global_place.md5: flow/global_place.tcl flow/passthrough.tcl flow/spares.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
 	$(call write_stamp,SDC=$(SDC))
 
 $(STAMPS)/place.md5: flow/place.tcl flow/stage.tcl flow/libraries.tcl flow/layout_image.py $(CONSTRAINTS)

@@ -324,6 +324,45 @@ proc build_branch {tree sinks depth input_net levels leaf_depth path root_row si
   }
 }
 
+# PORT CLOCK GATES
+# A gate in an SRAM wrapper drives one macro clock pin and nothing else. It takes the place of the
+# pin's own leaf buffer, so it stands at the pin and hangs on the same net of the level above the
+# leaves. A 4x SLVT gate drives the pin's 25 fF about as fast as the leaf buffer would.
+proc port_gate {gate} {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net == "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads == 1}]
+}
+
+proc gated_macro_pin {gate} {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "port gate [$gate getName] drives no macro pin"
+}
+
+proc place_port_gate {gate pin_x pin_y} {
+  $gate swapMaster [[ord::get_db] findMaster ICGx4DC_ASAP7_75t_SL]
+  set master [$gate getMaster]
+  $gate setLocation [expr {round($pin_x - [$master getWidth] / 2)}] [expr {round($pin_y - [$master getHeight] / 2)}]
+  $gate setPlacementStatus PLACED
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+}
+
 # Levels are given as depth and cell, counted from the top for the upper ones and from the
 # leaves for the lower ones. Clock gates are returned, to hang on the tree later. An SRAM clock
 # pin loads its net as much as 54 registers, so each gets a leaf buffer of its own at the pin,
@@ -338,7 +377,9 @@ proc build_tree {net tree leaf_sinks top_levels leaf_levels root_row} {
       continue
     }
     set master [[$iterm getInst] getMaster]
-    if {[string match ICG* [$master getName]]} {
+    if {[string match ICG* [$master getName]] && [port_gate [$iterm getInst]]} {
+      lappend macro_pins $iterm
+    } elseif {[string match ICG* [$master getName]]} {
       lappend gates [$iterm getInst]
     } elseif {[$master isBlock]} {
       lappend macro_pins $iterm
@@ -357,10 +398,18 @@ proc build_tree {net tree leaf_sinks top_levels leaf_levels root_row} {
   build_branch $tree $sinks 0 $net $levels $leaf_depth "" $root_row ""
   set depths [lsort -integer [dict keys $levels]]
 
-  set upper_nets [dict get $level_nets [list $tree [lindex $depths end-1]]]
+  set upper_nets [list $net]
+  if {[dict exists $level_nets [list $tree [lindex $depths end-1]]]} {
+    set upper_nets [dict get $level_nets [list $tree [lindex $depths end-1]]]
+  }
   set index 0
   foreach iterm $macro_pins {
-    lassign [pin_point $iterm] pin_x pin_y
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] isBlock]} {
+      lassign [pin_point $iterm] pin_x pin_y
+    } else {
+      lassign [pin_point [gated_macro_pin $gate]] pin_x pin_y
+    }
     set best ""
     foreach candidate $upper_nets {
       lassign [[net_driver $candidate] getLocation] x y
@@ -371,10 +420,15 @@ proc build_tree {net tree leaf_sinks top_levels leaf_levels root_row} {
       }
     }
     $iterm disconnect
-    $iterm connect [add_buffer "clkbuf_${tree}_sram$index" [dict get $levels $leaf_depth] $best $pin_x $pin_y pin]
+    if {[[$gate getMaster] isBlock]} {
+      $iterm connect [add_buffer "clkbuf_${tree}_sram$index" [dict get $levels $leaf_depth] $best $pin_x $pin_y pin]
+    } else {
+      $iterm connect $best
+      place_port_gate $gate $pin_x $pin_y
+    }
     incr index
   }
-  puts [format "tree %s: %d registers, %d sram clock pins, leaves at depth %d of about %.0f registers, buffers at depths %s" \
+  puts [format "tree %s: %d registers, %d sram clock pins and port gates, leaves at depth %d of about %.0f registers, buffers at depths %s" \
     $tree [llength $sinks] [llength $macro_pins] $leaf_depth [expr {double([llength $sinks]) / (1 << $leaf_depth)}] $depths]
   return $gates
 }
@@ -420,6 +474,18 @@ foreach instance [$block getInsts] {
     }
     set net [$iterm getNet]
     if {$net == "NULL" || [string match clknet_* [$net getName]]} {
+      continue
+    }
+
+    # A port gate on another clock comes off with its pin and goes back as the pin's leaf.
+    set driver [net_driver $net]
+    if {$driver != "NULL" && [string match ICG* [[$driver getMaster] getName]]} {
+      set gate_clock [[$driver findITerm CLK] getNet]
+      if {[string match clknet_* [$gate_clock getName]]} {
+        continue
+      }
+      lappend macro_clock_pins [list [$driver getName] CLK [$gate_clock getName]]
+      [$driver findITerm CLK] disconnect
       continue
     }
     lappend macro_clock_pins [list [$instance getName] $name [$net getName]]
@@ -606,7 +672,11 @@ foreach entry $macro_clock_pins {
   lassign $entry instance_name pin_name root_name
   set instance [$block findInst $instance_name]
   set iterm [$instance findITerm $pin_name]
-  lassign [pin_point $iterm] pin_x pin_y
+  if {[[$instance getMaster] isBlock]} {
+    lassign [pin_point $iterm] pin_x pin_y
+  } else {
+    lassign [pin_point [gated_macro_pin $instance]] pin_x pin_y
+  }
   set best "NULL"
   set best_distance 0
   foreach net [leaf_nets $root_name] {
@@ -625,6 +695,9 @@ foreach entry $macro_clock_pins {
     error "no leaf of $root_name found for $instance_name/$pin_name"
   }
   $iterm connect $best
+  if {![[$instance getMaster] isBlock]} {
+    place_port_gate $instance $pin_x $pin_y
+  }
   puts [format "sram clock %s/%s on %s, %.1f um from its buffer" $instance_name $pin_name [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 

@@ -99,6 +99,10 @@ set south_rows [lrange $rows $buffer_rows [expr {$buffer_rows + $stage_rows - 1}
 puts "pass-through registers placed: north [place_stage $north_registers $north_rows],\
  south [place_stage $south_registers $south_rows]"
 
+# SPARE CELLS
+# The spares keep out of the stage rows, so they go in once the stages stand.
+source flow/spares.tcl
+
 # GLOBAL PLACEMENT
 # The placement starts from the one that ordered the scan chains.
 global_placement -timing_driven -skip_initial_place -density 0.62

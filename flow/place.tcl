@@ -123,9 +123,18 @@ foreach net [dict keys $leaves] {
     }
   }
 }
+
+# A leaf whose loads all moved away is removed with its buffer.
+set emptied 0
 dict for {net middle} $leaves {
-  lassign [leaf_middle $net] middle_x middle_y
+  lassign [leaf_middle $net] middle_x middle_y count
   set buffer [[$net getFirstOutput] getInst]
+  if {$count == 0} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr emptied
+    continue
+  }
   $buffer setLocation $middle_x $middle_y
   $buffer setPlacementStatus PLACED
   foreach iterm [$net getITerms] {
@@ -135,6 +144,7 @@ dict for {net middle} $leaves {
     }
   }
 }
+puts "scan enable leaves left without loads and removed: $emptied"
 puts [format "scan enable loads moved to a nearer leaf: %d, farthest from its leaf middle %.1f um before, %.1f um after" \
   $moved_loads [expr {double($farthest_before) / $dbu}] [expr {double($farthest_after) / $dbu}]]
 

@@ -23,21 +23,27 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # UTILIZATION
-# Cells, taps and macros over the core, as the sign-off placement figure counts them.
+# Cells, taps, spare cells and macros over the core, as the sign-off placement figure counts them.
 set occupied 0.0
+set spare_occupied 0.0
 foreach instance [$block getInsts] {
   set master [$instance getMaster]
   if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
     continue
   }
-  set occupied [expr {$occupied + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set occupied [expr {$occupied + $area}]
+  if {[string match spare_* [$instance getName]]} {
+    set spare_occupied [expr {$spare_occupied + $area}]
+  }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $occupied / $core_area}]
+set spare_share [expr {100.0 * $spare_occupied / $core_area}]
 if {$utilization < $utilization_low || $utilization > $utilization_high} {
   fail [format "utilization %.1f%% outside %.0f to %.0f%%" $utilization $utilization_low $utilization_high]
 } else {
-  pass [format "utilization %.1f%%" $utilization]
+  pass [format "utilization %.1f%%, of which spare cells %.2f%%" $utilization $spare_share]
 }
 
 # MACROS
@@ -382,6 +388,167 @@ if {$far_registers == 0} {
   pass "512 pass-through registers within $along_limit um along and $across_limit um across from their pins"
 } elseif {$far_registers > 5} {
   fail "$far_registers pass-through registers in all away from their pins"
+}
+
+# SPARE CELLS
+# Each point of a 25 um grid over the core that lies outside the keep-outs holds a cluster named
+# after it (spare_ROW_COLUMN_*) within 6 um: every kind of gate, inputs on the cluster's own tie
+# cells, outputs open, fixed and flagged against repair. A cluster stays outside the macro halos,
+# the pin strips, the stage rows over the corridor and the rows along the core's edges.
+set spare_pitch 25.0
+set spare_shift 6.0
+set spare_edge 2.7
+set spare_kinds {INV BUF NAND2 NOR2 AOI22 OAI22 TIELO TIEHI}
+
+set keepouts {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend keepouts [list "the halo of [$macro getName]" [expr {[$box xMin] - $halo_dbu}] [expr {[$box yMin] - $halo_dbu}] \
+    [expr {[$box xMax] + $halo_dbu}] [expr {[$box yMax] + $halo_dbu}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keepouts [list "a pin strip" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set corridor_low [expr {$die_middle - round(15.0 * $dbu)}]
+set corridor_high [expr {$die_middle + round(15.0 * $dbu)}]
+set north_inner [$core yMax]
+set south_inner [$core yMin]
+for {set bit 0} {$bit < 256} {incr bit} {
+  if {![catch {register_from_input [$block findBTerm "rx_in\[$bit\]"]} register]} {
+    set north_inner [expr {min($north_inner, [[$register getBBox] yMin])}]
+  }
+  if {![catch {register_from_output [$block findBTerm "rx_out\[$bit\]"]} register]} {
+    set south_inner [expr {max($south_inner, [[$register getBBox] yMax])}]
+  }
+}
+lappend keepouts [list "the north stage rows" $corridor_low $north_inner $corridor_high [$core yMax]]
+lappend keepouts [list "the south stage rows" $corridor_low [$core yMin] $corridor_high $south_inner]
+
+proc keepout_of {x_low y_low x_high y_high} {
+  foreach keepout $::keepouts {
+    lassign $keepout name other_x_low other_y_low other_x_high other_y_high
+    if {$x_low < $other_x_high && $other_x_low < $x_high && $y_low < $other_y_high && $other_y_low < $y_high} {
+      return $name
+    }
+  }
+  return ""
+}
+
+# Clusters by name, with their cells' box
+set clusters [dict create]
+set spare_failures 0
+set spare_cells 0
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  incr spare_cells
+  if {![regexp {^spare_([0-9]+)_([0-9]+)_} $name -> row column]} {
+    fail "spare cell $name is not named after a grid point"
+    incr spare_failures
+    continue
+  }
+  set box [$instance getBBox]
+  set cluster "${row}_$column"
+  if {![dict exists $clusters $cluster]} {
+    dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {}]
+  }
+  lassign [dict get $clusters $cluster] x_low y_low x_high y_high kinds
+  regexp {^[A-Z]+[0-9]*} [[$instance getMaster] getName] kind
+  dict set clusters $cluster [list [expr {min($x_low, [$box xMin])}] [expr {min($y_low, [$box yMin])}] \
+    [expr {max($x_high, [$box xMax])}] [expr {max($y_high, [$box yMax])}] [lappend kinds $kind]]
+
+  set problems {}
+  if {[$instance getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend problems "not fixed ([$instance getPlacementStatus])"
+  }
+  if {![$instance isDoNotTouch]} {
+    lappend problems "not flagged against repair"
+  }
+  set edge [expr {round($spare_edge * $dbu)}]
+  if {[$box xMin] < [$core xMin] + $edge || [$box xMax] > [$core xMax] - $edge ||
+      [$box yMin] < [$core yMin] + $edge || [$box yMax] > [$core yMax] - $edge} {
+    lappend problems "within $spare_edge um of the core's edge"
+  }
+  set inside [keepout_of [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$inside != ""} {
+    lappend problems "inside $inside"
+  }
+  foreach iterm [$instance getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $kind in {TIELO TIEHI}} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && $net != "NULL"} {
+      lappend problems "output [[$iterm getMTerm] getName] on [$net getName]"
+    } elseif {[$iterm isInputSignal]} {
+      set driver ""
+      if {$net != "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [[$other getInst] getName]
+          }
+        }
+      }
+      if {![string match "spare_${cluster}_tie_*" $driver]} {
+        lappend problems "input [[$iterm getMTerm] getName] not held by the cluster's tie cell"
+      }
+    }
+  }
+  if {[llength $problems] > 0} {
+    incr spare_failures
+    if {$spare_failures <= 5} {
+      fail "spare cell $name: [join $problems {, }]"
+    }
+  }
+}
+
+# Every free grid point holds a whole cluster within the shift
+set grid_columns [expr {max(1, round(double([$core dx]) / $dbu / $spare_pitch))}]
+set grid_rows [expr {max(1, round(double([$core dy]) / $dbu / $spare_pitch))}]
+set expected 0
+for {set row 0} {$row < $grid_rows} {incr row} {
+  for {set column 0} {$column < $grid_columns} {incr column} {
+    set point_x [expr {round([$core xMin] + ($column + 0.5) * double([$core dx]) / $grid_columns)}]
+    set point_y [expr {round([$core yMin] + ($row + 0.5) * double([$core dy]) / $grid_rows)}]
+    set cluster "${row}_$column"
+    if {[keepout_of $point_x $point_y [expr {$point_x + 1}] [expr {$point_y + 1}]] != ""} {
+      if {[dict exists $clusters $cluster]} {
+        incr spare_failures
+        fail "spare cluster $cluster stands at a grid point inside a keep-out"
+      }
+      continue
+    }
+    incr expected
+    if {![dict exists $clusters $cluster]} {
+      incr spare_failures
+      fail [format "no spare cluster at grid point %s (%.1f %.1f um)" $cluster \
+        [expr {double($point_x) / $dbu}] [expr {double($point_y) / $dbu}]]
+      continue
+    }
+    lassign [dict get $clusters $cluster] x_low y_low x_high y_high kinds
+    set missing [lmap kind $spare_kinds {expr {$kind in $kinds ? [continue] : $kind}}]
+    if {[llength $missing] > 0} {
+      incr spare_failures
+      fail "spare cluster $cluster lacks $missing"
+    }
+    set distance [expr {hypot(($x_low + $x_high) / 2.0 - $point_x, ($y_low + $y_high) / 2.0 - $point_y) / $dbu}]
+    if {$distance > $spare_shift} {
+      incr spare_failures
+      fail [format "spare cluster %s stands %.1f um from its grid point" $cluster $distance]
+    }
+  }
+}
+if {[dict size $clusters] > $expected} {
+  incr spare_failures
+  fail "[dict size $clusters] spare clusters for $expected free grid points"
+}
+if {$spare_failures == 0} {
+  pass [format "%d spare clusters on the free grid points, %d cells, %.1f um2, fixed and clear of the keep-outs" \
+    [dict size $clusters] $spare_cells [expr {$spare_occupied / $dbu / $dbu}]]
 }
 
 # VERDICT

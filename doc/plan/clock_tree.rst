@@ -73,6 +73,12 @@ the dsp_clk register tree now gets a ``BUFx16f`` of its own at the pin, driven f
 branch net, so it arrives with the registers. The scratch memory stays behind the engine's clock
 gate, with its leaf buffer on the gate's tree.
 
+A gated SRAM port (section Release 2.0: power, Port clock gates) has an ``ICGx4DC`` SLVT gate in
+place of that leaf buffer. The gate stands at the pin and hangs on the same branch net, so the
+macro's clock arrives later than an ungated pin's by the gate's delay less the buffer's. The port
+gate on the capture memory's mon_clk write port is taken off before the tree builder runs and joined
+after it like an SRAM pin, with the gate as the pin's leaf.
+
 The tree builder puts macros on a tree of their own, which clocked them well before the registers
 that read them. The capture memory's write clock on mon_clk is therefore taken off its net before
 the tree builder runs and joined after it to the leaf net whose buffer is nearest, found by

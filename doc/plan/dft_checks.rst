@@ -3,15 +3,17 @@ Test checks on the netlist
 
 Three scripts simulate the scan-inserted netlist in Icarus Verilog with the kit's cell models and
 the project's own macro models. The scan shift check moves a pattern through all eleven chains, the OCC
-check counts the capture pulses at both clock controllers, and the reset check shows that no
-control output is unknown after reset when the simulation starts from an all-X state. Each script
-runs from the repository root with one command and exits non-zero on a failure.
+check counts the capture pulses at both clock controllers and checks every other clock gate against
+its enable, and the reset check shows that no control output is unknown after reset when the
+simulation starts from an all-X state. Each script runs from the repository root with one command
+and exits non-zero on a failure.
 
 =======================================  ===================================================
 Command                                  Check
 =======================================  ===================================================
 ``python3 scripts/scan_shift/run.py``    every chain shifts a random pattern at its length
-``python3 scripts/occ_pulses/run.py``    pulses per capture and in shift at both OCCs
+``python3 scripts/occ_pulses/run.py``    pulses per capture and in shift at both OCCs, and
+                                         every other clock gate against its enable
 ``python3 scripts/reset_xcheck/run.py``  no unknown control output after reset
 =======================================  ===================================================
 
@@ -110,6 +112,70 @@ Capture  dsp_clk programmed    dsp pulses   mon_clk programmed    mon pulses
 Each shift gave 8 scan_clk edges at both OCC outputs and no fast edge. The run took 39 s, of
 which 13 s were the build and 22 s the simulation.
 
+Clock gates
+-----------
+
+Release 2.0 adds kit clock gates (ICG cells inside ``clock_gate``) on the macro ports that are idle
+in most cycles and on idle register groups. The OCC script also checks every ICG of the netlist
+apart from the OCCs' own. It finds them by cell name, so a gate added later needs no change to the
+script. A gate whose GCLK reaches exactly one macro clock pin, directly or through clock tree
+buffers, is a port gate. The script fails when it finds no gate other than the OCCs' and the
+engine's, since the netlist is then not release 2.0's or the search is broken. It also fails when
+a gate's GCLK drives no clock pin.
+
+For every gate the testbench asserts:
+
+- in shift, one CLK rise for each scan_clk pulse, and every rise passes to GCLK
+- in capture, GCLK rises at a CLK rise exactly when ENA or SE was 1 just before that rise, and
+  never at another time
+- in capture, SE is 0
+- at a port gate, ENA equals the enable that the macro samples at the same edge (``wen_in``,
+  ``ren_in`` or ``ce_in``) before every capture edge, and the macro clock pin rises as often as GCLK
+- no unknown value at CLK or GCLK in shift or capture, and no unknown enable at a capture edge
+
+The value just before a rise is the one at the end of the previous time step, which is what the
+cell's latch holds. In a zero-delay simulation the flops clocked by the same edge change the enable
+within the edge's own time step, so the value at the edge itself would be wrong.
+
+The enables must be known in capture, and eight shift cycles leave most flops unknown. The last
+shift edge of each pattern therefore loads every scan flop in parallel. The testbench forces the
+internal data net of each flop model (``int_fwire_d``, the output of its scan multiplexer) to a
+random bit for that one edge, and gives the data inputs random values. A serial load through
+chains of some 2,040 flops would take as long as the scan shift check, for every pattern. The OCC
+control and program flops are plain flops and keep their own values, so the OCC counts are
+unaffected. The script fails when a scan flop's model has no such net. Each capture window also
+gets the ring domain's single scan_clk pulse after the fast bursts, as the OCC programming note
+allows, so that gates on ring_clk see a capture edge. The script fails on a netlist without scan
+flops, such as the synthesized one, because the enables would stay unknown there.
+
+The run below is on a scan database of the release 2.0 RTL with five port gates and three unit
+gates (17,157 scan flops), eight patterns from seed 1. Each gate saw 64 shift pulses at CLK and
+passed all 64. No pulse was extra, lost or unknown, SE was 0 at every capture edge, and every port
+gate's ENA matched its macro's enable.
+
+=============================================  =======  ============  ======  =======
+Gate                                           Clock    Capture CLK   Passed  Blocked
+=============================================  =======  ============  ======  =======
+``u_capture_control.u_clock_gate``             mon_clk  20            11      9
+``u_capture_memory.g_read_gate``               dsp_clk  20            4       16
+``u_capture_memory.g_write_gate``              mon_clk  20            3       17
+``u_coefficient_store.u_c_high.g_write_gate``  dsp_clk  20            14      6
+``u_coefficient_store.u_c_low.g_write_gate``   dsp_clk  20            14      6
+``u_overlap_buffer.u_ram.g_write_gate``        dsp_clk  20            5       15
+``u_ring_port.u_clock_gate``                   dsp_clk  20            14      6
+``u_ring_target.u_clock_gate``                 dsp_clk  20            16      4
+``u_update_engine.u_clock_gate``               dsp_clk  20            16      4
+=============================================  =======  ============  ======  =======
+
+The OCC lines were the same as those of the OCC check alone on that database. The run took 102 s,
+of which 21 s were the build and 75 s the simulation, against 72 s for the OCC check alone, with
+other jobs on the machine. No gate of this RTL is on ring_clk, so the ring_clk pulse was tried with
+a 40-flop gate added by hand to a copy of an earlier netlist, which passed with 8 capture edges, 1
+of them passed. On a routed database built before the port gates, the script stops with the
+missing-gate failure. With that test taken out of a copy of the script, the engine's gate, resized
+to ICGx4DC by the clock tree stage and with 2,502 clock pins behind tree buffers, passed in 134 s,
+against 93 s for the OCC check alone.
+
 Reset from an all-X start
 -------------------------
 
@@ -151,6 +217,7 @@ Failure runs
 ------------
 
 Each check was run once on a bad input made from the same netlist, and failed with exit code 1.
+The clock gate inputs were made from a scan netlist with the five port gates and no unit gate.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +235,21 @@ Each check was run once on a bad input made from the same netlist, and failed wi
      - 8 of 8 captures fail, with 2, 3, 4 and 5 dsp_clk pulses for counts 1 to 4
    * - The ``samp_ready`` flop of the overlap buffer loads its own output, so reset never reaches it
      - ``samp_ready`` unknown at 1,667 of 1,689 samples and never high
+   * - ENA of the capture memory's write gate tied to 1
+     - the gate passes all 20 capture pulses, and its ENA differs from the macro's ``wen_in`` at
+       17 of them
+   * - SE of the C-high write gate tied to 1
+     - SE high at all 20 capture edges
+   * - SE of the engine's gate tied to 0
+     - 12 of 64 shift pulses lost and 8 unknown at that gate, and the capture memory's read
+       enable, which comes from flops behind it, unknown in capture
+   * - GCLK of the overlap buffer's write gate connected to its CLK net
+     - no edge on the dsp_clk tree, so both OCC checks fail on dsp_clk and the five dsp_clk gates
+       see 0 of 64 shift pulses
+   * - C-low's write clock pin taken from the ungated clock
+     - the script stops before the simulation because the gate drives no clock pin
+   * - A ring_clk gate of 40 flops added by hand with SE tied to 0
+     - 30 of 64 shift pulses lost and 8 unknown at that gate
 
 The flop with SE tied low is a synchronizer's second stage, so in shift it loads the unknown first
 stage and passes an unknown down the rest of the chain. The chain trace cannot see this fault,
@@ -176,11 +258,18 @@ because its SI connection is intact.
 Not checked
 -----------
 
-- Delays. The simulation is zero-delay, so shift hold times, clock skew between chain segments
-  and the glitch-free switch of the OCC multiplexers are left to static timing.
+- Delays. The simulation is zero-delay, so shift hold times, clock skew between chain segments,
+  the glitch-free switch of the OCC multiplexers and the clock gating checks at the gates are left
+  to static timing.
+- The enable of a unit gate and of the engine's gate. The netlist holds no second copy of such an
+  enable, so the check only holds GCLK to the gate's own ENA pin, and a wrong or tied ENA there
+  passes. A tied-high ENA costs only power, and a wrong enable is left to the bench.
+- Enable values that the eight random patterns did not give. A gate whose enable stayed 0 or 1 at
+  every capture edge is checked in one direction only, which the passed and blocked counts show.
 - Capture of functional data into the chains and its unload. Only shift and the OCC pulses are
   simulated, and no pattern from a test generator is applied.
-- The ring domain's single scan_clk capture pulse.
+- What the ring domain's single scan_clk capture pulse captures. The pulse is given, but only the
+  ring_clk gates are checked on it.
 - Metastability in the OCC ``scan_en`` synchronizers, so the late first pulse of the programming
   note is never simulated. The time of the first pulse after the fall of ``scan_en`` is not
   checked.

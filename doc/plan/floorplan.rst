@@ -12,7 +12,10 @@ Size
 
 The core is sized from the scan netlist, because replacing each DFFHQNx1 (0.29 um2) by an
 SDFHx1 (0.36 um2) adds about 9% to the cell area. The starting utilization is 52% of the core,
-counted as cells and macros over the core, and the core is 1.3 times as tall as it is wide.
+counted as cells, spare cells and macros over the core, and the core is 1.3 times as tall as it
+is wide. With the release 2.0 RTL it measures 51.4%: 16,588 um2 of cells after scan replacement,
+60.1 um2 of spare cells and 2,642 um2 of macros over the 37,521 um2 core, where the spare cells
+add 0.16 points to the 51.3% of cells and macros alone.
 The die adds a margin of 2.16 um (eight rows) on each side for the pins. The outline below is
 derived from the netlist of the frozen RTL (commit 4ad0f5d), as ``make floorplan`` reports it, and
 is the outline at RTL freeze.

@@ -15,12 +15,19 @@ module occ_pulses_tb;
 
   integer capture;
   integer bit_index;
+  integer flop_index;
+  integer seed;
   integer failures;
   reg [3:0] program_bits;
   reg [3:0] previous_bits;
   reg [3:0] unloaded_bits;
   reg shifting;
   reg capturing;
+
+  // Clock gates and scan flops, found by cell name in the netlist
+  integer gate_errors;
+  `include "gate_monitors.svh"
+  `include "pattern_load.svh"
 
   // FAST CLOCKS
   initial dsp_clk = 1'b0;
@@ -130,7 +137,9 @@ module occ_pulses_tb;
     shifting = 1'b0;
     capturing = 1'b0;
     failures = 0;
+    gate_errors = 0;
     previous_bits = 4'bxxxx;
+    seed = `SEED;
 
     // A few fast cycles with scan_en high clear the OCC control flops
     #20;
@@ -140,7 +149,8 @@ module occ_pulses_tb;
 
       // SHIFT
       // Eight shifts, the last four carrying the counts, bit 0 first. The first four unload
-      // the counts of the previous capture on scan_out[10].
+      // the counts of the previous capture on scan_out[10]. The last edge loads a random
+      // pattern into every scan flop, and the data inputs take random values for the capture.
       dsp_shift_pulses = 0;
       mon_shift_pulses = 0;
       scan_pulses = 0;
@@ -154,8 +164,23 @@ module occ_pulses_tb;
           unloaded_bits[bit_index] = scan_out[10];
         end
         scan_in[10] = bit_index < 4 ? 1'b0 : program_bits[bit_index - 4];
+        if (bit_index == 7) begin
+          for (flop_index = 0; flop_index < PATTERN_FLOPS; flop_index = flop_index + 1) begin
+            pattern[flop_index] = $random(seed);
+          end
+          samp_valid = $random(seed);
+          samp_data = {$random(seed), $random(seed)};
+          cap_valid = $random(seed);
+          cap_data = {$random(seed), $random(seed)};
+          ring_in_valid = $random(seed);
+          ring_in_data = $random(seed);
+          force_pattern();
+        end
         #5 scan_clk = 1'b1;
         #5 scan_clk = 1'b0;
+        if (bit_index == 7) begin
+          release_pattern();
+        end
       end
       #5;
       shifting = 1'b0;
@@ -177,14 +202,17 @@ module occ_pulses_tb;
 
       // CAPTURE
       // scan_en falls with scan_clk low, and the window stays open twice as long as the note
-      // allows for a burst of four.
+      // allows for a burst of four. The ring domain captures on one scan_clk pulse after the
+      // fast bursts have ended.
       dsp_capture_pulses = 0;
       mon_capture_pulses = 0;
       dsp_gaps = 0;
       mon_gaps = 0;
       capturing = 1'b1;
       scan_en = 1'b0;
-      #40;
+      #25 scan_clk = 1'b1;
+      #5 scan_clk = 1'b0;
+      #10;
       capturing = 1'b0;
       scan_en = 1'b1;
 
@@ -212,7 +240,213 @@ module occ_pulses_tb;
     end else begin
       $display("OCC PULSES FAIL %0d errors", failures);
     end
+
+    report_gates();
+    if (gate_errors == 0 && GATES > 0) begin
+      $display("CLOCK GATES PASS %0d gates", GATES);
+    end else begin
+      $display("CLOCK GATES FAIL %0d gates, %0d errors", GATES, gate_errors);
+    end
     $finish;
   end
+
+endmodule
+
+// Checks one clock gate. In shift every scan_clk pulse must reach CLK and pass to GCLK. In capture
+// a CLK rise must pass exactly when ENA or SE was 1 just before it, which is the value that the
+// cell's latch holds, and SE must be low.
+module clock_gate_monitor #(
+  parameter NAME = "",
+  parameter REFERENCE = 0
+) (
+  input wire clk,
+  input wire enable,
+  input wire test_enable,
+  input wire gated_clk,
+  input wire reference_enable,  // enable that the macro behind a port gate samples
+  input wire reference_clk,     // clock pin of that macro
+  input wire scan_clk,
+  input wire shifting,
+  input wire capturing
+);
+
+  localparam integer REPORTED = 4;
+
+  integer scan_pulses = 0;
+  integer shift_clk_edges = 0;
+  integer shift_gated_edges = 0;
+  integer capture_clk_edges = 0;
+  integer capture_gated_edges = 0;
+  integer capture_expected = 0;
+  integer shift_reference_edges = 0;
+  integer capture_reference_edges = 0;
+  integer matched = 0;
+  integer extra = 0;
+  integer lost = 0;
+  integer unknown = 0;
+  integer test_enable_high = 0;
+  integer enable_differs = 0;
+  integer errors = 0;
+
+  // VALUES BEFORE THE EDGE
+  // The inputs are kept as they stood at the end of the previous time step, because flops
+  // clocked by the same edge change the enable within the edge's own time step.
+  wire [2:0] levels = {reference_enable, test_enable, enable};
+  reg [2:0] levels_now;
+  reg [2:0] levels_before;
+  realtime levels_time = -1.0;
+
+  always @(levels) begin
+    if ($realtime != levels_time) begin
+      levels_before = levels_now;
+      levels_time = $realtime;
+    end
+    levels_now = levels;
+  end
+
+  // EDGES
+  reg pending = 1'b0;
+  reg pending_expected;
+  reg [2:0] held;
+  realtime edge_time = -1.0;
+  realtime gated_time = -1.0;
+
+  task complain(input string what);
+    begin
+      errors = errors + 1;
+      if (errors <= REPORTED && (shifting || capturing)) begin
+        $display("ERROR gate %0s %0s %0d: %0s at %0.3f ns", NAME,
+                 capturing ? "capture" : "shift", occ_pulses_tb.capture, what, $realtime);
+      end else if (errors <= REPORTED) begin
+        $display("ERROR gate %0s: %0s", NAME, what);
+      end
+    end
+  endtask
+
+  // A CLK rise is judged at the next CLK fall, when GCLK has settled for certain
+  task judge;
+    begin
+      if (pending) begin
+        pending = 1'b0;
+        if (gated_time == edge_time) begin
+          matched = matched + 1;
+        end
+        if (pending_expected === 1'b1 && gated_time != edge_time) begin
+          lost = lost + 1;
+          complain("pulse lost");
+        end
+        if (pending_expected === 1'b0 && gated_time == edge_time) begin
+          extra = extra + 1;
+          complain("pulse passed with the enable low");
+        end
+      end
+    end
+  endtask
+
+  always @(posedge scan_clk) begin
+    if (shifting) begin
+      scan_pulses = scan_pulses + 1;
+    end
+  end
+
+  always @(clk) begin
+    if ((shifting || capturing) && clk !== 1'b0 && clk !== 1'b1) begin
+      unknown = unknown + 1;
+      complain("CLK unknown");
+    end
+  end
+
+  always @(gated_clk) begin
+    if ((shifting || capturing) && gated_clk !== 1'b0 && gated_clk !== 1'b1) begin
+      unknown = unknown + 1;
+      complain("GCLK unknown");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (clk === 1'b1 && (shifting || capturing)) begin
+      judge();
+      pending = 1'b1;
+      edge_time = $realtime;
+      held = (levels_time == $realtime) ? levels_before : levels_now;
+      if (shifting) begin
+        shift_clk_edges = shift_clk_edges + 1;
+        pending_expected = 1'b1;
+      end else begin
+        capture_clk_edges = capture_clk_edges + 1;
+        pending_expected = held[0] | held[1];
+        if (pending_expected === 1'b1) begin
+          capture_expected = capture_expected + 1;
+        end else if (pending_expected !== 1'b0) begin
+          unknown = unknown + 1;
+          complain("enable unknown");
+        end
+        if (held[1] !== 1'b0) begin
+          test_enable_high = test_enable_high + 1;
+          complain("SE not low");
+        end
+        if (REFERENCE && held[0] !== held[2]) begin
+          enable_differs = enable_differs + 1;
+          complain("ENA differs from the macro enable");
+        end
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    judge();
+  end
+
+  always @(posedge gated_clk) begin
+    if (gated_clk === 1'b1 && (shifting || capturing)) begin
+      gated_time = $realtime;
+      if (shifting) begin
+        shift_gated_edges = shift_gated_edges + 1;
+      end else begin
+        capture_gated_edges = capture_gated_edges + 1;
+      end
+    end
+  end
+
+  always @(posedge reference_clk) begin
+    if (reference_clk === 1'b1 && (shifting || capturing)) begin
+      if (shifting) begin
+        shift_reference_edges = shift_reference_edges + 1;
+      end else begin
+        capture_reference_edges = capture_reference_edges + 1;
+      end
+    end
+  end
+
+  // SUMMARY
+  task report;
+    begin
+      judge();
+      if (shift_gated_edges + capture_gated_edges > matched) begin
+        extra = extra + shift_gated_edges + capture_gated_edges - matched;
+        complain("GCLK rose without a CLK rise");
+      end
+      if (shift_clk_edges != scan_pulses) begin
+        complain($sformatf("CLK saw %0d of %0d scan_clk pulses in shift", shift_clk_edges,
+                           scan_pulses));
+      end
+      if (shift_gated_edges != shift_clk_edges || capture_gated_edges != capture_expected) begin
+        complain("GCLK count differs from the expected count");
+      end
+      if (REFERENCE && (shift_reference_edges != shift_gated_edges ||
+                        capture_reference_edges != capture_gated_edges)) begin
+        complain("macro clock pin count differs from GCLK");
+      end
+      $write("GATE %0s shift CLK %0d GCLK %0d expected %0d, capture CLK %0d GCLK %0d expected %0d",
+             NAME, shift_clk_edges, shift_gated_edges, scan_pulses, capture_clk_edges,
+             capture_gated_edges, capture_expected);
+      $write(" blocked %0d, extra %0d lost %0d unknown %0d SE high %0d",
+             capture_clk_edges - capture_expected, extra, lost, unknown, test_enable_high);
+      if (REFERENCE) begin
+        $write(" ENA against macro enable %0d", enable_differs);
+      end
+      $display(", errors %0d", errors);
+    end
+  endtask
 
 endmodule
