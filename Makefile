@@ -15,8 +15,11 @@ ABC_DELAY ?= 750
 RTL := $(sort $(wildcard rtl/*.sv))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
-YOSYS ?= yosys
-OPENROAD ?= openroad -no_init -threads $(THREADS) -exit
+# Yosys and OpenROAD spend much of their time in the C library's allocator. With jemalloc they
+# write the same netlist and databases byte for byte in less time (CI time record, Release 2.0).
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+YOSYS ?= env LD_PRELOAD=$(JEMALLOC) yosys
+OPENROAD ?= env LD_PRELOAD=$(JEMALLOC) openroad -no_init -threads $(THREADS) -exit
 PYTHON ?= python3
 
 export DESIGN OUT THREADS PLATFORM_DIR LIBRARY_DIR SDC ABC_DELAY
@@ -150,10 +153,15 @@ $(OUT)/floorplan.odb: $(OUT)/synth.v $(STAMPS)/floorplan.md5
 $(OUT)/pdn.odb: $(OUT)/floorplan.odb $(STAMPS)/pdn.md5
 	$(OPENROAD) -log $(OUT)/logs/pdn.log flow/pdn.tcl
 
+# The grid check of each supply runs beside the scan stage, and global placement waits for both.
+$(OUT)/pdn_check_%.txt: $(OUT)/pdn.odb flow/pdn_check.tcl
+	SUPPLY_NET=$* $(OPENROAD) -log $(OUT)/logs/pdn_check_$*.log flow/pdn_check.tcl
+	@touch $@
+
 $(OUT)/scan.odb: $(OUT)/pdn.odb $(STAMPS)/scan.md5
 	$(OPENROAD) -log $(OUT)/logs/scan.log flow/scan_stitch.tcl
 
-$(OUT)/global_place.odb: $(OUT)/scan.odb $(STAMPS)/global_place.md5
+$(OUT)/global_place.odb: $(OUT)/scan.odb $(STAMPS)/global_place.md5 | $(OUT)/pdn_check_VDD.txt $(OUT)/pdn_check_VSS.txt
 	$(OPENROAD) -log $(OUT)/logs/global_place.log flow/global_place.tcl
 
 $(OUT)/place.odb: $(OUT)/global_place.odb $(STAMPS)/place.md5
@@ -381,7 +389,7 @@ ci-function:
 # on CI time).
 
 ci-placement:
-	@$(MAKE) --no-print-directory scan && \
+	@$(MAKE) --no-print-directory -j 3 --output-sync=target scan $(OUT)/pdn_check_VDD.txt $(OUT)/pdn_check_VSS.txt && \
 	  $(MAKE) --no-print-directory -j 2 --output-sync=target ci-early ci-floorplan
 
 ci-early:

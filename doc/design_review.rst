@@ -172,8 +172,9 @@ Release 1.1 change
 In release 1.1 ``DAC_CLIPS`` (ring address 0x0F) counts the components that the rounding stage
 saturates in beats sent to the DAC. The change is a functional ECO on release 1.0's final routed
 database (specification, section Release 1.1: DAC clip counter). The bench runs below are those of
-the patched design, listed in ``eco/dac_clips/design.json`` and run by ``signoff run
-signoff/iqpc_slice_dac_clips.toml``. The checks named for E2 and E3 run on the ECO's own databases.
+the patched design, listed in ``eco/dac_clips/design.json`` at commit 16681df and run by ``signoff run
+signoff/iqpc_slice_dac_clips.toml`` there. Release 2.0 merged that design into ``rtl/``, and its
+bench runs are those of ``design.json`` now. The checks named for E2 and E3 run on the ECO's own databases.
 
 .. list-table::
    :header-rows: 1

@@ -501,6 +501,22 @@ puts "sram clock pins taken off the tree: [llength $macro_clock_pins]"
 set tree_net_names [list \
   [[output_net u_occ_mon.u_clock_mux.u_mux Y] getName] \
   [[output_net u_ring_clock_mux.u_mux Y] getName]]
+
+# A unit gate on these clocks needs its gated net in the list, or the tree builder takes the gate
+# as a sink and leaves it to drive its registers alone (run Q2's first tree: the 1x capture_control
+# gate drove 158 registers, 640 ps at SS). It becomes a 4x LVT cell like the other mon_clk cells.
+foreach root_name $tree_net_names {
+  foreach iterm [[$block findNet $root_name] getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]] || [port_gate $gate]} {
+      continue
+    }
+    $gate swapMaster [[ord::get_db] findMaster ICGx4DC_ASAP7_75t_L]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    lappend tree_net_names [$gated_net getName]
+  }
+}
 puts "tree builder nets: $tree_net_names"
 
 clock_tree_synthesis \

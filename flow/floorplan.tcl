@@ -10,7 +10,14 @@ read_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
 foreach macro {fakeregfile_64x64 fakeregfile_32x46 fakeram7_128x64} {
   read_lef $platform_dir/lef/$macro.lef
 }
-source flow/libraries.tcl
+
+# Only the macro views are read, because they mark the macros sequential and their clock pins as
+# clocks in the database. The cell views take ten seconds and nothing here uses them, so the
+# warning for each cell without a view is suppressed.
+suppress_message ORD 2011
+foreach macro {fakeregfile_64x64 fakeregfile_32x46 fakeram7_128x64} {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
 
 read_verilog $out/synth.v
 link_design $design

@@ -66,8 +66,4 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# CHECK
-check_power_grid -net VDD
-check_power_grid -net VSS
-
 write_db $out/pdn.odb

@@ -157,8 +157,9 @@ Word k of ``u_c_low`` holds the coefficients of bin k, and word k of ``u_c_high`
 63:48. The correction reads word k of both banks in the cycle in which it reads pair k from the X
 banks, and the macro outputs go straight to the multiplier input registers.
 
-After reset the store writes word k of both banks in cycle k of the fill, with A = W128^(16k) and
-B = 0, and raises ``fill_done`` after the last word. The phase of C-high word k is -k mod 8, which
+After reset the store writes the identity fill, a delay of 16 samples. Word k of both banks is
+written in cycle k of the fill, with A = W128^(16k) and B = 0, and ``fill_done`` rises after the
+last word. The phase of C-high word k is -k mod 8, which
 covers bin 64 in word 0.
 
 Access port
