@@ -231,3 +231,77 @@ bench runs are those of ``design.json`` now. The checks named for E2 and E3 run 
        the specification states this.
      - Bench run ``test=clips``: back-to-back reads at full clipping against the model,
        saturation at 0xFFFF, and a read in the first cycle after each reset.
+
+Release 2.0 change
+------------------
+
+Release 2.0 is a new full build that lowers the power on the sustained workload (specification,
+section Release 2.0: power). The change was reviewed in a fourth round (P) with the requirements
+and the plan as input, and findings P3 and P5 were checked against the released specification and
+floorplan figures. Bench runs named below are those of ``design.json`` and of the added bench
+``tb/iqpc_slice_gates_tb.sv`` (*Verification*, section Release 2.0: reset with closed clock gates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 32 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A unit gate closes while its group is idle. Logic resets synchronously, so a reset of that
+       domain arriving then clocks none of the group's flops. A capture write address left at 37
+       writes the first capture rotated by 74 samples, and both sweeps corrupt A and B. Icarus
+       turns an unknown enable into an X edge that resets the flops, so a four-state check would
+       pass.
+     - serious
+     - The domain's synchronized reset is ORed into the enable of every unit gate
+       (``capture_control``, ``ring_target``, ``ring_port`` and the engine's), and the capture
+       write address also resets.
+     - Added bench runs ``test=dsp_reset``, ``test=mon_reset``, ``test=ring_reset`` and
+       ``test=mon_capture`` pass on the RTL. They fail on copies with the reset term removed from
+       the ``ring_target`` gate or the engine's gate (register reads return their values from
+       before the reset) and on a copy whose capture position is restarted only by the reset with
+       the gate's reset term removed (31 of 34 bins wrong). The reset terms of the
+       ``capture_control`` and ``ring_port`` gates cannot be seen at the ports, because a request
+       also restarts those groups, so no run fails when they alone are removed. The added bench is
+       not run on a netlist.
+   * - P2
+     - The breakdown listed leakage beside the groups that already hold it, and the measures
+       cleared a 142 mW target by only 0.2 mW at their low end.
+     - serious
+     - Leakage is stated inside the groups, and the target is 143 mW, a goal of the sign-off
+       configuration (``power_mw``). The breakdown is taken from one release 1.1 report first.
+     - Run record *Power of release 1.1*: the kinds agree with the sign-off's figures within
+       0.0005 mW, and the five gated ports draw 11.17 mW there. The power of a release 2.0 build
+       is in the run record *Release 2.0 power builds*.
+   * - P3
+     - The plan's reset section said the fill writes A = 1, B = 0, while the engine section gives
+       the 16-sample delay.
+     - minor
+     - The specification states the identity fill once, as the 16-sample delay that the RTL
+       writes (section Data path, coefficient store).
+     - Locked bench: ring reads of the coefficients after a dsp_clk reset against the model
+       (``test=ring``, ``test=resets``), and the added run ``test=dsp_reset``.
+   * - P4
+     - A port gate passes a pulse only when its macro's enable is set, so an OCC check that
+       counted pulses at every gated clock would fail on correct hardware.
+     - minor
+     - The exact pulse count stays at the two OCC outputs. Each new gate is checked against its
+       own enable in capture, and for passing every pulse in shift.
+     - ``make dft-check`` (clock controller check). On the scan databases of two release 2.0
+       builds it passes with 6 and 9 gates, and it fails on netlists with a port gate's enable or
+       test enable tied, or a gated clock joined to its input. It has not yet run on a routed
+       release 2.0 database.
+   * - P5
+     - A spare set of 0.7% of the cells would move the starting utilization off the specified
+       52%, and the CI floorplan check, which holds 50% to 60%, would not show it.
+     - minor
+     - A spare set of 60.1 um2 (55 clusters, no flop). The specification states the starting
+       utilization with the spare set counted.
+     - Floorplan report and the floorplan check. The netlist with the merged flops gives 51.4%
+       with the spare set counted (51.3% without). Release 1.1's netlist had given 52.4%, not
+       the 52.0% that the finding assumed, so the finding's premise does not hold for these
+       netlists.

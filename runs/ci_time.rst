@@ -247,3 +247,12 @@ We estimate the effect on CI from these figures, without a CI run. The two chang
 100 s in global placement, and the checks beside scan the remaining 60 to 70 s of the power grid,
 for about 250 s more. Not measured were a whole ``make ci``, a run on 8 threads as in CI, and the
 function job.
+
+Whole CI run at commit d4a5739
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The allocator preload, the floorplan change and the grid checks beside scan went in at commit
+d4a5739. A ``bash .ci/run`` of a clean clone of that commit, with the locked files beside it,
+``CI=true`` and an empty HOME, took 834 s and ended in ``ci: 2 passed, 0 failed``. The machine
+also ran a routing session on 8 threads and other work at the time, so the figure is not one of an
+idle machine. Mutants were the longest step of the function job (756 s).

@@ -228,3 +228,21 @@ without fill.
      - 0 beyond stock rules; both ECO routes ended with 0 violations
      - 19,136 (ECO's cells)
      - *Release 1.1: DAC clip counter ECO*
+   * - Q1
+     - release 2.0 with the port clock gates alone: through the timing ECO's three sessions, whose route restarted on DRT-1231; no final database yet when recorded; six pins over the ECO's slew margin at 336.4 ps
+     - +8.3 (ECO, func at SS, placement of the ECO's own extraction)
+     - 0.0
+     - met in the ECO's sessions (FF +8.1, shift SS +25.6)
+     - not read
+     - 0 after detailed routing
+     - not read
+     - *Release 2.0 power builds*
+   * - Q2
+     - release 2.0 with every RTL measure and the spare cells: through the clock tree, stopped there; the mon_clk unit gate drove its 158 registers alone (hold -690.2 ps before repair), mended in the tree script
+     - -2.2 (SS before the tree stage's last repair)
+     - not kept
+     - -74.2 at SS before that repair
+     - not run
+     - not run
+     - not read
+     - *Release 2.0 power builds*

@@ -15,10 +15,16 @@ built flat as `iqpc_slice` on ASAP7 at 1.0 GHz with 13 SRAM macros.
 Release 2.0 is in progress and not signed off. It is a new full build that carries release 1.1's
 function in its RTL (the `DAC_CLIPS` register merged into `rtl/`), keeps the pins, pin order,
 outline and every target of release 1.0, and is to lower the power on the sustained workload at TT
-from release 1.1's 154.2 mW to at most 143 mW (specification, section Power). The bench is release
-1.1's and does not change. So far the merged RTL synthesizes to release 1.1's netlist byte for byte
-(112,741 cells), and its twelve bench runs, coverage and mutants pass. No layout of release 2.0 has
-been built yet.
+from release 1.1's 154.2 mW to at most 143 mW (specification, section Release 2.0: power). The bench
+is release 1.1's and does not change; an added bench checks resets with closed clock gates.
+
+In the RTL now: clock gates on the five SRAM ports that the workload leaves idle, unit clock gates
+in `capture_control`, `ring_target` and `ring_port` with each domain's reset in their enables, and
+391 duplicate flops merged (110,037 cells, 16,782 flops). The flow adds 55 spare cell clusters
+(60.1 um2). Lock, design, bench, coverage and mutants pass. Release 1.1's power splits as 65.8 mW
+in macro views, 22 mW of per-macro figures, 26.1 mW sequential, 26.9 mW combinational and 13.5 mW
+clock, and the gated ports draw 11.2 mW of it (`runs/power_release_1_1.rst`). No release 2.0 build
+has reached sign-off yet, so its power is not measured (`runs/release_2_0.rst`).
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -66,8 +72,14 @@ is built by `make signoff` on the current commit.
 
 ## Open items
 
-- Release 2.0 is not built: power measures, spare cells, the release run and its records.
-- CI time: 1,262 s at commit 16681df against the 20-minute aim (`runs/ci_time.rst`).
+- Release 2.0: no build has reached sign-off. Cell power recovery after timing is not in the
+  flow yet. Run Q1 left six pins of long update engine nets at 336 ps of slew after the ECO's
+  sizing (limit 320 ps). The added bench cannot show the reset terms of the `capture_control` and
+  `ring_port` gates at the ports, and it does not run on a netlist.
+- CI time: 1,262 s at commit 16681df; a `make ci` of commit d4a5739 in a clean clone took 834 s
+  (`runs/ci_time.rst`).
+- A fourth mutant survives since the lanes share their control (`rtl/complex_multiplier.sv` line
+  223, a carry-save bit of a 16-point twiddle multiplier); it has no better test yet.
 - The supply grid leaves 0.45% of the supply under the 3% limit, at a 64x64 coefficient RAM.
 - About 152 duplicate flops remain in the RTL (lane start pipelines, equal twiddle bits, a few
   sign copies); synthesis keeps them.
