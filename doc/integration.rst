@@ -640,12 +640,29 @@ functional ECO on release 1.0's final database, so for integration:
 - Firmware gains one read-only register whose read restarts its count. Address 0x0F answers
   ``BAD_ADDRESS`` in release 1.0, so firmware can tell the releases apart by one read.
 - The netlist, GDS, SPEF and timing models are new, because 567 cells were added, 312 removed and
-  1,673 nets rerouted (run D2; release run R12 rebuilt the same databases byte for byte). ``make dac-clips-handoff`` (part of ``make handoff``) writes them to
-  ``build/dac_clips/handoff/`` with the same read-backs as release 1.0's views. The constraints
+  1,673 nets rerouted (run D2; release run R12 rebuilt the same databases byte for byte). At commit 16681df
+  ``make dac-clips-handoff`` (part of ``make handoff``) writes them to ``build/dac_clips/handoff/`` with the same read-backs as release 1.0's views. The constraints
   files are written again too, because their reference registers are picked on the new database.
 - The scan chains keep their ends and order. Chains 2, 4, 5 and 6 of dsp_clk grow by 13, 6, 4
   and 2 flops (2,042 to 2,055 flops per chain, within 0.63% of each other), so the tester's chain
   lengths change.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new full build with release 1.1's function. It is not signed off yet, and its
+views are not written. For integration:
+
+- Nothing changes at the pins. Pins, pin order, outline and the supply straps are release 1.0's.
+- The power on the sustained workload is to fall from 154.2 mW to at most 143 mW. The figure of a
+  release 2.0 build is not yet measured.
+- Every view is new (netlist, GDS, SPEF, Liberty, LEF, constraints), because the netlist changes:
+  clock gates on five SRAM ports and in three units, 391 merged flops, and 55 spare cell clusters.
+  The scan chains are restitched, so their lengths change.
+- The spare clusters (``spare_*``: inverters, buffers, NAND2, NOR2, AOI22 and OAI22 in RVT, inputs
+  on their own tie cells) are fixed and do-not-touch, on a grid of about 25 um, for later
+  metal-only ECOs. They hold no flop, because an unclocked flop fails the sign-off's constraint
+  checks.
 
 Open items
 ----------

@@ -352,6 +352,14 @@ changes what a port shows after the resets of power-up.
        learns of that reset through its own synchronized copy. The destination therefore sees the
        same events with and without the mutant.
 
+In release 2.0 the two lanes of each transform share their control and twiddle registers, and the
+mutant draw moved with the edited text. The checks then caught 27 of 30 (90.0%) and 19 of 20 in
+control (95.0%), coverage 99.5% of lines and 97.8% of branches. The fourth survivor is bit 29 of
+a carry-save sum in a 16-point twiddle multiplier of the forward transform
+(``rtl/complex_multiplier.sv`` line 223) stuck at 1. That multiplier's b operand takes only the
+table's values, which may leave the bit constant, but this has not been shown, and no better test
+has been written yet.
+
 Checks seen to fail
 -------------------
 
