@@ -81,8 +81,9 @@ is built by `make signoff` on the current commit.
 - A fourth mutant survives since the lanes share their control (`rtl/complex_multiplier.sv` line
   223, a carry-save bit of a 16-point twiddle multiplier); it has no better test yet.
 - The supply grid leaves 0.45% of the supply under the 3% limit, at a 64x64 coefficient RAM.
-- About 152 duplicate flops remain in the RTL (lane start pipelines, equal twiddle bits, a few
-  sign copies); synthesis keeps them.
+- 391 duplicate flops are merged in the RTL (`runs/duplicate_flops.rst`); 14 remain, 8 of them
+  in the overlap buffer, bin buffer, coefficient store and ring target, with the changes written
+  out there but not made.
 - The bench cannot tell the clip count's three-cycle lag from two at the ports.
 - Three mutants survive, each explained in *Verification*, section Coverage and mutants.
 - ECO route has no rip-up of nets that leftover router markers name (none left in R9 or R10).
