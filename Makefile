@@ -127,8 +127,8 @@ $(STAMPS)/repair.md5: flow/repair.tcl flow/stage.tcl flow/libraries.tcl $(CONSTR
 $(STAMPS)/route.md5: flow/detail_route.tcl flow/stage.tcl flow/libraries.tcl
 	$(call write_stamp,)
 
-$(STAMPS)/eco.md5: flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
-	$(call write_stamp,$(ECO_STEPS))
+$(STAMPS)/eco.md5: flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/power_recovery.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
+	$(call write_stamp,$(ECO_STEPS) $(POWER_STEPS))
 
 $(STAMPS)/final.md5: flow/final.tcl flow/layout_image.py
 	$(call write_stamp,)
@@ -177,8 +177,10 @@ $(OUT)/cts.odb: $(OUT)/place.odb $(STAMPS)/cts.md5
 $(OUT)/global_route.odb: $(OUT)/cts.odb $(STAMPS)/global_route.md5
 	$(OPENROAD) -log $(OUT)/logs/global_route.log flow/global_route.tcl
 
-# Hold is repaired at FF in each mode, then setup and hold at SS in func, one session each.
-REPAIR_STEPS := func:FF shift:FF capture:FF func:SS
+# Hold is repaired at FF in each mode, then setup and hold at SS in func, one session each. The
+# SS session also recovers power by downsizing (flow/repair.tcl), so hold at FF is repaired again
+# in each mode after it.
+REPAIR_STEPS := func:FF shift:FF capture:FF func:SS func:FF shift:FF capture:FF
 
 $(OUT)/repair.odb: $(OUT)/global_route.odb $(STAMPS)/repair.md5
 	@rm -f $(OUT)/repair.rpt
@@ -206,8 +208,14 @@ $(OUT)/route.odb: $(OUT)/repair.odb $(STAMPS)/route.md5
 # keeps its hold buffers off the nets that an earlier mode needs for setup (flow/eco.tcl).
 ECO_STEPS := func capture shift
 
+# Power recovery on the routed database once the ECO is routed. LVT cells with setup slack to
+# spare move to RVT, which keeps every footprint and wire (flow/power_recovery.tcl). One
+# extraction serves a session for each mode, in the ECO's order, and each mode is then checked
+# again on an extraction of the result. A failure leaves no eco.odb behind.
+POWER_STEPS := func capture shift
+
 $(OUT)/eco.odb: $(OUT)/route.odb $(STAMPS)/eco.md5
-	@rm -f $(OUT)/eco.rpt $(OUT)/eco_setup_*.nets
+	@rm -f $(OUT)/eco.rpt $(OUT)/eco_setup_*.nets $(OUT)/power.rpt $(OUT)/power_swapped.txt $(OUT)/power_baseline_*.tcl
 	cp $(OUT)/route.odb $(OUT)/eco_0.odb
 	@step_count=0; \
 	for mode in $(ECO_STEPS); do \
@@ -223,6 +231,27 @@ $(OUT)/eco.odb: $(OUT)/route.odb $(STAMPS)/eco.md5
 	ECO_INPUT=$(OUT)/eco_$$step_count.odb $(OPENROAD) -log $(OUT)/logs/eco_route.log flow/eco_route.tcl || exit 1; \
 	rm $(OUT)/eco_$$step_count.odb
 	@cat $(OUT)/eco.rpt
+	mv $@ $(OUT)/power_0.odb
+	ECO_INPUT=$(OUT)/power_0.odb ECO_SPEF=$(OUT)/power.spef \
+	  $(OPENROAD) -log $(OUT)/logs/power_extract.log flow/eco_extract.tcl
+	@step_count=0; \
+	for mode in $(POWER_STEPS); do \
+	  next=$$((step_count + 1)); \
+	  MODE=$$mode POWER_INPUT=$(OUT)/power_$$step_count.odb POWER_SPEF=$(OUT)/power.spef \
+	    POWER_OUTPUT=$(OUT)/power_$$next.odb \
+	    $(OPENROAD) -log $(OUT)/logs/power_$$mode.log flow/power_recovery.tcl || exit 1; \
+	  rm $(OUT)/power_$$step_count.odb; \
+	  step_count=$$next; \
+	done; \
+	ECO_INPUT=$(OUT)/power_$$step_count.odb ECO_SPEF=$(OUT)/power_check.spef \
+	  $(OPENROAD) -log $(OUT)/logs/power_extract_check.log flow/eco_extract.tcl || exit 1; \
+	for mode in $(POWER_STEPS); do \
+	  MODE=$$mode POWER_INPUT=$(OUT)/power_$$step_count.odb POWER_SPEF=$(OUT)/power_check.spef POWER_OUTPUT= \
+	    $(OPENROAD) -log $(OUT)/logs/power_check_$$mode.log flow/power_recovery.tcl || exit 1; \
+	done; \
+	rm $(OUT)/power.spef $(OUT)/power_check.spef; \
+	mv $(OUT)/power_$$step_count.odb $@
+	@cat $(OUT)/power.rpt
 
 $(OUT)/final.odb: $(OUT)/eco.odb $(STAMPS)/final.md5
 	$(OPENROAD) -log $(OUT)/logs/final.log flow/final.tcl

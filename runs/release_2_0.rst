@@ -83,4 +83,9 @@ What is open
   breakdown the gated ports are worth 11.17 mW and the unit gates about 0.55 mW, an estimate.
 - The slew of long update engine nets after routing (Q1, above) needs a fix before the ECO, for
   example a margin on ``repair_design`` in placement.
-- Cell power recovery after timing is being written as a stage of its own and is not in the flow.
+- Cell power recovery is in the flow from commit after this record's first version: downsizing in
+  the repair stage's SS session with FF hold repaired again in every mode, and LVT to RVT swaps
+  after the ECO route with a check of every mode (specification, section Cell power recovery). It
+  was measured only on release run R12's databases (0.86 and 1.03 mW, our own estimates) and has
+  not yet run in a release 2.0 build. 14,760 of the 18,874 swaps there were scan flops, which
+  carry about 90% of the swaps' saving.

@@ -66,10 +66,55 @@ clock gating checks at the full rate in ``func`` and ``capture``.
 Cell power recovery
 -------------------
 
-After timing closure the flow recovers cell power on paths with slack. ``repair_timing
--recover_power`` downsizes cells, and cells whose slack allows it move from LVT to RVT. Setup and
-hold must still be met at SS, TT and FF in every mode afterwards, and the SLVT share stays at most
-25%.
+Cell power is recovered in two steps, each where its change costs no routing.
+
+Downsizing changes footprints, so it runs before the detailed route, in the repair stage's SS
+session after the setup repair. ``repair_timing -recover_power 100`` downsizes cells on paths with
+slack, or moves them to another Vt among the cells that repair may use. The command leaves each
+path just above zero slack, and extraction after the detailed route read near-critical paths up to
+43 ps slower than the stage's estimates, so setup is then repaired again to a 40 ps margin. Hold at
+FF is repaired again in every mode after that session.
+
+Threshold swaps run on the routed database once the ECO is routed. An RVT cell keeps the
+footprint, pins and wires of its LVT twin, so a swap needs no routing. The candidates are LVT logic
+cells and scan flops. Clock tree cells, the clock controllers, clock gates, ties, cells with a
+dont_touch and the flops on port paths keep their cells. At SS an RVT cell is 31 to 40% slower, so
+a cell is swapped only where the worst setup path through it has 60 ps of slack in ``func``. One
+session for each mode then times SS, TT and FF on extracted parasitics. Where an endpoint falls
+below 10 ps of setup or 8 ps of hold and has lost slack, the swaps on its path, on the loads of its
+nets and, failing those, on its clock net are undone. Flops on other clock nets can still move an
+edge by a fraction of a picosecond, so such an endpoint may lose up to 1 ps, and the report says
+how much. Each mode is finally checked on a new extraction against its slack before the swaps, and
+a failure stops the build. The SLVT share does not change.
+
+The figures below were measured on release 1.0's databases from release run R12. Power is our own
+estimate at TT with the workload activity of that run's sign-off. Downsizing was measured on
+placement parasitics before the detailed route, so its figure is less certain than that of the
+swaps.
+
+=======================================  ============================  ========================
+Step                                     Cells changed                 Saving at TT
+=======================================  ============================  ========================
+Downsizing, repair stage                 13,521 resized or moved Vt,   0.86 mW (0.51 internal,
+                                         254 hold buffers added        0.34 switching)
+Threshold swaps, after the ECO           18,874 to RVT (14,760 scan    1.03 mW (0.84 internal,
+                                         flops, 4,114 logic cells)     0.15 switching, 0.04
+                                                                       leakage)
+=======================================  ============================  ========================
+
+=======  ================  ================  ================
+Mode     SS setup, hold    TT setup, hold    FF setup, hold
+=======  ================  ================  ================
+func     6.7, 18.6 ps      170.1, 12.3 ps    255.8, 6.8 ps
+         6.2, 21.1 ps      170.0, 13.2 ps    255.8, 8.1 ps
+capture  6.7, 18.6 ps      170.1, 12.3 ps    255.8, 6.8 ps
+         6.2, 21.1 ps      170.0, 13.2 ps    255.8, 8.1 ps
+shift    555.3, 10.8 ps    657.2, 12.9 ps    712.2, 8.0 ps
+         544.9, 27.9 ps    652.5, 20.2 ps    709.6, 8.8 ps
+=======  ================  ================  ================
+
+Each mode's first row is the ECO's result and the second row follows the swaps. The worst setup
+path in ``func`` and ``capture`` lost 0.5 ps through clock pin loads on other clock nets.
 
 Duplicate flops
 ---------------

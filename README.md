@@ -72,8 +72,9 @@ is built by `make signoff` on the current commit.
 
 ## Open items
 
-- Release 2.0: no build has reached sign-off. Cell power recovery after timing is not in the
-  flow yet. Run Q1 left six pins of long update engine nets at 336 ps of slew after the ECO's
+- Release 2.0: no build has reached sign-off. Cell power recovery (downsizing before routing,
+  LVT to RVT swaps after the ECO) is in the flow but has run only on release 1.1's databases
+  (about 1.9 mW, our own estimate). Run Q1 left six pins of long update engine nets at 336 ps of slew after the ECO's
   sizing (limit 320 ps). The added bench cannot show the reset terms of the `capture_control` and
   `ring_port` gates at the ports, and it does not run on a netlist.
 - CI time: 1,262 s at commit 16681df; a `make ci` of commit d4a5739 in a clean clone took 834 s
