@@ -83,7 +83,7 @@ What is open
   breakdown the gated ports are worth 11.17 mW and the unit gates about 0.55 mW, an estimate.
 - The slew of long update engine nets after routing (Q1, above) needs a fix before the ECO, for
   example a margin on ``repair_design`` in placement.
-- Cell power recovery is in the flow from commit after this record's first version: downsizing in
+- Cell power recovery is in the flow from commit 9814ddd on: downsizing in
   the repair stage's SS session with FF hold repaired again in every mode, and LVT to RVT swaps
   after the ECO route with a check of every mode (specification, section Cell power recovery). It
   was measured only on release run R12's databases (0.86 and 1.03 mW, our own estimates) and has
