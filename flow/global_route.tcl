@@ -27,7 +27,8 @@ puts $channel [format "before repair: wns %.1f ps, tns %.1f ps, hold %.1f ps" \
   [expr {1e12 * [sta::worst_slack_cmd min]}]]
 close $channel
 
-repair_design
+# Slew target 15% under the limit, as in placement.
+repair_design -slew_margin 15
 repair_timing -setup -skip_last_gasp
 
 global_route -start_incremental

@@ -153,8 +153,11 @@ set tie_separation 5
 repair_tie_fanout -separation $tie_separation TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation $tie_separation TIEHIx1_ASAP7_75t_L/H
 
+# The slew target is 15% under the limit: in run Q1 a 92-load net and a long single-load net in
+# the update engine met 320 ps on estimates here and reached 336 ps after routing, where sizing
+# alone could not mend them.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 15
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -192,20 +192,32 @@ module ring_node (
   assign out_word = line_tag[LATENCY-2] ? response_word : last_word;
 
   // DELAY LINE
-  // No reset, so words pass unchanged while the node is in reset.
+  // The valid bits are cleared in every cycle of the synchronized ring reset, so no word leaves
+  // valid that did not enter after the reset, power-up contents included. The data stages have no
+  // reset; from the reset's release on, words pass unchanged.
   logic        line_valid [LATENCY];
   logic [31:0] line_data [LATENCY];
 
   always_ff @(posedge ring_clk) begin
-    line_valid[0] <= ring_in_valid;
+    if (ring_rst) begin
+      for (int stage = 0; stage < LATENCY; stage++) begin
+        line_valid[stage] <= 1'b0;
+      end
+    end else begin
+      line_valid[0] <= ring_in_valid;
+      for (int stage = 1; stage < LATENCY; stage++) begin
+        line_valid[stage] <= line_valid[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
     line_data[0] <= in_word;
 
     for (int stage = 1; stage < LATENCY - 1; stage++) begin
-      line_valid[stage] <= line_valid[stage-1];
       line_data[stage] <= line_data[stage-1];
     end
 
-    line_valid[LATENCY-1] <= line_valid[LATENCY-2];
     line_data[LATENCY-1] <= out_word;
   end
 

@@ -750,6 +750,7 @@ module iqpc_slice_tb;
   bit ring_background;
   int ring_reset_cycles;
   int ring_release_cycles;
+  int ring_reset_last_cycle;
 
   function automatic logic [32:0] ring_background_word();
     logic [31:0] word;
@@ -787,6 +788,7 @@ module iqpc_slice_tb;
     logic [32:0] sent;
     logic [32:0] word;
     bit shifted;
+    bit dropped;
 
     if (ring_rst_n === 1'b0) begin
       ring_reset_cycles = ring_reset_cycles + 1;
@@ -797,6 +799,11 @@ module iqpc_slice_tb;
       ring_release_cycles = ring_release_cycles + 1;
     end
 
+    // The node's own reset follows the pin through its synchronizer, up to three cycles late.
+    if (ring_rst_n !== 1'b1 || ring_release_cycles <= 3) begin
+      ring_reset_last_cycle = ring_cycle;
+    end
+
     // WORD LEAVING NOW
     slot = ring_cycle % 32;
     kind = ring_expect_kind[slot];
@@ -805,7 +812,10 @@ module iqpc_slice_tb;
     ring_expect_kind[slot] = RING_ANY;
     shifted = ring_shift_cycle > ring_sent_cycle[slot];
 
-    if (kind == RING_PASS && ring_check && !shifted && seen !== sent) begin
+    // a word that was in the node while its reset acted may leave invalid
+    dropped = ring_reset_last_cycle >= ring_sent_cycle[slot] && seen[32] === 1'b0;
+
+    if (kind == RING_PASS && ring_check && !shifted && !dropped && seen !== sent) begin
       report_error($sformatf("ring word %0d:%08h left as %0d:%08h", sent[32], sent[31:0], seen[32], seen[31:0]));
     end
 
@@ -2742,6 +2752,7 @@ module iqpc_slice_tb;
     ring_background = 1'b0;
     ring_reset_cycles = 0;
     ring_release_cycles = 0;
+    ring_reset_last_cycle = 0;
     for (int slot = 0; slot < 32; slot++) begin
       ring_expect_kind[slot] = RING_ANY;
       ring_expect_tag[slot] = -1;

@@ -102,9 +102,9 @@ module reset_xcheck_tb;
     ring_out_valid_high = 0;
 
     // RESET
-    // All three resets for 20 ring_clk cycles, so that the ring line has also carried known words
-    // to its end, then checks from the release on.
-    #200;
+    // The documented power-up reset: all three resets low for three cycles of the slowest clock
+    // (ring_clk, 30 ns), then checks from the release on.
+    #30;
     dsp_rst_n = 1'b1;
     mon_rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -122,18 +122,18 @@ module reset_xcheck_tb;
     end
     $display("RESET samp_ready high %0d dsp_clk cycles after the release", ready_cycles);
 
-    // Each reset alone, mid-run
+    // Each reset alone, mid-run, for the documented three cycles of its own clock
     #300;
     dsp_rst_n = 1'b0;
-    #20;
+    #3;
     dsp_rst_n = 1'b1;
     #300;
     mon_rst_n = 1'b0;
-    #20;
+    #3.75;
     mon_rst_n = 1'b1;
     #300;
     ring_rst_n = 1'b0;
-    #50;
+    #30;
     ring_rst_n = 1'b1;
     #300;
     checking = 1'b0;
