@@ -420,16 +420,21 @@ Reset           Clock      After release
                            ``samp_ready`` rises after the fill, 68 dsp_clk cycles after the
                            release in the netlist reset check of R9. Ring requests are
                            answered ``NOT_READY`` until then.
-``mon_rst_n``   mon_clk    Capture control is idle. A running update is aborted with
-                           ``STATUS.CAPTURE_ABORTED``.
-``ring_rst_n``  ring_clk   The node forwards every word unchanged and executes none until 15
-                           ring_clk cycles after its synchronized reset falls.
+``mon_rst_n``   mon_clk    Capture control is idle. An update that waits for or is taking its
+                           capture is aborted to idle with ``STATUS.CAPTURE_ABORTED``. One
+                           whose capture has completed is not affected.
+``ring_rst_n``  ring_clk   While the node's reset is asserted, words in the node leave
+                           invalid. From its release on, words pass unchanged, and the node
+                           executes none for 15 more ring_clk cycles (*Ring map*, section
+                           Access rules).
 ==============  =========  ==============================================================
 
-At power-up, all four clocks should run and all three resets should be held low for at least
-three cycles of the slowest clock (30 ns). They can be released in any order. The receive
-pass-through has no reset and carries the bus from the first dsp_clk edges. Firmware should read
-``ID`` until it is answered ``RESPONSE_OK`` before it writes the reference bins.
+At power-up, dsp_clk, mon_clk and ring_clk must run, and scan_clk may be stopped in functional
+mode, where it clocks only the clock controller program chain. All three resets should be held
+low for at least three cycles of the slowest clock (30 ns). They can be released in any order.
+The receive pass-through has no reset, and ``rx_out`` equals ``rx_in`` of two cycles earlier from
+the third dsp_clk edge after power-up on. Firmware should read ``ID`` until it is answered
+``RESPONSE_OK`` before it writes the reference bins.
 
 Register ring
 -------------
@@ -459,10 +464,10 @@ Receive pass-through
 
 The receive path's 256-bit equalized-symbol bus crosses the slice from ``rx_in`` on the north
 edge to ``rx_out`` on the south edge through exactly two dsp_clk register stages that the slice
-owns, one beside each edge, with nothing between them. The stages have no reset, so ``rx_out``
-equals ``rx_in`` of two cycles earlier in every state, a dsp_clk reset included. Each end has a
-budget of 500 ps against the mean dsp_clk arrival. A column of k slices adds 2k cycles to the
-receiver's latency.
+owns, one beside each edge, with nothing between them. The stages have no reset, so once the
+pass-through runs after power-up (section Resets) no state of the slice interrupts it, a dsp_clk
+reset included. Each end has a budget of 500 ps against the mean dsp_clk arrival. A column of k
+slices adds 2k cycles to the receiver's latency.
 
 In R10 both ends meet their budgets in func and capture, as every path of the sign-off does. The
 ends' own slacks at SS were last given for R6, with 37.6 ps of setup slack for the worst

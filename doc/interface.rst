@@ -175,12 +175,22 @@ once when it is clear, waits ``CAPTURE_DELAY`` mon_clk cycles, and then stores t
 ``cap_valid`` high. Beats outside a capture are ignored. While the mon_clk domain is in reset no beat
 is stored.
 
+With ``WAIT_MARKER`` set, the marker is the start of a block in the overlap buffer. A block starts
+at the dsp_clk edge after the one that transfers its last new input beat, or 64 dsp_clk cycles
+after the previous block started if that is later, which at full input rate is 16 cycles after
+the last new beat. The first beat that can be stored is the one sampled CAPTURE_DELAY + 5.8 to
+CAPTURE_DELAY + 6.8 mon_clk cycles after the block starts. For a block that starts right after its
+last new beat, that is CAPTURE_DELAY + 6.6 to CAPTURE_DELAY + 7.6 mon_clk cycles, about
+CAPTURE_DELAY + 7, after the dsp_clk edge that transfers that beat. The range covers every phase
+of the two clocks at their nominal rates. A synchronizer that resolves late adds one mon_clk cycle.
+
 Register ring
 -------------
 
-The ring word, the opcodes, the error codes and the register map are given in the ring map below. A
-ring word entering at ``ring_in`` always leaves at ``ring_out`` 16 ring_clk cycles later, whether or
-not this slice executes it.
+The ring word, the opcodes, the error codes and the register map are given in the ring map below.
+Outside a ring reset, a ring word entering at ``ring_in`` leaves at ``ring_out`` 16 ring_clk cycles
+later, whether or not this slice executes it. During a ring reset, words in the node leave invalid
+(Access rules below).
 
 When an update completes, times out or loses its capture to a mon_clk reset, ``STATUS.BUSY``
 reads 1 for one more dsp_clk cycle, until ``UPDATE_COUNT``, ``CAPTURE_TIMEOUT`` or
@@ -195,9 +205,11 @@ it ended. The refusal of field accesses and the hold of ``CAPTURE_DELAY``, ``CAP
 Receive pass-through
 --------------------
 
-``rx_out`` equals ``rx_in`` of two dsp_clk cycles earlier in every state of the slice, including
-while the dsp_clk domain is in reset, because the two register stages have no reset. The slice owns
-both stages and adds no logic between them.
+From the third dsp_clk edge after power-up on, ``rx_out`` equals ``rx_in`` of two dsp_clk cycles
+earlier in every state of the slice, including while the dsp_clk domain is in reset, because the
+two register stages have no reset. The third edge is needed because the clock controller can hold
+back the first dsp_clk edge from a random power-up state. The slice owns both stages and adds no
+logic between them.
 
 Test ports
 ----------
@@ -229,19 +241,23 @@ the logic behind it is in reset.
    * - ``dsp_rst_n``
      - The data path, the update engine and the dsp side of the ring bridge return to their reset
        state. Blocks in flight are discarded and the DAC output stops. ``samp_ready`` is low from reset
-       entry until the identity fill has written every coefficient word (64 cycles after release).
+       entry until the identity fill has written every coefficient word (68 dsp_clk cycles after
+       ``dsp_rst_n`` rises, 69 when its synchronizer resolves late).
        The first block after reset uses zeros for its overlap. The pass-through is not affected. Ring
        requests that overlap the reset or the fill complete with ``RESPONSE_ERROR`` ``NOT_READY``.
        A running update ends without writing further coefficient words.
    * - ``mon_rst_n``
-     - Capture control and the mon_clk side of the capture crossing return to idle. A running update
-       is aborted to idle and ``STATUS.CAPTURE_ABORTED`` is set. The data path, the coefficients and
-       the ring are not affected.
+     - Capture control and the mon_clk side of the capture crossing return to idle. An update that
+       waits for or is taking its capture is aborted to idle with ``STATUS.CAPTURE_ABORTED``. One
+       whose capture has completed is not affected. The capture counts as completed once its done
+       has crossed to dsp_clk, about eight dsp_clk cycles after its last beat is sampled at
+       ``cap_data``. The data path, the coefficients and the ring are not affected.
    * - ``ring_rst_n``
-     - The ring node forwards every word unchanged and executes nothing while in reset. An access in
-       flight is abandoned in the ring domain. The dsp_clk domain completes or drops it without side
-       effects beyond that access, and a ring reset alone never creates a request in the dsp_clk
-       domain. Registers in the dsp_clk domain keep their values.
+     - While the node's reset is asserted, words in the node leave invalid. From its release on,
+       words pass unchanged, and the node executes nothing for 15 more ring_clk cycles (ring map,
+       Access rules). An access in flight is abandoned in the ring domain. The dsp_clk domain
+       completes or drops it without side effects beyond that access, and a ring reset alone never
+       creates a request in the dsp_clk domain. Registers in the dsp_clk domain keep their values.
 
 Requests that meet on one resource
 ----------------------------------

@@ -5,8 +5,9 @@ Firmware reaches every slice over one register ring. Each slice has a node on th
 every word on to the next node exactly 16 ring_clk cycles after it entered, whether the word is
 valid or not. A word is executed only if it is valid, its opcode is ``READ`` or ``WRITE`` and its
 slice field equals the ``slice_id`` strap. The node then replaces it by a response with the same
-slice and address, in the same ring cycle in which the request would have left. All other words
-pass unchanged, so a request for another slice and any response travel on untouched.
+slice and address, in the same ring cycle in which the request would have left. Outside a ring
+reset all other words pass unchanged, so a request for another slice and any response travel on
+untouched.
 
 Ring word
 ~~~~~~~~~
@@ -144,10 +145,19 @@ A request is answered ``NOT_READY`` when the node sees the dsp_clk domain not re
 or at any time before its response leaves. The dsp_clk domain is not ready from reset entry to the
 end of the identity fill, at least 65 dsp_clk cycles, so the node always sees it. A request that
 reaches the dsp_clk domain in that time is not executed. A request that enters in the first ring
-cycle in which the node sees the domain ready again is executed normally.
+cycle in which the node sees the domain ready again is executed normally. A request that meets an
+outstanding access is answered ``BUSY``, also while the dsp_clk domain is not ready.
 
-After ``ring_rst_n`` the node stays in reset for 15 ring_clk cycles after its synchronized reset
-falls. Words that enter while the node is in reset pass unchanged and are not executed.
+The node's reset follows ``ring_rst_n`` through a two-stage synchronizer. While the node's reset
+is asserted, words in the node leave invalid, and from its release on, words pass unchanged. At
+the ports, the words that leave in the first two ring_clk cycles after ``ring_rst_n`` falls are
+not yet affected. Every word that is still in the node at the third ring_clk edge after
+``ring_rst_n`` falls, or that enters between that edge and the second edge after ``ring_rst_n``
+rises, leaves with ``ring_out_valid`` low. Words that enter from the third edge on pass
+unchanged. From the third edge to the 17th (the hold-off) the node executes nothing and passes
+request words on unchanged too, so the first request that it can execute is one that enters at
+the 18th edge after ``ring_rst_n`` rises. A synchronizer that resolves late moves each of these
+points one ring_clk cycle later.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -180,7 +190,8 @@ Requests that meet
        0, after which coefficient and reference writes are accepted. Until then they are refused.
        A freeze in the pass A sweep ends the update there, so blocks run with the new A and the
        old B and ``UPDATE_COUNT`` is unchanged. A freeze in the pass B sweep lets the update
-       complete.
+       complete. A ``FREEZE`` that is cleared again before the sweep ends has no effect, and the
+       update goes on.
    * - ``FREEZE`` written while an update runs outside an apply sweep
      - Answered at once. The update is abandoned as soon as no coefficient read of the engine is
        in progress, with no further coefficient write, no error bit and ``UPDATE_COUNT`` unchanged.
@@ -188,7 +199,9 @@ Requests that meet
        update must be started again.
    * - ``START`` while ``BUSY`` or ``FROZEN``
      - Answered ``RESPONSE_OK``. The engine ignores it. A ``START`` written with bit 1 at 0 while
-       frozen also clears ``FREEZE``, so the engine returns to idle without starting.
+       frozen also clears ``FREEZE``, so the engine returns to idle without starting. A write that
+       sets ``START`` and ``FREEZE`` together while the engine is idle freezes it and starts
+       nothing.
    * - ``CLEAR_ERRORS`` in the cycle of a new error
      - The new error stays set.
    * - Request while the dsp_clk domain is in reset or in the identity fill
@@ -200,9 +213,10 @@ Requests that meet
        a write that completed before it is answered ``RESPONSE_OK``. No write is executed during
        the identity fill.
    * - ring_clk reset while a request is being served
-     - The request word leaves unchanged if it is still in the node. The dsp_clk side completes
-       the access, and its response is dropped. A request sent after the reset that reaches the
-       dsp_clk side before that access has finished is answered ``BUSY``.
+     - The request's word leaves invalid if it is still in the node when the node's reset is
+       asserted, and no response reaches the controller. The dsp_clk side completes the access,
+       and its response is dropped. A request sent after the reset that reaches the dsp_clk side
+       before that access has finished is answered ``BUSY``.
    * - ring_clk reset alone, after any number of requests
      - No request reaches the registers.
    * - ring_clk reset while a read of ``DAC_CLIPS`` is outstanding
@@ -220,6 +234,12 @@ ring, resets, freeze, update and capture runs of the testbench drive and check. 
 ``signoff run signoff/iqpc_slice.toml --only bench`` passed on that RTL (17 items). Three rows rest on the RTL alone,
 because no run reaches them: a clear in the cycle of a new error, a reference read during an engine
 access to the scratch memory, and the ring-first rule of the coefficient port arbiter.
+
+The ring reset rule under Access rules and the row on a ring_clk reset while a request is being
+served were compared with ``ring_node`` at commit 8541fdc and with a simulation of ``ring_node``
+and its reset synchronizer alone, which is not part of the repository. It gave the edge counts
+above. The ``BUSY`` rule for a slice that is not ready, ``START`` together with ``FREEZE`` and a
+``FREEZE`` cleared within a sweep were compared with the RTL alone.
 
 The ``DAC_CLIPS`` register, its lag and its rows above were compared with release 1.1's patched RTL
 and with the patched bench, whose runs read the count against the model in the workload, loaded,

@@ -203,9 +203,10 @@ reset is made in the first cycle in which the port can take it.
        cycles later sees ``CAPTURE_TIMEOUT`` with ``BUSY`` low. ``CLEAR_ERRORS`` clears it, the next
        update takes its capture and reaches pass B, and FREEZE and its release leave it idle
    * - ``ring_rst_n`` pulses of 3 and 12 cycles, and a request of this slice held in reset
-     - Every word leaves unchanged 16 cycles after it entered, the held request included
+     - Every word leaves 16 cycles after it entered, the held request included. It leaves unchanged,
+       or with ``ring_out_valid`` low when the node's reset acted while it was in the node
    * - ``ring_rst_n`` two cycles after a write enters
-     - The write leaves unchanged and the dsp_clk side completes it
+     - The write leaves unchanged or invalid, and the dsp_clk side completes it
    * - Read of ID entering 14 to 17 cycles after ``ring_rst_n`` rises
      - Unchanged up to 15, executed from 17 (the node holds its reset 15 cycles after the
        synchronized reset falls)
@@ -489,7 +490,7 @@ Clips run
    * - Lost read
      - One copy of the case (352 clips), a read of ``DAC_CLIPS`` and ``ring_rst_n`` two cycles after
        it entered
-     - The read leaves unchanged and the next read returns 0
+     - The read leaves unchanged or invalid, and the next read returns 0
    * - Saturation
      - The clipping stream until the model's count since the last read passes 71,535, about 2,000
        cycles after the count reaches 0xFFFF
@@ -705,10 +706,11 @@ values come from the ring map, from the reset table of the interface and from th
        in the last ring cycle of the reset and another in the first cycle after it, followed by
        ``STEP`` reads in every cycle. A second reset comes while a ``CAPTURE_DELAY`` write is in
        the node.
-     - Both writes and every read entering within 16 cycles of the release pass unchanged. The
+     - Both writes and every read entering within 16 cycles of the release pass unchanged, or
+       leave invalid when the node's reset acted while they were in the node. The
        first executed read enters by the 20th cycle and returns the written value, and each holds
        off the next 15 as ``BUSY``. Registers keep their values. The write caught by the second
-       reset leaves unchanged and takes effect. The reads of ``DAC_CLIPS`` add up to the model's
+       reset leaves unchanged or invalid and takes effect. The reads of ``DAC_CLIPS`` add up to the model's
        total, so no read was replayed.
    * - ``mon_capture``
      - The offset0 reference bins. An update abandoned after its 64 capture beats, and one whose
@@ -719,8 +721,24 @@ values come from the ring map, from the reset table of the interface and from th
        1, ``DELAY_ESTIMATE`` 0x0010 and the coefficients of 34 bins as in
        ``engine_offset0_after_b.hex``. A capture stored rotated changes the delay estimate and the
        coefficients.
+   * - ``power_up``
+     - All three resets low for the documented 30 ns from time 0. A ``FREEZE`` write to
+       ``CONTROL`` of this slice and a write to another slice enter during the node's hold-off,
+       which executes nothing, so they stand in the delay line as power-up contents would. All
+       three resets then go low together for exactly 30 ns with the two words in stages 9 and 4.
+       From reset entry to 40 ring cycles after the release every word that leaves enters again,
+       as if the other nodes of a ring passed it on.
+     - No valid word leaves from the third ring edge after reset entry until a word has entered,
+       and the first request leaves as its response exactly 16 cycles after it entered.
+       ``CONTROL`` reads 0x0000 and ``STATUS`` 0x0001, so no word was executed.
 
-On the RTL of this release the four runs take 8 to 11 s of wall time together. They pass on RTL
+The ``power_up`` run loads the delay line through the ring, because a deposit by hierarchical
+reference does not compile on the flattened netlist that the mutants check simulates. On the
+previous RTL, whose delay line valid bits had no reset, it fails with ``word 1:69010002 left in
+ring cycle 8 before any word entered``, and ``CONTROL`` then reads 0x0002. The other runs accept a
+word that leaves invalid when the node's reset acted while it was in the node.
+
+On the RTL of this release the first four runs take 8 to 11 s of wall time together. They pass on RTL
 with the unit gates of ``ring_target``, ``ring_port`` and ``capture_control`` and on the RTL before
 them. In a sign-off run of lock, design, bench, coverage and mutants every check passed, and the
 four runs passed on the unmutated design. Every mutant drawn in that run was caught first by a run

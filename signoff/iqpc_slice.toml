@@ -36,4 +36,4 @@ max = 143
 [[extra_bench]]
 top = "iqpc_slice_gates_tb"
 files = ["tb/iqpc_slice_gates_tb.sv"]
-plusargs = ["+test=dsp_reset", "+test=mon_reset", "+test=ring_reset", "+test=mon_capture"]
+plusargs = ["+test=dsp_reset", "+test=mon_reset", "+test=ring_reset", "+test=mon_capture", "+test=power_up"]

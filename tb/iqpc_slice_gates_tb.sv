@@ -14,10 +14,12 @@ module iqpc_slice_gates_tb;
 
   localparam int RING_LATENCY = 16;
   // The node holds its reset for 15 cycles after its synchronized reset falls, so words entering
-  // in the first 16 cycles after ring_rst_n rises pass unchanged, and one of the next four runs.
+  // in the first 16 cycles after ring_rst_n rises are not executed, and one of the next four runs.
+  // The first of them may leave invalid, because the synchronized reset still clears the line.
   localparam int RING_HELD_WORDS = 16;
   localparam int RING_EXECUTED_BY = 20;
   localparam int RING_NODE_RESET_CYCLES = 20;
+  localparam int RING_QUIET_CYCLES = 40;
 
   // REGISTER MAP
   localparam logic [7:0] REGISTER_ID = 8'h00;
@@ -74,6 +76,7 @@ module iqpc_slice_gates_tb;
   localparam int OUTCOME_NOT_READY = 2;
   localparam int OUTCOME_BUSY = 3;
   localparam int OUTCOME_EXECUTED = 4;
+  localparam int OUTCOME_DROPPED = 5;
 
   // PORTS
   logic dsp_clk;
@@ -456,9 +459,10 @@ module iqpc_slice_gates_tb;
   // RING DRIVER AND CHECKER
   // A word driven at one negedge enters at the next posedge and leaves 16 cycles later. Requests
   // of this slice are queued by tasks, and the other slots carry background words that must pass
-  // unchanged.
+  // unchanged. While ring_loop is set, each word that leaves enters again in the next cycle.
   int ring_cycle;
   logic [32:0] ring_sent_word [32];
+  int ring_sent_cycle [32];
   int ring_expect_kind [32];
   int ring_expect_tag [32];
   logic [32:0] ring_result_word [256];
@@ -470,7 +474,9 @@ module iqpc_slice_gates_tb;
   int ring_queue_tag [$];
   bit ring_check;
   bit ring_background;
+  bit ring_loop;
   int ring_release_cycles;
+  int ring_reset_last_cycle;
 
   function automatic logic [32:0] ring_background_word();
     logic [31:0] word;
@@ -495,12 +501,18 @@ module iqpc_slice_gates_tb;
     logic [32:0] seen;
     logic [32:0] sent;
     logic [32:0] word;
+    bit dropped;
 
     if (ring_rst_n === 1'b0) begin
       ring_release_cycles = 0;
     end
     else begin
       ring_release_cycles = ring_release_cycles + 1;
+    end
+
+    // The node's own reset follows the pin through its synchronizer, up to three cycles late.
+    if (ring_rst_n !== 1'b1 || ring_release_cycles <= 3) begin
+      ring_reset_last_cycle = ring_cycle;
     end
 
     // WORD LEAVING NOW
@@ -510,7 +522,10 @@ module iqpc_slice_gates_tb;
     seen = {ring_out_valid, ring_out_data};
     ring_expect_kind[slot] = RING_ANY;
 
-    if (ring_check && kind == RING_PASS && seen !== sent) begin
+    // a word that was in the node while its reset acted may leave invalid
+    dropped = ring_reset_last_cycle >= ring_sent_cycle[slot] && seen[32] === 1'b0;
+
+    if (ring_check && kind == RING_PASS && !dropped && seen !== sent) begin
       report_error($sformatf("ring word %0d:%08h left as %0d:%08h", sent[32], sent[31:0], seen[32], seen[31:0]));
     end
     if (ring_check && kind == RING_RESPONSE && (seen[32] !== 1'b1 || seen[31] !== 1'b1 || seen[29:16] !== sent[29:16]))
@@ -524,7 +539,12 @@ module iqpc_slice_gates_tb;
 
     // WORD ENTERING NEXT
     slot = (ring_cycle + RING_LATENCY) % 32;
-    if (ring_queue_word.size() > 0) begin
+    if (ring_loop) begin
+      word = seen;
+      ring_expect_kind[slot] = RING_ANY;
+      ring_expect_tag[slot] = -1;
+    end
+    else if (ring_queue_word.size() > 0) begin
       word = ring_queue_word.pop_front();
       ring_expect_kind[slot] = ring_queue_kind.pop_front();
       ring_expect_tag[slot] = ring_queue_tag.pop_front();
@@ -536,6 +556,7 @@ module iqpc_slice_gates_tb;
       ring_expect_tag[slot] = -1;
     end
     ring_sent_word[slot] = word;
+    ring_sent_cycle[slot] = ring_cycle;
     ring_in_valid = word[32];
     ring_in_data = word[31:0];
     ring_cycle = ring_cycle + 1;
@@ -614,6 +635,9 @@ module iqpc_slice_gates_tb;
     if (seen === word) begin
       return OUTCOME_PASSED;
     end
+    if (seen === {1'b0, word[31:0]}) begin
+      return OUTCOME_DROPPED;
+    end
     if (seen[32] !== 1'b1 || seen[29:16] !== word[29:16]) begin
       return OUTCOME_OTHER;
     end
@@ -630,9 +654,9 @@ module iqpc_slice_gates_tb;
   endfunction
 
   // Requests that entered in consecutive cycles, word 0 in the first cycle after a reset ended.
-  // Until the first executed one, each must end as 'refused' or 'also'. That one must come at
-  // index 'earliest' to 'latest' and return 'value', and every executed request holds off the
-  // next 15 as BUSY.
+  // Until the first executed one, each must end as 'refused' or 'also', or leave invalid if it
+  // entered while the node's reset acted. That one must come at index 'earliest' to 'latest' and
+  // return 'value', and every executed request holds off the next 15 as BUSY.
   logic [32:0] run_word [32];
   int run_tag [32];
 
@@ -647,6 +671,9 @@ module iqpc_slice_gates_tb;
       ring_wait_result(run_tag[index], seen);
       outcome = ring_outcome(run_word[index], seen);
       if (executed < 0 && (outcome == refused || outcome == also)) begin
+        continue;
+      end
+      if (executed < 0 && outcome == OUTCOME_DROPPED && ring_entry_cycle[run_tag[index]] <= ring_reset_last_cycle) begin
         continue;
       end
       if (outcome == OUTCOME_EXECUTED && (executed < 0 || index - executed >= RING_LATENCY)) begin
@@ -1282,6 +1309,106 @@ module iqpc_slice_gates_tb;
     end
   endtask
 
+  // TEST: POWER_UP
+  // After the power-up reset, a write of FREEZE to this slice and a write to another slice enter
+  // while the node still executes nothing, so they stand in its delay line as any power-up contents
+  // would. The three resets are then low together for exactly 30 ns, with the two words in stages
+  // 9 and 4 when the node's reset acts. From reset entry to 40 cycles after the release the ring
+  // is closed on itself, as if every other node passed every word on, so a word that left would
+  // come back and be executed here. No word may leave valid before the next request has entered,
+  // that request must leave as its response 16 cycles later, and CONTROL and STATUS must read
+  // their reset values.
+  int first_entry_cycle;
+  bit first_response_seen;
+
+  // Samples 1 ns after each falling edge, when both ring ports are stable, counting cycles from
+  // reset entry. The synchronized reset acts at the third rising edge, so earlier words are not
+  // judged.
+  task automatic ring_first_word_check();
+    int cycle;
+
+    first_entry_cycle = -1;
+    first_response_seen = 1'b0;
+    cycle = 0;
+    while (first_entry_cycle < 0 || cycle < first_entry_cycle + RING_LATENCY) begin
+      @(negedge ring_clk);
+      wait_ns(1.0);
+      cycle = cycle + 1;
+
+      if (first_entry_cycle >= 0 && cycle == first_entry_cycle + RING_LATENCY) begin
+        first_response_seen = (ring_out_valid === 1'b1);
+        if (!first_response_seen) begin
+          report_error($sformatf("the first word entered in ring cycle %0d and nothing valid left in cycle %0d",
+                                 first_entry_cycle, cycle));
+        end
+      end
+      else if (cycle >= RESET_CYCLES && ring_out_valid !== 1'b0) begin
+        if (first_entry_cycle < 0) begin
+          report_error($sformatf("word %0b:%08h left in ring cycle %0d before any word entered", ring_out_valid,
+                                 ring_out_data, cycle));
+        end
+        else begin
+          report_error($sformatf("word %0b:%08h left in ring cycle %0d, not 16 cycles after the first word entered",
+                                 ring_out_valid, ring_out_data, cycle));
+        end
+      end
+
+      if (first_entry_cycle < 0 && ring_in_valid === 1'b1) begin
+        first_entry_cycle = cycle;
+      end
+    end
+  endtask
+
+  task automatic test_power_up();
+    int tag;
+
+    // POWER-UP
+    ring_background = 1'b0;
+    wait_ns(30.0);
+    dsp_rst_n = 1'b1;
+    mon_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+
+    // WORDS IN THE DELAY LINE
+    // They enter at the 10th and 15th edges after the release, within the hold-off.
+    phase("two writes enter during the hold-off");
+    wait_ring(8);
+    wait_ns(1.0);
+    ring_post({1'b1, OPCODE_WRITE, slice_id, REGISTER_CONTROL, CONTROL_FREEZE}, RING_ANY, tag);
+    for (int filler = 0; filler < 4; filler++) begin
+      ring_post(33'd0, RING_ANY, tag);
+    end
+    ring_post({1'b1, OPCODE_WRITE, slice_id ^ 6'd1, REGISTER_CONTROL, CONTROL_FREEZE}, RING_ANY, tag);
+    wait_ring(9);
+    wait_ns(1.0);
+
+    // RESET
+    phase("reset of all three domains for 30 ns, ring closed on itself");
+    ring_loop = 1'b1;
+    dsp_rst_n = 1'b0;
+    mon_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      ring_first_word_check();
+    join_none
+    wait_ns(30.0);
+    dsp_rst_n = 1'b1;
+    mon_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+
+    // FIRST REQUEST
+    wait_ring(RING_QUIET_CYCLES);
+    wait_ns(1.0);
+    ring_loop = 1'b0;
+    ring_check = 1'b1;
+    phase("first request");
+    ring_read_expect(REGISTER_CONTROL, 16'h0000);
+    if (!first_response_seen) begin
+      report_error("the first request did not leave in the ring cycle of its response");
+    end
+    ring_read_expect(REGISTER_STATUS, STATUS_READY);
+  endtask
+
   // MAIN
   task automatic initialise();
     // every bench variable is set here, because netlist runs start them at random values
@@ -1316,11 +1443,14 @@ module iqpc_slice_gates_tb;
     ring_next_tag = 0;
     ring_check = 1'b0;
     ring_background = 1'b1;
+    ring_loop = 1'b0;
     ring_release_cycles = 0;
+    ring_reset_last_cycle = 0;
     for (int slot = 0; slot < 32; slot++) begin
       ring_expect_kind[slot] = RING_ANY;
       ring_expect_tag[slot] = -1;
       ring_sent_word[slot] = 33'd0;
+      ring_sent_cycle[slot] = 0;
     end
     for (int tag = 0; tag < 256; tag++) begin
       ring_result_ready[tag] = 1'b0;
@@ -1380,6 +1510,7 @@ module iqpc_slice_gates_tb;
       "mon_reset": test_mon_reset();
       "ring_reset": test_ring_reset();
       "mon_capture": test_mon_capture();
+      "power_up": test_power_up();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

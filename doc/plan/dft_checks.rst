@@ -181,37 +181,57 @@ Reset from an all-X start
 
 The testbench starts in functional mode (``test_mode`` and ``scan_en`` at 0, ``scan_in`` at 0)
 with every data input at 0 and the three resets low. dsp_clk, mon_clk and ring_clk run at their
-functional periods. After 200 ns (20 ring_clk cycles, enough for the ring line to carry known
-words to its end) all three resets are released. From then on ``samp_ready`` and ``dac_valid``
-are sampled on every falling dsp_clk edge and ``ring_out_valid`` on every falling ring_clk edge,
-and none may be unknown. ``samp_ready`` must also rise within 400 cycles, after the identity fill.
-Each reset is then applied alone in mid-run (dsp_rst_n for 20 ns, mon_rst_n for 20 ns,
-ring_rst_n for 50 ns) while the sampling goes on.
+functional periods. The three resets are released together after 30 ns, the power-up reset of
+*Integration notes* (section Resets), which is three cycles of the slowest clock (ring_clk). From
+the release on, ``samp_ready`` and ``dac_valid`` are sampled on every falling dsp_clk edge and
+``ring_out_valid`` on every falling ring_clk edge, and none may be unknown. ``samp_ready`` must
+also rise within 400 dsp_clk cycles, after the identity fill.
 
-The testbench then enters shift and shifts zeros. The data path and delay-line flops have no
-reset, so a chain's output may stay unknown until the zeros have passed all of its flops. From
-that point on every ``scan_out`` bit must be known. By default the shift runs for the longest
-chain plus four cycles (``--shift-cycles`` shortens it).
+Each reset is then applied alone in mid-run for three cycles of its own clock, the minimum in
+*IQPC slice interface* (section Resets), while the sampling goes on. The resets are 300 ns apart,
+and the sampling stops 300 ns after the last one.
 
-================================================  ==========================================
-Item                                              Result
-================================================  ==========================================
-``samp_ready`` samples (dsp_clk)                  1,357, none unknown, 1,205 high
-``dac_valid`` samples (dsp_clk)                   1,357, none unknown, none high
-``ring_out_valid`` samples (ring_clk)             136, none unknown, none high
-``samp_ready`` rise after the reset release       68 dsp_clk cycles
-``scan_out`` unknown on entry to shift            6 of 11 (chains 2, 4, 5, 6, 7 and 10)
-``scan_out`` unknown after the chain's length     none, in 2,044 shift cycles
-================================================  ==========================================
+==============  ========  ========
+Reset           Clock     Held low
+==============  ========  ========
+``dsp_rst_n``   dsp_clk   3 ns
+``mon_rst_n``   mon_clk   3.75 ns
+``ring_rst_n``  ring_clk  30 ns
+==============  ========  ========
 
-Flops without reset still hold unknowns when shift starts, which is why six outputs are unknown
-on entry. Chain 10 is first known after its four flops, chains 2, 4, 5 and 6 within 164 shifts
-and chain 7 after 443. The run took 625 s, of which 19 s were the build. A run with 20 shift
-cycles took 176 s of simulation, so most of the time is the shift.
+The ring node clears the valid bits of its delay line while the synchronized ring reset is high,
+so ``ring_out_valid`` is known from the release on.
 
-The synthesized netlist has no scan flops, so the script skips the shift part there. Its
-functional part gave the same figures as the placed netlist (no unknown sample, ``samp_ready``
-high 68 cycles after the release) in 124 s.
+On a netlist with scan flops the testbench then enters shift and shifts zeros. The data path and
+delay-line flops have no reset, so a chain's output may stay unknown until the zeros have passed
+all of its flops. From that point on every ``scan_out`` bit must be known. By default the shift
+runs for the longest chain plus four cycles (``--shift-cycles`` shortens it). A netlist without
+scan flops skips this part.
+
+The run below is on the synthesized netlist of the current RTL
+(``python3 scripts/reset_xcheck/run.py build/iqpc_slice/synth.v``). That netlist has no scan
+flops, so the shift part is not run there and the table holds the functional part only. The shift
+part's figures on a placed netlist come from the sign-off build (``make dft-check``).
+
+=============================================  ==========================================
+Item                                           Result
+=============================================  ==========================================
+``samp_ready`` samples (dsp_clk)               1,304, none unknown, 1,169 high
+``dac_valid`` samples (dsp_clk)                1,304, none unknown, none high
+``ring_out_valid`` samples (ring_clk)          131, none unknown, none high
+``samp_ready`` first high after the release    67th falling dsp_clk edge
+=============================================  ==========================================
+
+``samp_ready`` is first sampled high at the 67th falling dsp_clk edge after the release, so the
+first beat can be transferred at the 68th rising edge. The run took 195 s, of which 18 s were the
+Icarus build and 175 s the simulation.
+
+The check's bad input is a netlist synthesized from the previous RTL, in which the valid bits of
+the ring node's delay line have no reset. On it the check fails with ``ring_out_valid`` unknown at
+13 of 131 samples, from the release to the sample at 150 ns, after which the 0 on
+``ring_in_valid`` has passed all 16 stages of the line. The first error line is
+``ERROR 30000 ring_out_valid unknown`` (the time is in ps), and the other figures are those of the
+table.
 
 Failure runs
 ------------
@@ -234,7 +254,8 @@ The clock gate inputs were made from a scan netlist with the five port gates and
    * - An added flop holds the dsp_clk gate enable one cycle longer
      - 8 of 8 captures fail, with 2, 3, 4 and 5 dsp_clk pulses for counts 1 to 4
    * - The ``samp_ready`` flop of the overlap buffer loads its own output, so reset never reaches it
-     - ``samp_ready`` unknown at 1,667 of 1,689 samples and never high
+     - ``samp_ready`` unknown at 1,667 of 1,689 samples and never high (a run with the earlier
+       200 ns power-up reset)
    * - ENA of the capture memory's write gate tied to 1
      - the gate passes all 20 capture pulses, and its ENA differs from the macro's ``wen_in`` at
        17 of them

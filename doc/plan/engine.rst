@@ -151,10 +151,12 @@ Event                             Behaviour
 ================================  ===========================================================
 START while busy or frozen        ignored
 FREEZE rises in an apply sweep    the sweep finishes; after sweep B update_done pulses; then frozen
+FREEZE falls within the sweep     no effect; the update goes on
 FREEZE rises elsewhere            the update is abandoned at once with no coefficient write
-FREEZE rises while idle           frozen at once
+FREEZE rises while idle           frozen at once, also when START comes in the same cycle
 FREEZE falls                      idle; no automatic restart
 mon_clk reset awaiting capture    ``engine_aborted`` pulses and the engine returns to idle
+mon_clk reset after capture done  no effect
 No capture in 65,536 cycles       ``engine_timeout`` pulses and the engine returns to idle
 dsp_clk reset                     the engine returns to idle; ``capture_control`` drops its capture
 ================================  ===========================================================
@@ -175,11 +177,13 @@ Capture
 WAIT_MARKER, which the engine holds from START. With WAIT_MARKER set it waits for the next
 block-start marker (the data path's ``launch`` pulse, carried by an event synchronizer), then waits
 CAPTURE_DELAY cycles, then stores the next 64 beats with ``cap_valid`` set into words 0..63 of
-``u_capture_memory``. The first beat that can be stored is the one presented CAPTURE_DELAY + 1
-cycles after the synchronized marker. A new request restarts a capture in progress. After beat 63
-the done event and its sequence bit cross to dsp_clk. A mon_clk reset clears the capture, and the
-engine learns of it through a synchronized copy of the reset (``monitor_in_reset``). A dsp_clk
-reset, seen through a synchronizer, also clears it.
+``u_capture_memory``. The marker's toggle follows ``launch`` by one dsp_clk cycle, and the
+synchronized marker rises at the fourth mon_clk edge after the toggle, or at the fifth when the
+first synchronizer stage resolves late. The first beat that can be stored is the one presented
+CAPTURE_DELAY + 1 cycles after the synchronized marker. A new request restarts a capture in
+progress. After beat 63 the done event and its sequence bit cross to dsp_clk. A mon_clk reset
+clears the capture, and the engine learns of it through a synchronized copy of the reset
+(``monitor_in_reset``). A dsp_clk reset, seen through a synchronizer, also clears it.
 
 The engine reads the capture memory only after the done event has crossed, and it reads it again
 for pass B. The memory holds its read data, so the engine writes the word into scratch straight

@@ -21,13 +21,15 @@ Instance           Clock        Contents
 Node
 ----
 
-Every word passes through a line of 16 registers (valid and 32 data bits) without reset, so words
-keep moving while the node is in reset. The node decodes the word at ``ring_in`` before the first
-register. A request for this slice is executed when no access is outstanding and the dsp_clk side
-is ready. Its fields are loaded into held registers and the request event is raised at the same
-edge at which the word enters the line, and a tag bit travels with the word. A request that meets an
-outstanding access is rewritten as ``RESPONSE_ERROR`` ``BUSY`` as it enters the line, and one that
-finds the dsp_clk side not ready is rewritten as ``NOT_READY``. Nothing else is changed on entry.
+Every word passes through a line of 16 registers (valid and 32 data bits). The data bits have no
+reset. The valid bits are cleared in every cycle of ``ring_rst``, so no word leaves valid that did
+not enter after the reset, power-up contents included. The node decodes the word at ``ring_in``
+before the first register. A request for this slice is executed when no access is outstanding and
+the dsp_clk side is ready. Its fields are loaded into held registers and the request event is
+raised at the same edge at which the word enters the line, and a tag bit travels with the word. A
+request that meets an outstanding access is rewritten as ``RESPONSE_ERROR`` ``BUSY`` as it enters
+the line, and one that finds the dsp_clk side not ready is rewritten as ``NOT_READY``. Nothing else
+is changed on entry.
 
 When the tagged word moves into the last register, the node substitutes the response. It gives
 ``NOT_READY`` if the synchronized readiness was low in any cycle since the request entered, the
@@ -38,8 +40,9 @@ while a tag is in the line, and the dsp_clk side never sends one so late that it
 after its own word has left.
 
 The request synchronizer drops events until its reset handshake with the dsp_clk side has finished,
-which takes up to about eight ring_clk cycles after a ring reset. The node therefore stays in reset
-for 15 ring_clk cycles after ``ring_rst`` falls.
+which takes up to about eight ring_clk cycles after a ring reset. The node therefore executes
+nothing for 15 ring_clk cycles after ``ring_rst`` falls (the hold-off), and it passes every word
+on unchanged in that time.
 
 Dsp side
 --------
@@ -137,8 +140,8 @@ of either domain never changes a word that is crossing.
 Resets
 ------
 
-A ring reset clears the node's tags and result. Words in the line keep moving, and an executed
-request still in the line leaves unchanged. The dsp_clk side completes an access in progress, and
+A ring reset clears the node's tags, its result and the valid bits of the line, so an executed
+request still in the line leaves invalid. The dsp_clk side completes an access in progress, and
 the request synchronizer keeps the toggle's return to zero from reaching the dsp_clk side as an
 event. The node's hold-off covers the synchronizer's reset handshake.
 

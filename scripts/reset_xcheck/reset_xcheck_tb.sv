@@ -103,12 +103,16 @@ module reset_xcheck_tb;
 
     // RESET
     // The documented power-up reset: all three resets low for three cycles of the slowest clock
-    // (ring_clk, 30 ns), then checks from the release on.
-    #30;
+    // (ring_clk, 30 ns), then checks from the release on. The release falls on a falling dsp_clk
+    // and ring_clk edge, so checking starts just ahead of it and the count of cycles to
+    // samp_ready just after it, to avoid a race with the monitors.
+    #29.9;
+    checking = 1'b1;
+    #0.1;
     dsp_rst_n = 1'b1;
     mon_rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    checking = 1'b1;
+    #0.1;
 
     // Identity fill, then samp_ready must rise
     ready_cycles = 0;
