@@ -177,10 +177,8 @@ $(OUT)/cts.odb: $(OUT)/place.odb $(STAMPS)/cts.md5
 $(OUT)/global_route.odb: $(OUT)/cts.odb $(STAMPS)/global_route.md5
 	$(OPENROAD) -log $(OUT)/logs/global_route.log flow/global_route.tcl
 
-# Hold is repaired at FF in each mode, then setup and hold at SS in func, one session each. The
-# SS session also recovers power by downsizing (flow/repair.tcl), so hold at FF is repaired again
-# in each mode after it.
-REPAIR_STEPS := func:FF shift:FF capture:FF func:SS func:FF shift:FF capture:FF
+# Hold is repaired at FF in each mode, then setup and hold at SS in func, one session each.
+REPAIR_STEPS := func:FF shift:FF capture:FF func:SS
 
 $(OUT)/repair.odb: $(OUT)/global_route.odb $(STAMPS)/repair.md5
 	@rm -f $(OUT)/repair.rpt

@@ -26,8 +26,11 @@ foreach net [$block getNets] {
 # loads up to 6 fF that is 13 to 25 ps for the logic cells in use, and 32.5 ps of clock to output
 # and 18.4 ps of setup time for SDFHx1. A cell is swapped only where the worst setup path through
 # it has 60 ps, enough for both flops of a path and a setup guard of 10 ps. Where swapped cells
-# add up on one path, the check below undoes them. The hold guard is the ECO's hold margin.
+# add up on one path, the check below undoes them. The hold guard is the ECO's hold margin. A
+# cell whose loads see more than 200 ps of slew keeps its LVT, so that 40% more stays under the
+# 320 ps limit, since the check below times slack and not slew.
 set setup_margin 60.0
+set slew_margin 200.0
 set setup_guard 10.0
 set hold_guard 8.0
 set tolerance 1.0
@@ -203,6 +206,7 @@ if {$first} {
       set reason "port register"
     }
     set slack 1e30
+    set slew 0.0
     foreach pin [get_pins -of_objects $cell] {
       set direction [get_property $pin direction]
       if {$direction == "output" && [$pin net] != "NULL"
@@ -212,9 +216,17 @@ if {$first} {
       if {$direction == "output" || [$master isSequential]} {
         set slack [expr {min($slack, [get_property $pin slack_max])}]
       }
+      if {$direction == "output" && [$pin net] != "NULL"} {
+        foreach load [get_pins -quiet -of_objects [$pin net] -filter "direction == input"] {
+          set slew [expr {max($slew, [get_property $load slew_max])}]
+        }
+      }
     }
     if {$reason == "" && $slack < $setup_margin} {
       set reason "setup slack under $setup_margin ps"
+    }
+    if {$reason == "" && $slew > $slew_margin} {
+      set reason "slew over $slew_margin ps"
     }
     if {$reason != ""} {
       dict incr excluded $reason

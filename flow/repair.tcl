@@ -37,47 +37,6 @@ if {$corner == "SS"} {
   repair_timing -setup -skip_last_gasp
 }
 
-# POWER RECOVERY
-# Cells on paths with slack are downsized or moved to another Vt, among the cells that repair may
-# use, before the detailed route routes their new footprints. The command keeps each path only just
-# above zero and takes no margin. On release run R12's database, extraction after the detailed
-# route read the paths within 100 ps of these estimates 7 ps slower in the median and up to 43 ps
-# slower, so setup is then repaired to a margin of 40 ps, which gave back 0.01 mW of the saving.
-# Every path with slack is taken, because a share of 30% stopped the tool with a segmentation fault
-# in its power recovery. Hold at FF is repaired again in every mode afterwards (REPAIR_STEPS).
-if {$corner == "SS"} {
-  set masters [dict create]
-  foreach instance [$block getInsts] {
-    dict set masters [$instance getName] [[$instance getMaster] getName]
-  }
-  set power_before [lindex [sta::design_power [sta::cmd_scene]] 3]
-
-  repair_timing -recover_power 100
-  repair_timing -setup -setup_margin 40 -skip_last_gasp
-
-  set changes [dict create size 0 vt 0 both 0 new 0]
-  foreach instance [$block getInsts] {
-    set name [$instance getName]
-    if {![dict exists $masters $name]} {
-      dict incr changes new
-      continue
-    }
-    set was [dict get $masters $name]
-    set now [[$instance getMaster] getName]
-    if {$was == $now} {
-      continue
-    }
-    regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $was -> was_cell was_vt
-    regexp {^(.*)_ASAP7_75t_([A-Z]+)$} $now -> now_cell now_vt
-    dict incr changes [expr {$was_cell == $now_cell ? "vt" : ($was_vt == $now_vt ? "size" : "both")}]
-  }
-  set channel [open $out/repair.rpt a]
-  puts $channel [format "recovery %s %s: %d cells resized, %d to another Vt, %d both, %d new; power at SS with the default activity (a rough guide) %.2f to %.2f mW" \
-    $mode $corner {*}[dict values $changes] [expr {1e3 * $power_before}] \
-    [expr {1e3 * [lindex [sta::design_power [sta::cmd_scene]] 3]}]]
-  close $channel
-}
-
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
