@@ -78,6 +78,22 @@ proc low_endpoints {} {
   return $low
 }
 
+# The input pins on a pin's net. A -filter on get_pins here crashed the session in the timer's
+# filter parser after some thousands of calls, so the direction is tested one pin at a time.
+proc loads {pin} {
+  set net [$pin net]
+  if {$net == "NULL"} {
+    return {}
+  }
+  set pins {}
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {[get_property $other direction] == "input"} {
+      lappend pins $other
+    }
+  }
+  return $pins
+}
+
 proc db_instance {pin} {
   if {[$pin is_top_level_port]} {
     return NULL
@@ -217,7 +233,7 @@ if {$first} {
         set slack [expr {min($slack, [get_property $pin slack_max])}]
       }
       if {$direction == "output" && [$pin net] != "NULL"} {
-        foreach load [get_pins -quiet -of_objects [$pin net] -filter "direction == input"] {
+        foreach load [loads $pin] {
           set slew [expr {max($slew, [get_property $load slew_max])}]
         }
       }
@@ -257,12 +273,6 @@ if {$first} {
 # on other clock nets still move an edge by tenths of a picosecond (0.15 ps from a single flop on
 # the worst func path), so an endpoint with none of these left swapped may lose up to the
 # tolerance, and the report says how much.
-proc loads {pin} {
-  if {[$pin net] == "NULL"} {
-    return {}
-  }
-  return [get_pins -quiet -of_objects [$pin net] -filter "direction == input"]
-}
 
 set undone 0
 for {set round 1} {$round <= 10} {incr round} {

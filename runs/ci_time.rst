@@ -256,3 +256,6 @@ d4a5739. A ``bash .ci/run`` of a clean clone of that commit, with the locked fil
 ``CI=true`` and an empty HOME, took 834 s and ended in ``ci: 2 passed, 0 failed``. The machine
 also ran a routing session on 8 threads and other work at the time, so the figure is not one of an
 idle machine. Mutants were the longest step of the function job (756 s).
+
+The landing of commit f3f6a53, which holds these changes, passed CI in 823 s, within the
+20-minute aim, so the CI time no longer stands in the pending list.

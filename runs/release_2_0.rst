@@ -75,6 +75,46 @@ now lists the gated net of each unit gate on those clocks beside its root and ma
 LVT cell (commit d4a5739). The same stage rerun on Q2's placement with that change read -49.9 ps of
 hold before repair, which the hold repair covers as usual.
 
+Run Q3: every measure and the ring node fix
+-------------------------------------------
+
+Q3 is a clean clone of commit 8541fdc with the locked files beside it, built with ``make signoff
+THREADS=10``: every RTL measure, the ring node's delay line reset (*Ring node words after
+power-up*), the spare cells, ``repair_design -slew_margin 15`` in placement and global routing,
+and both steps of cell power recovery. Before the build reached sign-off the clone was moved to
+commit 1ea6aac, which changes only the benches and documents.
+
+Synthesis took under 3 minutes and the flow reached detailed routing in 90 minutes. Placement read
+-15.6 ps at SS, the clock stage +4.2 ps of setup and +17.5 ps of hold, and global routing had no
+overflow (22.7% usage) and -3.7 ps of setup after its repair. The repair stage's FF hold sessions
+added 6,250 cells in func. Its SS session then ran ``repair_timing -recover_power 100`` for about
+15 minutes:
+
+.. code-block:: text
+
+   recovery func SS: 11598 cells resized, 918 to another Vt, 889 both, 134 new; power at SS with the default activity (a rough guide) 235.41 to 232.44 mW
+   after func SS: setup 39.4 ps, tns 0.0 ps, hold 26.3 ps, cells 137346
+
+Detailed routing took 75 minutes and ended with 0 violations. The ECO's func session then found
+the routed database far over the slew limit:
+
+.. code-block:: text
+
+   before func: SS setup -140.8 tns -3834.2 hold 10.5 tns 0.0 ps; TT setup 154.5 ...; FF setup 246.8 tns 0.0 hold -1.0 tns -2.1 ps
+   func: 8780 pins within 40 ps of the slew limit, 70 drivers sized up, 7203 pins left, worst 988.3 ps
+
+7,115 pins were over 320 ps, with a median of 437 ps, on 1,384 nets. The worst net, ``net13577``,
+is driven by ``place13577``, a ``BUFx8_ASAP7_75t_R`` from placement repair in the global route
+database, which the power recovery had made an ``HB3xp67_ASAP7_75t_L`` delay cell over 60 loads.
+Of the drivers of the nets over the ECO's 280 ps margin, 911 are ``HB`` delay cells and 294
+``INVxp33``. The command picks among every cell that repair may use, and nothing in the session
+repairs slew after it. The ECO sizes drivers only within their own family, so it cannot mend
+these nets, and Q3 was stopped in its ECO.
+
+The downsizing left the flow at commit 5b9b67e, so the repair stage is again release 1.1's. The
+threshold swaps after the ECO also leave a cell at LVT where a load of its output sees more than
+200 ps of slew, because their checks time slack and not slew, and an RVT cell is up to 40% slower.
+
 What is open
 ------------
 

@@ -66,20 +66,20 @@ clock gating checks at the full rate in ``func`` and ``capture``.
 Cell power recovery
 -------------------
 
-Cell power is recovered in two steps, each where its change costs no routing.
+Cell power is recovered by threshold swaps, where the change costs no routing.
 
-Downsizing changes footprints, so it runs before the detailed route, in the repair stage's SS
-session after the setup repair. ``repair_timing -recover_power 100`` downsizes cells on paths with
-slack, or moves them to another Vt among the cells that repair may use. The command leaves each
-path just above zero slack, and extraction after the detailed route read near-critical paths up to
-43 ps slower than the stage's estimates, so setup is then repaired again to a 40 ps margin. Hold at
-FF is repaired again in every mode after that session.
+``repair_timing -recover_power`` is not used. In build Q3 it ran in the repair stage's SS session
+and took its downsizing from every cell that repair may use, hold delay cells and xp33 cells
+included. It turned placement repair buffers into delay cells (a ``BUFx8`` over 60 loads became
+an ``HB3xp67``), and after routing 7,115 pins were over the 320 ps slew limit at SS, which the
+ECO's sizing cannot mend.
 
 Threshold swaps run on the routed database once the ECO is routed. An RVT cell keeps the
 footprint, pins and wires of its LVT twin, so a swap needs no routing. The candidates are LVT logic
 cells and scan flops. Clock tree cells, the clock controllers, clock gates, ties, cells with a
 dont_touch and the flops on port paths keep their cells. At SS an RVT cell is 31 to 40% slower, so
-a cell is swapped only where the worst setup path through it has 60 ps of slack in ``func``. One
+a cell is swapped only where the worst setup path through it has 60 ps of slack in ``func`` and
+no load of its output sees more than 200 ps of slew, so that the slew stays under the limit. One
 session for each mode then times SS, TT and FF on extracted parasitics. Where an endpoint falls
 below 10 ps of setup or 8 ps of hold and has lost slack, the swaps on its path, on the loads of its
 nets and, failing those, on its clock net are undone. Flops on other clock nets can still move an
@@ -88,9 +88,9 @@ how much. Each mode is finally checked on a new extraction against its slack bef
 a failure stops the build. The SLVT share does not change.
 
 The figures below were measured on release 1.0's databases from release run R12. Power is our own
-estimate at TT with the workload activity of that run's sign-off. Downsizing was measured on
-placement parasitics before the detailed route, so its figure is less certain than that of the
-swaps.
+estimate at TT with the workload activity of that run's sign-off, before the slew bar was added.
+Downsizing was measured on placement parasitics before the detailed route, so its figure is less
+certain than that of the swaps.
 
 =======================================  ============================  ========================
 Step                                     Cells changed                 Saving at TT

@@ -20,11 +20,20 @@ is release 1.1's and does not change; an added bench checks resets with closed c
 
 In the RTL now: clock gates on the five SRAM ports that the workload leaves idle, unit clock gates
 in `capture_control`, `ring_target` and `ring_port` with each domain's reset in their enables, and
-391 duplicate flops merged (110,037 cells, 16,782 flops). The flow adds 55 spare cell clusters
-(60.1 um2). Lock, design, bench, coverage and mutants pass. Release 1.1's power splits as 65.8 mW
-in macro views, 22 mW of per-macro figures, 26.1 mW sequential, 26.9 mW combinational and 13.5 mW
-clock, and the gated ports draw 11.2 mW of it (`runs/power_release_1_1.rst`). No release 2.0 build
-has reached sign-off yet, so its power is not measured (`runs/release_2_0.rst`).
+391 duplicate flops merged. The ring node's delay line clears its valid bits during the node's
+reset, so no power-up content of the line leaves `ring_out` as a valid word after the documented
+30 ns reset (`runs/ring_power_up.rst`). The flow adds 55 spare cell clusters (60.1 um2) and
+recovers cell power by LVT to RVT swaps after the ECO. Lock, design, bench, coverage and mutants
+pass, and the four-state reset check passes on the synthesized netlist with the documented 30 ns
+reset. Release 1.1's power splits as 65.8 mW in macro views, 22 mW of per-macro figures, 26.1 mW
+sequential, 26.9 mW combinational and 13.5 mW clock, and the gated ports draw 11.2 mW of it
+(`runs/power_release_1_1.rst`).
+
+No release 2.0 build has reached sign-off, so neither the power of release 2.0 nor the layout of
+the ring node fix is signed off. Build Q3 (commit 8541fdc) was stopped in its ECO with 7,115 pins
+over the slew limit, which the downsizing of `repair_timing -recover_power` had caused; that step
+has left the flow. Build Q4 (commit 5b9b67e) was in its ECO when this was written
+(`runs/release_2_0.rst`).
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -72,13 +81,11 @@ is built by `make signoff` on the current commit.
 
 ## Open items
 
-- Release 2.0: no build has reached sign-off. Cell power recovery (downsizing before routing,
-  LVT to RVT swaps after the ECO) is in the flow but has run only on release 1.1's databases
-  (about 1.9 mW, our own estimate). Run Q1 left six pins of long update engine nets at 336 ps of slew after the ECO's
-  sizing (limit 320 ps). The added bench cannot show the reset terms of the `capture_control` and
-  `ring_port` gates at the ports, and it does not run on a netlist.
-- CI time: 1,262 s at commit 16681df; a `make ci` of commit d4a5739 in a clean clone took 834 s
-  (`runs/ci_time.rst`).
+- Release 2.0 and the ring node fix: no build has reached sign-off. The next step is one
+  `make signoff` of the current commit from a clean clone. In Q4's ECO one pin stood over 320 ps
+  of slew after sizing, the `scan_out[10]` port at 329.3 ps at SS. The threshold swaps have not
+  yet run on a release 2.0 ECO database. The added bench cannot show the reset terms of the
+  `capture_control` and `ring_port` gates at the ports, and it does not run on a netlist.
 - A fourth mutant survives since the lanes share their control (`rtl/complex_multiplier.sv` line
   223, a carry-save bit of a 16-point twiddle multiplier); it has no better test yet.
 - The supply grid leaves 0.45% of the supply under the 3% limit, at a 64x64 coefficient RAM.
