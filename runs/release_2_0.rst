@@ -111,9 +111,49 @@ Of the drivers of the nets over the ECO's 280 ps margin, 911 are ``HB`` delay ce
 repairs slew after it. The ECO sizes drivers only within their own family, so it cannot mend
 these nets, and Q3 was stopped in its ECO.
 
+The threshold swap stage was tried on Q3's routed database before its ECO, where setup at SS was
+-140.8 ps, in a scratch folder. It picked 16,530 cells and kept 141 for their slew, then failed in
+the check of its func session three times: once with ``ORD-2018`` (a pin that is no terminal) and
+twice with a segmentation fault, in the timer's filter parser and, after the script stopped using
+``get_pins -filter``, in ``sta::Properties::getProperty`` on a pin. Each time the loop that undoes
+swaps was walking thousands of endpoints under their guard, which a database after the ECO does
+not have. The cause was not found.
+
 The downsizing left the flow at commit 5b9b67e, so the repair stage is again release 1.1's. The
 threshold swaps after the ECO also leave a cell at LVT where a load of its output sees more than
 200 ps of slew, because their checks time slack and not slew, and an RVT cell is up to 40% slower.
+
+Run Q4: the repair stage of release 1.1 again
+---------------------------------------------
+
+Q4 is Q3's clone at commit 5b9b67e (the threshold swap script of 8ed58ec was in place before the
+ECO reached it), rebuilt from the repair stage with ``make signoff THREADS=10``. The repair stage
+ended at +4.8 ps of setup at SS, detailed routing with 0 violations, and the ECO met setup and hold
+in each of its sessions:
+
+.. code-block:: text
+
+   before func: SS setup -27.1 tns -44.1 hold 11.0 tns 0.0 ps; ... FF setup 260.7 tns 0.0 hold -0.1 tns -0.1 ps; cells 137274
+   func: 71 pins within 40 ps of the slew limit, 22 drivers sized up, 9 pins left, worst 329.3 ps
+   after func: SS setup 8.9 tns 0.0 hold 23.2 tns 0.0 ps; TT setup 184.2 ... FF setup 267.8 tns 0.0 hold 8.3 tns 0.0 ps
+   after capture: SS setup 8.5 tns 0.0 hold 23.2 tns 0.0 ps; TT setup 210.8 ... FF setup 281.1 tns 0.0 hold 8.3 tns 0.0 ps
+
+The one pin left over 320 ps after the slew sizing is the ``scan_out[10]`` port (329.3 ps). The
+ECO route ended with 0 violations. The threshold swap stage then stopped the build:
+
+.. code-block:: text
+
+   func: 19848 LVT cells to RVT, 1358 kept (setup slack under 60.0 ps), 73 kept (slew over 200.0 ps), ...
+   func: round 1, 164 endpoints fail, 1980 swaps undone, first max u_fft_inverse...result_held[21]$_DFF_P_/D -231.0 ps
+   func: round 2, 2 endpoints fail, 54 swaps undone, first max u_dac_output.clip_count[1]$_SDFF_PN0_/D -2.4 ps
+   func: round 3, 1 endpoints fail, 0 swaps undone, first max u_correction.u_direct_low.total[0][31]$_DFF_P_/D 7.7 ps
+   Error: power_recovery.tcl, 366 func: 1 endpoints fail after the swaps: ...
+
+The endpoint left at 7.7 ps is under the 10 ps guard with no swapped cell on its path, its loads or
+its clock net, so the script could undo nothing and stopped, as written. The session ran out of
+time here, so Q4 has no final database, power figure or sign-off. The swap stage needs to accept
+such an endpoint within its tolerance when its slack stays positive, or look for swaps on the
+launch clock as well; neither has been tried.
 
 What is open
 ------------

@@ -246,3 +246,21 @@ without fill.
      - not run
      - not read
      - *Release 2.0 power builds*
+   * - Q3
+     - release 2.0 with every measure and the ring node fix (8541fdc): through detailed routing, stopped in the ECO's func session; power recovery downsizing had left 7,115 pins over 320 ps of slew (worst 988.3 ps)
+     - -140.8 (ECO's first extraction, func at SS)
+     - -3,834.2
+     - FF -1.0 before the ECO
+     - 0 at global route
+     - 0 after detailed routing
+     - not read
+     - *Release 2.0 power builds*
+   * - Q4
+     - Q3 rebuilt from the repair stage without the downsizing (5b9b67e): through the routed ECO, stopped in the threshold swap stage on a func endpoint at 7.7 ps with no swap to undo; ``scan_out[10]`` at 329.3 ps of slew
+     - +8.5 (ECO, capture at SS)
+     - 0.0
+     - met in the ECO's sessions (FF +8.3)
+     - 0 at global route
+     - 0 after the ECO route
+     - not read
+     - *Release 2.0 power builds*

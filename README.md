@@ -32,8 +32,9 @@ sequential, 26.9 mW combinational and 13.5 mW clock, and the gated ports draw 11
 No release 2.0 build has reached sign-off, so neither the power of release 2.0 nor the layout of
 the ring node fix is signed off. Build Q3 (commit 8541fdc) was stopped in its ECO with 7,115 pins
 over the slew limit, which the downsizing of `repair_timing -recover_power` had caused; that step
-has left the flow. Build Q4 (commit 5b9b67e) was in its ECO when this was written
-(`runs/release_2_0.rst`).
+has left the flow. Build Q4 (commit 5b9b67e) met setup and hold through its routed ECO and then
+stopped in the threshold swap stage, which found one func endpoint at 7.7 ps with no swap left to
+undo (`runs/release_2_0.rst`).
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -84,7 +85,8 @@ is built by `make signoff` on the current commit.
 - Release 2.0 and the ring node fix: no build has reached sign-off. The next step is one
   `make signoff` of the current commit from a clean clone. In Q4's ECO one pin stood over 320 ps
   of slew after sizing, the `scan_out[10]` port at 329.3 ps at SS. The threshold swaps have not
-  yet run on a release 2.0 ECO database. The added bench cannot show the reset terms of the
+  completed on a release 2.0 ECO database: in Q4 they stop the build on an endpoint that keeps
+  7.7 ps of setup, under their 10 ps guard, with no swapped cell to undo. The added bench cannot show the reset terms of the
   `capture_control` and `ring_port` gates at the ports, and it does not run on a netlist.
 - A fourth mutant survives since the lanes share their control (`rtl/complex_multiplier.sv` line
   223, a carry-save bit of a 16-point twiddle multiplier); it has no better test yet.
