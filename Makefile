@@ -53,7 +53,7 @@ $(LIBRARY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # STAGES
-.PHONY: all synth floorplan pdn scan global-place place cts global-route repair route eco final gds signoff signoff-run ci-function ci-placement ci-early ci-floorplan corridor-check check clock-check congestion-check early model-check function-check dft-check ci clean
+.PHONY: all synth floorplan pdn scan global-place place cts global-route repair route eco power final gds signoff signoff-run ci-function ci-placement ci-early ci-floorplan corridor-check check clock-check congestion-check early model-check function-check dft-check ci clean
 
 all: place
 
@@ -78,6 +78,8 @@ repair: $(OUT)/repair.odb
 route: $(OUT)/route.odb
 
 eco: $(OUT)/eco.odb
+
+power: $(OUT)/power.odb
 
 final: $(OUT)/final.odb
 
@@ -127,8 +129,11 @@ $(STAMPS)/repair.md5: flow/repair.tcl flow/stage.tcl flow/libraries.tcl $(CONSTR
 $(STAMPS)/route.md5: flow/detail_route.tcl flow/stage.tcl flow/libraries.tcl
 	$(call write_stamp,)
 
-$(STAMPS)/eco.md5: flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/power_recovery.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
-	$(call write_stamp,$(ECO_STEPS) $(POWER_STEPS))
+$(STAMPS)/eco.md5: flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
+	$(call write_stamp,$(ECO_STEPS))
+
+$(STAMPS)/power.md5: flow/power_recovery.tcl flow/eco_extract.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
+	$(call write_stamp,$(POWER_STEPS))
 
 $(STAMPS)/final.md5: flow/final.tcl flow/layout_image.py
 	$(call write_stamp,)
@@ -209,11 +214,12 @@ ECO_STEPS := func capture shift
 # Power recovery on the routed database once the ECO is routed. LVT cells with setup slack to
 # spare move to RVT, which keeps every footprint and wire (flow/power_recovery.tcl). One
 # extraction serves a session for each mode, in the ECO's order, and each mode is then checked
-# again on an extraction of the result. A failure leaves no eco.odb behind.
+# again on an extraction of the result. A failure leaves no power.odb behind. The stage has a
+# database and a stamp of its own, so a change to it does not repeat the ECO.
 POWER_STEPS := func capture shift
 
 $(OUT)/eco.odb: $(OUT)/route.odb $(STAMPS)/eco.md5
-	@rm -f $(OUT)/eco.rpt $(OUT)/eco_setup_*.nets $(OUT)/power.rpt $(OUT)/power_swapped.txt $(OUT)/power_baseline_*.tcl
+	@rm -f $(OUT)/eco.rpt $(OUT)/eco_setup_*.nets
 	cp $(OUT)/route.odb $(OUT)/eco_0.odb
 	@step_count=0; \
 	for mode in $(ECO_STEPS); do \
@@ -229,7 +235,10 @@ $(OUT)/eco.odb: $(OUT)/route.odb $(STAMPS)/eco.md5
 	ECO_INPUT=$(OUT)/eco_$$step_count.odb $(OPENROAD) -log $(OUT)/logs/eco_route.log flow/eco_route.tcl || exit 1; \
 	rm $(OUT)/eco_$$step_count.odb
 	@cat $(OUT)/eco.rpt
-	mv $@ $(OUT)/power_0.odb
+
+$(OUT)/power.odb: $(OUT)/eco.odb $(STAMPS)/power.md5
+	@rm -f $(OUT)/power.rpt $(OUT)/power_swapped.txt $(OUT)/power_baseline_*.tcl
+	cp $(OUT)/eco.odb $(OUT)/power_0.odb
 	ECO_INPUT=$(OUT)/power_0.odb ECO_SPEF=$(OUT)/power.spef \
 	  $(OPENROAD) -log $(OUT)/logs/power_extract.log flow/eco_extract.tcl
 	@step_count=0; \
@@ -251,7 +260,7 @@ $(OUT)/eco.odb: $(OUT)/route.odb $(STAMPS)/eco.md5
 	mv $(OUT)/power_$$step_count.odb $@
 	@cat $(OUT)/power.rpt
 
-$(OUT)/final.odb: $(OUT)/eco.odb $(STAMPS)/final.md5
+$(OUT)/final.odb: $(OUT)/power.odb $(STAMPS)/final.md5
 	$(OPENROAD) -log $(OUT)/logs/final.log flow/final.tcl
 	openroad -python -no_init -exit flow/layout_image.py $@ $(OUT)/final.png
 

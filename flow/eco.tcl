@@ -158,7 +158,7 @@ close $channel
 # SLEW
 # The scan enable leaves that reach the pass-through stages at the die edge, and the wire between
 # the two stages, meet the 320 ps slew limit on estimates but not on their extraction (R6: up to
-# 354 ps at SS on 53 pins). The driver of each net with a pin within 40 ps of the limit is sized
+# 354 ps at SS on 53 pins). The driver of each net with a pin or an output port within 40 ps of the limit is sized
 # up to at least twice its drive, a few rounds at most. With a 10 ps margin, R8's sign-off read
 # 28 ps more than the session on the same pins (341 ps against 313 ps). This comes after repair, because the
 # resizer's own commands stop with EST-0104 once a cell has been replaced outside them.
@@ -211,15 +211,25 @@ for {set round 0} {$round < 3} {incr round} {
   foreach {pin slew} [slew_violators] {
     set name [string map {[ \\[ ] \\]} $pin]
     set split [string last / $name]
-    set instance [$block findInst [string range $name 0 [expr {$split - 1}]]]
-    if {$instance == "NULL"} {
-      continue
+    if {$split < 0} {
+      # an output port (Q4: scan_out[10] at 329.3 ps, whose driver this loop skipped)
+      set bterm [$block findBTerm $pin]
+      if {$bterm == "NULL" || [$bterm getNet] == "NULL"} {
+        continue
+      }
+      set net [$bterm getNet]
+    } else {
+      set instance [$block findInst [string range $name 0 [expr {$split - 1}]]]
+      if {$instance == "NULL"} {
+        continue
+      }
+      set iterm [$instance findITerm [string range $name [expr {$split + 1}] end]]
+      if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
     }
-    set iterm [$instance findITerm [string range $name [expr {$split + 1}] end]]
-    if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
-      continue
-    }
-    foreach other [[$iterm getNet] getITerms] {
+    foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {
         dict set drivers [[$other getInst] getName] [$other getInst]
       }

@@ -84,7 +84,10 @@ session for each mode then times SS, TT and FF on extracted parasitics. Where an
 below 10 ps of setup or 8 ps of hold and has lost slack, the swaps on its path, on the loads of its
 nets and, failing those, on its clock net are undone. Flops on other clock nets can still move an
 edge by a fraction of a picosecond, so such an endpoint may lose up to 1 ps, and the report says
-how much. Each mode is finally checked on a new extraction against its slack before the swaps, and
+how much. An endpoint that loses more with none of these swapped may stay if it keeps half its
+guard (5 ps of setup, 4 ps of hold); the report names it and its loss. The cause of such a loss
+is not known: in build Q4 one func endpoint lost 1.2 ps, and the levels of its clock tree above
+the leaf net hold only buffers. Each mode is finally checked on a new extraction against its slack before the swaps, and
 a failure stops the build. The SLVT share does not change.
 
 The figures below were measured on release 1.0's databases from release run R12. Power is our own
