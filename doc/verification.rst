@@ -627,6 +627,13 @@ file.
      - freeze: ``STATUS`` reads 0001 after the read, expected 0005
    * - One clip count in ``workload_clips.hex`` raised by 1
      - workload: reads 047d, the model gives 1150. ring fails too
+   * - One beat of the last block of ``clipping_clips.hex`` lowered by 1
+     - clips: back-to-back read 2 reads 01c0, the model gives 438 to 446
+
+One transit stage less, a lag of two cycles, passes every run. The read window cannot tell it
+from a lag of three, because where a read cuts the stream depends on the request crossing, whose
+first synchronizer stage can resolve a cycle late. No run covers a metastable crossing, and the
+gate-level runs of release 1.1 have not been made yet.
 
 Power-up reset
 ~~~~~~~~~~~~~~
@@ -645,13 +652,6 @@ resets from starts 2 and 3.
 Release 1.0's bench keeps the four-cycle check, because release 1.0 is frozen. Its netlist runs
 passed in R10 from the random starts drawn there, but another netlist, or other starts, can fail
 them in the same way.
-   * - One beat of the last block of ``clipping_clips.hex`` lowered by 1
-     - clips: back-to-back read 2 reads 01c0, the model gives 438 to 446
-
-One transit stage less, a lag of two cycles, passes every run. The read window cannot tell it
-from a lag of three, because where a read cuts the stream depends on the request crossing, whose
-first synchronizer stage can resolve a cycle late. No run covers a metastable crossing, and the
-gate-level runs of release 1.1 have not been made yet.
 
 Release 2.0: reset with closed clock gates
 ------------------------------------------

@@ -20,8 +20,10 @@ Command                                  Check
 Each takes the placed database or a Verilog netlist as its argument (or ``NETLIST``), by default
 ``build/iqpc_slice/place.odb``, and works in a folder beside it (``--work`` moves it). The scan
 shift check reads ``scan_chains.rpt`` beside the database unless ``--report`` names another.
-Icarus runs on one thread, so the three can run side by side. The scan shift check takes 12 to
-14 minutes and the reset check about 10, too long for the continuous integration run, so they
+Icarus runs on one thread, so the three can run side by side. The scan shift check took 18 to
+19 minutes on the routed netlists of runs R1 and R3, and the reset check 195 s on a synthesized
+netlist (section Reset from an all-X start) and 14 to 16 minutes on those routed netlists with
+the longer reset it held then. That is too long for the continuous integration run, so they
 belong with the full sign-off build.
 
 Netlist and models

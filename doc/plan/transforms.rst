@@ -33,18 +33,18 @@ Unit        Span    Operation                             I/Q bits   Cycles
 ==========  ======  ====================================  =========  =======
 Input       ..      sample register                       10         1
 Stage 1     32      butterfly on the delay memory         11         33
-            ..      -j where position bits 5, 4 are set   12         1
+\           ..      -j where position bits 5, 4 are set   12         1
 Stage 2     16      butterfly, flop delay                 13         16
-            ..      product with the W64 table, round     13         5
+\           ..      product with the W64 table, round     13         5
 Stage 3     8       butterfly                             14         9
-            ..      -j where position bits 3, 2 are set   14         1
+\           ..      -j where position bits 3, 2 are set   14         1
 Stage 4     4       butterfly                             15         4
-            ..      product with the W16 table, round     15         5
+\           ..      product with the W16 table, round     15         5
 Stage 5     2       butterfly                             16         3
-            ..      -j where position bits 1, 0 are set   16         1
+\           ..      -j where position bits 1, 0 are set   16         1
 Stage 6     1       butterfly                             17         2
 Radix-2     ..      O[k] W128^k, round to 17 bits         17         5
-            ..      E[k] ± t, add 2, drop two bits        16         1
+\           ..      E[k] ± t, add 2, drop two bits        16         1
 ==========  ======  ====================================  =========  =======
 
 Inverse transform
@@ -65,15 +65,15 @@ Input       ..      bin pair register                     16         1
 Split       ..      sum half, difference times W128^-k    17         5
 Stage 6     1       butterfly                             18         2
 Stage 5     ..      +j where position bits 1, 0 are set   19         1
-            2       butterfly                             19         2
+\           2       butterfly                             19         2
 Stage 4     ..      product with the conjugate W16 table  20         5
-            4       butterfly                             20         5
+\           4       butterfly                             20         5
 Stage 3     ..      +j where position bits 3, 2 are set   21         1
-            8       butterfly                             21         8
+\           8       butterfly                             21         8
 Stage 2     ..      product with the conjugate W64 table  22         5
-            16      butterfly                             22         17
+\           16      butterfly                             22         17
 Stage 1     ..      +j where position bits 5, 4 are set   23         1
-            32      butterfly on the delay memory         23         33
+\           32      butterfly on the delay memory         23         33
 ==========  ======  ====================================  =========  =======
 
 A rotation or twiddle ahead of a butterfly may leave a value one bit wider than the stage that
