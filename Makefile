@@ -53,7 +53,7 @@ $(LIBRARY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # STAGES
-.PHONY: all synth floorplan pdn scan global-place place cts global-route repair route eco power final gds signoff signoff-run ci-function ci-placement ci-early ci-floorplan corridor-check check clock-check congestion-check early model-check function-check dft-check ci clean
+.PHONY: all synth floorplan pdn scan global-place place cts global-route repair route eco power final gds signoff signoff-run ci-function ci-placement ci-early ci-floorplan corridor-check check clock-check congestion-check early model-check mutant-proof function-check dft-check ci clean
 
 all: place
 
@@ -358,6 +358,11 @@ model-check:
 	$(PYTHON) model/generate_engine_cases.py
 	git diff --exit-code --stat -- tests/cases
 
+# The drawn carry-save sum mutant of the forward 16-point twiddle multiplier changes no output of
+# its stage (Verification, section Coverage and mutants).
+mutant-proof:
+	$(PYTHON) scripts/multiplier_mutant/run.py
+
 function-check:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/function
 
@@ -418,6 +423,7 @@ ci:
 # that the flow leaves idle rather than slow its single-threaded steps.
 ci-function:
 	@nice -n 10 $(MAKE) --no-print-directory model-check && \
+	  nice -n 10 $(MAKE) --no-print-directory mutant-proof && \
 	  nice -n 10 $(MAKE) --no-print-directory function-check
 
 # The early sign-off checks beside global placement run at the function checks' priority and take

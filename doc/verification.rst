@@ -320,7 +320,8 @@ Coverage and mutants
 and 97.9% of branches (878 of 897) over all runs. It caught 28 of 30 mutants over all modules
 (93.3%) and 19 of 20 in control logic (95.0%), with 3 others in control logic proved equivalent.
 Three survivors remain. Each was read in the RTL and run in scratch runs, and none of them
-changes what a port shows after the resets of power-up.
+changes what a port shows after the resets of power-up. Release 2.0 adds a fourth, which a proof
+shows to change no output of its stage (last row of the table).
 
 .. list-table::
    :header-rows: 1
@@ -352,14 +353,24 @@ changes what a port shows after the resets of power-up.
        capture request and 64 beats, long after the skipped handshake would have ended. The engine
        learns of that reset through its own synchronized copy. The destination therefore sees the
        same events with and without the mutant.
+   * - ``complex_multiplier``: bit 29 of a carry-save sum stuck at 1, in lane 0 of the forward
+       transform's 16-point twiddle stage (imaginary part, level 3, group 1, the input of the
+       carry-save register), drawn in release 2.0
+     - The tree and the final additions are exact modulo 2^31 and carry only upward, so the stuck
+       bit adds 2^29 to the imaginary product and changes only its bits 29 and 30. The stage
+       rounds bits 13 to 28 of each part, so its output is the same for every operand, whether or
+       not b comes from the table. With a = 0 and the twiddle 16384 + 0j the multiplier gives 2^29
+       in place of 0, so the bit itself is not constant. A Yosys proof by temporal induction on the
+       whole stage with both lanes, the original against a mutated copy with the same control
+       registers, shows that ``start_out`` and ``data_out`` never differ. The same proof fails
+       with bit 28 stuck at 1, which reaches the rounded output.
+       ``python3 scripts/multiplier_mutant/run.py`` repeats the three proofs in about 30 s, and
+       ``--bit 28`` gives the failing case.
 
 In release 2.0 the two lanes of each transform share their control and twiddle registers, and the
 mutant draw moved with the edited text. The checks then caught 27 of 30 (90.0%) and 19 of 20 in
-control (95.0%), coverage 99.5% of lines and 97.8% of branches. The fourth survivor is bit 29 of
-a carry-save sum in a 16-point twiddle multiplier of the forward transform
-(``rtl/complex_multiplier.sv`` line 223) stuck at 1. That multiplier's b operand takes only the
-table's values, which may leave the bit constant, but this has not been shown, and no better test
-has been written yet.
+control (95.0%), coverage 99.5% of lines and 97.8% of branches. The fourth survivor, in the
+forward transform's twiddle multiplier, is the last row of the table above.
 
 Checks seen to fail
 -------------------

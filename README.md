@@ -89,7 +89,9 @@ is built by `make signoff` on the current commit.
   7.7 ps of setup, under their 10 ps guard, with no swapped cell to undo. The added bench cannot show the reset terms of the
   `capture_control` and `ring_port` gates at the ports, and it does not run on a netlist.
 - A fourth mutant survives since the lanes share their control (`rtl/complex_multiplier.sv` line
-  223, a carry-save bit of a 16-point twiddle multiplier); it has no better test yet.
+  223, a carry-save bit of a 16-point twiddle multiplier). A proof shows that it changes no output
+  of its stage (`python3 scripts/multiplier_mutant/run.py`, *Verification*, section Coverage and
+  mutants), so no bench run can catch it.
 - The supply grid leaves 0.45% of the supply under the 3% limit, at a 64x64 coefficient RAM.
 - 391 duplicate flops are merged in the RTL (`runs/duplicate_flops.rst`); 14 remain, 8 of them
   in the overlap buffer, bin buffer, coefficient store and ring target, with the changes written
@@ -104,7 +106,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs two jobs side by side: the model checks, then `signoff run signoff/iqpc_slice.toml --only
+It runs two jobs side by side: the model checks and the multiplier mutant proof, then `signoff run signoff/iqpc_slice.toml --only
 lock,design,bench,coverage,mutants`; and the flow from synthesis through global placement, with
 `signoff run --early` on the scan database and the floorplan and scan check on the globally placed
 database.
