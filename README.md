@@ -106,10 +106,10 @@ The test command, which CI runs, is
 
     make ci
 
-It runs two jobs side by side: the model checks and the multiplier mutant proof, then `signoff run signoff/iqpc_slice.toml --only
-lock,design,bench,coverage,mutants`; and the flow from synthesis through global placement, with
-`signoff run --early` on the scan database and the floorplan and scan check on the globally placed
-database.
+It runs two jobs side by side: the model checks and the multiplier mutant proof, then `signoff run
+signoff/iqpc_slice.toml --only lock,design,bench,coverage,mutants`; and the flow from synthesis
+through global placement, with `signoff run --early` on the scan database and the floorplan and scan
+check on the globally placed database.
 
 | Target | What it builds |
 |---|---|
