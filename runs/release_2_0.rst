@@ -155,17 +155,137 @@ time here, so Q4 has no final database, power figure or sign-off. The swap stage
 such an endpoint within its tolerance when its slack stays positive, or look for swaps on the
 launch clock as well; neither has been tried.
 
+Run Q5: the swap stage on its own, and the port slew
+----------------------------------------------------
+
+Q5 is Q4's clone pulled to commit 9c06867 and built with ``make signoff THREADS=10
+SIGNOFF_THREADS=12``. The stamps of every stage up to detailed routing were unchanged, so those
+databases are Q4's, and the ECO, the threshold swaps, the final stage, the GDS and sign-off ran
+again. Two changes came in:
+
+- The ECO's slew sizing also sizes the driver of an output port. Before, it skipped a port in the
+  list of pins over its margin, which left ``scan_out[10]`` at 329.3 ps.
+- The threshold swaps are a stage of their own (``make power``, ``power.odb``). An endpoint that
+  lost slack with no swapped cell on its path, its side loads or its clock net may stay while it
+  keeps half its guard (5 ps of setup, 4 ps of hold), and the report names it.
+
+The ECO gave the same setup and hold as Q4's and no pin over 320 ps:
+
+.. code-block:: text
+
+   func: 71 pins within 40 ps of the slew limit, 23 drivers sized up, 8 pins left, worst 305.0 ps
+   after func: SS setup 8.9 tns 0.0 hold 23.2 tns 0.0 ps; TT setup 184.2 ... FF setup 267.8 tns 0.0 hold 8.3 tns 0.0 ps
+   after capture: SS setup 8.5 tns 0.0 hold 23.2 tns 0.0 ps; ... FF setup 281.1 tns 0.0 hold 8.3 tns 0.0 ps
+   before shift: SS setup 449.4 tns 0.0 hold -26.3 tns -58.7 ps; ... FF setup 711.4 tns 0.0 hold -58.7 tns -58.7 ps
+   after shift: SS setup 449.4 tns 0.0 hold 8.4 tns 0.0 ps; ... FF setup 711.4 tns 0.0 hold 8.7 tns 0.0 ps
+
+The ECO route of 191 nets took 1 h 42 min (15:49 to 17:31), against about 30 minutes in Q4. Its
+passes went through 1,262, 64, 29 and 0 violations, and the last pass alone took 58 minutes, in
+which three workers ran on one thread for 24 to 26 minutes each. The antenna check found no
+violation.
+
+The threshold swaps ran as in the Q4 trial, and the func endpoint that had stopped Q4 stays:
+
+.. code-block:: text
+
+   func: 19848 LVT cells to RVT, 1358 kept (setup slack under 60.0 ps), 73 kept (slew over 200.0 ps), ...
+   func: round 1, 164 endpoints fail, 1980 swaps undone, first max ...result_held[21]$_DFF_P_/D -231.0 ps
+   func: round 2, 2 endpoints fail, 54 swaps undone, first max u_dac_output.clip_count[1]$_SDFF_PN0_/D -2.4 ps
+   func: 1 of them lost more than 1.0 ps and keep at least half the guard: max,u_correction.u_direct_low.total[0][31]$_DFF_P_/D 7.7 ps (lost 1.2 ps)
+   func: 17814 cells swapped, 2034 undone here, SLVT share 0.65%, by cell: SDFHx1 14006 OR2x2 1620 BUFx4 1118 ...
+   after func: SS setup 7.7 hold 23.7 ps; TT setup 203.0 hold 14.5 ps; FF setup 268.8 hold 7.2 ps;
+   func: power at TT, default activity: ... leakage 1.7876 to 1.7493 mW, total 289.998 to 288.004 mW
+   before shift: SS setup 449.3 hold 8.5 ps; TT setup 619.7 hold 16.4 ps; FF setup 714.7 hold 3.9 ps;
+   after shift: SS setup 449.3 hold 30.6 ps; TT setup 619.7 hold 21.2 ps; FF setup 714.7 hold 7.1 ps;
+
+Shift hold at FF read 3.9 ps on the extraction of the routed ECO, against 8.7 ps in the ECO's
+shift session, which estimates the nets that it changed. The swaps raised it to 7.1 ps.
+
+The final stage, the GDS and ``make signoff`` followed (sign-off from 18:40 to 19:45). The verdict
+is ``SIGNOFF FAIL iqpc_slice (not signed off): 24 passed; failed: crossings, slack, clocks,
+electrical, record``, and the project's corridor check fails too:
+
+.. code-block:: text
+
+   FAIL  crossings    14 of 15 items passed, 539 s
+           fail synchroniser/u_*_reset.reset_later_stages*: u_ring_reset.reset_later_stages reaches scan_out[9], which is no flip-flop
+   FAIL  electrical   10 of 19 items passed, 1864 s
+           fail slew/func/SS: 4 pins over; worst scan_enable_leaf_256/A 0.3519 ns (at most 0.32), scan_enable_leaf_263/A 0.3494 ns (at most 0.32)
+   FAIL  slack        51 of 54 items passed, 1886 s
+           fail hold/shift/SS: -0.03069 ns (at least 0), cap_data[18] to u_capture_control.beat_data[18]$_DFF_P_/D; 61 of 34779 endpoints miss, by 1.318 ns in all
+           fail hold/shift/TT: -0.01654 ns (at least 0), cap_data[17] to u_capture_control.beat_data[17]$_DFF_P_/D; 61 of 34779 endpoints miss, by 0.6279 ns in all
+           fail hold/shift/FF: -0.007368 ns (at least 0), cap_data[17] to u_capture_control.beat_data[17]$_DFF_P_/D; 47 of 34779 endpoints miss, by 0.1897 ns in all
+   FAIL  clocks       24 of 27 items passed, 3660 s
+           fail slew/func/TT: 101.23 ps (at most 60), u_ring_target.coef_write$_DFF_P_/CLK; 5 of 16782 pins over
+   FAIL  record       14 of 20 items passed, 0 s
+           fail power_mw: 140.69, recorded as 155.09 (within 3.1)
+   off M6: clknet_u_update_engine.gated_clk1110_level4 M5 along 29.824 um at (101.724 192.464) to (101.724 222.288)
+
+Lock, size, placement, structure, design, grid, bench (18 of 18), equiv, coverage, lvs, rtl,
+macros, power, parasitics, corners, ir, gatesim (24 of 24), drc, mutants, routing, exceptions,
+constrained, sdc and goals passed.
+``make clock-check`` passed (dsp_clk setup +7.7 ps and hold +23.7 ps at SS), as did
+``congestion-check`` and ``dft-check`` (scan shift, OCC pulses and the four-state reset check on
+the final netlist, 1,290 s).
+
+- Crossings. Scan chain 9 ended on the ring reset synchronizer's last stage, whose output then also
+  drives ``scan_out[9]``. The scan stage has not changed since Q3, so Q3 and Q4 carry the same
+  chain end. The stitch script moved only first stages off a chain's end. From commit cf64725 it
+  moves every synchronizer stage and every register that another domain synchronizes. The scan
+  stage rerun with that change on Q4's grid database ends chain 9 on
+  ``u_ring_node.line_valid[3]``. That needs a new build from the scan stage on.
+- Slew. Four scan enable leaf inputs read 349 to 354 ps in every mode and corner. The ECO's func
+  session had them at up to 342 ps before its sizing and no pin over 305 ps after it, on its own
+  extraction and estimates. Sizing the driver did not bring them under the limit on sign-off's
+  extraction. They hang on long branch nets, which need a repeater rather than a larger driver.
+  Not mended yet.
+- Shift hold at the monitor capture port. In shift, ``cap_data`` is timed against scan_clk from
+  the register nearest the mean scan_clk arrival, which is a dsp_clk register (0.325 ns at SS).
+  ``u_capture_control.beat_data`` sits behind the capture control's unit clock gate, new in release
+  2.0, and its clock arrives at 0.458 ns, so the path from the port misses by up to 30.7 ps. The
+  flow's shift sessions read this path as met (ECO after shift: SS hold +8.4 ps; the swap stage's
+  check: SS +30.6 ps, FF +7.1 ps). The cause of that difference has not been found. Not mended yet.
+- Corridor. The engine's gated clock net at level 4 has ten loads, one of them the buffer at an
+  SRAM clock pin at x = 99.7 um, inside the corridor (72.1 to 102.1 um), and the route took M5 down
+  the corridor for 29.8 um to reach it. The ECO route gives new guides only to nets of two pins,
+  so this net kept its global route. Not mended yet.
+
+- Clock pin slew. Five clock pins read up to 101.23 ps at TT against 60 ps, the worst at
+  ``u_ring_target.coef_write``, a register of the ring target, whose unit clock gate is new in
+  release 2.0. The tree at those pins has not been read yet.
+- Record. The recorded figures are release 1.0's, and six differ beyond their tolerance, among them
+  the power (140.69 against 155.09 mW), the bench cycles (3,958 against 3,777, since the bench is
+  release 1.1's) and the synthesized cells (109,818 against 112,530). They are to be recorded
+  again once a release 2.0 build passes.
+
+=================================  ==============  ==============
+Figure (sign-off, Q5)              Release 1.0     Q5
+=================================  ==============  ==============
+Power at TT, sustained workload    155.09 mW       140.69 mW
+Setup at SS (func, capture)        +6.0 ps         +7.7 ps
+Hold at FF (func, capture)         +6.8 ps         +7.2 ps
+Hold at SS (shift)                 +10.8 ps        -30.7 ps
+=================================  ==============  ==============
+
+Q5's power splits into 76.65 mW of macros, 26.68 mW combinational, 24.13 mW sequential and
+13.23 mW clock (internal 93.38, switching 23.56 and leakage 1.76 mW). It is under the 143 mW goal,
+but only a signed-off build counts for the release.
+
+Q5 is therefore not signed off, and neither release 2.0 nor the ring node fix has a signed-off
+layout. The layout picture of ``final.odb`` is ``runs/q5_final.png``, and the check lines of the sign-off
+run are in ``runs/q5_signoff.txt``.
+
 What is open
 ------------
 
-- No release 2.0 build has reached sign-off, so the power figure, the slack of every mode and the
-  project's clock, congestion, corridor and dft checks of release 2.0 are not measured. From the
+- No release 2.0 build has passed sign-off. Q5 reached it and failed on the chain end (mended in
+  the scan stitch for the next build), four scan enable leaf pins over the slew limit, shift hold
+  at the ``cap_data`` port registers and one clock net in the corridor (run Q5, above). From the
   breakdown the gated ports are worth 11.17 mW and the unit gates about 0.55 mW, an estimate.
-- The slew of long update engine nets after routing (Q1, above) needs a fix before the ECO, for
-  example a margin on ``repair_design`` in placement.
-- Cell power recovery is in the flow from commit 9814ddd on: downsizing in
-  the repair stage's SS session with FF hold repaired again in every mode, and LVT to RVT swaps
-  after the ECO route with a check of every mode (specification, section Cell power recovery). It
-  was measured only on release run R12's databases (0.86 and 1.03 mW, our own estimates) and has
-  not yet run in a release 2.0 build. 14,760 of the 18,874 swaps there were scan flops, which
-  carry about 90% of the swaps' saving.
+- The slew of long update engine nets after routing (Q1, above): placement and global route repair
+  slew 15% under the limit from commit 8541fdc on, and in Q5 no update engine pin was over the
+  limit at sign-off.
+- Cell power recovery is now the LVT to RVT swaps alone (specification, section Cell power
+  recovery). In Q5 they swapped 17,814 cells, 14,006 of them scan flops. The timer's own estimate
+  at TT with default activity fell from 289.998 to 288.004 mW, of which leakage 1.7876 to 1.7493
+  mW. Q5's sign-off run read 140.69 mW (run Q5, above).

@@ -264,3 +264,12 @@ without fill.
      - 0 after the ECO route
      - not read
      - *Release 2.0 power builds*
+   * - Q5
+     - Q4's databases through detailed routing, ECO onward at 9c06867 (port driver slew sizing, swap stage of its own): SIGNOFF FAIL on crossings (chain 9 ends on a reset synchronizer), electrical (4 scan enable leaf pins at up to 354 ps), slack (shift hold at ``cap_data``), clocks (5 clock pins at up to 101 ps at TT) and record; corridor check fails on one clock net; power 140.69 mW
+     - +7.7 (sign-off clock check, dsp_clk at SS)
+     - 0.0
+     - shift -30.7 at SS (61 endpoints); dsp_clk +7.2 at FF (clock check)
+     - 0 at global route
+     - 0 after the ECO route; sign-off drc passed
+     - 18,830.9
+     - *Release 2.0 power builds*

@@ -29,12 +29,17 @@ reset. Release 1.1's power splits as 65.8 mW in macro views, 22 mW of per-macro 
 sequential, 26.9 mW combinational and 13.5 mW clock, and the gated ports draw 11.2 mW of it
 (`runs/power_release_1_1.rst`).
 
-No release 2.0 build has reached sign-off, so neither the power of release 2.0 nor the layout of
-the ring node fix is signed off. Build Q3 (commit 8541fdc) was stopped in its ECO with 7,115 pins
-over the slew limit, which the downsizing of `repair_timing -recover_power` had caused; that step
-has left the flow. Build Q4 (commit 5b9b67e) met setup and hold through its routed ECO and then
-stopped in the threshold swap stage, which found one func endpoint at 7.7 ps with no swap left to
-undo (`runs/release_2_0.rst`).
+No release 2.0 build has passed sign-off, so neither the power of release 2.0 nor the layout of
+the ring node fix is signed off. Build Q5 (Q4's databases through detailed routing, then the ECO
+onward at commit 9c06867) met setup and hold in the flow and reached sign-off, which failed on
+a scan chain that ends on the ring reset synchronizer (crossings), four scan enable leaf pins at
+up to 354 ps of slew (limit 320 ps), shift-mode hold at the `cap_data` port registers behind the
+capture control's clock gate (-30.7 ps at SS, 61 endpoints), five clock pins at up to 101 ps of
+slew at TT (limit 60 ps) and the recorded figures, which are release 1.0's. The project's corridor
+check fails on one clock net that runs 29.8 um on M5 down the corridor to an SRAM clock pin
+buffer. The chain end is mended in the scan stitch for the next build, and the others are not
+(`runs/release_2_0.rst`, section Run Q5). Q5's sign-off run read 140.69 mW on the sustained
+workload at TT, under the 143 mW goal, but that figure is not signed off.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -82,12 +87,13 @@ is built by `make signoff` on the current commit.
 
 ## Open items
 
-- Release 2.0 and the ring node fix: no build has reached sign-off. The next step is one
-  `make signoff` of the current commit from a clean clone. In Q4's ECO one pin stood over 320 ps
-  of slew after sizing, the `scan_out[10]` port at 329.3 ps at SS. The threshold swaps have not
-  completed on a release 2.0 ECO database: in Q4 they stop the build on an endpoint that keeps
-  7.7 ps of setup, under their 10 ps guard, with no swapped cell to undo. The added bench cannot show the reset terms of the
-  `capture_control` and `ring_port` gates at the ports, and it does not run on a netlist.
+- Release 2.0 and the ring node fix: no build has passed sign-off. The next build must start
+  from the scan stage (the chain end fix) and needs fixes for the scan enable leaf slew after
+  routing, the shift hold at the `cap_data` port registers, whose cause in the flow's timing is
+  not known, the clock pin slew at the ring target's gated registers, and clock nets to an SRAM
+  clock pin inside the corridor. The added bench cannot show
+  the reset terms of the `capture_control` and `ring_port` gates at the ports, and it does not
+  run on a netlist.
 - A fourth mutant survives since the lanes share their control (`rtl/complex_multiplier.sv` line
   223, a carry-save bit of a 16-point twiddle multiplier). A proof shows that it changes no output
   of its stage (`python3 scripts/multiplier_mutant/run.py`, *Verification*, section Coverage and
