@@ -728,7 +728,8 @@ module iqpc_slice_tb;
 
   // RING DRIVER AND CHECKER
   // A word driven at one negedge leaves 16 ring clock cycles later. Requests of this slice are
-  // queued by tasks, and the other slots carry background words that must pass unchanged.
+  // queued by tasks, and the other slots carry background words that must pass unchanged outside
+  // a ring reset.
   wire ring_domain_clock = test_mode ? scan_clk : ring_clk;
 
   int ring_cycle;
@@ -1960,7 +1961,7 @@ module iqpc_slice_tb;
     wait_ring_node();
     ring_read_expect(REGISTER_ID, ID_VALUE);
 
-    // requests of this slice while the node is held in reset pass unchanged
+    // a request of this slice that enters while the node is in reset is not executed
     ring_rst_n = 1'b0;
     wait_ring(4);
     word = ring_request_word(1'b1, REGISTER_STEP, 16'd12);
@@ -1969,7 +1970,7 @@ module iqpc_slice_tb;
     wait_ring_node();
     ring_read_expect(REGISTER_STEP, 16'd4);
 
-    // a write caught in the node by a ring reset leaves unchanged, the dsp_clk side completes it
+    // a write caught in the node by a ring reset leaves invalid, and the dsp_clk side completes it
     word = ring_request_word(1'b1, REGISTER_STEP, 16'd13);
     pulse_done = 1'b0;
     fork
