@@ -53,7 +53,7 @@ $(LIBRARY_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	cp $< $@
 
 # STAGES
-.PHONY: all synth floorplan pdn scan global-place place cts global-route repair route eco power final gds signoff signoff-run ci-function ci-placement ci-early ci-floorplan corridor-check check clock-check congestion-check early model-check mutant-proof function-check dft-check ci clean
+.PHONY: all synth floorplan pdn scan global-place place cts global-route repair route eco closure power final gds signoff signoff-run ci-function ci-placement ci-early ci-floorplan corridor-check check clock-check congestion-check early model-check mutant-proof function-check dft-check ci clean
 
 all: place
 
@@ -79,6 +79,8 @@ route: $(OUT)/route.odb
 
 eco: $(OUT)/eco.odb
 
+closure: $(OUT)/closure.odb
+
 power: $(OUT)/power.odb
 
 final: $(OUT)/final.odb
@@ -95,7 +97,7 @@ STAMPS := $(OUT)/stamps
 # own (the shell's process number) before it compares.
 define write_stamp
 	@mkdir -p $(@D)
-	@new=$@.$$$$; { cat $^; echo "$(1)"; } | md5sum > $$new; \
+	@new=$@.$$; { cat $^; echo "$(1)"; } | md5sum > $$new; \
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
@@ -108,7 +110,7 @@ $(STAMPS)/floorplan.md5: flow/floorplan.tcl flow/scan_replace.tcl flow/libraries
 $(STAMPS)/pdn.md5: flow/pdn.tcl
 	$(call write_stamp,)
 
-$(STAMPS)/scan.md5: flow/scan_stitch.tcl
+$(STAMPS)/scan.md5: flow/scan_stitch.tcl flow/scan_rules.tcl
 	$(call write_stamp,)
 
 $(STAMPS)/global_place.md5: flow/global_place.tcl flow/passthrough.tcl flow/spares.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
@@ -129,8 +131,11 @@ $(STAMPS)/repair.md5: flow/repair.tcl flow/stage.tcl flow/libraries.tcl $(CONSTR
 $(STAMPS)/route.md5: flow/detail_route.tcl flow/stage.tcl flow/libraries.tcl
 	$(call write_stamp,)
 
-$(STAMPS)/eco.md5: flow/eco.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
+$(STAMPS)/eco.md5: flow/eco.tcl flow/eco_fixes.tcl flow/scan_rules.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
 	$(call write_stamp,$(ECO_STEPS))
+
+$(STAMPS)/closure.md5: flow/eco.tcl flow/eco_fixes.tcl flow/scan_rules.tcl flow/eco_extract.tcl flow/eco_route.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
+	$(call write_stamp,$(CLOSURE_STEPS))
 
 $(STAMPS)/power.md5: flow/power_recovery.tcl flow/eco_extract.tcl flow/stage.tcl flow/libraries.tcl $(CONSTRAINTS)
 	$(call write_stamp,$(POWER_STEPS))
@@ -218,23 +223,29 @@ ECO_STEPS := func capture shift
 # database and a stamp of its own, so a change to it does not repeat the ECO.
 POWER_STEPS := func capture shift
 
-$(OUT)/eco.odb: $(OUT)/route.odb $(STAMPS)/eco.md5
-	@rm -f $(OUT)/eco.rpt $(OUT)/eco_setup_*.nets
-	cp $(OUT)/route.odb $(OUT)/eco_0.odb
+# One ECO round: $(1) names its reports, logs and database, $(2) is the database it starts from.
+define eco_round
+	@rm -f $(OUT)/$(1).rpt $(OUT)/$(1)_setup_*.nets
+	cp $(2) $(OUT)/$(1)_0.odb
 	@step_count=0; \
-	for mode in $(ECO_STEPS); do \
+	for mode in $(3); do \
 	  next=$$((step_count + 1)); \
-	  ECO_INPUT=$(OUT)/eco_$$step_count.odb ECO_SPEF=$(OUT)/eco_$$step_count.spef \
-	    $(OPENROAD) -log $(OUT)/logs/eco_extract_$$mode.log flow/eco_extract.tcl || exit 1; \
-	  MODE=$$mode ECO_INPUT=$(OUT)/eco_$$step_count.odb ECO_SPEF=$(OUT)/eco_$$step_count.spef \
-	    ECO_OUTPUT=$(OUT)/eco_$$next.odb \
-	    $(OPENROAD) -log $(OUT)/logs/eco_$$mode.log flow/eco.tcl || exit 1; \
-	  rm $(OUT)/eco_$$step_count.odb $(OUT)/eco_$$step_count.spef; \
+	  ECO_INPUT=$(OUT)/$(1)_$$step_count.odb ECO_SPEF=$(OUT)/$(1)_$$step_count.spef \
+	    $(OPENROAD) -log $(OUT)/logs/$(1)_extract_$$mode.log flow/eco_extract.tcl || exit 1; \
+	  ECO_NAME=$(1) MODE=$$mode ECO_INPUT=$(OUT)/$(1)_$$step_count.odb ECO_SPEF=$(OUT)/$(1)_$$step_count.spef \
+	    ECO_OUTPUT=$(OUT)/$(1)_$$next.odb \
+	    $(OPENROAD) -log $(OUT)/logs/$(1)_$$mode.log flow/eco.tcl || exit 1; \
+	  rm $(OUT)/$(1)_$$step_count.odb $(OUT)/$(1)_$$step_count.spef; \
 	  step_count=$$next; \
 	done; \
-	ECO_INPUT=$(OUT)/eco_$$step_count.odb $(OPENROAD) -log $(OUT)/logs/eco_route.log flow/eco_route.tcl || exit 1; \
-	rm $(OUT)/eco_$$step_count.odb
-	@cat $(OUT)/eco.rpt
+	ECO_NAME=$(1) ECO_INPUT=$(OUT)/$(1)_$$step_count.odb ECO_OUTPUT=$(OUT)/$(1).odb \
+	  $(OPENROAD) -log $(OUT)/logs/$(1)_route.log flow/eco_route.tcl || exit 1; \
+	rm $(OUT)/$(1)_$$step_count.odb
+	@cat $(OUT)/$(1).rpt
+endef
+
+$(OUT)/eco.odb: $(OUT)/route.odb $(STAMPS)/eco.md5
+	$(call eco_round,eco,$(OUT)/route.odb,$(ECO_STEPS))
 
 $(OUT)/power.odb: $(OUT)/eco.odb $(STAMPS)/power.md5
 	@rm -f $(OUT)/power.rpt $(OUT)/power_swapped.txt $(OUT)/power_baseline_*.tcl
@@ -260,7 +271,17 @@ $(OUT)/power.odb: $(OUT)/eco.odb $(STAMPS)/power.md5
 	mv $(OUT)/power_$$step_count.odb $@
 	@cat $(OUT)/power.rpt
 
-$(OUT)/final.odb: $(OUT)/power.odb $(STAMPS)/final.md5
+# CLOSURE
+# A second ECO round on the swapped database, which mends what the swaps and the ECO route left:
+# nets rerouted after the ECO timed their estimates, and cells that the swaps slowed. It also
+# makes the structural mends of flow/eco_fixes.tcl, which find nothing on a database stitched and
+# built by the present flow.
+CLOSURE_STEPS := func capture shift
+
+$(OUT)/closure.odb: $(OUT)/power.odb $(STAMPS)/closure.md5
+	$(call eco_round,closure,$(OUT)/power.odb,$(CLOSURE_STEPS))
+
+$(OUT)/final.odb: $(OUT)/closure.odb $(STAMPS)/final.md5
 	$(OPENROAD) -log $(OUT)/logs/final.log flow/final.tcl
 	openroad -python -no_init -exit flow/layout_image.py $@ $(OUT)/final.png
 

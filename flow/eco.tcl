@@ -17,9 +17,13 @@ foreach net [$block getNets] {
   }
 }
 
-stage_read_constraints constraints/$mode.sdc 1
 stage_wire_model
 stage_dont_use 1
+source flow/eco_fixes.tcl
+
+# A round after the threshold swaps (make closure) writes its reports and database under its own
+# name.
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 
 # PARASITICS
 # Fill comes out here and goes back in before the detailed route. The global router starts from
@@ -34,6 +38,13 @@ estimate_parasitics -global_routing
 foreach corner $library_corners {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# The constraints come after the parasitics, since the port budgets take their reference register
+# from the clock arrivals when they are read (at_mean_arrival), and sign-off reads them after its
+# extraction. Read before, in Q5's shift session, they counted the monitor capture inputs from a
+# register that the extracted tree clocks later, and the session met a hold path at cap_data that
+# sign-off missed by 30.7 ps at SS.
+stage_read_constraints constraints/$mode.sdc 1
 
 proc unrouted_count {} {
   set count 0
@@ -62,7 +73,7 @@ proc slack_line {label} {
 # SNAPSHOT
 # Every cell's footprint and place before repair, so that only new, resized or moved cells count as
 # changed afterwards.
-set report $out/eco.rpt
+set report $out/$eco_name.rpt
 set channel [open $report a]
 puts $channel [slack_line before]
 puts $channel [format "%s: %d nets without wires" $mode [unrouted_count]]
@@ -103,6 +114,19 @@ foreach instance [$block getInsts] {
   dict set masters [$instance getName] [[$instance getMaster] getName]
 }
 
+# STRUCTURE
+# A scan chain that ends on a synchronizing register and clock leaves over the clock slew limit
+# (flow/eco_fixes.tcl) are mended ahead of repair, which then times the new clock latency.
+set mended [fix_chain_ends $out/scan_chains.rpt]
+set clock_repeaters [fix_clock_leaves [clock_slew_violators] BUFx8_ASAP7_75t_SL]
+set channel [open $report a]
+foreach line [concat $mended $clock_repeaters] {
+  puts $channel "$mode: $line"
+}
+puts $channel [format "%s: %d scan chains mended, %d clock repeaters" $mode [llength $mended] \
+  [llength $clock_repeaters]]
+close $channel
+
 # REPAIR
 # Setup at SS by sizing alone. The receive pass-through port paths that miss at SS are a matter
 # of placement, so the ECO gives them no buffers. Hold at every corner follows without breaking
@@ -116,8 +140,8 @@ repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pi
 # lists the nets on its paths with less than 200 ps of setup slack, about what two hold buffers
 # add at SS, and the sessions after it keep buffers off those nets.
 set guarded {}
-foreach file [glob -nocomplain $out/eco_setup_*.nets] {
-  if {$file == "$out/eco_setup_$mode.nets"} {
+foreach file [glob -nocomplain $out/${eco_name}_setup_*.nets] {
+  if {$file == "$out/${eco_name}_setup_$mode.nets"} {
     continue
   }
   set channel [open $file]
@@ -151,7 +175,7 @@ foreach end [sta::find_timing_paths -path_delay max -slack_max 200 -group_path_c
     }
   }
 }
-set channel [open $out/eco_setup_$mode.nets w]
+set channel [open $out/${eco_name}_setup_$mode.nets w]
 puts $channel [join [dict keys $critical] "\n"]
 close $channel
 
@@ -248,6 +272,14 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+# Nets whose driver has no larger size get a repeater (flow/eco_fixes.tcl). The STA has no wires
+# for its nets until the next session, so the count after it leaves them out.
+set long_nets [fix_long_nets [dict keys [slew_violators]] BUFx12f_ASAP7_75t_L]
+set channel [open $report a]
+foreach line $long_nets {
+  puts $channel "$mode: $line"
+}
+close $channel
 set slew_after [slew_violators]
 set worst 0
 foreach {pin slew} $slew_after {
@@ -337,7 +369,7 @@ set rerouted [llength [dict keys $changed_nets]]
 # and stopped with GRT-0116. Overflow is therefore allowed here, and the detailed route, whose
 # markers sign-off judges, settles it.
 global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $out/congestion_eco_$mode.rpt
+  -congestion_report_file $out/congestion_${eco_name}_$mode.rpt
 foreach {net_name wire} $held {
   set net [$block findNet $net_name]
   if {$net == "NULL" || [dict exists $changed_nets $net_name]} {

@@ -132,7 +132,7 @@ foreach net $corridor_nets {
     lappend guided $net
   }
 }
-set channel [open $out/eco.rpt a]
+set channel [open $out/[expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}].rpt a]
 puts $channel [format "route: %d clock nets found along the corridor, %d given new guides%s" \
   [llength $corridor_nets] [llength $guided] \
   [expr {[llength $corridor_nets] > 0 ? " ([join [lmap net $corridor_nets {$net getName}] {, }])" : ""}]]
@@ -165,4 +165,4 @@ while 1 {
   odb::dbWire_destroy [[$iterm getNet] getWire]
 }
 
-write_db $out/eco.odb
+write_db [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$out/eco.odb"}]

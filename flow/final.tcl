@@ -1,6 +1,6 @@
 # DATABASE
 set out $::env(OUT)
-read_db $out/power.odb
+read_db $out/closure.odb
 set block [ord::get_db_block]
 
 # NET NAMES

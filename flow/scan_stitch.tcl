@@ -99,14 +99,12 @@ proc strip_order {entries} {
   return [concat $west $east]
 }
 
-# A chain must not end on a synchronizer stage or on a register that another domain synchronizes,
-# since that register's output then also reaches the scan_out port. The crossing check fails such
-# a source (build Q5: chain 9 ended on u_ring_reset.reset_later_stages).
+# A chain ends on the last register that no other domain synchronizes (flow/scan_rules.tcl).
+source flow/scan_rules.tcl
 proc fix_chain_end {chain} {
   set last [expr {[llength $chain] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
-    set name [[lindex $chain $index 0] getName]
-    if {![regexp {first_stage|later_stages|\.stage\\?\[0\\?\]|source_toggle|source_flag|u_ring_port\.ready} $name]} {
+    if {![synchronizing_register [[lindex $chain $index 0] getName]]} {
       break
     }
   }

@@ -1,0 +1,251 @@
+# ECO FIXES
+# Structural mends that flow/eco.tcl makes on a routed database, besides the resizer's repair.
+# Each acts only where it finds its fault, so on a database without one it changes nothing. New
+# and reconnected cells are placed here, legalised by the session's detailed placement and
+# routed by its incremental global route and flow/eco_route.tcl, like the resizer's cells.
+source flow/scan_rules.tcl
+
+proc fix_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+# The input pin on the scan flop's QN net that starts the path to the pin given, through the
+# buffers that the ECO may have put on that path, and the flop itself.
+proc fix_path_source {iterm} {
+  set entry $iterm
+  while 1 {
+    set net [$entry getNet]
+    if {$net == "NULL"} {
+      error "ECO: [[$entry getInst] getName]/[[$entry getMTerm] getName] has no net"
+    }
+    set driver [fix_driver_of $net]
+    if {$driver == "NULL"} {
+      return [list $entry NULL]
+    }
+    set instance [$driver getInst]
+    set master [[$instance getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list $entry $instance]
+    }
+    if {![regexp {^(BUF|HB)} $master]} {
+      error "ECO: scan path through [$instance getName] ($master), which is no buffer"
+    }
+    set entry [$instance findITerm A]
+  }
+}
+
+# CHAIN ENDS
+# Where a chain's last flop is a register that another domain synchronizes, it trades places with
+# the flop before it: the earlier flop's scan input now feeds the last flop, whose output feeds
+# the earlier flop, which drives the path to scan_out. Chain lengths and the scan enable stay as
+# they were. Returns one line for each chain mended, and rewrites its line in the chain report.
+proc fix_chain_ends {chain_report} {
+  set mended {}
+  for {set index 0} {[$::block findBTerm "scan_out\[$index\]"] != "NULL"} {incr index} {
+    set buffer [$::block findInst "scan_out_buffer_$index"]
+    if {$buffer == "NULL"} {
+      continue
+    }
+    lassign [fix_path_source [$buffer findITerm A]] out_entry last
+    if {$last == "NULL" || ![synchronizing_register [$last getName]]} {
+      continue
+    }
+    lassign [fix_path_source [$last findITerm SI]] last_entry previous
+    if {$previous == "NULL" || [synchronizing_register [$previous getName]]} {
+      error "ECO: chain $index ends on [$last getName] after [expr {$previous == "NULL" ? "its scan input" : [$previous getName]}]"
+    }
+    set last_si [$last findITerm SI]
+    set previous_si [$previous findITerm SI]
+    set from_before [$previous_si getNet]
+    set from_previous [$last_si getNet]
+    set from_last [$out_entry getNet]
+    $last_si disconnect
+    $last_si connect $from_before
+    $previous_si disconnect
+    $previous_si connect $from_last
+    $out_entry disconnect
+    $out_entry connect $from_previous
+    lappend mended [format "chain %d: %s now ahead of %s, which ends the chain" $index \
+      [$last getName] [$previous getName]]
+
+    if {[file exists $chain_report]} {
+      set channel [open $chain_report]
+      set lines [split [string trimright [read $channel] "\n"] "\n"]
+      close $channel
+      set lines [lmap line $lines {
+        if {[regexp {^chain (\d+) } $line -> number] && $number == $index} {
+          set line "[string range $line 0 [string last " " $line]][$previous getName]"
+        }
+        set line
+      }]
+      set channel [open $chain_report w]
+      puts $channel [join $lines "\n"]
+      close $channel
+    }
+  }
+  return $mended
+}
+
+# REPEATERS
+# A buffer at the point given, in the row there, drives the loads given, which leave the net.
+proc fix_repeater {net loads master_name name x y} {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master == "NULL" || [$::block findInst $name] != "NULL" || [$::block findNet "${name}_net"] != "NULL"} {
+    error "ECO: no repeater $name of $master_name"
+  }
+  set buffer [odb::dbInst_create $::block $master $name]
+  set output [odb::dbNet_create $::block "${name}_net"]
+  $output setSigType [$net getSigType]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set core [$::block getCoreArea]
+  set row_height [[lindex [$::block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set row [expr {max(0, ($y - [$core yMin]) / $row_height)}]
+  set left [expr {max([$core xMin], $x - [$master getWidth] / 2)}]
+  $buffer setLocation $left [expr {[$core yMin] + $row * $row_height}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The database pin of a pin named in a timing report, NULL for a port. The report writes the
+# brackets of a register's name plain, and the database escapes them.
+proc fix_iterm_of {pin} {
+  set name [string map {[ \\[ ] \\]} $pin]
+  set split [string last / $name]
+  if {$split < 0} {
+    return NULL
+  }
+  set instance [$::block findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$instance == "NULL"} {
+    return NULL
+  }
+  return [$instance findITerm [string range $name [expr {$split + 1}] end]]
+}
+
+proc fix_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc fix_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Long data nets. A net whose far loads break the slew limit though its driver has no larger size
+# is a matter of wire. A repeater goes half way from the driver to the farthest of those loads,
+# and takes every load that is nearer to it than to the driver. In build Q5 the scan enable
+# branch 16, a BUFx24 at y = 152 um, reached leaves from y = 2 to 212 um and read 351 ps at the
+# far end at sign-off (limit 320). Returns the repeaters made.
+proc fix_long_nets {pins_over master_name} {
+  set nets [dict create]
+  foreach pin $pins_over {
+    set term [fix_iterm_of $pin]
+    if {$term == "NULL" || [$term getNet] == "NULL"} {
+      continue
+    }
+    dict lappend nets [[$term getNet] getName] $term
+  }
+  set made {}
+  dict for {net_name terms} $nets {
+    set net [$::block findNet $net_name]
+    set driver [fix_driver_of $net]
+    if {$driver == "NULL" || [$net getSigType] == "CLOCK"
+        || [stronger_master [[$driver getInst] getMaster]] != "NULL"} {
+      continue
+    }
+    set origin [fix_location $driver]
+    set farthest [lindex [lsort -integer -decreasing -index 1 [lmap term $terms {
+      list $term [fix_distance $origin [fix_location $term]]}]] 0 0]
+    lassign $origin x0 y0
+    lassign [fix_location $farthest] x1 y1
+    set point [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [fix_distance $point [fix_location $iterm]] < [fix_distance $origin [fix_location $iterm]]} {
+        lappend loads $iterm
+      }
+    }
+    set name "eco_repeater_[regsub -all {[^A-Za-z0-9_]} $net_name _]"
+    fix_repeater $net $loads $master_name $name {*}$point
+    lappend made [format "%s: repeater %s at (%.1f %.1f) um takes %d of its loads" $net_name $name \
+      [expr {[lindex $point 0] / double($::dbu)}] [expr {[lindex $point 1] / double($::dbu)}] [llength $loads]]
+  }
+  return $made
+}
+
+# Leaf clock nets. A leaf buffer stands at the corridor's edge, and its registers in the band are
+# reached below M5, on wires of high resistance (flow/cts.tcl). In build Q5 a leaf buffer of the
+# ring target's gated clock at x = 103 um reached a register 28 um west and 41 um south on M2 and
+# M3 alone, 101 ps of slew at TT against sign-off's 60 ps. A repeater in the driver's row, below
+# the centre of the loads over the limit, takes those loads and any load nearer to it than to the
+# driver; its input net then crosses the band on a straight horizontal wire, which may run on M6.
+proc fix_clock_leaves {pins_over master_name} {
+  set nets [dict create]
+  foreach pin $pins_over {
+    set term [fix_iterm_of $pin]
+    if {$term == "NULL" || [$term getNet] == "NULL"} {
+      continue
+    }
+    dict lappend nets [[$term getNet] getName] $term
+  }
+  set made {}
+  dict for {net_name terms} $nets {
+    set net [$::block findNet $net_name]
+    if {[$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set driver [fix_driver_of $net]
+    if {$driver == "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      puts "ECO: clock net $net_name over the slew limit has no buffer driver and is left alone"
+      continue
+    }
+    set origin [fix_location $driver]
+    set x 0
+    foreach term $terms {
+      incr x [lindex [fix_location $term] 0]
+    }
+    set point [list [expr {$x / [llength $terms]}] [lindex $origin 1]]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ([lsearch -exact $terms $iterm] >= 0
+          || [fix_distance $point [fix_location $iterm]] < [fix_distance $origin [fix_location $iterm]])} {
+        lappend loads $iterm
+      }
+    }
+    set name "eco_clock_repeater_[regsub -all {[^A-Za-z0-9_]} $net_name _]"
+    fix_repeater $net $loads $master_name $name {*}$point
+    lappend made [format "%s: repeater %s at (%.1f %.1f) um takes %d of its %d loads" $net_name $name \
+      [expr {[lindex $point 0] / double($::dbu)}] [expr {[lindex $point 1] / double($::dbu)}] \
+      [llength $loads] [expr {[llength [$net getITerms]] + [llength $loads] - 1}]]
+  }
+  return $made
+}
+
+# Pins of the clock network over clock_slew_limit ps at TT, the corner at which sign-off judges
+# clock slew (limit 60 ps). The limit is set for the report and taken off again, so that the
+# data slew repair of flow/eco.tcl does not size registers for their clock pins.
+set clock_slew_limit 52
+proc clock_slew_violators {} {
+  set_max_transition $::clock_slew_limit -clock_path [all_clocks]
+  utl::teeStringBegin
+  report_check_types -scenes TT -max_slew -violators -digits 4
+  set lines [split [utl::teeStringEnd] "\n"]
+  set_max_transition 320 -clock_path [all_clocks]
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
