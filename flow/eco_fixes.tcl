@@ -47,11 +47,20 @@ proc fix_path_source {iterm} {
 proc fix_chain_ends {chain_report} {
   set mended {}
   for {set index 0} {[$::block findBTerm "scan_out\[$index\]"] != "NULL"} {incr index} {
-    set buffer [$::block findInst "scan_out_buffer_$index"]
-    if {$buffer == "NULL"} {
+    # The stitch's output buffer may have been replaced by repair (Q5: chains 8 and 9), so the
+    # path is traced back from the port. A flop that drives the port itself hands it its pin.
+    set port [$::block findBTerm "scan_out\[$index\]"]
+    set driver [expr {[$port getNet] == "NULL" ? "NULL" : [fix_driver_of [$port getNet]]}]
+    if {$driver == "NULL"} {
       continue
     }
-    lassign [fix_path_source [$buffer findITerm A]] out_entry last
+    if {[string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+      lassign [list $port [$driver getInst]] out_entry last
+    } elseif {[regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      lassign [fix_path_source [[$driver getInst] findITerm A]] out_entry last
+    } else {
+      continue
+    }
     if {$last == "NULL" || ![synchronizing_register [$last getName]]} {
       continue
     }
@@ -231,20 +240,26 @@ proc fix_clock_leaves {pins_over master_name} {
   return $made
 }
 
-# Pins of the clock network over clock_slew_limit ps at TT, the corner at which sign-off judges
-# clock slew (limit 60 ps). The limit is set for the report and taken off again, so that the
-# data slew repair of flow/eco.tcl does not size registers for their clock pins.
+# Input pins on clock nets over clock_slew_limit ps at TT, the corner at which sign-off judges
+# clock slew (limit 60 ps). The timer's clock path limit (set_max_transition -clock_path) left
+# the report unchanged, so the limit is set on the design for the report, the pins on nets of
+# type CLOCK are kept, and the library's 320 ps limit is set back.
 set clock_slew_limit 52
 proc clock_slew_violators {} {
-  set_max_transition $::clock_slew_limit -clock_path [all_clocks]
+  set_max_transition $::clock_slew_limit [current_design]
   utl::teeStringBegin
   report_check_types -scenes TT -max_slew -violators -digits 4
   set lines [split [utl::teeStringEnd] "\n"]
-  set_max_transition 320 -clock_path [all_clocks]
+  set_max_transition 320 [current_design]
   set pins {}
   foreach line $lines {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
-      lappend pins $pin
+      set term [fix_iterm_of $pin]
+      if {$term != "NULL" && [$term getNet] != "NULL" && [[$term getNet] getSigType] == "CLOCK"
+          && [$term isInputSignal]} {
+        lappend pins $pin
+        puts [format "ECO: clock pin %s at %.1f ps at TT" $pin $slew]
+      }
     }
   }
   return $pins
