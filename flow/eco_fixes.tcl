@@ -15,7 +15,8 @@ proc fix_driver_of {net} {
 }
 
 # The input pin on the scan flop's QN net that starts the path to the pin given, through the
-# buffers that the ECO may have put on that path, and the flop itself.
+# buffers that the ECO may have put on that path, and the flop itself; NULL for the flop where the
+# path starts at a port or passes logic.
 proc fix_path_source {iterm} {
   set entry $iterm
   while 1 {
@@ -33,17 +34,19 @@ proc fix_path_source {iterm} {
       return [list $entry $instance]
     }
     if {![regexp {^(BUF|HB)} $master]} {
-      error "ECO: scan path through [$instance getName] ($master), which is no buffer"
+      # logic, as on the OCC program register's chain, which the RTL builds
+      return [list $entry NULL]
     }
     set entry [$instance findITerm A]
   }
 }
 
 # CHAIN ENDS
-# Where a chain's last flop is a register that another domain synchronizes, it trades places with
-# the flop before it: the earlier flop's scan input now feeds the last flop, whose output feeds
-# the earlier flop, which drives the path to scan_out. Chain lengths and the scan enable stay as
-# they were. Returns one line for each chain mended, and rewrites its line in the chain report.
+# Where a chain ends on a run of synchronizing registers, the flop before that run moves to the
+# end: its scan input now feeds the run's head, the run's last flop feeds it, and it drives the
+# path to scan_out. In Q5, chain 9 ended on the ring reset synchronizer's two stages. Chain
+# lengths and the scan enable stay as they were. Returns one line for each chain mended, and
+# rewrites its line in the chain report.
 proc fix_chain_ends {chain_report} {
   set mended {}
   for {set index 0} {[$::block findBTerm "scan_out\[$index\]"] != "NULL"} {incr index} {
@@ -64,23 +67,31 @@ proc fix_chain_ends {chain_report} {
     if {$last == "NULL" || ![synchronizing_register [$last getName]]} {
       continue
     }
-    lassign [fix_path_source [$last findITerm SI]] last_entry previous
-    if {$previous == "NULL" || [synchronizing_register [$previous getName]]} {
-      error "ECO: chain $index ends on [$last getName] after [expr {$previous == "NULL" ? "its scan input" : [$previous getName]}]"
+    # The run of synchronizing registers at the chain's end, from its head to the last flop
+    set head $last
+    while 1 {
+      lassign [fix_path_source [$head findITerm SI]] head_entry previous
+      if {$previous == "NULL"} {
+        error "ECO: chain $index holds synchronizing registers alone"
+      }
+      if {![synchronizing_register [$previous getName]]} {
+        break
+      }
+      set head $previous
     }
-    set last_si [$last findITerm SI]
+    set head_si [$head findITerm SI]
     set previous_si [$previous findITerm SI]
     set from_before [$previous_si getNet]
-    set from_previous [$last_si getNet]
+    set from_previous [$head_si getNet]
     set from_last [$out_entry getNet]
-    $last_si disconnect
-    $last_si connect $from_before
+    $head_si disconnect
+    $head_si connect $from_before
     $previous_si disconnect
     $previous_si connect $from_last
     $out_entry disconnect
     $out_entry connect $from_previous
-    lappend mended [format "chain %d: %s now ahead of %s, which ends the chain" $index \
-      [$last getName] [$previous getName]]
+    lappend mended [format "chain %d: %s to %s now ahead of %s, which ends the chain" $index \
+      [$head getName] [$last getName] [$previous getName]]
 
     if {[file exists $chain_report]} {
       set channel [open $chain_report]
