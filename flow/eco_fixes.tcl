@@ -251,8 +251,16 @@ proc fix_clock_leaves {pins_over master_name} {
   return $made
 }
 
-# Input pins on clock nets over clock_slew_limit ps at TT, the corner at which sign-off judges
-# clock slew (limit 60 ps). The timer's clock path limit (set_max_transition -clock_path) left
+# Sign-off judges the clock slew at the tree's sinks: registers, latches, clock gates and macros.
+# The tree's own buffers are left alone here, so the tree above the leaves keeps its balance (a
+# first closure session that also took buffer inputs put repeaters on dsp_clk trunk nets).
+proc fix_clock_sink {instance} {
+  set master [$instance getMaster]
+  return [expr {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]
+}
+
+# Sink clock pins over clock_slew_limit ps at TT, the corner at which sign-off judges clock slew
+# (limit 60 ps). The timer's clock path limit (set_max_transition -clock_path) left
 # the report unchanged, so the limit is set on the design for the report, the pins on nets of
 # type CLOCK are kept, and the library's 320 ps limit is set back.
 set clock_slew_limit 52
@@ -267,7 +275,7 @@ proc clock_slew_violators {} {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
       set term [fix_iterm_of $pin]
       if {$term != "NULL" && [$term getNet] != "NULL" && [[$term getNet] getSigType] == "CLOCK"
-          && [$term isInputSignal]} {
+          && [$term isInputSignal] && [fix_clock_sink [$term getInst]]} {
         lappend pins $pin
         puts [format "ECO: clock pin %s at %.1f ps at TT" $pin $slew]
       }

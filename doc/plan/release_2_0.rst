@@ -119,6 +119,32 @@ shift    555.3, 10.8 ps    657.2, 12.9 ps    712.2, 8.0 ps
 Each mode's first row is the ECO's result and the second row follows the swaps. The worst setup
 path in ``func`` and ``capture`` lost 0.5 ps through clock pin loads on other clock nets.
 
+Closure round
+-------------
+
+A second ECO round (``make closure``, ``closure.odb``) runs on the swapped database before the
+final stage. It is the ECO of ``flow/eco.tcl`` again, one session for each mode on a new
+extraction and one detailed route, under its own report (``closure.rpt``). It mends what the ECO
+route and the swaps leave: the ECO times each net that it changes on an estimate of its new global
+route, and the swaps slow the cells that they change. Both ECO rounds read the constraints after
+the parasitics, so that the port budgets take their reference register from the extracted clock
+arrivals, as sign-off does.
+
+Besides the resizer's repair, each round makes the mends of ``flow/eco_fixes.tcl``. Each acts only
+where it finds its fault:
+
+- A scan chain that ends on a run of synchronizing registers (the rule of the scan stitch, in
+  ``flow/scan_rules.tcl``) moves the flop before that run to its end. The path is traced from the
+  ``scan_out`` port, since repair may have replaced the stitch's output buffer.
+- A register, clock gate or macro clock pin over 52 ps at TT (sign-off's limit is 60 ps) gets a ``BUFx8`` SLVT
+  repeater in the row of its net's driver, below the centre of the pins over the limit. It takes
+  those pins and every pin nearer to it than to the driver. A leaf buffer stands at the corridor's
+  edge and reaches the registers in the band below M5, so its input net then crosses the band
+  on one horizontal wire.
+- A data net with a pin over 280 ps whose driver has no larger size gets a ``BUFx12f``
+  repeater half way from the driver to the farthest such pin, which takes every load nearer to
+  it than to the driver.
+
 Duplicate flops
 ---------------
 

@@ -122,7 +122,7 @@ check on the globally placed database.
 | `make synth` | Yosys netlist `build/iqpc_slice/synth.v` and the cell count by module |
 | `make floorplan`, `pdn`, `scan`, `global-place`, `place` | OpenROAD databases, one per stage |
 | `make cts`, `global-route`, `repair`, `route` | clock trees, global routing, hold and setup repair, fill and detailed routing |
-| `make eco`, `power`, `final`, `gds` | timing ECO on extracted wires, threshold swaps for leakage, the final database and the GDS |
+| `make eco`, `power`, `closure`, `final`, `gds` | timing ECO on extracted wires, threshold swaps for leakage, a second ECO round on the swapped database, the final database and the GDS |
 | `make signoff` | all of the above, then `signoff run` and the clock, congestion, corridor and netlist checks side by side |
 | `make handoff` | the views for chip integration in `build/iqpc_slice/handoff/`, each read back |
 | `make ci` | the test command above |
