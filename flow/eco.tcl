@@ -114,17 +114,15 @@ foreach instance [$block getInsts] {
   dict set masters [$instance getName] [[$instance getMaster] getName]
 }
 
-# STRUCTURE
-# A scan chain that ends on a synchronizing register and clock leaves over the clock slew limit
-# (flow/eco_fixes.tcl) are mended ahead of repair, which then times the new clock latency.
-set mended [fix_chain_ends $out/scan_chains.rpt]
+# CLOCK LEAVES
+# Clock sink pins over the clock slew limit get repeaters (flow/eco_fixes.tcl) ahead of repair,
+# which then times the new clock latency.
 set clock_repeaters [fix_clock_leaves [clock_slew_violators] BUFx8_ASAP7_75t_SL]
 set channel [open $report a]
-foreach line [concat $mended $clock_repeaters] {
+foreach line $clock_repeaters {
   puts $channel "$mode: $line"
 }
-puts $channel [format "%s: %d scan chains mended, %d clock repeaters" $mode [llength $mended] \
-  [llength $clock_repeaters]]
+puts $channel [format "%s: %d clock repeaters" $mode [llength $clock_repeaters]]
 close $channel
 
 # REPAIR
@@ -272,11 +270,16 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
-# Nets whose driver has no larger size get a repeater (flow/eco_fixes.tcl). The STA has no wires
-# for its nets until the next session, so the count after it leaves them out.
+# Nets whose driver has no larger size get a repeater (flow/eco_fixes.tcl), whose nets the count
+# after it reads on the resizer's estimate.
 set long_nets [fix_long_nets [dict keys [slew_violators]] BUFx12f_ASAP7_75t_L]
+
+# A scan chain that ends on synchronizing registers is mended last, by connections alone, since
+# the resizer's commands stop on a database changed outside them. The shift session, which comes
+# last, times and repairs the new scan paths.
+set mended [fix_chain_ends $out/scan_chains.rpt]
 set channel [open $report a]
-foreach line $long_nets {
+foreach line [concat $long_nets $mended] {
   puts $channel "$mode: $line"
 }
 close $channel

@@ -112,28 +112,28 @@ proc fix_chain_ends {chain_report} {
 }
 
 # REPEATERS
-# A buffer at the point given, in the row there, drives the loads given, which leave the net.
+# A buffer at the point given (database units) drives the loads given, which leave the net. The
+# resizer's insert_buffer makes it, so that the resizer's later commands in the session keep a
+# consistent parasitic state (a buffer made directly in the database stopped the next
+# repair_timing with EST-0104). The new net takes the old one's type. Returns the buffer.
 proc fix_repeater {net loads master_name name x y} {
-  set master [[ord::get_db] findMaster $master_name]
-  if {$master == "NULL" || [$::block findInst $name] != "NULL" || [$::block findNet "${name}_net"] != "NULL"} {
-    error "ECO: no repeater $name of $master_name"
-  }
-  set buffer [odb::dbInst_create $::block $master $name]
-  set output [odb::dbNet_create $::block "${name}_net"]
-  $output setSigType [$net getSigType]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
+  set pins {}
   foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} {
+      error "ECO: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend pins $pin
   }
-  set core [$::block getCoreArea]
-  set row_height [[lindex [$::block getRows] 0] getSite]
-  set row_height [$row_height getHeight]
-  set row [expr {max(0, ($y - [$core yMin]) / $row_height)}]
-  set left [expr {max([$core xMin], $x - [$master getWidth] / 2)}]
-  $buffer setLocation $left [expr {[$core yMin] + $row * $row_height}]
-  $buffer setPlacementStatus PLACED
+  insert_buffer -buffer_cell $master_name -net [get_nets [$net getName]] -load_pins $pins \
+    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+    -buffer_name $name -net_name "${name}_net"
+  set output [[lindex $loads 0] getNet]
+  set buffer [[fix_driver_of $output] getInst]
+  if {[[$buffer getMaster] getName] != $master_name} {
+    error "ECO: repeater $name not found on [$output getName]"
+  }
+  $output setSigType [$net getSigType]
   return $buffer
 }
 
@@ -196,7 +196,7 @@ proc fix_long_nets {pins_over master_name} {
       }
     }
     set name "eco_repeater_[regsub -all {[^A-Za-z0-9_]} $net_name _]"
-    fix_repeater $net $loads $master_name $name {*}$point
+    set name [[fix_repeater $net $loads $master_name $name {*}$point] getName]
     lappend made [format "%s: repeater %s at (%.1f %.1f) um takes %d of its loads" $net_name $name \
       [expr {[lindex $point 0] / double($::dbu)}] [expr {[lindex $point 1] / double($::dbu)}] [llength $loads]]
   }
@@ -243,7 +243,7 @@ proc fix_clock_leaves {pins_over master_name} {
       }
     }
     set name "eco_clock_repeater_[regsub -all {[^A-Za-z0-9_]} $net_name _]"
-    fix_repeater $net $loads $master_name $name {*}$point
+    set name [[fix_repeater $net $loads $master_name $name {*}$point] getName]
     lappend made [format "%s: repeater %s at (%.1f %.1f) um takes %d of its %d loads" $net_name $name \
       [expr {[lindex $point 0] / double($::dbu)}] [expr {[lindex $point 1] / double($::dbu)}] \
       [llength $loads] [expr {[llength [$net getITerms]] + [llength $loads] - 1}]]
@@ -263,7 +263,7 @@ proc fix_clock_sink {instance} {
 # (limit 60 ps). The timer's clock path limit (set_max_transition -clock_path) left
 # the report unchanged, so the limit is set on the design for the report, the pins on nets of
 # type CLOCK are kept, and the library's 320 ps limit is set back.
-set clock_slew_limit 52
+set clock_slew_limit 56
 proc clock_slew_violators {} {
   set_max_transition $::clock_slew_limit [current_design]
   utl::teeStringBegin

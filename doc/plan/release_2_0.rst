@@ -136,7 +136,7 @@ where it finds its fault:
 - A scan chain that ends on a run of synchronizing registers (the rule of the scan stitch, in
   ``flow/scan_rules.tcl``) moves the flop before that run to its end. The path is traced from the
   ``scan_out`` port, since repair may have replaced the stitch's output buffer.
-- A register, clock gate or macro clock pin over 52 ps at TT (sign-off's limit is 60 ps) gets a ``BUFx8`` SLVT
+- A register, clock gate or macro clock pin over 56 ps at TT (sign-off's limit is 60 ps) gets a ``BUFx8`` SLVT
   repeater in the row of its net's driver, below the centre of the pins over the limit. It takes
   those pins and every pin nearer to it than to the driver. A leaf buffer stands at the corridor's
   edge and reaches the registers in the band below M5, so its input net then crosses the band
