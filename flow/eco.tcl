@@ -114,17 +114,6 @@ foreach instance [$block getInsts] {
   dict set masters [$instance getName] [[$instance getMaster] getName]
 }
 
-# CLOCK LEAVES
-# Clock sink pins over the clock slew limit get repeaters (flow/eco_fixes.tcl) ahead of repair,
-# which then times the new clock latency.
-set clock_repeaters [fix_clock_leaves [clock_slew_violators] BUFx8_ASAP7_75t_SL]
-set channel [open $report a]
-foreach line $clock_repeaters {
-  puts $channel "$mode: $line"
-}
-puts $channel [format "%s: %d clock repeaters" $mode [llength $clock_repeaters]]
-close $channel
-
 # REPAIR
 # Setup at SS by sizing alone. The receive pass-through port paths that miss at SS are a matter
 # of placement, so the ECO gives them no buffers. Hold at every corner follows without breaking
@@ -270,20 +259,25 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
-# Nets whose driver has no larger size get a repeater (flow/eco_fixes.tcl), whose nets the count
-# after it reads on the resizer's estimate.
-set long_nets [fix_long_nets [dict keys [slew_violators]] BUFx12f_ASAP7_75t_L]
+# Nets whose driver has no larger size get a repeater (flow/eco_fixes.tcl) below.
+set slew_after [slew_violators]
+set long_nets [fix_long_nets [dict keys $slew_after] BUFx12f_ASAP7_75t_L]
 
-# A scan chain that ends on synchronizing registers is mended last, by connections alone, since
-# the resizer's commands stop on a database changed outside them. The shift session, which comes
-# last, times and repairs the new scan paths.
+# STRUCTURE
+# Clock sink pins over the clock slew limit get repeaters, and a scan chain that ends on
+# synchronizing registers is mended (flow/eco_fixes.tcl). These edits are made in the database
+# after the resizer's last command, which stops on a database changed outside it. The sessions
+# that follow time the new clock latency and the new scan paths on estimates of their global
+# routes, and repair them; the shift session comes last.
+set clock_repeaters [fix_clock_leaves [clock_slew_violators] BUFx8_ASAP7_75t_SL]
 set mended [fix_chain_ends $out/scan_chains.rpt]
 set channel [open $report a]
-foreach line [concat $long_nets $mended] {
+foreach line [concat $long_nets $clock_repeaters $mended] {
   puts $channel "$mode: $line"
 }
+puts $channel [format "%s: %d long net repeaters, %d clock repeaters, %d scan chains mended" $mode \
+  [llength $long_nets] [llength $clock_repeaters] [llength $mended]]
 close $channel
-set slew_after [slew_violators]
 set worst 0
 foreach {pin slew} $slew_after {
   set worst [expr {max($worst, $slew)}]

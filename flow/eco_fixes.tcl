@@ -112,28 +112,30 @@ proc fix_chain_ends {chain_report} {
 }
 
 # REPEATERS
-# A buffer at the point given (database units) drives the loads given, which leave the net. The
-# resizer's insert_buffer makes it, so that the resizer's later commands in the session keep a
-# consistent parasitic state (a buffer made directly in the database stopped the next
-# repair_timing with EST-0104). The new net takes the old one's type. Returns the buffer.
+# A buffer at the point given, in the row there, drives the loads given, which leave the net. It
+# is made in the database, after the session's last resizer command: a buffer made there before
+# repair_timing stopped it with EST-0104, and the resizer's insert_buffer stopped the session with
+# a floating point exception. The new net takes the old one's type. Returns the buffer.
 proc fix_repeater {net loads master_name name x y} {
-  set pins {}
-  foreach iterm $loads {
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {[llength $pin] != 1} {
-      error "ECO: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    lappend pins $pin
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master == "NULL" || [$::block findInst $name] != "NULL" || [$::block findNet "${name}_net"] != "NULL"} {
+    error "ECO: no repeater $name of $master_name"
   }
-  insert_buffer -buffer_cell $master_name -net [get_nets [$net getName]] -load_pins $pins \
-    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-    -buffer_name $name -net_name "${name}_net"
-  set output [[lindex $loads 0] getNet]
-  set buffer [[fix_driver_of $output] getInst]
-  if {[[$buffer getMaster] getName] != $master_name} {
-    error "ECO: repeater $name not found on [$output getName]"
-  }
+  set buffer [odb::dbInst_create $::block $master $name]
+  set output [odb::dbNet_create $::block "${name}_net"]
   $output setSigType [$net getSigType]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set core [$::block getCoreArea]
+  set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
+  set row [expr {max(0, ($y - [$core yMin]) / $row_height)}]
+  set left [expr {max([$core xMin], $x - [$master getWidth] / 2)}]
+  $buffer setLocation $left [expr {[$core yMin] + $row * $row_height}]
+  $buffer setPlacementStatus PLACED
   return $buffer
 }
 

@@ -136,11 +136,17 @@ where it finds its fault:
 - A scan chain that ends on a run of synchronizing registers (the rule of the scan stitch, in
   ``flow/scan_rules.tcl``) moves the flop before that run to its end. The path is traced from the
   ``scan_out`` port, since repair may have replaced the stitch's output buffer.
-- A register, clock gate or macro clock pin over 56 ps at TT (sign-off's limit is 60 ps) gets a ``BUFx8`` SLVT
-  repeater in the row of its net's driver, below the centre of the pins over the limit. It takes
-  those pins and every pin nearer to it than to the driver. A leaf buffer stands at the corridor's
-  edge and reaches the registers in the band below M5, so its input net then crosses the band
-  on one horizontal wire.
+- A register, clock gate or macro clock pin over 56 ps at TT (sign-off's limit is 60 ps) gets a
+  ``BUFx8`` SLVT repeater in the row of its net's driver, below the centre of the pins over the
+  limit. It takes those pins and every pin nearer to it than to the driver. A leaf buffer stands
+  at the corridor's edge and reaches the registers in the band below M5, so its input net then
+  crosses the band on one horizontal wire. The tree's own buffers are left alone, so the tree
+  above the leaves keeps its balance.
+- These edits are made in the database after the session's last resizer command: a buffer made
+  there before ``repair_timing`` stopped it with EST-0104, and the resizer's own
+  ``insert_buffer`` stopped the session with a floating point exception. The sessions that
+  follow time the new clock latency and scan paths on estimates of their global routes and
+  repair them, and the shift session comes last.
 - A data net with a pin over 280 ps whose driver has no larger size gets a ``BUFx12f``
   repeater half way from the driver to the farthest such pin, which takes every load nearer to
   it than to the driver.
