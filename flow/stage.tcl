@@ -29,6 +29,31 @@ proc stage_read_constraints {sdc tree_built} {
   if {$tree_built} {
     set_propagated_clock [all_clocks]
   }
+  stage_open_test_gates
+}
+
+# In shift, scan_en holds the SE pin of every unit clock gate at 1. OpenSTA passes no clock edge
+# through an ICG whose SE or ENA is held at 1, so the registers behind those gates went untimed in
+# the flow's shift sessions, while sign-off times them: Q5's shift sessions met a hold path from
+# cap_data to u_capture_control.beat_data that sign-off missed by 30.7 ps at SS. Such an SE pin
+# is set to 0 for the flow's timer, so the gate passes the clock by its ENA, which is not constant.
+# On Q5's final database in shift at SS this took the flow's worst hold from +30.6 ps to -32.5 ps,
+# against sign-off's -30.7 ps.
+proc stage_open_test_gates {} {
+  set held {}
+  foreach instance [$::block getInsts] {
+    if {![string match ICG* [[$instance getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins -quiet "[$instance getName]/SE"]
+    if {[llength $pin] == 1 && [sta::pin_sim_logic_value $pin] == 1} {
+      lappend held $pin
+    }
+  }
+  foreach pin $held {
+    set_case_analysis 0 $pin
+  }
+  puts "clock gates held open by their test enable, set to pass the clock by their enable: [llength $held]"
 }
 
 # Layer values are the kit's. Signal wires are estimated as M3 and clock wires as M5, where the
