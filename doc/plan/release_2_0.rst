@@ -130,6 +130,14 @@ route, and the swaps slow the cells that they change. Both ECO rounds read the c
 the parasitics, so that the port budgets take their reference register from the extracted clock
 arrivals, as sign-off does.
 
+In ``shift``, ``scan_en`` holds the SE pin of every unit clock gate at 1, and OpenSTA passes no
+clock edge through an ICG whose SE or ENA is held at 1. The registers behind those gates were
+therefore untimed in the flow's shift sessions, though sign-off times them. Every flow session
+now sets such an SE pin to 0 for its own timer (``stage_open_test_gates`` in
+``flow/stage.tcl``), so the gate passes the clock by its enable, which is not constant. On the
+final database of build Q5 in ``shift`` at SS this took the flow's worst hold from +30.6 ps to
+-32.5 ps, against -30.7 ps at sign-off (``cap_data`` to ``u_capture_control.beat_data``).
+
 Besides the resizer's repair, each round makes the mends of ``flow/eco_fixes.tcl``. Each acts only
 where it finds its fault:
 
