@@ -392,15 +392,21 @@ function-check:
 # as a make of its own with its own log. Every step runs even after another fails. Once all have
 # ended, the end of each log is printed, or the whole log of a failed step, and the last line
 # counts them.
+# Sub-makes get no -o from GNU make. A build that keeps a database with -o names it in KEEP too,
+# so that the steps below keep it as well (make -o F signoff KEEP=F); in build Q6 the check
+# steps began the build again from the scan stage.
+KEEP ?=
+KEEP_FLAGS := $(foreach file,$(KEEP),-o $(file))
+
 define run_steps
 	@mkdir -p $(OUT)/logs
 	@for step in $(1); do \
-	  $(MAKE) --no-print-directory $$step > $(OUT)/logs/$(3)_$$step.out 2>&1; \
+	  $(MAKE) --no-print-directory $(KEEP_FLAGS) $$step > $(OUT)/logs/$(3)_$$step.out 2>&1; \
 	  echo $$? > $(OUT)/logs/$(3)_$$step.status; \
 	done; \
 	for step in $(2); do \
 	  rm -f $(OUT)/logs/$(3)_$$step.status; \
-	  ( $(MAKE) --no-print-directory $$step > $(OUT)/logs/$(3)_$$step.out 2>&1; \
+	  ( $(MAKE) --no-print-directory $(KEEP_FLAGS) $$step > $(OUT)/logs/$(3)_$$step.out 2>&1; \
 	    echo $$? > $(OUT)/logs/$(3)_$$step.status ) & \
 	done; \
 	wait; \

@@ -57,10 +57,19 @@ proc fix_chain_ends {chain_report} {
     if {$driver == "NULL"} {
       continue
     }
+    # Only the port's own driver moves to the new last flop. The buffers between it and the old
+    # last flop may also drive that flop's functional loads: in build Q6 the path from scan_out[9]
+    # passed a buffer of the ring reset synchronizer's output net, and moving that buffer's input
+    # put the ring node's reset on u_ring_node.line_valid[3] (sign-off's equivalence check failed
+    # on 9 ring node registers, and the workload run on the netlist lost every ring word).
     if {[string match SDFH* [[[$driver getInst] getMaster] getName]]} {
       lassign [list $port [$driver getInst]] out_entry last
     } elseif {[regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-      lassign [fix_path_source [[$driver getInst] findITerm A]] out_entry last
+      if {[llength [[$port getNet] getITerms]] != 1} {
+        error "ECO: the driver of scan_out\[$index\] has loads beside the port"
+      }
+      set out_entry [[$driver getInst] findITerm A]
+      set last [lindex [fix_path_source $out_entry] 1]
     } else {
       continue
     }
@@ -83,7 +92,7 @@ proc fix_chain_ends {chain_report} {
     set previous_si [$previous findITerm SI]
     set from_before [$previous_si getNet]
     set from_previous [$head_si getNet]
-    set from_last [$out_entry getNet]
+    set from_last [[$last findITerm QN] getNet]
     $head_si disconnect
     $head_si connect $from_before
     $previous_si disconnect
