@@ -275,13 +275,146 @@ Q5 is therefore not signed off, and neither release 2.0 nor the ring node fix ha
 layout. The layout picture of ``final.odb`` is ``runs/q5_final.png``, and the check lines of the sign-off
 run are in ``runs/q5_signoff.txt``.
 
+Run Q6: a closure round on Q5's swapped database
+------------------------------------------------
+
+Q6 is Q5's clone pulled to commit 6558d03 and built with ``make -o build/iqpc_slice/power.odb
+signoff THREADS=10 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record``. The option ``-o`` keeps Q5's
+``power.odb`` and every database before it (Q4's through detailed routing, Q5's ECO and swaps),
+although the stamps of the ECO and the scan stage changed with this commit. The new closure stage
+(specification, section Closure round) ran on it, then the final stage, the GDS and sign-off.
+A clean build at this commit would run every stage, the scan stitch with the chain end rule
+included, and has not been run.
+
+Seven closure runs ended before this one. The first was restarted at once to add
+``--record``. The others ended on faults of the new code, each mended before the next: the second
+found no chain end, since it looked for the stitch's output buffer, which repair had replaced on
+chains 8 and 9, and no clock pin, since the timer's clock path slew limit did not change its
+report; the third stopped on chain 9, which ends on both stages of the ring reset synchronizer;
+the fourth was stopped once its clock slew rule also took the tree's own buffer inputs (dsp_clk
+trunk nets among them); repeaters made in the database before ``repair_timing`` stopped the fifth
+with EST-0104; the resizer's ``insert_buffer`` stopped the sixth with a floating point exception;
+and the seventh was stopped in its detailed route once the cause of the ``cap_data`` hold
+difference was found.
+
+Cause of the shift hold difference. In ``shift``, ``scan_en`` holds the SE pin of every unit clock
+gate at 1, and OpenSTA passes no clock edge through an ICG whose SE or ENA is held at 1, so the
+flow's shift sessions left the registers behind those gates untimed. Reading the constraints after
+the parasitics alone did not change the flow's figure (+30.6 ps at SS). With the SE pins set to 0
+for the flow's timer, a session on Q5's final database read -32.5 ps at SS, -18.1 ps at TT and
+-7.9 ps at FF, against sign-off's -30.7, -16.5 and -7.4 ps.
+
+The closure report:
+
+.. code-block:: text
+
+   before func: SS setup 7.7 tns 0.0 hold 23.7 tns 0.0 ps; TT setup 203.0 ... FF setup 268.8 tns 0.0 hold 7.2 tns 0.0 ps
+   func: scan_enable_branch_16_net: repeater eco_repeater_scan_enable_branch_16_net at (62.8 77.4) um takes 9 of its loads
+   func: _064592_: repeater eco_repeater__064592_ at (73.3 120.3) um takes 1 of its loads
+   func: clknet_u_ring_target.gated_clk01010_level3: repeater eco_clock_repeater_clknet_u_ring_target_gated_clk01010_level3 at (75.7 149.4) um takes 6 of its 8 loads
+   func: chain 9: u_ring_reset.reset_first_stage$_DFF_P_ to u_ring_reset.reset_later_stages$_DFF_P_ now ahead of u_ring_node.line_valid\[3\]$_SDFF_PN0_, which ends the chain
+   func: 11 pins within 40 ps of the slew limit, 2 drivers sized up, 9 pins left, worst 353.7 ps
+   after func: SS setup 7.7 tns 0.0 hold 23.7 tns 0.0 ps; TT setup 203.0 ... FF setup 268.8 tns 0.0 hold 8.6 tns 0.0 ps
+   after capture: SS setup 7.7 tns 0.0 hold 23.7 tns 0.0 ps; ... FF setup 268.8 tns 0.0 hold 8.6 tns 0.0 ps
+   before shift: SS setup 449.3 tns 0.0 hold -32.6 tns -1427.8 ps; TT ... hold -18.1 ...; FF ... hold -7.9 tns -215.4 ps
+   after shift: SS setup 449.3 tns 0.0 hold 16.5 tns 0.0 ps; TT ... hold 14.5 ...; FF setup 714.7 tns 0.0 hold 8.6 tns 0.0 ps
+   shift: 128 cells new, resized or moved, 0 swapped in threshold, 128 nets to route again
+   route: 1 clock nets found along the corridor, 0 given new guides (clknet_u_update_engine.gated_clk1110_level4)
+
+The "9 pins left" of the func session are counted before the repeaters, whose nets the session
+could only time on the next session's estimates; the capture and shift sessions found no pin
+within 40 ps of the slew limit and no clock sink over 56 ps. The scan enable leaf at 353.7 ps is
+now on the repeater's net. The stage chain report (``scan_chains.rpt``) names the new end of
+chain 9, as the scan stitch of this commit orders it from the grid database too.
+
+``make signoff`` was started as ``make -o build/iqpc_slice/power.odb signoff``, but its checks
+run in sub-makes, which GNU make does not hand ``-o``. The sub-makes of the congestion and DFT
+checks therefore found the scan stamp changed and began the build again from the scan stage
+(``scan.odb`` and ``global_place.odb`` were rewritten) until they were stopped at 02:05. The
+final database, the GDS and the databases from detailed routing on were not touched. The scan
+stage rewrote ``scan_chains.rpt`` with the same chain lengths and the same end of chain 9. Each
+check was then started alone with ``-o`` on every database (sign-off from 02:28, after a first
+start at 02:05 was stopped: the copy of the locked files that this clone's lock check reads
+predated the locked bench's latest comment lines, so that check failed; the copy was renewed).
+
+The project's checks on ``final.odb``:
+
+.. code-block:: text
+
+   SS dsp_clk insertion min 243.9 mean 267.2 max 300.5 ps, skew 56.6 ps
+   SS dsp_clk port registers 602, arrival from the mean -18.1 to +19.2 ps
+   SS dsp_clk worst setup slack 7.7 ps
+   FF dsp_clk worst hold slack 8.6 ps
+   cells 131848, SLVT 893 (0.7%), fill and decap cells left out 148328
+   clock_report PASS at SS (and at TT and FF)
+   off M6: eco_clock_repeater_clknet_u_ring_target_gated_clk01010_level3_net M5 along 19.872 um at (75.420 118.668) to (75.420 138.540)
+   Error: corridor_clock.tcl, 243 5 clock shapes in the corridor off M6
+
+``make congestion-check`` passed. The corridor check fails on five shapes: the engine's level 4 net
+of Q5 (unchanged) and four M5 pieces of the new clock repeater's output net, which runs 40.9 um
+down the corridor from the repeater at x = 75.7 um to ``u_ring_target.coef_write``. The repeater
+fixed the slew, but its output net took the clock layers M5 to M7, where the tree's own leaf nets
+in the band reach their registers below M5. Not mended.
+
+Sign-off (02:28 to 03:33) gave ``SIGNOFF FAIL iqpc_slice (not signed off): 22 passed; failed:
+gatesim, equiv, rtl, power, ir, goals``. Goals failed because the power run measured no
+``power_mw``. With ``--record`` the run wrote its figures to the clone's ``runs/signoff.csv``, which
+is not committed, since the netlist is wrong; the recorded figures stay release 1.0's.
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed
+           fail registers: 9 of 16790 registers' next states differ from the synthesised netlist: u_ring_node.holdoff[0], u_ring_node.holdoff[1], u_ring_node.line_valid[1], u_ring_node.line_valid[2], u_ring_node.line_valid[3] and 4 more
+   FAIL  rtl          5 of 6 items passed
+           fail registers: 9 of 17347 registers' next states differ from the RTL: u_ring_node.holdoff[0], ... and 4 more
+   FAIL  gatesim      12 of 24 items passed
+           fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR at 248.300 ns: ring word 1:83696a6b left as 0:83696a6b
+   ERROR power        0 of 1 items passed
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL, after: ERROR at 248.300 ns: ring word 1:246ab410 left as 0:246ab410
+   ERROR ir           0 of 1 items passed
+   PASS  crossings    15 of 15 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  clocks       27 of 27 items passed
+
+The closure mended what Q5 failed on in crossings (chain 9), electrical (scan enable slew), slack
+(shift hold at ``cap_data``) and clocks (clock pin slew at TT), and lvs, drc, structure, design,
+bench, coverage, mutants, macros, exceptions, constrained and sdc pass. ``make dft-check``
+passed too (scan shift through the 11 chains, OCC pulses and clock gates, and the four-state
+reset check).
+
+Cause of the function failure. The chain end mend traced the path from ``scan_out[9]`` back to
+the last flop and moved the input of the first buffer on that path to the new last flop. That
+buffer, between the port's own driver (``wire4438``) and the ring reset synchronizer, also drives
+the ring node's synchronized reset (net ``u_ring_node.ring_rst``), so the node took its reset
+from ``u_ring_node.line_valid[3]``: the nine registers that the equivalence checks name hang on
+that reset, and the node then kept clearing the words in its delay line. From commit cf81ac9 the
+mend moves only SI pins and the input of the port's own driver, and stops if that driver has any
+load beside the port. Run on Q5's swapped database, it changes exactly three pins:
+``u_ring_node.line_valid[3]/SI``, ``u_ring_reset.reset_first_stage/SI`` and ``wire4438/A``.
+The four-state reset check passes on Q6's netlist, since it judges unknown values and not the
+function.
+
+Next run. On this clone at the current commit, ``make signoff THREADS=10 SIGNOFF_THREADS=12
+SIGNOFF_FLAGS=--record`` with ``synth.v`` and every database from ``floorplan.odb`` to
+``power.odb`` under ``build/iqpc_slice/`` named both to ``-o`` and in ``KEEP``. The closure
+stamp has changed, so the closure, the final stage, the GDS and the checks run again. The layout picture of Q6's
+``final.odb`` is ``runs/q6_final.png``, and the check lines are in ``runs/q6_signoff.txt``.
+
 What is open
 ------------
 
-- No release 2.0 build has passed sign-off. Q5 reached it and failed on the chain end (mended in
-  the scan stitch for the next build), four scan enable leaf pins over the slew limit, shift hold
-  at the ``cap_data`` port registers and one clock net in the corridor (run Q5, above). From the
-  breakdown the gated ports are worth 11.17 mW and the unit gates about 0.55 mW, an estimate.
+- No release 2.0 build has passed sign-off. Q6 mended Q5's chain end, scan enable slew, clock pin
+  slew and shift hold at ``cap_data``, but its chain end mend put the ring node's reset on
+  ``u_ring_node.line_valid[3]`` (run Q6, above). The mend is corrected at commit cf81ac9, and the
+  closure stage, the final stage and sign-off are to be run again on Q5's swapped database. From
+  the breakdown the gated ports are worth 11.17 mW and the unit gates about 0.55 mW, an estimate.
+- The corridor check fails on the engine's gated clock net to an SRAM clock pin buffer (since Q5)
+  and on the output net of the closure's clock repeater at the ring target (Q6).
+- The scan enable tree groups leaves into branches by x alone (branch 16 reached from y = 2 to
+  212 um), and the clock tree does not split a leaf of fewer than eight registers however far it
+  reaches (a ring target leaf reached 28 um across and 41 um down the band). Both rely on the
+  closure's repeaters for the slew limits.
 - The slew of long update engine nets after routing (Q1, above): placement and global route repair
   slew 15% under the limit from commit 8541fdc on, and in Q5 no update engine pin was over the
   limit at sign-off.

@@ -273,3 +273,12 @@ without fill.
      - 0 after the ECO route; sign-off drc passed
      - 18,830.9
      - *Release 2.0 power builds*
+   * - Q6
+     - Q5's swapped database, closure stage at 6558d03 (chain end mend, scan enable and ring target clock repeaters, shift sessions timing the registers behind unit clock gates): SIGNOFF FAIL on equiv and rtl (9 ring node registers), gatesim and the workload (every ring word leaves invalid): the chain end mend moved the ring node's reset onto a scan flop, corrected at cf81ac9; crossings, electrical, slack and clocks pass; corridor check fails on two clock nets
+     - +7.7 (sign-off clock check, dsp_clk at SS)
+     - 0.0
+     - met at every corner (dsp_clk +8.6 at FF, clock check)
+     - 0 at global route
+     - 0 after the closure route; sign-off drc passed
+     - not read
+     - *Release 2.0 power builds*

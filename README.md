@@ -30,16 +30,18 @@ sequential, 26.9 mW combinational and 13.5 mW clock, and the gated ports draw 11
 (`runs/power_release_1_1.rst`).
 
 No release 2.0 build has passed sign-off, so neither the power of release 2.0 nor the layout of
-the ring node fix is signed off. Build Q5 (Q4's databases through detailed routing, then the ECO
-onward at commit 9c06867) met setup and hold in the flow and reached sign-off, which failed on
-a scan chain that ends on the ring reset synchronizer (crossings), four scan enable leaf pins at
-up to 354 ps of slew (limit 320 ps), shift-mode hold at the `cap_data` port registers behind the
-capture control's clock gate (-30.7 ps at SS, 61 endpoints), five clock pins at up to 101 ps of
-slew at TT (limit 60 ps) and the recorded figures, which are release 1.0's. The project's corridor
-check fails on one clock net that runs 29.8 um on M5 down the corridor to an SRAM clock pin
-buffer. The chain end is mended in the scan stitch for the next build, and the others are not
-(`runs/release_2_0.rst`, section Run Q5). Q5's sign-off run read 140.69 mW on the sustained
-workload at TT, under the 143 mW goal, but that figure is not signed off.
+the ring node fix is signed off. Build Q6 ran the new closure stage (a second ECO round after the
+threshold swaps, `make closure`) on Q5's swapped database at commit 6558d03. It mended the four
+misses of Q5 that sign-off judges in the flow: the chain end, the scan enable leaf slew (a
+repeater), the clock pin slew at the ring target (a repeater) and the shift hold at the
+`cap_data` port registers, which the flow had left untimed behind the unit clock gates whose test
+enable the shift mode holds at 1. But its chain end mend also moved the input of a buffer that
+drives the ring node's reset, so Q6's netlist is wrong: sign-off's equivalence check fails on nine
+ring node registers and its workload run loses every ring word. The mend is corrected at commit
+cf81ac9 and tried on Q5's database, and a new closure run has not been made. The corridor check
+fails on Q5's net and on the new clock repeater's output net (`runs/release_2_0.rst`, section
+Run Q6). Q5's sign-off run read 140.69 mW on the sustained workload at TT, under the 143 mW goal,
+but that figure is not signed off.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
@@ -83,17 +85,23 @@ rules. Check that commit out in a clone of its own with an empty `build/` folder
 The bench at that commit is release 1.0's, with release 1.1's bench as a patch under `eco/`. The
 lock of today's sign-off holds release 1.1's bench, so at that commit the sign-off's lock check
 compares against a later bench and fails; R12 judged it against the lock of its day. Release 2.0
-is built by `make signoff` on the current commit.
+is built by `make signoff` on the current commit. A run that keeps databases of an earlier build
+names each of them both to make's `-o` and in `KEEP`, since GNU make hands `-o` to no sub-make;
+the congestion check reads `repair.odb`, so a run from the closure stage keeps `repair.odb` and
+`power.odb` at least.
 
 ## Open items
 
-- Release 2.0 and the ring node fix: no build has passed sign-off. The next build must start
-  from the scan stage (the chain end fix) and needs fixes for the scan enable leaf slew after
-  routing, the shift hold at the `cap_data` port registers, whose cause in the flow's timing is
-  not known, the clock pin slew at the ring target's gated registers, and clock nets to an SRAM
-  clock pin inside the corridor. The added bench cannot show
-  the reset terms of the `capture_control` and `ring_port` gates at the ports, and it does not
-  run on a netlist.
+- Release 2.0 and the ring node fix: no build has passed sign-off. The next run is the closure
+  stage again on Q5's swapped database with the corrected chain end mend, then the final stage,
+  the GDS and sign-off (`runs/release_2_0.rst`, section Run Q6, for the commands). A clean build at
+  the current commit has not been run. The corridor check fails on two clock nets: the engine's
+  gated clock net to an SRAM clock pin buffer, and the output net of the closure's clock repeater
+  at the ring target, which the router took onto M5 in the band. The scan enable tree of the scan
+  stitch groups leaves into branches by x alone, and the clock tree does not split leaves of
+  fewer than eight registers, so both rely on the closure's repeaters for the slew limits. The
+  added bench cannot show the reset terms of the `capture_control` and `ring_port` gates at the
+  ports, and it does not run on a netlist.
 - A fourth mutant survives since the lanes share their control (`rtl/complex_multiplier.sv` line
   223, a carry-save bit of a 16-point twiddle multiplier). A proof shows that it changes no output
   of its stage (`python3 scripts/multiplier_mutant/run.py`, *Verification*, section Coverage and
