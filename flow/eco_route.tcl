@@ -65,15 +65,43 @@ proc corridor_clock_nets {half_width stub_limit} {
   return $found
 }
 
+# A clock net that an ECO session changed has no wires yet, only the guides of that session's
+# incremental global route. That route counts only the demand of the nets it routes again, so it
+# saw the corridor's M5 and M7 free: in Q6 it took a new clock repeater's output net 41 um down
+# the corridor on M5, and the detailed route followed. Such a net is found by its guides: an M5
+# or M7 guide inside the band that runs along it for the stub length or more.
+proc corridor_guided_nets {half_width stub_limit} {
+  set die [$::block getDieArea]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  set low [expr {$centre - round($half_width * $::dbu)}]
+  set high [expr {$centre + round($half_width * $::dbu)}]
+  set limit [expr {round($stub_limit * $::dbu)}]
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] != "CLOCK" || [$net getWire] != "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getName] in {M5 M7} && [$box xMax] > $low && [$box xMin] < $high
+          && [$box yMax] - [$box yMin] > $limit} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
+}
+
 # The half width and the stub length are those of the corridor check.
 set corridor_nets [corridor_clock_nets 15.0 1.0]
+set corridor_guided [corridor_guided_nets 15.0 1.0]
 
 # The incremental global route leaves a net alone unless repair changed it, so each clock net found
 # along the corridor gets new guides by hand: the stack at each pin as the global route made it,
 # one M6 piece across in the row of the pin west of the corridor, and the step between rows on M5
 # in the column of the east pin, outside the corridor. This serves a net of two pins on either
-# side of the corridor. Any other such net keeps the guides of the global route, is named in the
-# log and in eco.rpt, and make corridor-check judges it as before.
+# side of the corridor. Any other such net is routed globally again below.
 proc corridor_guides {net} {
   set tech [[ord::get_db] getTech]
   set pins {}
@@ -85,7 +113,7 @@ proc corridor_guides {net} {
   }
   set pins [lsort -unique $pins]
   if {[llength $pins] != 2 || [$net getITermCount] + [$net getBTermCount] != 2} {
-    puts "ECO: corridor clock net [$net getName] has [llength $pins] pin guides and keeps its global route"
+    puts "ECO: corridor clock net [$net getName] has [llength $pins] pin guides and is routed globally again"
     return 0
   }
   lassign [lsort -integer -index 0 $pins] west east
@@ -95,7 +123,7 @@ proc corridor_guides {net} {
   set centre [expr {([$die xMin] + [$die xMax]) / 2}]
   set half [expr {round(15.0 * $::dbu)}]
   if {$wx2 >= $centre - $half || $ex1 <= $centre + $half} {
-    puts "ECO: corridor clock net [$net getName] has a pin inside the corridor and keeps its global route"
+    puts "ECO: corridor clock net [$net getName] has a pin inside the corridor and is routed globally again"
     return 0
   }
   foreach guide [$net getGuides] {
@@ -126,16 +154,93 @@ proc corridor_guides {net} {
   return 1
 }
 set guided {}
+set again $corridor_guided
 foreach net $corridor_nets {
   if {[corridor_guides $net]} {
     odb::dbWire_destroy [$net getWire]
     lappend guided $net
+  } else {
+    lappend again $net
   }
 }
+
+# Every other clock net along the corridor is routed globally again with M5 and M7 closed over the
+# band and one micron beyond each edge, so that a guide in the global cell across the edge keeps
+# its wire out of the band too (on Q5's database the engine's level 4 net then ran at x = 102.0
+# to 102.6 um, across the edge at 102.1). It crosses on M6 and steps between rows outside the
+# band. The incremental router routes a net again only when its pins change, so each such net is
+# made anew under its own name, type and wiring rule, on the same pins. Its old wires and guides
+# go with it. The standing wires are held apart from their nets meanwhile, as in the ECO sessions.
+proc corridor_route_again {nets half_width margin} {
+  set die [$::block getDieArea]
+  set centre [expr {([$die xMin] + [$die xMax]) / 2.0 / $::dbu}]
+  set box [list [expr {$centre - $half_width - $margin}] [expr {[$die yMin] / double($::dbu)}] \
+    [expr {$centre + $half_width + $margin}] [expr {[$die yMax] / double($::dbu)}]]
+  foreach layer {M5 M7} {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
+  }
+  global_route -start_incremental
+  set held {}
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      $wire detach
+      lappend held [$net getName] $wire
+    }
+  }
+  set names {}
+  foreach net $nets {
+    set name [$net getName]
+    set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    set dont_touch [$net isDoNotTouch]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    foreach term [concat $iterms $bterms] {
+      $term disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType $type
+    if {$rule != "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+    foreach term [concat $iterms $bterms] {
+      $term connect $net
+    }
+    $net setDoNotTouch $dont_touch
+    lappend names $name
+  }
+  global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $::out/congestion_corridor_route.rpt
+  foreach {name wire} $held {
+    set net [$::block findNet $name]
+    if {$name in $names} {
+      odb::dbWire_destroy $wire
+    } elseif {$net == "NULL"} {
+      error "held wire of net $name has no net to go back to"
+    } else {
+      $wire attach $net
+    }
+  }
+  return $names
+}
+
+set rerouted {}
+if {[llength $again] > 0} {
+  set rerouted [corridor_route_again $again 15.0 1.0]
+}
+set left [corridor_guided_nets 15.0 1.0]
+
 set channel [open $out/[expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}].rpt a]
-puts $channel [format "route: %d clock nets found along the corridor, %d given new guides%s" \
+puts $channel [format "route: %d clock nets with wires along the corridor, %d given new guides by hand%s" \
   [llength $corridor_nets] [llength $guided] \
   [expr {[llength $corridor_nets] > 0 ? " ([join [lmap net $corridor_nets {$net getName}] {, }])" : ""}]]
+puts $channel [format "route: %d clock nets with guides along the corridor, %d nets routed globally again%s" \
+  [llength $corridor_guided] [llength $rerouted] \
+  [expr {[llength $rerouted] > 0 ? " ([join $rerouted {, }])" : ""}]]
+puts $channel [format "route: %d clock nets with guides along the corridor after it%s" [llength $left] \
+  [expr {[llength $left] > 0 ? " ([join [lmap net $left {$net getName}] {, }])" : ""}]]
 close $channel
 
 # FILL AND DETAILED ROUTE
