@@ -70,13 +70,55 @@ proc slack_line {label} {
   return $line
 }
 
+# NETS WITHOUT EXTRACTION
+# With several corners loaded, read_spef -corner puts the extraction in a parasitic set of its own,
+# and every net that the SPEF leaves out then has no wire at all for the timer: neither the
+# estimate made above for a net that an earlier session changed, nor the resizer's estimate of a
+# net that repair makes here. Q7's shift session timed the new 110 um net from a hold buffer at
+# u_ring_node.line_valid[3] to the scan_out[9] driver with 0.6 fF, found no pin near the slew
+# limit, and sign-off read 470 ps against 320 at SS. On that database, a session that reads the
+# SPEF at each corner read 36 ps on that pin; after the estimate below it read 431 ps. Each net
+# that has no wires when the session opens, and each net made in it, is therefore estimated
+# again from its placement once the SPEF is read and after each repair command, so that the
+# repair that follows, the slew mends and the reports see it.
+set extracted_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getWire] != "NULL"} {
+    dict set extracted_nets [$net getName] 1
+  }
+}
+
+# A net that the timer cannot find by its database name is counted and named in the report.
+set unfound_nets [dict create]
+proc estimate_unextracted_nets {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if {[dict exists $::extracted_nets [$net getName]] || [$net isSpecial]
+        || [$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net == "NULL" || $sta_net == ""} {
+      dict set ::unfound_nets [$net getName] 1
+      continue
+    }
+    est::estimate_parasitic_net $sta_net
+    incr count
+  }
+  sta::delays_invalid
+  return $count
+}
+set estimated_nets [estimate_unextracted_nets]
+
 # SNAPSHOT
 # Every cell's footprint and place before repair, so that only new, resized or moved cells count as
 # changed afterwards.
 set report $out/$eco_name.rpt
 set channel [open $report a]
 puts $channel [slack_line before]
-puts $channel [format "%s: %d nets without wires" $mode [unrouted_count]]
+puts $channel [format "%s: %d nets without wires, %d nets estimated from their placement, %d not found by the timer%s" \
+  $mode [unrouted_count] $estimated_nets [dict size $unfound_nets] \
+  [expr {[dict size $unfound_nets] > 0 ? " ([join [lrange [dict keys $unfound_nets] 0 9] {, }])" : ""}]]
 close $channel
 
 # The incremental global router takes the wires off each net that it routes again while repair
@@ -142,7 +184,9 @@ foreach file [glob -nocomplain $out/${eco_name}_setup_*.nets] {
   close $channel
 }
 
+estimate_unextracted_nets
 repair_timing -hold -hold_margin 8
+set estimated_nets [estimate_unextracted_nets]
 
 foreach net $guarded {
   $net setDoNotTouch 0
@@ -382,8 +426,8 @@ set channel [open $report a]
 puts $channel [slack_line after]
 puts $channel [format "%s: %d cells new, resized or moved, %d swapped in threshold, %d nets to route again" \
   $mode $changed_cells $swapped_cells $rerouted]
-puts $channel [format "%s: %d nets without wires, %d nets kept free of buffers" $mode [unrouted_count] \
-  [llength $guarded]]
+puts $channel [format "%s: %d nets without wires, %d nets kept free of buffers, %d nets estimated from their placement after repair" \
+  $mode [unrouted_count] [llength $guarded] $estimated_nets]
 close $channel
 
 write_db $::env(ECO_OUTPUT)

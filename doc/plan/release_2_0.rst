@@ -159,6 +159,17 @@ where it finds its fault:
   repeater half way from the driver to the farthest such pin, which takes every load nearer to
   it than to the driver.
 
+The ECO route (``flow/eco_route.tcl``) keeps clock wires off M5 and M7 in the pass-through
+corridor, where the bus runs. It looks for clock nets that run along the band for 1 um or more
+on those layers, by their wires or, for a net that an ECO session changed, by the guides of that
+session's global route. That route counts only the demand of the nets that it routes again, so
+it sees the bus's tracks as free: in build Q6 it took the output net of the ring target's clock
+repeater 41 um down the band on M5. A net of two pins on either side of the band gets guides by
+hand, one M6 piece across it. Any other such net is made anew on the same pins, under its own
+name, type and wiring rule, and routed globally again with M5 and M7 closed over the band and
+1 um beyond each edge, so that it steps between rows outside the band and crosses it on M6. The
+incremental router routes a net again only when its pins change, hence the new net.
+
 Duplicate flops
 ---------------
 
