@@ -401,6 +401,88 @@ SIGNOFF_FLAGS=--record`` with ``synth.v`` and every database from ``floorplan.od
 stamp has changed, so the closure, the final stage, the GDS and the checks run again. The layout picture of Q6's
 ``final.odb`` is ``runs/q6_final.png``, and the check lines are in ``runs/q6_signoff.txt``.
 
+Run Q7: the closure round with the corrected chain end mend
+-----------------------------------------------------------
+
+Q7 is Q6's clone pulled to commit 51c9503 (the chain end mend of cf81ac9) and built with ``make
+-o F ... signoff THREADS=10 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record KEEP="F ..."``, where F is
+``synth.v`` and every database from ``floorplan.odb`` to ``power.odb`` under ``build/iqpc_slice/``
+(Q4's through detailed routing, Q5's ECO and swaps). The closure ran from 03:51 (sessions 18
+minutes, route about 35 minutes at 10 threads), and sign-off from 04:47 to 06:04; no sub-make rebuilt a
+kept database. The closure report's session lines are those of Q6, apart from the chain end:
+``func: chain 9: u_ring_reset.reset_first_stage$_DFF_P_ to u_ring_reset.reset_later_stages$_DFF_P_
+now ahead of u_ring_node.line_valid\[3\]$_SDFF_PN0_, which ends the chain``.
+
+Sign-off gave ``SIGNOFF FAIL iqpc_slice (not signed off): 27 passed; failed: electrical``
+(``runs/q7_signoff.txt``). equiv, rtl, gatesim (24 of 24), power, ir, goals, crossings, slack
+(54 of 54), clocks, lvs and drc pass. The recorded figures: power 140.704 mW on the sustained
+workload at TT, setup slack +7.7 ps, hold slack +8.6 ps, cell area 18,838.3 um2. They are not
+committed to ``runs/signoff.csv``, since the run did not pass.
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed, 2388 s
+           fail slew/func/SS: 2 pins over; worst wire4438/A 0.4696 ns (at most 0.32), hold23410/Y 0.4499 ns (at most 0.32)
+
+Cause. The chain end mend put ``wire4438/A``, the input of the ``scan_out[9]`` driver at (75.2,
+161.2) um, on the output net of ``u_ring_node.line_valid[3]`` at (123.8, 221.1) um. The shift
+session then put the hold buffer ``hold23410`` (HB4xp67, the largest of its kind) at the flop,
+driving the whole 110 um net, and its slew step found no pin within 40 ps of the limit. A session
+opened on the closure's last database with the SPEF of one unrelated net read at each of the
+three corners showed why: the net's wire capacitance, 18.8 fF from the global route estimate
+before the SPEF, was 0.0 after it, and the pin read 36 ps of slew where the estimate gave 482 ps.
+With several corners loaded, ``read_spef -corner`` puts the extraction in a parasitic set of its
+own, and every net left out of the SPEF has no wire for the timer; the same session on one
+corner kept the estimate. So in every ECO and closure session, the nets that an earlier session
+changed (they have no wires yet) and the nets that repair made were timed with pin loads alone.
+From commit f2e2383 each session estimates those nets again from their placement once the SPEF
+is read and after each repair command (``est::estimate_parasitic_net``, then
+``sta::delays_invalid``); on the same database that put the pin at 431 ps, over the 280 ps mark
+of the slew step.
+
+The project's checks on Q7's ``final.odb``: clock-check passed (dsp_clk skew 56.6 ps, insertion
+243.9 to 300.5 ps, port registers -18.1 to +19.2 ps from the mean arrival at SS; worst dsp_clk
+setup +7.7 ps at SS, hold +8.6 ps at FF), congestion-check and dft-check passed, and the corridor
+check failed on the same five clock shapes as Q6's: the engine's level 4 net and the ring target
+clock repeater's output net on M5 in the band.
+
+Run Q8: the ECO route's corridor rule on Q7's closure
+-----------------------------------------------------
+
+Q8 took Q7's database after the three closure sessions (``closure_3.odb``, copied before Q7's
+route removed it) into a clone at commit 27cfe6b and ran the closure route alone on it at 4
+threads (``ECO_NAME=closure ECO_INPUT=build/iqpc_slice/closure_3.odb
+ECO_OUTPUT=build/iqpc_slice/closure.odb openroad ... flow/eco_route.tcl``), beside Q7's sign-off.
+Its report lines:
+
+.. code-block:: text
+
+   route: 1 clock nets with wires along the corridor, 0 given new guides by hand (clknet_u_update_engine.gated_clk1110_level4)
+   route: 1 clock nets with guides along the corridor, 2 nets routed globally again (eco_clock_repeater_clknet_u_ring_target_gated_clk01010_level3_net, clknet_u_update_engine.gated_clk1110_level4)
+   route: 0 clock nets with guides along the corridor after it
+
+Before the route, a session on Q5's swapped database tried the incremental global route of the
+engine net: with no region adjustment it ran at x = 101.46 to 102.03 um (inside the band, which
+ends at 102.10); with M5 and M7 closed over the band alone it moved one global cell east, to
+102.03 to 102.60, across the band's edge, so the rule closes 1 um beyond each edge. A net whose
+pins and wires were detached and connected again to the same net was not routed again (the
+incremental router saw no change of pins); a net made anew on the same pins was.
+
+The detailed route took 71 minutes at 4 threads and ended with no violation, and
+``make corridor-check CORRIDOR_ODB=build/iqpc_slice/closure.odb`` on Q8's database passed:
+
+.. code-block:: text
+
+   layer     across um     along um      stub um     patch um
+   M5            0.000        0.000        3.900        0.269
+   M6          271.266        0.000        0.000        0.000
+   stubs under 1.0 um on M5/M7: 15, 3.900 um
+   routed clock wire: 961 nets, 28049.2 um
+   PASS clock crosses the corridor on M6 only
+
+Q8 got no final stage or sign-off: it carries Q7's slew miss at ``wire4438/A``, which only a new
+closure round mends.
+
 What is open
 ------------
 
