@@ -4,7 +4,8 @@ BUILD ?= build
 OUT := $(BUILD)/$(DESIGN)
 THREADS ?= 8
 SIGNOFF_THREADS ?= 12
-# --record writes the run's figures to runs/signoff.csv; give it on the command line.
+# --record writes the run's figures to runs/signoff.csv; give it on the command line. --release
+# compares the figures with that record and cannot share a run with --record.
 SIGNOFF_FLAGS ?=
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIBRARY_DIR := $(OUT)/lib

@@ -275,8 +275,9 @@ floorplan figures. Bench runs named below are those of ``design.json`` and of th
      - Leakage is stated inside the groups, and the target is 143 mW, a goal of the sign-off
        configuration (``power_mw``). The breakdown is taken from one release 1.1 report first.
      - Run record *Power of release 1.1*: the kinds agree with the sign-off's figures within
-       0.0005 mW, and the five gated ports draw 11.17 mW there. The power of a release 2.0 build
-       is in the run record *Release 2.0 power builds*.
+       0.0005 mW, and the five gated ports draw 11.17 mW there. Release 2.0's signed-off build Q9
+       reads 140.704 mW, and the goal passes (run record *Release 2.0 power builds*, section Run
+       Q9).
    * - P3
      - The plan's reset section said the fill writes A = 1, B = 0, while the engine section gives
        the 16-sample delay.
@@ -293,8 +294,8 @@ floorplan figures. Bench runs named below are those of ``design.json`` and of th
        own enable in capture, and for passing every pulse in shift.
      - ``make dft-check`` (clock controller check). On the scan databases of two release 2.0
        builds it passes with 6 and 9 gates, and it fails on netlists with a port gate's enable or
-       test enable tied, or a gated clock joined to its input. It has not yet run on a routed
-       release 2.0 database.
+       test enable tied, or a gated clock joined to its input. On the routed final databases of
+       builds Q6, Q7 and Q9 it passed (run record *Release 2.0 power builds*).
    * - P5
      - A spare set of 0.7% of the cells would move the starting utilization off the specified
        52%, and the CI floorplan check, which holds 50% to 60%, would not show it.

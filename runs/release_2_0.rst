@@ -483,16 +483,80 @@ The detailed route took 71 minutes at 4 threads and ended with no violation, and
 Q8 got no final stage or sign-off: it carries Q7's slew miss at ``wire4438/A``, which only a new
 closure round mends.
 
+Run Q9: the closure round with the estimates of nets without extraction
+-----------------------------------------------------------------------
+
+Q9 is Q7's clone pulled to commit f2e2383 and built with ``make -o F ... signoff THREADS=10
+SIGNOFF_THREADS=12 SIGNOFF_FLAGS="--record --release" KEEP="F ..."`` on the same kept databases
+as Q7 (F is ``synth.v`` and every database from ``floorplan.odb`` to ``power.odb``). It carries
+both the estimate of nets without extraction (f2e2383) and the ECO route's corridor rule
+(27cfe6b). The closure ran from 06:19: the sessions took 31 minutes, the route 40 minutes at 10
+threads with 338, 9, 7 and 0 violations in its passes. The closure report:
+
+.. code-block:: text
+
+   func: 0 nets without wires, 0 nets estimated from their placement, 0 not found by the timer
+   func: chain 9: u_ring_reset.reset_first_stage$_DFF_P_ to u_ring_reset.reset_later_stages$_DFF_P_ now ahead of u_ring_node.line_valid\[3\]$_SDFF_PN0_, which ends the chain
+   func: 2 long net repeaters, 1 clock repeaters, 1 scan chains mended
+   after func: SS setup 7.7 tns 0.0 hold 23.7 tns 0.0 ps; TT setup 203.0 ... FF setup 268.8 tns 0.0 hold 8.6 tns 0.0 ps
+   capture: 18 nets without wires, 18 nets estimated from their placement, 0 not found by the timer
+   capture: net23409: repeater eco_repeater_net23409 at (100.2 191.6) um takes 1 of its loads
+   capture: 2 pins within 40 ps of the slew limit, 0 drivers sized up, 2 pins left, worst 430.9 ps
+   after capture: SS setup 7.7 tns 0.0 hold 23.7 tns 0.0 ps; ... FF setup 268.8 tns 0.0 hold 8.6 tns 0.0 ps
+   shift: 19 nets without wires, 19 nets estimated from their placement, 0 not found by the timer
+   shift: 0 pins within 40 ps of the slew limit, 0 drivers sized up, 0 pins left, worst 0.0 ps
+   after shift: SS setup 449.3 tns 0.0 hold 16.5 tns 0.0 ps; TT ... hold 14.5 ...; FF setup 714.7 tns 0.0 hold 8.6 tns 0.0 ps
+   shift: 128 cells new, resized or moved, 0 swapped in threshold, 128 nets to route again
+   route: 1 clock nets with wires along the corridor, 0 given new guides by hand (clknet_u_update_engine.gated_clk1110_level4)
+   route: 1 clock nets with guides along the corridor, 2 nets routed globally again (eco_clock_repeater_clknet_u_ring_target_gated_clk01010_level3_net, clknet_u_update_engine.gated_clk1110_level4)
+   route: 0 clock nets with guides along the corridor after it
+
+The hold buffer ``hold23410`` at ``u_ring_node.line_valid[3]`` came from the func session's hold
+repair, ahead of the chain end mend, which then put ``wire4438/A`` on its net. The capture
+session, now timing that net on its placement estimate, read 430.9 ps there and gave it a
+``BUFx12f`` repeater half way, as the long net mend does for a driver with no larger size.
+
+The first sign-off start stopped at once with ``SIGNOFF ERROR: CI and releases compare figures
+with the record; write it in a run of your own``: ``--record`` and ``--release`` do not go
+together. Sign-off was then started alone with ``--record`` at 07:56 (``signoff run
+signoff/iqpc_slice.toml --record -j 12 --out build/signoff/iqpc_slice``). The project's checks,
+started by the make beside the first start, ran on Q9's ``final.odb``: clock-check passed (SS
+dsp_clk skew 56.9 ps, insertion 243.9 to 300.8 ps, port registers -18.1 to +19.1 ps from the mean
+arrival, worst setup +7.7 ps; FF worst hold +8.6 ps), congestion-check passed (corridor mean usage
+71.1% over all layers, no cell over 100%), and the corridor check passed:
+
+.. code-block:: text
+
+   stubs under 1.0 um on M5/M7: 15, 3.900 um
+   routed clock wire: 961 nets, 28049.2 um
+   PASS clock crosses the corridor on M6 only
+
+Sign-off (07:56 to 09:08) gave ``SIGNOFF PASS iqpc_slice: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record`` (``runs/q9_signoff.txt``). electrical passed 19 of 19,
+slack 54 of 54, gatesim 24 of 24, equiv and rtl 6 of 6, crossings 15 of 15, clocks 27 of 27, and
+lvs, drc, power, ir and goals passed. The figures: power 140.704 mW on the sustained workload at
+TT (goal at most 143 mW), of which macros 76.65 mW, sequential 24.13 mW, combinational 26.69 mW,
+clock 13.23 mW and leakage 1.76 mW; setup slack +7.7 ps at SS; hold slack +8.6 ps at FF and +16.7
+ps in shift at SS; clock pin slew 52.3 ps at TT; static IR drop 2.50%; cell area 18,838.6 um2;
+131,849 placed cells; 1.5 samples per cycle and 333 cycles of latency. The ``--record`` run wrote
+its 18 figures to ``runs/signoff.csv``, committed with this record. ``make dft-check`` passed on
+the same database (scan shift through the 11 chains, OCC pulses and clock gates, four-state reset
+check). The layout picture of Q9's ``final.odb`` is ``runs/q9_final.png``.
+
 What is open
 ------------
 
-- No release 2.0 build has passed sign-off. Q6 mended Q5's chain end, scan enable slew, clock pin
-  slew and shift hold at ``cap_data``, but its chain end mend put the ring node's reset on
-  ``u_ring_node.line_valid[3]`` (run Q6, above). The mend is corrected at commit cf81ac9, and the
-  closure stage, the final stage and sign-off are to be run again on Q5's swapped database. From
-  the breakdown the gated ports are worth 11.17 mW and the unit gates about 0.55 mW, an estimate.
-- The corridor check fails on the engine's gated clock net to an SRAM clock pin buffer (since Q5)
-  and on the output net of the closure's clock repeater at the ring target (Q6).
+- Release 2.0 is signed off on build Q9 (SIGNOFF PASS with ``--record``), a build made in steps
+  across commits 8541fdc, 5b9b67e, 9c06867 and f2e2383 (README, section Rebuilding a release).
+- The release bars (``signoff run --release``) have not been run on Q9; they compare with the
+  record that Q9's ``--record`` run wrote.
+- The ECO and closure sessions before commit f2e2383 timed every net without extraction (nets an
+  earlier session changed, nets that repair made) with pin loads alone (run Q7, above). The
+  databases of Q5's ECO and swap stages were made so; Q9's sign-off judges the result.
+- A clean build at the current commit, which would stitch chain 9 without the mend, has not been
+  run (about 8.5 hours).
+- From the breakdown the gated ports are worth 11.17 mW and the unit gates about 0.55 mW, an
+  estimate.
 - The scan enable tree groups leaves into branches by x alone (branch 16 reached from y = 2 to
   212 um), and the clock tree does not split a leaf of fewer than eight registers however far it
   reaches (a ring target leaf reached 28 um across and 41 um down the band). Both rely on the

@@ -282,3 +282,30 @@ without fill.
      - 0 after the closure route; sign-off drc passed
      - not read
      - *Release 2.0 power builds*
+   * - Q7
+     - Q5's swapped database, closure stage at 51c9503 (corrected chain end mend): SIGNOFF FAIL on electrical alone (``wire4438/A`` at 470 ps, a 110 um scan out net from a hold buffer that the shift session timed without wire); equiv, rtl, gatesim, power (140.704 mW), crossings, slack and clocks pass; corridor check fails on two clock nets
+     - +7.7 (sign-off)
+     - 0.0
+     - +8.6 at FF (sign-off)
+     - 0 at global route
+     - 0 after the closure route; sign-off drc passed
+     - 18,838.3
+     - *Release 2.0 power builds*
+   * - Q8
+     - Q7's closure sessions, closure route alone at 27cfe6b (corridor rule): both clock nets out of the corridor, corridor check passed; no final stage or sign-off
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0 after the closure route
+     - not read
+     - *Release 2.0 power builds*
+   * - Q9
+     - Q5's swapped database, closure stage at f2e2383 (nets without extraction estimated, corridor rule): SIGNOFF PASS, 28 passed; power 140.704 mW; electrical 19 of 19; corridor, clock, congestion and DFT checks pass
+     - +7.7 (sign-off)
+     - 0.0
+     - +8.6 at FF, shift +16.7 at SS (sign-off)
+     - 0 at global route
+     - 0 after the closure route; sign-off drc passed
+     - 18,838.6
+     - *Release 2.0 power builds*

@@ -12,9 +12,9 @@ built flat as `iqpc_slice` on ASAP7 at 1.0 GHz with 13 SRAM macros.
 
 ## Status
 
-Release 2.0 is in progress and not signed off. It is a new full build that carries release 1.1's
+Release 2.0 is signed off (SIGNOFF PASS on build Q9, 28 passed). It is a new full build that carries release 1.1's
 function in its RTL (the `DAC_CLIPS` register merged into `rtl/`), keeps the pins, pin order,
-outline and every target of release 1.0, and is to lower the power on the sustained workload at TT
+outline and every target of release 1.0, and lowers the power on the sustained workload at TT
 from release 1.1's 154.2 mW to at most 143 mW (specification, section Release 2.0: power). The bench
 is release 1.1's and does not change; an added bench checks resets with closed clock gates.
 
@@ -29,24 +29,19 @@ reset. Release 1.1's power splits as 65.8 mW in macro views, 22 mW of per-macro 
 sequential, 26.9 mW combinational and 13.5 mW clock, and the gated ports draw 11.2 mW of it
 (`runs/power_release_1_1.rst`).
 
-No release 2.0 build has passed sign-off, so neither the power of release 2.0 nor the layout of
-the ring node fix is signed off. Build Q6 ran the new closure stage (a second ECO round after the
-threshold swaps, `make closure`) on Q5's swapped database at commit 6558d03. It mended the four
-misses of Q5 that sign-off judges in the flow: the chain end, the scan enable leaf slew (a
-repeater), the clock pin slew at the ring target (a repeater) and the shift hold at the
-`cap_data` port registers, which the flow had left untimed behind the unit clock gates whose test
-enable the shift mode holds at 1. But its chain end mend also moved the input of a buffer that
-drives the ring node's reset, so Q6's netlist is wrong: sign-off's equivalence check fails on nine
-ring node registers and its workload run loses every ring word. The mend is corrected at commit
-cf81ac9 and tried on Q5's database, and a new closure run has not been made. The corridor check
-fails on Q5's net and on the new clock repeater's output net (`runs/release_2_0.rst`, section
-Run Q6). Q5's sign-off run read 140.69 mW on the sustained workload at TT, under the 143 mW goal,
-but that figure is not signed off.
+Build Q9 passed sign-off at commit f2e2383 with 140.704 mW on the sustained workload at TT, under
+the 143 mW goal, and the layout carries the ring node fix (`runs/release_2_0.rst`, section Run Q9).
+Its last steps are a closure round after the threshold swaps (`make closure`): a second ECO that
+mends the chain end, slew and clock pin slew misses on the extracted database and routes the
+changed nets, keeping clock wires off M5 and M7 in the pass-through corridor. The clock,
+congestion, corridor and DFT checks pass on its final database. The release bars (`--release`)
+have not been run on it yet.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 12153a1 | R10 (`runs/closure_first.rst`, section Release run R10) | SIGNOFF PASS, 27 passed; `--release` 28 passed |
 | 1.1 (DAC clip counter, functional ECO) | 16681df | R12 (`runs/release_1_1.rst`, section Release run R12) | SIGNOFF PASS with `--release`, 30 passed |
+| 2.0 (power, ring node fix) | f2e2383 | Q9 (`runs/release_2_0.rst`, section Run Q9) | SIGNOFF PASS with `--record`, 28 passed; `--release` not run |
 
 ## Release 1.0 results
 
@@ -74,6 +69,21 @@ but that figure is not signed off.
 | Skew and insertion, dsp_clk | at most 80 ps and 350 ps | 45.0 ps, 290.1 ps at SS |
 | Power at TT, sustained workload | no limit | 154.2 mW |
 
+## Release 2.0 results
+
+| Target | Requirement | Measured in Q9 |
+|---|---|---|
+| Power at TT, sustained workload | at most 143 mW | 140.704 mW |
+| Throughput, latency | at least 1.5 samples per cycle, at most 420 cycles | 1.5, 333 cycles |
+| Setup at SS, every mode | slack not negative | +7.7 ps |
+| Hold at SS, TT and FF | slack not negative | +8.6 ps at FF; shift +16.7 ps at SS |
+| Skew and insertion, dsp_clk | at most 80 ps and 350 ps | 56.9 ps, 300.8 ps at SS (clock check) |
+| Port registers from the mean arrival | within 50 ps | -18.1 to +19.1 ps (dsp_clk, SS) |
+| Clock pin slew at TT | 60 ps | 52.3 ps |
+| SLVT share | at most 25% | 0.7% |
+| Static IR drop | at most 3% per rail | 2.50% |
+| Die | at most 39,228 um2 | 39,227.3 um2 |
+
 ## Rebuilding a release
 
 Releases 1.0 and 1.1 are rebuilt from commit 16681df, whose Makefile still holds release 1.1's ECO
@@ -84,21 +94,36 @@ rules. Check that commit out in a clone of its own with an empty `build/` folder
 
 The bench at that commit is release 1.0's, with release 1.1's bench as a patch under `eco/`. The
 lock of today's sign-off holds release 1.1's bench, so at that commit the sign-off's lock check
-compares against a later bench and fails; R12 judged it against the lock of its day. Release 2.0
-is built by `make signoff` on the current commit. A run that keeps databases of an earlier build
-names each of them both to make's `-o` and in `KEEP`, since GNU make hands `-o` to no sub-make;
-the congestion check reads `repair.odb`, so a run from the closure stage keeps `repair.odb` and
-`power.odb` at least.
+compares against a later bench and fails; R12 judged it against the lock of its day.
+
+Release 2.0's layout (build Q9) was built in steps on one clone, each keeping the databases of the
+steps before it, at 10 threads: synthesis to global routing at commit 8541fdc (Q3), the repair
+stage and detailed routing at 5b9b67e (Q4), the ECO and the threshold swaps at 9c06867 (Q5), and
+the closure, final stage, GDS and sign-off at f2e2383 (Q9). To repeat it, in a clone with an empty
+`build/` folder and the locked files beside it, with K holding `synth.v` and each database named
+before the step:
+
+    git checkout 8541fdc && make global-route THREADS=10
+    git checkout 5b9b67e && make -o K... route THREADS=10
+    git checkout 9c06867 && make -o K... power THREADS=10
+    git checkout f2e2383 && make -o K... signoff THREADS=10 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record KEEP="K..."
+
+where `-o K...` names each kept file (`build/iqpc_slice/synth.v`, `floorplan.odb`, `pdn.odb`,
+`scan.odb`, `global_place.odb`, `place.odb`, `cts.odb`, `global_route.odb`, then `repair.odb`,
+`route.odb`, then `eco.odb`, `power.odb`). These steps ran as the builds Q3 to Q9 in turn,
+not as one run. `make signoff` on a clean clone at the current commit runs every
+stage at this commit (the scan stitch then no longer ends chain 9 on the ring reset
+synchronizer) and has not been run. GNU make hands `-o` to no sub-make, so a build that keeps
+databases names each of them in `KEEP` too. `--record` and `--release` cannot share a sign-off
+run: the release bars compare the figures with the committed record, so a `--release` run follows
+a `--record` run whose `runs/signoff.csv` is committed.
 
 ## Open items
 
-- Release 2.0 and the ring node fix: no build has passed sign-off. The next run is the closure
-  stage again on Q5's swapped database with the corrected chain end mend, then the final stage,
-  the GDS and sign-off (`runs/release_2_0.rst`, section Run Q6, for the commands). A clean build at
-  the current commit has not been run. The corridor check fails on two clock nets: the engine's
-  gated clock net to an SRAM clock pin buffer, and the output net of the closure's clock repeater
-  at the ring target, which the router took onto M5 in the band. The scan enable tree of the scan
-  stitch groups leaves into branches by x alone, and the clock tree does not split leaves of
+- Release 2.0: the release bars (`signoff run --release`) have not been run on Q9; they compare
+  with the record that Q9 wrote. Q9 was built in steps across four commits (section Rebuilding a
+  release), and a clean build at the current commit has not been run. The scan enable tree of the
+  scan stitch groups leaves into branches by x alone, and the clock tree does not split leaves of
   fewer than eight registers, so both rely on the closure's repeaters for the slew limits. The
   added bench cannot show the reset terms of the `capture_control` and `ring_port` gates at the
   ports, and it does not run on a netlist.
