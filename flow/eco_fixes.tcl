@@ -217,9 +217,12 @@ proc fix_long_nets {pins_over master_name} {
 # Leaf clock nets. A leaf buffer stands at the corridor's edge, and its registers in the band are
 # reached below M5, on wires of high resistance (flow/cts.tcl). In build Q5 a leaf buffer of the
 # ring target's gated clock at x = 103 um reached a register 28 um west and 41 um south on M2 and
-# M3 alone, 101 ps of slew at TT against sign-off's 60 ps. A repeater in the driver's row, below
-# the centre of the loads over the limit, takes those loads and any load nearer to it than to the
-# driver; its input net then crosses the band on a straight horizontal wire, which may run on M6.
+# M3 alone, 101 ps of slew at TT against sign-off's 60 ps. A repeater at the x of the centre of
+# the loads over the limit, half way in y from the driver to that centre, takes those loads and
+# any load nearer to it than to the driver; its input net crosses the band horizontally, which
+# may run on M6. A repeater in the driver's row does not shorten a wire that runs north or south:
+# on build Q4's routed database the ring port's clock gate, 85 um north of its tap buffer, read
+# 56.4 ps, and with a repeater in the driver's row 63.6 ps in the next session.
 proc fix_clock_leaves {pins_over master_name} {
   set nets [dict create]
   foreach pin $pins_over {
@@ -245,7 +248,12 @@ proc fix_clock_leaves {pins_over master_name} {
     foreach term $terms {
       incr x [lindex [fix_location $term] 0]
     }
-    set point [list [expr {$x / [llength $terms]}] [lindex $origin 1]]
+    set y 0
+    foreach term $terms {
+      incr y [lindex [fix_location $term] 1]
+    }
+    set point [list [expr {$x / [llength $terms]}] \
+      [expr {([lindex $origin 1] + $y / [llength $terms]) / 2}]]
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] && ([lsearch -exact $terms $iterm] >= 0
