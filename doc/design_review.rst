@@ -275,9 +275,10 @@ floorplan figures. Bench runs named below are those of ``design.json`` and of th
      - Leakage is stated inside the groups, and the target is 143 mW, a goal of the sign-off
        configuration (``power_mw``). The breakdown is taken from one release 1.1 report first.
      - Run record *Power of release 1.1*: the kinds agree with the sign-off's figures within
-       0.0005 mW, and the five gated ports draw 11.17 mW there. Release 2.0's signed-off build Q9
-       reads 140.704 mW, and the goal passes (run record *Release 2.0 power builds*, section Run
-       Q9).
+       0.0005 mW, and the five gated ports draw 11.17 mW there. Build Q9 reads 140.704 mW, and the
+       goal passes there (run record *Release 2.0 power builds*, section Run Q9); Q9 passed the
+       sign-off command but was made in steps, so it is not release 2.0's sign-off, and no clean
+       build of one commit has measured the power yet.
    * - P3
      - The plan's reset section said the fill writes A = 1, B = 0, while the engine section gives
        the 16-sample delay.

@@ -543,18 +543,163 @@ its 18 figures to ``runs/signoff.csv``, committed with this record. ``make dft-c
 the same database (scan shift through the 11 chains, OCC pulses and clock gates, four-state reset
 check). The layout picture of Q9's ``final.odb`` is ``runs/q9_final.png``.
 
+Trial of the ECO stage on Q4's routed database
+----------------------------------------------
+
+Q9 is no sign-off of the release: its databases were made in steps by the flows of four commits
+(README, section Rebuilding a release). Before the clean builds below reached their ECO stage, the
+ECO stage of commit e2ddbf4 was tried on Q4's ``route.odb`` in a scratch clone at 4 threads, to see
+how its sessions behave on a database that no earlier ECO had touched. Its func session put a
+clock repeater on the tap net of the ring port's clock gate, whose clock pin read 56.4 ps at TT
+on the extraction (the flow's mark is 56 ps; sign-off's limit is 60 ps). The gate stands 85 um
+north of the tap buffer (103.1, 113.1 um), and the repeater went into the tap buffer's row, so the
+wire to the gate kept its length and a weaker cell drove it. Each later session then read the
+gate's pin over the mark again on its estimate and stacked one more repeater on the same spot:
+
+.. code-block:: text
+
+   func: clknet_u_ring_port.gated_clk_tap: repeater eco_clock_repeater_clknet_u_ring_port_gated_clk_tap at (104.4 113.3) um takes 1 of its 2 loads
+   ECO: clock pin u_ring_port.u_clock_gate.u_cell/CLK at 63.6 ps at TT          (capture session)
+   capture: eco_clock_repeater_clknet_u_ring_port_gated_clk_tap_net: repeater eco_clock_repeater_eco_clock_repeater_clknet_u_ring_port_gated_clk_tap_net at (104.4 113.8) um takes 1 of its 2 loads
+   shift: eco_clock_repeater_eco_clock_repeater_clknet_u_ring_port_gated_clk_tap_net_net: repeater ... at (104.4 114.1) um takes 1 of its 2 loads
+
+From commit b2ef619 a clock repeater stands at the x of the centre of the pins over the mark and
+half way in y from the driver to them. The same trial with that change put the repeater at (104.4,
+155.7) um, and the capture session found no clock pin over the mark. Both trials were stopped in
+their ECO route.
+
+Run Q10: a clean build of commit e2ddbf4
+----------------------------------------
+
+Q10 is a clean clone of commit e2ddbf4 with the locked files beside it, built with ``make signoff
+THREADS=14 SIGNOFF_THREADS=14 SIGNOFF_FLAGS=--record`` from 10:20 (from 13:38 at the lowest
+scheduling priority, beside Q11). Synthesis took 190 s (109,831 cells). The scan stitch ended
+chain 9 on ``u_ring_node.line_valid[3]``. Placement read -16.2 ps at SS; the clock stage +4.7 ps
+of setup and +17.3 ps of hold (956 clock buffers); global routing had no overflow (22.75% usage)
+and -29.8 ps before its repair. The repair stage's shift session at FF now saw the registers
+behind the unit clock gates (-31.7 ps before, +15.0 ps after), and the stage ended at +9.4 ps at
+SS with 137,375 cells. Detailed routing took 59 minutes and ended with 0 violations.
+
+The ECO sessions (``eco.rpt``):
+
+.. code-block:: text
+
+   before func: SS setup -36.2 tns -36.2 hold 11.9 tns 0.0 ps; TT setup 183.7 ... FF setup 268.3 tns 0.0 hold -2.4 tns -2.4 ps; cells 137375
+   func: 4 long net repeaters, 2 clock repeaters, 0 scan chains mended
+   func: clknet_u_ring_target.gated_clk_tap: repeater eco_clock_repeater_clknet_u_ring_target_gated_clk_tap at (104.4 112.2) um takes 1 of its 2 loads
+   func: 84 pins within 40 ps of the slew limit, 25 drivers sized up, 30 pins left, worst 309.8 ps
+   after func: SS setup 8.3 tns 0.0 hold 22.4 tns 0.0 ps; TT setup 183.7 ... FF setup 268.3 tns 0.0 hold 6.8 tns 0.0 ps; cells 137432
+   after capture: SS setup 8.3 tns 0.0 hold 22.4 tns 0.0 ps; ... FF setup 268.4 tns 0.0 hold 8.1 tns 0.0 ps; cells 137452
+   after shift: SS setup 434.8 tns 0.0 hold 8.6 tns 0.0 ps; ... FF setup 707.7 tns 0.0 hold 8.1 tns 0.0 ps; cells 137474
+   route: 2 clock nets with guides along the corridor, 3 nets routed globally again (clknet_dsp_clk001010001_level9, clknet_u_ring_target.gated_clk01010_level3, clknet_u_update_engine.gated_clk1110_level4)
+   route: 0 clock nets with guides along the corridor after it
+
+The clock repeater at the ring target's gate (60.9 ps at TT on the extraction) stands in the tap
+buffer's row, as in the trial above; here the later sessions found no clock pin over the mark.
+The one pin over 280 ps in the capture and shift sessions is the ``scan_out[10]`` port (343.7 ps),
+whose driver stands 190 um from the port. The func session read 319.1 ps there on the extraction,
+made the driver a ``BUFx24`` and then read 233.6 ps; the later sessions time the net on its
+placement estimate, since its driver changed. The ECO route went through 1,124, 61,
+29 and 0 violations (13:00 to 14:09), with no antenna violation.
+
+The threshold swaps (``power.rpt``):
+
+.. code-block:: text
+
+   func: 19908 LVT cells to RVT, 1330 kept (setup slack under 60.0 ps), 51 kept (slew over 200.0 ps), 442 kept (port register), 63 kept (clock tree), 16 kept (clock controller, gate or tie)
+   func: round 1, 146 endpoints fail, 1932 swaps undone, first max u_fft_inverse.u_lanes.u_twiddle_2.g_lane[0].u_multiplier.a_real[19]$_DFF_P_/D -226.2 ps
+   func: round 2, 1 endpoints fail, 30 swaps undone, first max u_dac_output.clip_count[1]$_SDFF_PN0_/D -9.9 ps
+   func: 17946 cells swapped, 1962 undone here, SLVT share 0.65%, ...
+   after func: SS setup 8.6 hold 24.6 ps; TT setup 183.2 hold 15.7 ps; FF setup 265.1 hold 8.2 ps;
+   func: power at TT, default activity: ... leakage 1.7877 to 1.7491 mW, total 289.867 to 287.856 mW
+   after shift: SS setup 434.8 hold 24.6 ps; TT setup 610.1 hold 15.7 ps; FF setup 707.7 hold 8.2 ps;
+
+The closure round (``closure.rpt``) found nothing to mend on the extracted database: no clock
+pin over the mark, no pin over 280 ps after one driver was sized up in func, and no chain to
+mend.
+
+.. code-block:: text
+
+   before func: SS setup 8.6 tns 0.0 hold 24.6 tns 0.0 ps; TT setup 183.4 tns 0.0 hold 15.7 tns 0.0 ps; FF setup 264.9 tns 0.0 hold 8.2 tns 0.0 ps; cells 137474
+   func: 0 long net repeaters, 0 clock repeaters, 0 scan chains mended
+   func: 1 pins within 40 ps of the slew limit, 1 drivers sized up, 0 pins left, worst 0.0 ps
+   after shift: SS setup 434.8 tns 0.0 hold 24.6 tns 0.0 ps; TT setup 610.1 tns 0.0 hold 15.7 tns 0.0 ps; FF setup 707.7 tns 0.0 hold 8.2 tns 0.0 ps; cells 137474
+   route: 1 clock nets with wires along the corridor, 0 given new guides by hand (clknet_dsp_clk0111101011_level9)
+   route: 0 clock nets with guides along the corridor, 1 nets routed globally again (clknet_dsp_clk0111101011_level9)
+   route: 0 clock nets with guides along the corridor after it
+
+A dsp_clk leaf net had wires along the corridor on M5 or M7 after the ECO route, although the ECO
+route had found no clock guides there after its global route; the closure made it anew and routed
+it again with the band closed.
+
+The final stage and the GDS followed (16:09 to 16:11), 5 hours 51 minutes after the clone, and
+``make signoff`` started its steps side by side. The congestion check passed (corridor mean usage
+71.0% over all layers, no cell over 100%), and so did the corridor check:
+
+.. code-block:: text
+
+   stubs under 1.0 um on M5/M7: 22, 4.428 um
+   routed clock wire: 962 nets, 28040.4 um
+   PASS clock crosses the corridor on M6 only
+
+The session ended while the sign-off command, the clock check and the DFT check ran (lock, size,
+placement, structure, design and grid had passed), so Q10 has no verdict. The layout picture of
+its ``final.odb`` is ``runs/q10_final.png``.
+
+Run Q11: a clean build of commit b2ef619
+----------------------------------------
+
+Q11 is a clean clone of commit b2ef619 (the clock repeater rule of the trial above) with the
+locked files beside it, built with ``make signoff THREADS=12 SIGNOFF_THREADS=12
+SIGNOFF_FLAGS=--record`` from 11:42, beside Q10. Its netlist and its databases up to ``place.odb``
+are byte for byte Q10's. From the clock stage on they differ (one cell more after the clock
+stage's hold repair, 137,376 cells after the repair stage; the build ran at 12 threads and Q10
+at 14, and which of the two made the difference has not been tried). Global routing had no
+overflow and read -30.3 ps before its repair, the repair stage ended at +9.4 ps at SS, and detailed
+routing ended with 0 violations (12:47 to 14:02, beside Q10's ECO route).
+
+The ECO sessions:
+
+.. code-block:: text
+
+   before func: SS setup -38.7 tns -38.7 hold 15.3 tns 0.0 ps; TT setup 182.8 ... FF setup 267.7 tns 0.0 hold -0.0 tns -0.0 ps; cells 137376
+   func: clknet_u_ring_port.gated_clk_tap: repeater eco_clock_repeater_clknet_u_ring_port_gated_clk_tap at (104.4 154.6) um takes 1 of its 2 loads
+   func: 5 long net repeaters, 2 clock repeaters, 0 scan chains mended
+   func: 59 pins within 40 ps of the slew limit, 18 drivers sized up, 21 pins left, worst 309.6 ps
+   after func: SS setup 5.1 tns 0.0 hold 22.3 tns 0.0 ps; TT setup 182.8 ... FF setup 267.7 tns 0.0 hold 8.1 tns 0.0 ps; cells 137416
+   after capture: SS setup 5.2 tns 0.0 hold 22.3 tns 0.0 ps; ... FF setup 267.6 tns 0.0 hold 8.1 tns 0.0 ps; cells 137416
+   after shift: SS setup 446.4 tns 0.0 hold 11.1 tns 0.0 ps; ... FF setup 713.3 tns 0.0 hold 8.1 tns 0.0 ps; cells 137427
+   route: 1 clock nets with wires along the corridor, 1 given new guides by hand (clknet_u_ring_target.gated_clk_tap)
+
+The clock repeater of the ring port's gate stands half way to the gate, and no later session
+found a clock pin over the mark. The ECO route went through 940, 33, 21 and 0 violations (14:27 to
+15:38).
+
+The threshold swaps' sessions ended at 16:11:
+
+.. code-block:: text
+
+   func: 19951 LVT cells to RVT, 1277 kept (setup slack under 60.0 ps), 61 kept (slew over 200.0 ps), ...
+   func: round 1, 165 endpoints fail, 2079 swaps undone, first max u_fft_inverse.u_lanes.u_butterfly_2.g_lane[1].g_output_register.result_held[21]$_DFF_P_/D -232.6 ps
+   func: round 2, 2 endpoints fail, 53 swaps undone, first max u_dac_output.clip_count[1]$_SDFF_PN0_/D -9.2 ps
+   func: 17819 cells swapped, 2132 undone here, SLVT share 0.65%, ...
+   after func: SS setup 4.4 hold 23.6 ps; TT setup 182.7 hold 15.2 ps; FF setup 266.1 hold 8.1 ps;
+
+The session ended in the stage's check sessions, before ``power.odb`` was written, so Q11 has no
+verdict.
+
 What is open
 ------------
 
-- Release 2.0 is signed off on build Q9 (SIGNOFF PASS with ``--record``), a build made in steps
-  across commits 8541fdc, 5b9b67e, 9c06867 and f2e2383 (README, section Rebuilding a release).
-- The release bars (``signoff run --release``) have not been run on Q9; they compare with the
-  record that Q9's ``--record`` run wrote.
-- The ECO and closure sessions before commit f2e2383 timed every net without extraction (nets an
-  earlier session changed, nets that repair made) with pin loads alone (run Q7, above). The
-  databases of Q5's ECO and swap stages were made so; Q9's sign-off judges the result.
-- A clean build at the current commit, which would stitch chain 9 without the mend, has not been
-  run (about 8.5 hours).
+- Release 2.0 is not signed off. Q9 passed the sign-off command (SIGNOFF PASS with
+  ``--record``), but it was made in steps across commits 8541fdc, 5b9b67e, 9c06867 and f2e2383
+  (README, section Rebuilding a release), so it is not the release's sign-off.
+- The clean builds Q10 (commit e2ddbf4) and Q11 (commit b2ef619) have not ended: the session
+  ended Q10 in its sign-off steps and Q11 in its threshold swap stage. ``make signoff`` started
+  again in the same clone goes on from the stage that stopped.
+- The release bars (``signoff run --release``) have run on no release 2.0 build.
+- The databases of Q5's ECO and swap stages, which Q9 kept, were made before commit f2e2383, by
+  sessions that timed every net without extraction with pin loads alone (run Q7, above).
 - From the breakdown the gated ports are worth 11.17 mW and the unit gates about 0.55 mW, an
   estimate.
 - The scan enable tree groups leaves into branches by x alone (branch 16 reached from y = 2 to

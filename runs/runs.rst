@@ -309,3 +309,21 @@ without fill.
      - 0 after the closure route; sign-off drc passed
      - 18,838.6
      - *Release 2.0 power builds*
+   * - Q10
+     - clean clone of e2ddbf4, ``make signoff``: closure (nothing to mend but one clock net along the corridor), final stage and GDS; corridor and congestion checks pass; stopped in the sign-off steps, no verdict
+     - +8.6 (closure, SS)
+     - 0.0
+     - +8.2 at FF (closure)
+     - 0 at global route
+     - 0 after detailed and ECO route
+     - not read
+     - *Release 2.0 power builds*
+   * - Q11
+     - clean clone of b2ef619, ``make signoff``: ECO (clock repeater half way to the ring port's gate) and threshold swaps; stopped in the swap stage's checks, no verdict
+     - +5.2 (ECO, SS)
+     - 0.0
+     - +8.1 at FF (ECO)
+     - 0 at global route
+     - 0 after detailed route
+     - not read
+     - *Release 2.0 power builds*

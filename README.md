@@ -12,9 +12,9 @@ built flat as `iqpc_slice` on ASAP7 at 1.0 GHz with 13 SRAM macros.
 
 ## Status
 
-Release 2.0 is signed off (SIGNOFF PASS on build Q9, 28 passed). It is a new full build that carries release 1.1's
-function in its RTL (the `DAC_CLIPS` register merged into `rtl/`), keeps the pins, pin order,
-outline and every target of release 1.0, and lowers the power on the sustained workload at TT
+Release 2.0 is not signed off. It is a new full build that carries release 1.1's function in its
+RTL (the `DAC_CLIPS` register merged into `rtl/`), keeps the pins, pin order, outline and every
+target of release 1.0, and lowers the power on the sustained workload at TT
 from release 1.1's 154.2 mW to at most 143 mW (specification, section Release 2.0: power). The bench
 is release 1.1's and does not change; an added bench checks resets with closed clock gates.
 
@@ -29,19 +29,28 @@ reset. Release 1.1's power splits as 65.8 mW in macro views, 22 mW of per-macro 
 sequential, 26.9 mW combinational and 13.5 mW clock, and the gated ports draw 11.2 mW of it
 (`runs/power_release_1_1.rst`).
 
-Build Q9 passed sign-off at commit f2e2383 with 140.704 mW on the sustained workload at TT, under
-the 143 mW goal, and the layout carries the ring node fix (`runs/release_2_0.rst`, section Run Q9).
-Its last steps are a closure round after the threshold swaps (`make closure`): a second ECO that
-mends the chain end, slew and clock pin slew misses on the extracted database and routes the
-changed nets, keeping clock wires off M5 and M7 in the pass-through corridor. The clock,
-congestion, corridor and DFT checks pass on its final database. The release bars (`--release`)
-have not been run on it yet.
+Release 2.0 is signed off when one `make signoff` from a clean clone of one commit, with the
+locked files beside it, ends in SIGNOFF PASS with the clock, congestion, corridor and DFT checks
+passing, and `signoff run --release` then passes on that build. No run has done that yet.
+Two clean builds have run: Q10 of commit e2ddbf4 reached its GDS, and its corridor and
+congestion checks passed, but it was stopped in its sign-off steps; Q11 of commit b2ef619, whose
+ECO puts each clock repeater half way to the pins it serves, was stopped in its threshold swaps
+(`runs/release_2_0.rst`, sections Run Q10 and Run Q11). Neither has a verdict.
+
+Build Q9 passed the sign-off command (SIGNOFF PASS, 28 passed, 140.704 mW on the sustained
+workload at TT, under the 143 mW goal), and its layout carries the ring node fix
+(`runs/release_2_0.rst`, section Run Q9). It was made in steps on databases of four commits
+(section Rebuilding a release), so it is not release 2.0's sign-off; it shows that the ring node
+fix and the power measures can pass the sign-off checks. The flow's last steps are a closure round
+after the threshold swaps (`make closure`): a second ECO that mends the chain end, slew and clock
+pin slew misses on the extracted database and routes the changed nets, keeping clock wires off M5
+and M7 in the pass-through corridor.
 
 | Release | Commit | Run | Verdict |
 |---|---|---|---|
 | 1.0 | 12153a1 | R10 (`runs/closure_first.rst`, section Release run R10) | SIGNOFF PASS, 27 passed; `--release` 28 passed |
 | 1.1 (DAC clip counter, functional ECO) | 16681df | R12 (`runs/release_1_1.rst`, section Release run R12) | SIGNOFF PASS with `--release`, 30 passed |
-| 2.0 (power, ring node fix) | f2e2383 | Q9 (`runs/release_2_0.rst`, section Run Q9) | SIGNOFF PASS with `--record`, 28 passed; `--release` not run |
+| 2.0 (power, ring node fix) | none yet | Q10, Q11 (`runs/release_2_0.rst`), no verdict yet | not signed off |
 
 ## Release 1.0 results
 
@@ -71,6 +80,8 @@ have not been run on it yet.
 
 ## Release 2.0 results
 
+The figures below are build Q9's, which was made in steps and is not the release's sign-off.
+
 | Target | Requirement | Measured in Q9 |
 |---|---|---|
 | Power at TT, sustained workload | at most 143 mW | 140.704 mW |
@@ -96,12 +107,19 @@ The bench at that commit is release 1.0's, with release 1.1's bench as a patch u
 lock of today's sign-off holds release 1.1's bench, so at that commit the sign-off's lock check
 compares against a later bench and fails; R12 judged it against the lock of its day.
 
-Release 2.0's layout (build Q9) was built in steps on one clone, each keeping the databases of the
-steps before it, at 10 threads: synthesis to global routing at commit 8541fdc (Q3), the repair
-stage and detailed routing at 5b9b67e (Q4), the ECO and the threshold swaps at 9c06867 (Q5), and
-the closure, final stage, GDS and sign-off at f2e2383 (Q9). To repeat it, in a clone with an empty
-`build/` folder and the locked files beside it, with K holding `synth.v` and each database named
-before the step:
+Release 2.0 is built with `make signoff THREADS=12 SIGNOFF_THREADS=12 SIGNOFF_FLAGS=--record` in a
+clean clone of one commit with an empty `build/` folder and the locked files beside it, and then
+`signoff run signoff/iqpc_slice.toml --release -j 12 --out build/signoff/iqpc_slice` once the
+record that the first run wrote to `runs/signoff.csv` is committed (`--record` and `--release`
+cannot share a run). No commit has passed that yet (section Status). The stages keep content
+stamps, so a make that stops is started again in the same clone and goes on from the stage that
+stopped.
+
+Build Q9's layout was made in steps on one clone, each step keeping the databases of the steps
+before it, at 10 threads: synthesis to global routing at commit 8541fdc, the repair stage and
+detailed routing at 5b9b67e, the ECO and the threshold swaps at 9c06867, and the closure, final
+stage, GDS and sign-off at f2e2383. To repeat it, in a clone with an empty `build/` folder and the
+locked files beside it, with K holding `synth.v` and each database named before the step:
 
     git checkout 8541fdc && make global-route THREADS=10
     git checkout 5b9b67e && make -o K... route THREADS=10
@@ -110,23 +128,17 @@ before the step:
 
 where `-o K...` names each kept file (`build/iqpc_slice/synth.v`, `floorplan.odb`, `pdn.odb`,
 `scan.odb`, `global_place.odb`, `place.odb`, `cts.odb`, `global_route.odb`, then `repair.odb`,
-`route.odb`, then `eco.odb`, `power.odb`). These steps ran as the builds Q3 to Q9 in turn,
-not as one run. `make signoff` on a clean clone at the current commit runs every
-stage at this commit (the scan stitch then no longer ends chain 9 on the ring reset
-synchronizer) and has not been run. GNU make hands `-o` to no sub-make, so a build that keeps
-databases names each of them in `KEEP` too. `--record` and `--release` cannot share a sign-off
-run: the release bars compare the figures with the committed record, so a `--release` run follows
-a `--record` run whose `runs/signoff.csv` is committed.
+`route.odb`, then `eco.odb`, `power.odb`). GNU make hands `-o` to no sub-make, so a build that
+keeps databases names each of them in `KEEP` too.
 
 ## Open items
 
-- Release 2.0: the release bars (`signoff run --release`) have not been run on Q9; they compare
-  with the record that Q9 wrote. Q9 was built in steps across four commits (section Rebuilding a
-  release), and a clean build at the current commit has not been run. The scan enable tree of the
-  scan stitch groups leaves into branches by x alone, and the clock tree does not split leaves of
-  fewer than eight registers, so both rely on the closure's repeaters for the slew limits. The
-  added bench cannot show the reset terms of the `capture_control` and `ring_port` gates at the
-  ports, and it does not run on a netlist.
+- Release 2.0 is not signed off (section Status). The release bars (`signoff run --release`)
+  have run on no release 2.0 build. The scan enable tree of the scan stitch groups leaves into
+  branches by x alone, and the clock tree does not split leaves of fewer than eight registers, so
+  both rely on the ECO's and the closure's repeaters for the slew limits. The added bench cannot
+  show the reset terms of the `capture_control` and `ring_port` gates at the ports, and it does
+  not run on a netlist.
 - A fourth mutant survives since the lanes share their control (`rtl/complex_multiplier.sv` line
   223, a carry-save bit of a 16-point twiddle multiplier). A proof shows that it changes no output
   of its stage (`python3 scripts/multiplier_mutant/run.py`, *Verification*, section Coverage and
